@@ -1,0 +1,135 @@
+Elkins-DPE design review
+========================
+
+The plan was reviewed against the requirements before design work began. The review worked concrete
+cases through the plan, covering ordinary operation, limits with errors and mode changes, and the
+budgets, and recomputed the budgets by hand. Each finding is listed with a case that fails without its
+fix. The plan was fixed as stated, and each fix is part of the *Elkins-DPE specification* and the
+*Elkins-DPE interface*. Runs named ``test=...`` are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The host loads the coefficients after reset and starts acquisition at the reset phase. The phase
+       never changes, so no reload happens and every resampler filters with its reset taps. The power
+       and IR drop of the workload then come out low.
+     - high
+     - The active taps reload on every ``dly_load`` and ``DELAY`` write, on each rise of ``acq_run``, after
+       a write to the active phase, and on the reload command.
+     - ``test=reload``, ``test=workload``
+   * - R2
+     - ``acq_run`` falls while about ten stages hold samples, and the root gate freezes them, so beats
+       repeat or are lost. A tap write while stopped moves one channel alone, and a pass while stopped
+       reads frozen data and loses its ``dly_load``.
+     - high
+     - Valid-qualified stages, ``in_valid`` forced low and the pipeline drained before the datapath gate
+       closes, and a separate register gate opened by accesses, ``est_busy`` and reloads.
+     - ``test=stopstart``, ``test=deskew_edges``
+   * - R3
+     - ``ring_rst_n`` pulses while a read is pending in the main domain. The late acknowledge of that read
+       is taken as the end of the next write, which was never performed.
+     - high
+     - A one-bit transaction tag returned with each acknowledge, and no request after a ring reset until
+       the synchronized idle flag of the main side is set.
+     - ``test=reset_ring``, ``test=reset_both``
+   * - R4
+     - The lower macro of each stack faces the Metal1 to Metal4 blockage of the upper one and has no
+       route out. The first-cut strip (1,258 um) also leaves 22 um of a 1,280 um core for every halo
+       and exit.
+     - high
+     - Both pairs stack with a channel of about 40 um under the upper macro and one exit of about 70 um
+       between the stacks, which gives a strip of about 1,120 um. The rescale rule counts channels,
+       exit and halos.
+     - partition floorplan and global route, no overflow at the stack channels and exit
+   * - R5
+     - In the workload the estimator reads all read banks each cycle and each power-record macro is
+       written each cycle of a capture, so a ring record read never completes.
+     - medium
+     - A ring access to a bank or macro in use completes at once with BUSY.
+     - ``test=workload``, ``test=capture``
+   * - R6
+     - A record takes at least 4,096 cycles to read over the ring, but the next swap comes 512 cycles
+       after a capture starts, and the single power record is overwritten. The host pairs a channel
+       record with a mixed power record.
+     - medium
+     - A record hold bit that defers all capture starts until it is cleared.
+     - ``test=capture``
+   * - R7
+     - With the energy adder split into two pipelined halves, a snapshot that copies both halves in one
+       cycle is 2\ :sup:`32` off about one read in four at full-scale power, and a stop in the carry
+       cycle loses the carry.
+     - medium
+     - The high half's enable is the low half's delayed by one cycle, and a snapshot copies the high
+       half one cycle after the low half.
+     - ``test=energy``
+
+The SRAM read paths, the 40-bit correlation headroom, the 21 of 27 cycles of the deskew update, the
+longest bus, the port budgets and the IR split were recomputed without a fault. They are confirmed by
+the runs listed in the *Elkins-DPE specification*, section *Figures still to come*.
+
+Second review
+-------------
+
+The corrected plan was reviewed once more in the same way. Its cases are numbered 1 to 6, and the plan
+was again fixed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A capture that overlaps a delay update still shows the old skew. The estimator corrects the same
+       skew again, so each correction is applied twice and the delay oscillates.
+     - high
+     - The stale-record rule. A pass on a record captured during or less than 32 cycles after an update
+       changes no delay.
+     - ``test=deskew``, ``test=deskew_edges``
+   * - 2
+     - A capture that ends during an estimator pass or a host read swaps the banks under it, so the pass
+       or the read mixes two records.
+     - high
+     - The swap is deferred while ``est_busy`` is set, and hold becomes effective only after the running
+       capture has swapped.
+     - ``test=deskew_edges``, ``test=capture``
+   * - 3
+     - Samples left in the delay line when acquisition stops come out at the start of the next
+       acquisition and corrupt its first beats.
+     - medium
+     - Histories and the delay line are cleared when an acquisition starts, and samples left in the
+       delay line do not hold the datapath gate open.
+     - ``test=stopstart``
+   * - 4
+     - The ring has no flow control, so a response collides with traffic passing the node.
+     - high
+     - Six-byte frames, a response that takes the place of its request, one outstanding frame on the
+       ring, and a rule that drops colliding bytes and sets the overrun status.
+     - ``test=ring``
+   * - 5
+     - ``ring_rst_n`` clears the payload of a request while the main domain samples it, so the main side
+       performs an access that was never sent.
+     - high
+     - The payload sits in flops without reset, loaded only after the idle flag, and the returned data is
+       held in the same way.
+     - ``test=reset_ring``, ``test=reset_both``
+   * - 6
+     - Acquisition stops during a capture. The power-record macros stay busy, and the next capture
+       continues the old record and splices two acquisitions into one.
+     - medium
+     - The capture is aborted once the pipeline has drained, with no swap and the incomplete status
+       set, and the next capture starts at word 0.
+     - ``test=capture``, ``test=stopstart``
+
+The resets are also tested at their minimum length, alone and together, by ``test=reset_main``,
+``test=reset_ring`` and ``test=reset_both``, and the idle power target is measured with ``test=idle``.

@@ -1,0 +1,768 @@
+Elkins-DPE specification
+========================
+
+Elkins-DPE aligns the four probe channels of a power-analysis scope and forms the instantaneous power
+of two voltage-current pairs. Each channel takes one 12-bit ADC sample per cycle of the 120 MHz main
+clock, delays it by a whole number of samples, resamples it to a sixty-fourth of a sample with an
+8-tap polyphase filter and corrects the probe response with a short equalizing FIR. The top multiplies
+the two channels of each pair, integrates energy, keeps records of the aligned samples and of power,
+and sends everything east on a 128-bit stream. A skew estimator correlates records of a deskew-fixture
+pulse and writes a new delay to the channel being deskewed. An 8-bit register ring on a separate 30 MHz
+clock configures the block and reads its status and records.
+
+The block is built in IHP SG13G2 at two levels. The channel partition is hardened once and placed four
+times, and the top holds the common logic in a strip along the north edge. Ports, registers and their
+timing are given in the *Elkins-DPE interface*, which this specification follows. Channel 0 (voltage)
+and channel 1 (current) form power pair 0, and channels 2 and 3 form pair 1 in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top level
+     - ``elkins_dpe``
+   * - channel partition
+     - ``dpe_channel``, instances ``u_channel0`` to ``u_channel3`` from west to east
+   * - main clock
+     - ``clk``, 120 MHz (8.333 ns)
+   * - ring clock
+     - ``ring_clk``, 30 MHz (33.333 ns), asynchronous to ``clk``
+   * - resets
+     - ``rst_n`` (main domain) and ``ring_rst_n`` (ring domain), active low, asynchronous assertion
+   * - timing modes
+     - ``func`` and ``shift``
+   * - equalizer taps
+     - ``EQ_TAPS`` = 4, which may be set from 2 to 6 once synthesis gives the area
+
+Channel partition
+-----------------
+
+The partition runs on ``clk`` alone. All inputs are registered at its edge and all outputs come from
+registers, so the top sees the partition only through flops. The sample path carries one sample per
+cycle. Each stage carries a valid bit and loads its data only when that bit is set, so a stopped or
+drained stage cannot repeat or drop a sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``dpe_channel``
+     - port registers, reset synchronizer, the two root clock gates, unit instances
+   * - ``channel_delay_line``
+     - 16 samples of 12 bits in flops, integer delay 0 to 15
+   * - ``channel_resampler``
+     - 8 taps of 12-bit data times 16-bit coefficients, 128 active tap flops, rounding and saturation
+       to 16 bits
+   * - ``channel_coef_bank``
+     - coefficient bank on two ``sram_64x64``, reload sequencer, arbitration against ring accesses
+   * - ``channel_equalizer``
+     - ``EQ_TAPS`` taps of 16 by 16 bits, symmetric saturation to plus or minus 32767
+   * - ``channel_capture``
+     - ping-pong record on two ``sram_512x16``, swap, swap deferral, abort, record reads
+   * - ``channel_regs``
+     - configuration decoder and the channel registers
+   * - ``sram_64x64``, ``sram_512x16``, ``clock_gate``, ``reset_sync``
+     - wrappers of the macros, the clock gate cell (``sg13g2_slgcp_1``) and the reset synchronizer
+
+The table gives the planned stage of each step, counted from the cycle u in which a sample is on
+``in_data``. Only the total of 14 cycles and the position of the first multiply stage, 10 cycles
+before ``out_data``, are fixed at the ports. The other steps may move between stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - u + 1
+     - input register
+   * - u + 2
+     - delay line output
+   * - u + 3
+     - resampler window
+   * - u + 4, u + 5
+     - resampler multiply, two stages
+   * - u + 6, u + 7
+     - resampler adder tree, two stages
+   * - u + 8
+     - rounding and saturation to 16 bits
+   * - u + 9
+     - equalizer window
+   * - u + 10, u + 11
+     - equalizer multiply, two stages
+   * - u + 12
+     - equalizer adder
+   * - u + 13
+     - symmetric saturation
+   * - u + 14
+     - output register, ``out_data``, which also feeds the capture banks
+
+A new integer delay and new taps take effect on one sample s. The reload holds the phase read from the
+bank in a staging register, and a one-bit marker travels with sample s from the delay line to the
+resampler window. The active taps are loaded from the staging register when the marked sample arrives
+there. The staged taps are kept until the marked sample takes them, so a later ring read of the bank
+cannot change them. The partition estimate is 19,000 cells.
+
+Top
+---
+
+The top receives the ADC samples, feeds the partitions, forms power and energy, records power,
+runs the estimator, and holds the ring node and its clock crossing. The only clock crossings of the
+design are at the top. The top-level logic is estimated at 14,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``elkins_dpe``
+     - ports, reset synchronizers, partition instances, scan connections
+   * - ``adc_pipeline``
+     - west-edge registers, two bus stages to each partition, acquisition start and stop
+   * - ``power_unit``
+     - two 16 by 16 signed multipliers of two stages each
+   * - ``energy_accumulator``
+     - 64-bit accumulator of one pair in two pipelined 32-bit halves, with its snapshot
+   * - ``power_record``
+     - power record of one pair on one ``sram_512x32``
+   * - ``capture_control``
+     - ``cap_start``, record hold, abort, record ready and stale marking
+   * - ``skew_estimator``
+     - record read sequencer, three multipliers, three 40-bit accumulators, root clock gate
+   * - ``peak_interpolator``
+     - sequential parabolic interpolation, clamp and status
+   * - ``ring_node``
+     - ring framer on ``ring_clk``, forwarding, responses, ``RING_STATUS``
+   * - ``ring_bridge``
+     - request and acknowledge handshake with transaction tag and idle flag
+   * - ``config_bus``, ``top_regs``
+     - top registers and the configuration bus to the partitions and power records
+   * - ``cdc_sync``, ``sram_512x32``
+     - wrappers of the synchronizer and the macro
+
+The sample path is counted from the cycle t in which a sample is on ``adc_*``. Each channel has the
+same number of stages to its partition, and the channel fields are delayed to match the power fields,
+so all fields of a beat belong to one sample instant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - t + 1
+     - west-edge registers
+   * - t + 2, t + 3
+     - two bus stages, ``in_data`` at the partition port in t + 3
+   * - t + 17
+     - ``out_data`` at the partition port
+   * - t + 18
+     - top input register
+   * - t + 19, t + 20
+     - two bus stages
+   * - t + 21, t + 22
+     - power multiply, two stages
+   * - t + 23
+     - east-edge stream registers
+
+The bus stages carry the long wires of the strip. The output of ``u_channel0`` travels about 5 mm to the
+stream registers at the east edge in three register-to-register hops of about 1.7 mm each.
+
+The energy accumulator of each pair adds the power of every accepted sample. Its high half takes the
+carry of the low half one cycle later, so the enable of the high half is that of the low half delayed
+by one cycle. A ring read copies the low half and, one cycle later, the high half, so the snapshot is
+always a value that the full accumulator held.
+
+The estimator sends one record address per cycle to all four partitions and reads the reference and
+the target channel. A three-sample shift register on the target gives the early, prompt and late
+products, which three multipliers of two stages feed into three 40-bit accumulators. Each accumulator
+adds in one cycle. The interpolator then forms the offset by a sequential division and writes the new
+delay through ``dly_*``.
+
+The ring node runs on ``ring_clk``. The bridge carries each access to the configuration bus on ``clk``
+by a four-phase request and acknowledge with two-flop synchronizers. The ring side holds the write
+flag, target, offset and write data in flops without reset, which it loads only when it sends a new
+request and only after the synchronized idle flag of the main side is set. The main side samples the
+payload when it sees the synchronized request, performs the access, and holds the read data and
+status in flops without reset until the handshake ends. The main side sends two flags to the ring
+side. The idle flag is set while the main domain and its partitions are out of reset, no access is in
+progress, and both the synchronized request and the acknowledge are low. The reset flag is set while
+the main domain or a partition is in reset.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - wrapper
+     - count
+     - size (um)
+     - contents
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - ``sram_64x64``
+     - 2 per partition, 8
+     - 784.48 x 64.36
+     - coefficient bank
+   * - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - ``sram_512x16``
+     - 2 per partition, 8
+     - 236.80 x 191.34
+     - ping-pong channel records
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - ``sram_512x32``
+     - 2 at the top
+     - 416.64 x 191.34
+     - power records
+
+The macros are single-port and make one access per cycle. The wrappers tie the BIST inputs off and
+``A_DLY`` high. No reset changes the contents of a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - users
+     - access rule
+   * - coefficient bank
+     - tap reload, ring
+     - Word p of the first macro holds taps 0 to 3 of phase p and word p of the second holds taps 4 to 7,
+       so a reload reads a whole phase in one access of both. A ring write sets one coefficient by the
+       bit mask. A reload and a ring access can meet on one macro. The reload wins and the ring access
+       waits at most 2 cycles.
+   * - channel records
+     - capture, estimator, ring
+     - A capture writes the write bank one word per accepted output. The estimator and the ring read
+       the read bank. A ring read while the estimator is reading completes at once with BUSY.
+   * - power records
+     - capture, ring
+     - A capture writes one word per accepted sample. A ring read while a capture is writing completes
+       at once with BUSY. The estimator does not read them.
+
+Each macro output goes straight into a register placed beside the macro, with no logic in between.
+The read path then has the period less the uncertainty (8.083 ns), less the clock-to-output of the
+macro at the slow corner with the 5% derate, for the wire and the setup time of that register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - clock-to-output, slow corner (ns)
+     - with 5% derate (ns)
+     - left of 8.083 ns (ns)
+   * - ``64x64``
+     - 5.2
+     - 5.46
+     - 2.62
+   * - ``512x16``
+     - 6.3
+     - 6.62
+     - 1.47
+   * - ``512x32``
+     - 6.4
+     - 6.72
+     - 1.36
+
+The clock-to-output values are the lightest-load entries of the kit's slow-corner Liberty. The
+register's setup time and the wire come out of the last column, so about 1 ns remains on the two
+larger macros.
+
+Arithmetic
+----------
+
+Channel outputs saturate symmetrically to plus or minus 32767, so one correlation product is at most
+32767\ :sup:`2` = 1,073,676,289 in magnitude. A sum of 512 products is then at most 549,722,259,968,
+which lies 33,553,919 below 2\ :sup:`39` - 1, so the 40-bit signed accumulators cannot overflow. With
+-32768 allowed the sum could reach 2\ :sup:`39` and overflow, which is why the equalizer saturates
+symmetrically.
+
+The interpolation runs only when the prompt correlation P is at least both E and L, since the other
+cases are off-peak steps. Then 2P - E - L is at least abs(E - L), so the offset q lies within plus or
+minus 32, and a division that gives the sign and six quotient bits in 7 cycles covers it. The new
+delay d - offset lies within -64 to 1087 and is clamped to 0 to 1023.
+
+The power of a pair is the exact 32-bit product of two 16-bit fields. The 64-bit energy wraps after
+2\ :sup:`34` samples at full-scale power, which is about 143 s at 120 MHz.
+
+Deskew update latency
+---------------------
+
+The start event is the cycle in which word 511 of the target's record leaves its capture SRAM in the
+last cycle of a pass. The end event is the cycle in which sample s, the first with the new taps,
+enters the first multiply stage of the target's resampler. The end event must come at most 27 cycles
+after the start event. The table gives the planned cycle of each step with a sample in every cycle,
+and the testbench prints the measured figure as ``FIGURE update_latency_cycles``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - S
+     - word 511 leaves the capture SRAM (start event)
+   * - S + 1
+     - SRAM output register, which drives ``rec_data``
+   * - S + 2
+     - top input register
+   * - S + 3, S + 4
+     - multiply, two stages
+   * - S + 5
+     - last accumulate, E, P and L complete
+   * - S + 6, S + 7
+     - interpolation operands and normalization
+   * - S + 8 to S + 14
+     - sequential division, sign and six quotient bits
+   * - S + 15
+     - new delay with clamp
+   * - S + 16
+     - top output register, ``dly_*`` at the partition port
+   * - S + 17
+     - partition input register, coefficient address
+   * - S + 18
+     - coefficient SRAM read
+   * - S + 19
+     - SRAM output register, which stages the new taps
+   * - S + 20
+     - active taps loaded as the marked sample reaches the resampler window
+   * - S + 21
+     - sample s enters the first multiply stage (end event)
+
+The plan takes 21 cycles. The 6 spare cycles are kept for stages that the long buses of the strip may
+need.
+
+Design rules
+------------
+
+The register-level form of each rule below is in the *Elkins-DPE interface*, in the section named.
+
+Acquisition start and stop (section *Acquisition*)
+   When ``acq_run`` rises, all filter histories and the delay line of each channel are cleared and the
+   active taps are reloaded, so samples left from an earlier acquisition cannot reach the stream. When
+   it falls, ``in_valid`` is forced low at the partition input and the valid samples drain in order
+   before the datapath gate closes. Samples that stay in the delay line are not valid stages and
+   do not hold the gate open.
+
+Capture and swap deferral (section *Capture and records*)
+   A capture writes 512 consecutive outputs of each channel and the power of the same instants.
+   After word 511 the banks swap. While ``est_busy`` is set the swap waits until the pass has read its
+   last word, and no capture starts before the swap. ``rec_hold`` defers all capture starts, and
+   hold is shown as effective only once a running capture has swapped, so a pass or a host read
+   does not see a bank change under it.
+
+Capture abort (section *Capture and records*)
+   When ``acq_run`` falls during a capture, the capture is aborted once the last accepted sample has
+   left the pipeline. No bank swaps, the power-record macros are released and the incomplete status
+   is set. The next capture starts at word 0.
+
+Stale records (section *Skew estimator*)
+   A record is stale if its capture started less than 32 cycles after a delay update of any channel,
+   or if an update came during its capture. A pass on a stale record completes and changes no delay,
+   so one correction is not applied twice. The top counts the 32 cycles from the cycle in which it
+   drives ``dly_load``, or receives ``cfg_ack`` for a ring write to a channel register, to the cycle in
+   which it drives ``cap_start``. A capture started 26 cycles after an update already holds only
+   outputs of the new state. The new taps reach the first multiply stage within 6 cycles, that
+   sample leaves 10 cycles later, the 7 resampler and at most 5 equalizer history samples take 12
+   more, and word 0 is taken 2 cycles after ``cap_start``. The window of 32 cycles leaves 6 to spare.
+
+Ring frames (section *Register ring*)
+   Frames have six bytes. A request to this block is not forwarded, and its response takes its place.
+   Only one frame may be outstanding on the ring, and the response leaves within 16 ring cycles of the
+   request's last byte. A request that arrives while another is in progress, and bytes to forward that
+   arrive while a response is sent, are dropped and set the overrun status.
+
+Ring access to a resource in use (sections *Register ring* and *Capture and records*)
+   The ring never waits on an access that cannot finish. A record or power-record read that meets
+   the estimator or a capture completes at once with BUSY, and an access to the main domain while it
+   is in reset completes at once with RESET.
+
+Clocks and clock gates
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - enters at
+     - drives
+   * - ``clk``
+     - 8.333 ns
+     - 40 ns
+     - north edge, middle of the top strip
+     - the main domain and all four partitions
+   * - ``ring_clk``
+     - 33.333 ns
+     - 40 ns
+     - north edge
+     - the ring node and the ring side of the bridge
+
+Each partition has two root clock gates beside its clock pin, and the estimator has one. The port
+registers of the partition and the logic that forms the gate enables run on the ungated clock, so a
+request at a port opens its gate before the logic behind it needs an edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - place
+     - enabled while
+     - clocks
+   * - datapath gate
+     - each partition
+     - ``acq_run`` is set, any pipeline stage holds a valid sample, a tap reload is in progress, or a
+       capture swap or abort is pending
+     - delay line, resampler, equalizer, output register, capture writes
+   * - register gate
+     - each partition
+     - a configuration access is in progress, ``est_busy`` is set, or a tap reload is in progress
+     - configuration registers, coefficient bank, record reads
+   * - estimator gate
+     - top, beside the estimator
+     - a pass is in progress, from its first record address to its result write
+     - read sequencer, multipliers, accumulators, interpolator
+
+A ring write while acquisition is stopped therefore moves no sample, and an estimator pass or a
+``dly_load`` always finds its partition clocked. The estimator's result registers lie outside its gate,
+so a ring read of them does not open it. Synthesis adds further gates (``sg13g2_slgcp_1``) on register load
+enables. The test enable of every gate, root or inferred, is ``scan_en``.
+
+The root gates split each partition's tree near the root, so gated and ungated branches must be
+balanced by the tree builder. The skew between them is measured by a project script. At the
+top, the registers on port paths (west-edge ADC registers, east-edge stream registers, ring registers
+at the north edge) must be clocked within 2% of the period or 300 ps of the mean arrival, as the
+sign-off clock check counts it, although the ADC and stream registers sit about 2.6 mm on either side
+of the clock entry.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` each have a synchronizer at the top with asynchronous assertion and
+release on the second rising edge of its clock. Each partition synchronizes the top's main reset again,
+so a partition leaves reset two cycles after the top's main domain. ``scan_mode`` holds every reset
+released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - clears
+     - keeps running
+     - ports while asserted
+   * - ``rst_n``
+     - every register of the main domain and the partitions, including ``CTRL``, the delays, the active
+       taps, the equalizer taps and the energy
+     - the ring node, which forwards frames and answers requests to target 15
+     - no ADC sample is accepted, ``stream_valid`` is low, requests to targets 0 to 6 get RESET at once
+   * - ``ring_rst_n``
+     - the ring node, its registers and the ring side of the bridge
+     - the main domain, which goes on acquiring and streaming
+     - ``ring_out_valid`` is low and every ring byte is ignored
+
+Both resets together clear both domains, and after both have risen the block behaves as after
+power-up, apart from the contents of the macros.
+
+No port accepts a transfer while the logic behind it is in reset. ``acq_run`` is clear after reset and can
+only be set by a ring write, which is performed only once the reset flag has fallen, and that flag
+covers the partitions' extra two cycles. The top therefore sends no sample, configuration access,
+capture start or delay update to a partition that is still in reset. After ``ring_rst_n`` the ring side
+sends no request before it has seen the idle flag, and a frame whose first byte came before the
+ring node left reset is ignored.
+
+The minimum length of either reset is 4 ring cycles (133.3 ns), as the *Elkins-DPE interface*, section
+*Resets*, states. All control registers and valid bits of both domains, the handshake flops on both
+sides of the bridge included, are cleared by asynchronous assertion, so no pipeline has to be flushed
+by clock edges. Data registers without reset are read only under a valid bit or a handshake. The
+length is set by the handshakes between the clocks.
+
+``rst_n``
+   A request that is pending in the main domain when ``rst_n`` asserts must end with RESET, and must not
+   be performed after the reset. The reset flag is set at once. The ring side samples it cleanly by the
+   second ``ring_clk`` edge, sees it at its synchronizer output one edge later, and drops its request
+   on the next edge, within 3 ring cycles (100 ns). The main side's request synchronizer is held in
+   reset until at least one ``clk`` cycle after ``rst_n`` rises, which is 141.7 ns or more after the
+   assertion, and so it does not see the old request. Both clocks must run during the reset.
+
+``ring_rst_n``
+   The main domain is not reset. An access that it has already taken is completed there, and its idle
+   flag stays clear until it has seen the request fall and has dropped its acknowledge. A request that
+   rose just before the reset can still reach the main side's synchronizer up to 3 ``clk`` cycles
+   (25 ns) after the assertion, and it then clears the idle flag. The ring side's idle synchronizer is
+   cleared by the reset and samples again only after the release, at least 133.3 ns after the
+   assertion, so it cannot take an idle flag from before the main side caught the old request. The
+   payload flops have no reset and are loaded only after the idle flag, so a ring reset cannot change
+   a payload that the main side is sampling or a response that it is returning.
+
+The testbench applies each reset at this length, alone and together, from a random start
+state, in mid-traffic, in each cycle of a transfer between the clocks, and with an access in the first
+cycle after the reset ends.
+
+Scan
+----
+
+Every flop is a scan flop. The partition has four chains of about equal length. At the top, chain k
+(0 to 3) enters at ``scan_in[k]``, passes chain k of ``u_channel0`` to ``u_channel3`` from west to east, then
+the top-level ``clk`` flops of chain k, and leaves at ``scan_out[k]``. Chain 4 holds the ``ring_clk`` flops,
+so no chain mixes clocks. In ``shift`` both clocks run at 25 MHz, ``scan_mode`` holds all resets released
+and ``scan_en`` opens all clock gates. No chain ends on the first stage of a synchronizer. The chain
+lengths will come from the scan insertion run.
+
+Timing modes and corners
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+     - checks
+   * - ``func``
+     - ``clk`` 8.333 ns, ``ring_clk`` 33.333 ns
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+     - setup and hold at slow_1p08V_125C and fast_1p32V_m40C
+   * - ``shift``
+     - every clock 40 ns
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - setup and hold at both corners
+
+Setup uncertainty is 250 ps and hold uncertainty 50 ps in both modes, with a 5% derate early and late on
+cells and nets. Power and IR drop are computed at typ_1p20V_25C. Each path between ``clk`` and ``ring_clk``
+is bounded by a maximum delay of 8.333 ns without clock latency and has no hold check, so a payload
+settles well before the two-flop synchronizer passes its request.
+
+Port delays count from the mean clock arrival at the registers. Each port is driven by ``sg13g2_buf_4``
+and loaded with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - edge
+     - external delay
+     - left inside the block
+   * - ``adc_*`` in
+     - ``clk``
+     - west
+     - 3.75 ns
+     - 4.33 ns
+   * - ``stream_*`` out
+     - ``clk``
+     - east
+     - 4.2 ns
+     - 3.88 ns
+   * - ``ring_*`` in and out
+     - ``ring_clk``
+     - north
+     - 13 ns
+     - 20.08 ns
+   * - ``scan_*`` in and out, ``shift``
+     - both
+     - north
+     - 10 ns (25%)
+     - 29.75 ns
+
+The last column is the period less the external delay and the setup uncertainty. Each port meets a
+register at the edge, so the inside path is a buffer, a wire and a setup or clock-to-output time.
+
+Floorplan
+---------
+
+Partition
+^^^^^^^^^
+
+The partition outline is a rectangle near 1.6:1 with its long edges horizontal. Its macros form a
+strip along the south edge, flush with the core edge. All signal pins of these macros lie on one
+long edge, on Metal2 and Metal3, and each macro blocks Metal1 to Metal4. The two ``64x64`` macros stack
+at the west end and the capture pair stacks at the east end. In each stack both macros face north
+(mirrored about the x axis), and a channel of about 40 um under the upper macro holds the output
+registers and tie cells of the lower one. A single exit of about 70 um between the stacks carries the
+nets of both lower macros to the logic. The resampler sits against the coefficient stack and the
+capture logic against the capture stack. Signal pins are on the north edge, facing the top strip, in
+the order of the data flow.
+
+Starting utilization, counted as cells and macros over the core after scan replacement, is 52%. The
+first cut uses 340,000 um\ :sup:`2` of cells (19,000 cells at about 18 um\ :sup:`2` with scan flops) and
+191,600 um\ :sup:`2` of macros. The measured cell area of the first synthesis will replace the cell
+figure, and the outline will be rescaled at 1.6:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - first cut
+     - derivation
+   * - macro area
+     - 191,597 um\ :sup:`2`
+     - 2 x 784.48 x 64.36 + 2 x 236.80 x 191.34
+   * - core area
+     - 1,022,300 um\ :sup:`2`
+     - (340,000 + 191,597) / 0.52
+   * - core outline
+     - 1,280 x 800 um
+     - width sqrt(1.6 x area) = 1,279 um, height 799 um
+   * - strip length
+     - 1,121 um
+     - 784.48 + 70 exit + 236.80 + 30 of halos
+   * - spare along the south edge
+     - 159 um
+     - 1,280 - 1,121
+   * - coefficient stack height
+     - 169 um
+     - 2 x 64.36 + 40 channel
+   * - capture stack height
+     - 423 um
+     - 2 x 191.34 + 40 channel, leaving 377 um of rows above it
+
+The strip with its channels, exit and halos must fit within the long edge. It does so as long as the
+cell area is at least about 217,000 um\ :sup:`2` (about 12,000 cells), since a smaller core at 1.6:1
+would be shorter than 1,121 um. If it doesn't fit, the core grows at 1.6:1 and the lower utilization is
+recorded with its reason. The final outline will come from the partition floorplan run on the measured
+area, and that run's global route must show no overflow at the stack channels and the exit.
+
+Top
+^^^
+
+The four partitions stand in a row along the south part of the die, from ``u_channel0`` in the west to
+``u_channel3`` in the east, with plain channels of 30 um between them. The top-level logic forms a strip
+along the north edge over the whole row, and each partition connects straight up into it. The ADC
+registers sit at the west end of the strip, the estimator in the middle, and the power unit, the
+power-record macros and the stream registers at the east end. The power-record macros lie flush with
+the north edge, unrotated so that their pins face south, and west of the stream registers, which keeps
+the east end of the strip free for the stream pins. The ring node, the bridge and the scan ports sit
+at the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - first cut
+     - derivation
+   * - row width
+     - 5,210 um
+     - 4 x 1,280 + 3 x 30
+   * - strip height
+     - about 240 um
+     - 191.34 macro + 20 halo at its pins + 30 of rows for its registers and the buses
+   * - top core
+     - 5,210 x 1,040 um
+     - 800 + 240
+   * - strip utilization
+     - 33%
+     - (14,000 x 18 + 2 x 416.64 x 191.34) / (5,210 x 240)
+   * - stream pins
+     - 217 um of the east edge
+     - 129 pins at 1.68 um (four Metal3 tracks), within the strip's 240 um
+   * - ADC pins
+     - 82 um of the west edge
+     - 49 pins at 1.68 um
+
+The strip height is set by the power-record macros, not by the cell area. The top's 252,000
+um\ :sup:`2` of cells and 159,440 um\ :sup:`2` of macros would need only 152 um over the row at 52%. The
+low utilization leaves room for the bus buffers and the pipeline stages of the long buses. The top
+outline is a first cut that follows the partition outline, and the die adds the margin that the top
+floorplan sets for pins and supply taps. The final outline will come from the top floorplan run.
+
+Power grid and IR drop
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+     - grid
+     - supply pins
+   * - ``dpe_channel``
+     - Metal1 to Metal5
+     - Metal5 horizontal, TopMetal1 vertical
+     - TopMetal1
+   * - ``elkins_dpe``
+     - Metal1 to Metal5
+     - TopMetal1 vertical, TopMetal2 horizontal
+     - TopMetal2 taps
+
+In the partition, Metal5 straps cross the Metal4 supply pins of the macros (``VDD!``, ``VDDARRAY!``,
+``VSS!``), and ``VDDARRAY!`` joins VDD. Over the strip only Metal5 and TopMetal1 are available, so the
+channels under the upper macros and the exit are fed only by Metal5 straps and stay uncapped. The worst
+drop is expected there, beside the multipliers and the capture logic, where the worst congestion also
+lies.
+
+TopMetal1 inside a partition belongs to the partition, so over the partitions the top has only
+TopMetal2. The top joins each partition from TopMetal2 to its TopMetal1 pins and runs its TopMetal1
+straps only in the strip and in the channels between partitions. Each rail has six TopMetal2 taps, three
+on the north edge and three on the south edge, near one sixth, one half and five sixths of the die
+width. On the first-cut row these are near x = 868, 2,605 and 4,342 um, and the middle pair lines up
+with the channel between ``u_channel1`` and ``u_channel2``. These twelve points are the only supply
+sources of the top's sign-off. Strap widths and pitches will be set by the power-grid runs.
+
+Static drop scales with current. The limit of 2% per rail at 1.25 times the power-virus power is
+therefore 1.6% at the workload's power, and the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - share of 1.2 V
+     - drop
+   * - per rail at 1.25 times the workload power
+     - 2.0%
+     - 24.0 mV
+   * - per rail at the workload power
+     - 1.6%
+     - 19.2 mV
+   * - partition, from its TopMetal1 pins to its cells
+     - 0.8%
+     - 9.6 mV
+   * - top, from its taps to the partition pins and the top-level cells
+     - 0.8%
+     - 9.6 mV
+
+The workload is ``test=workload`` of the testbench. All four channels take uncorrelated full-scale noise,
+every resampler, equalizer and multiplier is busy, the estimator correlates back to back and every
+record macro is accessed each cycle. Hot spots are cleared with added straps and vias and by spreading
+clock buffers, and setup and hold are closed again afterward.
+
+Idle power
+----------
+
+With acquisition stopped and both clocks running, standard-cell power must be at most 15% of the
+standard-cell power of the workload. The idle activity comes from ``test=idle``, in which the ADC inputs
+keep switching, as a converter does while acquisition is stopped, and the ring is quiet. All root
+gates are then closed. The clock tree up to the gates and the flops on ungated clocks still take clock
+power, and the west-edge ADC registers, ``CYCLE``, the synchronizers and the ring node still switch.
+The stages behind the west-edge registers load only accepted samples. The figure is measured by a
+project script on the final netlist of each level.
+
+Figures still to come
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run that gives it
+   * - cell area of the partition and the top
+     - first synthesis of each level, after scan replacement
+   * - partition outline and utilization
+     - partition floorplan run on the measured area
+   * - top outline and tap coordinates
+     - top floorplan run
+   * - congestion at the stack channels and exit
+     - partition floorplan and global route
+   * - scan chain lengths
+     - scan insertion run of each level
+   * - ``FIGURE channel_samples_per_cycle``
+     - ``test=workload``
+   * - ``FIGURE update_latency_cycles``
+     - ``test=deskew``
+   * - static IR drop of each level
+     - sign-off of each level on the routed layout, with the workload's activity
+   * - idle standard-cell power ratio
+     - idle-power script of the project on the final netlists, with ``test=idle`` and ``test=workload``
+   * - skew between gated and ungated branches
+     - clock skew script of the project on the routed layout
+   * - ``EQ_TAPS``
+     - trial synthesis of the partition
