@@ -470,7 +470,9 @@ current delay d = 64 * integer + phase of T:
 ``EST_STATUS`` gives which rule applied, and ``EST_OFFSET`` and ``EST_DELAY`` the offset and the new delay.
 The new delay is written to T through ``dly_load`` only when ``est_apply`` is set and the record is not
 stale. A record is stale if its capture started less than 32 cycles after a delay update of any
-channel, or a delay update happened during its capture. A delay update is counted in the cycle in
+channel, or if a delay update happened after its capture started and before the pass that reads it
+has decided. A record captured during a pass therefore never repeats that pass's correction, and back
+to back passes apply a correction at most every third pass. A delay update is counted in the cycle in
 which the top drives ``dly_load``, or in which a partition acknowledges a ring write to one of its
 registers, and the capture start in the cycle in which the top drives ``cap_start``. A pass on a stale record completes, sets ``stale record`` and leaves every delay
 unchanged.

@@ -357,8 +357,10 @@ Capture abort (section *Capture and records*)
 
 Stale records (section *Skew estimator*)
    A record is stale if its capture started less than 32 cycles after a delay update of any channel,
-   or if an update came during its capture. A pass on a stale record completes and changes no delay,
-   so one correction is not applied twice. The top counts the 32 cycles from the cycle in which it
+   or if an update came after its capture started and before the pass that reads it has decided. A
+   pass on a stale record completes and changes no delay, so one correction is not applied twice. The
+   record captured during a pass ends before that pass's ``dly_load``, so the rule must reach past the
+   end of the capture to the reading pass. The top counts the 32 cycles from the cycle in which it
    drives ``dly_load``, or receives ``cfg_ack`` for a ring write to a channel register, to the cycle in
    which it drives ``cap_start``. A capture started 26 cycles after an update already holds only
    outputs of the new state. The new taps reach the first multiply stage within 6 cycles, that

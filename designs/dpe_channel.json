@@ -1,0 +1,81 @@
+{
+  "top": "dpe_channel",
+  "files": [
+    "rtl/channel_capture.sv",
+    "rtl/channel_coef_bank.sv",
+    "rtl/channel_delay_line.sv",
+    "rtl/channel_equalizer.sv",
+    "rtl/channel_regs.sv",
+    "rtl/channel_resampler.sv",
+    "rtl/clock_gate.sv",
+    "rtl/dpe_channel.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_512x16.sv",
+    "rtl/sram_64x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "elkins_dpe_tb",
+    "files": [
+      "rtl/adc_pipeline.sv",
+      "rtl/capture_control.sv",
+      "rtl/cdc_sync.sv",
+      "rtl/config_bus.sv",
+      "rtl/elkins_dpe.sv",
+      "rtl/energy_accumulator.sv",
+      "rtl/peak_interpolator.sv",
+      "rtl/power_record.sv",
+      "rtl/power_unit.sv",
+      "rtl/ring_bridge.sv",
+      "rtl/ring_node.sv",
+      "rtl/signed_multiplier.sv",
+      "rtl/skew_estimator.sv",
+      "rtl/sram_512x32.sv",
+      "rtl/top_regs.sv",
+      "model/dpe_model_pkg.sv",
+      "tb/dpe_bench_pkg.sv",
+      "tb/elkins_dpe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_channel0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dpe_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/dpe_channel/config.mk",
+    "sdc": [
+      "constraints/dpe_channel.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_channel_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

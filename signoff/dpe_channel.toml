@@ -1,0 +1,34 @@
+include = "signoff/dpe_channel.limits.toml"
+design = "designs/dpe_channel.json"
+patience = 4
+
+[files]
+synth = "build/dpe_channel/synth.v"
+odb = "build/dpe_channel/final.odb"
+gds = "build/dpe_channel/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpe_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpe_channel.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the top's synchronized reset is synchronized again inside the partition"
