@@ -161,6 +161,8 @@ module capture_control (
     end
   end
 
+  // an update after the capture but before the pass also marks the record, because the pass would apply an offset
+  // measured at the old delay to the new one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_ready <= 1'b0;
