@@ -473,8 +473,8 @@ stale. A record is stale if its capture started less than 32 cycles after a dela
 channel, or if a delay update happened after its capture started and before the pass that reads it
 has decided. A record captured during a pass therefore never repeats that pass's correction, and back
 to back passes apply a correction at most every third pass. A delay update is counted in the cycle in
-which the top drives ``dly_load``, or in which a partition acknowledges a ring write to one of its
-registers, and the capture start in the cycle in which the top drives ``cap_start``. A pass on a stale record completes, sets ``stale record`` and leaves every delay
+which the top drives ``dly_load``, or in which it sends a ring write request to a partition (whatever
+the status of that write), and the capture start in the cycle in which the top drives ``cap_start``. A pass on a stale record completes, sets ``stale record`` and leaves every delay
 unchanged.
 
 Update latency

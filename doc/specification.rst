@@ -361,8 +361,8 @@ Stale records (section *Skew estimator*)
    pass on a stale record completes and changes no delay, so one correction is not applied twice. The
    record captured during a pass ends before that pass's ``dly_load``, so the rule must reach past the
    end of the capture to the reading pass. The top counts the 32 cycles from the cycle in which it
-   drives ``dly_load``, or receives ``cfg_ack`` for a ring write to a channel register, to the cycle in
-   which it drives ``cap_start``. A capture started 26 cycles after an update already holds only
+   drives ``dly_load``, or sends a ring write request to a partition, to the cycle in which it drives
+   ``cap_start``. A capture started 26 cycles after an update already holds only
    outputs of the new state. The new taps reach the first multiply stage within 6 cycles, that
    sample leaves 10 cycles later, the 7 resampler and at most 5 equalizer history samples take 12
    more, and word 0 is taken 2 cycles after ``cap_start``. The window of 32 cycles leaves 6 to spare.

@@ -374,6 +374,16 @@ package dpe_model_pkg;
     return (e.off_peak ? EST_OFF_PEAK : 0) | (e.flat ? EST_FLAT : 0) | (e.clamped ? EST_CLAMPED : 0);
   endfunction
 
+  // an update makes a record stale from 31 cycles before its capture start until the pass decides
+  function automatic bit update_makes_stale(input int update_cycle, input int capture_start, input int decision);
+    return update_cycle > capture_start - STALE_WINDOW_CYCLES && update_cycle < decision;
+  endfunction
+
+  // with est_auto and est_apply and no other update, a pass is stale after an applied pass among the two before it
+  function automatic bit back_to_back_stale(input bit applied_one_before, input bit applied_two_before);
+    return applied_one_before || applied_two_before;
+  endfunction
+
   // register images of a delay
   function automatic int delay_register(input int delay);
     return ((delay & 63) << 4) | ((delay >> 6) & 15);

@@ -305,11 +305,11 @@ module elkins_dpe_tb;
   // delay updates that make a record stale
   int update_low[$];
   int update_high[$];
-  int capture_tail_slack = 16;
 
-  function automatic void note_update(input int low, input int high);
+  function automatic int note_update(input int low, input int high);
     update_low.push_back(low);
     update_high.push_back(high);
+    return update_low.size() - 1;
   endfunction
 
   // channel models with candidate switch points
@@ -337,6 +337,8 @@ module elkins_dpe_tb;
     int channel;
     int delay;
     int beat;
+    int last_beat;
+    int update_index;
   } switch_t;
 
   candidate_t cands[4][$];
@@ -489,6 +491,8 @@ module elkins_dpe_tb;
     int y;
     int expected;
     int lowest;
+    int first_beat;
+    int last_beat;
     bit same;
     if (channel_lost[c])
       return;
@@ -524,16 +528,25 @@ module elkins_dpe_tb;
     end
     max_candidates_seen = imax(max_candidates_seen, next.size());
 
-    // a switch is settled once every candidate agrees on it
+    // a switch is settled once every candidate agrees on its delay. A small step can leave the outputs
+    // equal for a few samples, so its beat is then known only as a range.
     same = next[0].inferred_delay >= 0;
-    foreach (next[i])
-      if (next[i].inferred_delay != next[0].inferred_delay || next[i].inferred_beat != next[0].inferred_beat)
+    first_beat = next[0].inferred_beat;
+    last_beat = next[0].inferred_beat;
+    foreach (next[i]) begin
+      if (next[i].inferred_delay != next[0].inferred_delay)
         same = 0;
+      first_beat = imin(first_beat, next[i].inferred_beat);
+      last_beat = imax(last_beat, next[i].inferred_beat);
+    end
     if (same) begin
-      log_switch(c, next[0].inferred_delay, next[0].inferred_beat);
-      foreach (next[i]) begin
-        next[i].inferred_delay = -1;
-        next[i].inferred_beat = -1;
+      log_switch(c, next[0].inferred_delay, first_beat, last_beat);
+      variants = next;
+      next.delete();
+      foreach (variants[i]) begin
+        variants[i].inferred_delay = -1;
+        variants[i].inferred_beat = -1;
+        add_candidate(next, variants[i]);
       end
     end
 
@@ -547,16 +560,21 @@ module elkins_dpe_tb;
     cands[c] = next;
   endfunction
 
-  function automatic void log_switch(input int c, input int delay, input int beat);
+  function automatic void log_switch(input int c, input int delay, input int beat, input int last_beat);
     switch_t entry;
     entry.channel = c;
     entry.delay = delay;
     entry.beat = beat;
+    entry.last_beat = last_beat;
+    // the dly_load reaches the first multiply stage 1 to 6 cycles after it leaves the top's register
+    entry.update_index = note_update(beat_cycle[beat] - MULTIPLY_TO_STREAM - 8, beat_cycle[last_beat] - MULTIPLY_TO_STREAM - 1);
     switch_log.push_back(entry);
     sh_delay[c] = delay;
-    // the dly_load reaches the first multiply stage 1 to 6 cycles after it leaves the top's register
-    note_update(beat_cycle[beat] - MULTIPLY_TO_STREAM - 8, beat_cycle[beat] - MULTIPLY_TO_STREAM - 1);
-    $display("NOTE %0.3f ns: channel %0d switched to delay %0d at beat %0d (cycle %0d)", $realtime, c, delay, beat, beat_cycle[beat]);
+    if (last_beat == beat)
+      $display("NOTE %0.3f ns: channel %0d switched to delay %0d at beat %0d (cycle %0d)", $realtime, c, delay, beat, beat_cycle[beat]);
+    else
+      $display("NOTE %0.3f ns: channel %0d switched to delay %0d at beat %0d to %0d (cycle %0d to %0d)", $realtime, c, delay,
+               beat, last_beat, beat_cycle[beat], beat_cycle[last_beat]);
   endfunction
 
   function automatic void start_acquisition();
@@ -757,9 +775,11 @@ module elkins_dpe_tb;
 
   // ring host
   int frame_start_clock = 0;
+  int frame_last_clock = 0;
   real frame_last_time = 0.0;
   bit ring_send_immediate = 0;
   int access_request_cycle = 0;
+  int access_last_cycle = 0;
   int access_response_cycle = 0;
 
   task automatic ring_send(input int bytes[6], input int count, input bit forwarded, input bit expect_response,
@@ -777,6 +797,7 @@ module elkins_dpe_tb;
       if (forwarded)
         forward_expect.push_back('{rcyc + FORWARD_DELAY, bytes[i]});
       last_cycle = rcyc;
+      frame_last_clock = cyc;
       frame_last_time = $realtime;
     end
     if (expect_response) begin
@@ -856,6 +877,7 @@ module elkins_dpe_tb;
       host_read_data = 0;
       ring_send(bytes, 6, 0, 1, 0, 0, last);
       access_request_cycle = frame_start_clock;
+      access_last_cycle = frame_last_clock;
       while (responses.size() == 0) begin
         @(negedge ring_clk);
         if (ring_reset_count != resets)
@@ -1001,7 +1023,7 @@ module elkins_dpe_tb;
       fail($sformatf("write of 0x%04x to target %0d offset 0x%03x returned status %0d", value, target, offset, status));
     if (c >= 0 && c < 4) begin
       channel_write_end(c);
-      note_update(access_request_cycle, access_response_cycle);
+      void'(note_update(access_last_cycle, access_response_cycle));
     end
     if (target == TARGET_TOP && offset == REG_EST_CFG)
       sh_est_cfg = value & 16'h000F;
@@ -1378,24 +1400,19 @@ module elkins_dpe_tb;
   int last_pass_alignment = -1;
   int last_stale_expected = STALE_ANY;
 
-  function automatic int stale_expectation(input int b);
-    int start_low;
-    int start_high;
-    int end_low;
-    int end_high;
+  // judged over every update, capture start and decision that the windows allow, without the pass's own dly_load
+  function automatic int stale_outcome(input int start_low, input int start_high, input int decide_low, input int decide_high,
+                                       input int exclude);
     bit sure;
     bit maybe;
-    // word 0 leaves the stream 2 to 12 cycles after cap_start
-    start_low = beat_cycle[b] - 12;
-    start_high = beat_cycle[b] - 2;
-    end_low = beat_cycle[b + RECORD_WORDS - 1] - 12;
-    end_high = beat_cycle[b + RECORD_WORDS - 1] + capture_tail_slack;
     sure = 0;
     maybe = 0;
     foreach (update_low[i]) begin
-      if (update_low[i] > start_high - STALE_WINDOW_CYCLES && update_high[i] <= end_low)
+      if (i == exclude)
+        continue;
+      if (update_makes_stale(update_low[i], start_high, decide_low) && update_makes_stale(update_high[i], start_high, decide_low))
         sure = 1;
-      else if (!(update_high[i] <= start_low - STALE_WINDOW_CYCLES || update_low[i] > end_high))
+      else if (imax(update_low[i], start_low - STALE_WINDOW_CYCLES + 1) <= imin(update_high[i], decide_high - 1))
         maybe = 1;
     end
     if (sure)
@@ -1403,6 +1420,12 @@ module elkins_dpe_tb;
     if (maybe)
       return STALE_ANY;
     return STALE_NO;
+  endfunction
+
+  // the decision follows word 511 of the pass and comes before its dly_load, which the update latency bounds
+  function automatic int stale_expectation(input int b, input int start_event, input int exclude);
+    // word 0 leaves the stream 2 to 12 cycles after cap_start
+    return stale_outcome(beat_cycle[b] - 12, beat_cycle[b] - 2, start_event + 1, start_event + UPDATE_LATENCY_LIMIT - 1, exclude);
   endfunction
 
   // sliding E, P, L over every window of the stream history
@@ -1462,33 +1485,54 @@ module elkins_dpe_tb;
     int time_value;
     correlation_t corr;
     int found[$];
+    int windows[$];
     int stale;
     int start;
     int latency;
+    int earliest;
     int n;
-    bit seen;
+    int own;
+    int own_update;
     read_pass(status_value, offset, delay, time_value, corr);
     applied = status_value[4];
+    start = cycle_from_counter(time_value);
+    check(start >= pass_request_cycle && start <= cyc,
+          $sformatf("EST_TIME points at cycle %0d, outside the pass (%0d..%0d)", start, pass_request_cycle, cyc));
+
+    // the record was written before the pass read it
     n = beat_cycle.size();
-    correlation_alignments(reference, target, corr, 0, n, found);
+    correlation_alignments(reference, target, corr, 0, n, windows);
+    foreach (windows[i])
+      if (beat_cycle[windows[i] + RECORD_WORDS - 1] < start)
+        found.push_back(windows[i]);
+    est = estimate(corr, prior);
     if (found.size() == 0) begin
-      fail($sformatf("pass E %0d P %0d L %0d (reference %0d, target %0d) matches no 512-beat window of the stream",
-                     corr.early, corr.prompt, corr.late, reference, target));
-      est = estimate(corr, prior);
+      fail($sformatf("pass E %0d P %0d L %0d (reference %0d, target %0d) matches no 512-beat window of the stream before cycle %0d",
+                     corr.early, corr.prompt, corr.late, reference, target, start));
       return;
     end
-    est = estimate(corr, prior);
     check(offset == (est.offset & 16'hFFFF), $sformatf("EST_OFFSET is 0x%04x, expected %0d", offset, est.offset));
     check(delay == est.new_delay, $sformatf("EST_DELAY is %0d, expected %0d (delay before %0d, offset %0d)",
                                             delay, est.new_delay, prior, est.offset));
     check((status_value & 7) == estimate_status_bits(est),
           $sformatf("EST_STATUS rule bits are %0d, expected %0d (E %0d P %0d L %0d)", status_value & 7,
                     estimate_status_bits(est), corr.early, corr.prompt, corr.late));
+
+    // the switch of this pass, if the stream shows one
+    own = -1;
+    foreach (switch_log[i])
+      if (own < 0 && switch_log[i].channel == target && beat_cycle[switch_log[i].last_beat] > start)
+        own = i;
+    own_update = -1;
+    if (own >= 0 && applied && switch_log[own].delay == est.new_delay
+        && beat_cycle[switch_log[own].beat] - MULTIPLY_TO_STREAM - start <= UPDATE_LATENCY_LIMIT)
+      own_update = switch_log[own].update_index;
+
     stale = expect_stale;
     if (stale == STALE_ANY) begin
-      stale = stale_expectation(found[0]);
+      stale = stale_expectation(found[0], start, own_update);
       foreach (found[i])
-        if (stale_expectation(found[i]) != stale)
+        if (stale_expectation(found[i], start, own_update) != stale)
           stale = STALE_ANY;
     end
     last_pass_alignment = found[0];
@@ -1497,31 +1541,33 @@ module elkins_dpe_tb;
       check(status_value[3] == stale, $sformatf("EST_STATUS stale bit is %0d, expected %0d", status_value[3], stale));
     check(applied == (apply && !status_value[3]),
           $sformatf("EST_STATUS applied bit is %0d (apply %0d, stale %0d)", applied, apply, status_value[3]));
-
-    start = cycle_from_counter(time_value);
-    check(start >= pass_request_cycle && start <= cyc,
-          $sformatf("EST_TIME points at cycle %0d, outside the pass (%0d..%0d)", start, pass_request_cycle, cyc));
+    if (own >= 0 && !applied)
+      check(beat_cycle[switch_log[own].beat] - MULTIPLY_TO_STREAM - start > UPDATE_LATENCY_LIMIT,
+            $sformatf("channel %0d switched to delay %0d right after a pass that was not applied", target, switch_log[own].delay));
 
     // the delay switch and the update latency
     if (applied && est.new_delay != prior && monitor_running) begin
-      seen = 0;
-      foreach (switch_log[i]) begin
-        if (switch_log[i].channel == target && beat_cycle[switch_log[i].beat] > start && !seen) begin
-          seen = 1;
-          check(switch_log[i].delay == est.new_delay,
-                $sformatf("channel %0d switched to delay %0d, EST_DELAY is %0d", target, switch_log[i].delay, est.new_delay));
-          latency = beat_cycle[switch_log[i].beat] - MULTIPLY_TO_STREAM - start;
-          $display("NOTE update latency %0d cycles (start cycle %0d, first sample with the new taps leaves in cycle %0d)",
-                   latency, start, beat_cycle[switch_log[i].beat]);
-          check(latency > 0 && latency <= UPDATE_LATENCY_LIMIT,
-                $sformatf("update latency is %0d cycles, the limit is %0d", latency, UPDATE_LATENCY_LIMIT));
-          max_update_latency = imax(max_update_latency, latency);
-          last_update_latency = latency;
-          latency_samples++;
-        end
+      if (own < 0) begin
+        fail($sformatf("applied pass with delay %0d never showed on channel %0d", est.new_delay, target));
+      end else begin
+        check(switch_log[own].delay == est.new_delay,
+              $sformatf("channel %0d switched to delay %0d, EST_DELAY is %0d", target, switch_log[own].delay, est.new_delay));
+        earliest = beat_cycle[switch_log[own].beat] - MULTIPLY_TO_STREAM - start;
+        latency = beat_cycle[switch_log[own].last_beat] - MULTIPLY_TO_STREAM - start;
+        $display("NOTE update latency %0d to %0d cycles (start cycle %0d, first sample with the new taps leaves in cycle %0d to %0d)",
+                 earliest, latency, start, beat_cycle[switch_log[own].beat], beat_cycle[switch_log[own].last_beat]);
+        check(latency > 0 && earliest <= UPDATE_LATENCY_LIMIT,
+              $sformatf("update latency is %0d to %0d cycles, the limit is %0d", earliest, latency, UPDATE_LATENCY_LIMIT));
+        // a range of switch beats gives the figure only its lower bound
+        max_update_latency = imax(max_update_latency, earliest);
+        last_update_latency = latency;
+        latency_samples++;
       end
-      check(seen, $sformatf("applied pass with delay %0d never showed on channel %0d", est.new_delay, target));
     end
+
+    // a dly_load that leaves the delay as it was shows nowhere on the stream
+    if (applied && own_update < 0)
+      void'(note_update(start + 1, start + UPDATE_LATENCY_LIMIT - 1));
     if (applied)
       sh_delay[target] = est.new_delay;
     reg_expect(TARGET_CHANNEL0 + target, REG_DELAY, delay_register(applied ? est.new_delay : prior));
@@ -1867,6 +1913,38 @@ module elkins_dpe_tb;
     return 0;
   endfunction
 
+  // passes of an est_auto burst, each seen through EST_STATUS and EST_TIME
+  int burst_status[$];
+  int burst_start[$];
+  int burst_last_count = 0;
+
+  function automatic void burst_record(input int status_value, input int time_value);
+    int count;
+    count = (status_value >> 8) & 255;
+    if (count == burst_last_count)
+      return;
+    check(count == ((burst_last_count + 1) & 255),
+          $sformatf("pass count went from %0d to %0d between two reads of EST_STATUS", burst_last_count, count));
+    burst_last_count = count;
+    burst_status.push_back(status_value);
+    burst_start.push_back(cycle_from_counter(time_value));
+  endfunction
+
+  // the time is taken only between two status reads of the same pass
+  task automatic collect_passes(input int until_cycle);
+    int status_value;
+    int again;
+    int time_value;
+    reg_read(TARGET_TOP, REG_EST_STATUS, status_value);
+    do begin
+      reg_read(TARGET_TOP, REG_EST_TIME, time_value);
+      reg_read(TARGET_TOP, REG_EST_STATUS, again);
+      if (((again ^ status_value) & 16'hFF00) == 0)
+        burst_record(again, time_value);
+      status_value = again;
+    end while (cyc < until_cycle);
+  endtask
+
   // deskew with the fixture
   task automatic test_deskew();
     estimate_t est;
@@ -1881,10 +1959,25 @@ module elkins_dpe_tb;
     int start;
     int last_switch;
     int late_switches;
-    int late_beat;
+    int late_cycle;
     int expected1;
     int expected3;
     int auto_before;
+    int request;
+    int value;
+    int burst_begin;
+    int burst_end;
+    bit fresh_start;
+    int stale;
+    int pass_of[int];
+    int last_applied;
+    int applied_count;
+    int settle_switch;
+    int settle_pass;
+    int applied_after_settle;
+    int latency;
+    int earliest;
+    bit mapped;
     common_setup();
     load_fraction_phases(0, 0, 0);
     load_fraction_phases(2, 0, 0);
@@ -1921,49 +2014,165 @@ module elkins_dpe_tb;
     reg_write(TARGET_CHANNEL0 + 2, REG_DELAY, delay_register(sh_delay[2]));
     wait_record_ready();
     run_pass(0, 1, 1, STALE_YES, est, applied);
-    check(!applied, "a stale record was applied");
+    check(!applied, "a record with an update during its capture was applied");
+
+    // so does an update after the capture that comes before the pass
+    command(CMD_CAP_ONCE);
+    wait_record_ready();
+    reg_write(TARGET_CHANNEL0 + 3, REG_DELAY, delay_register(sh_delay[3]));
+    run_pass(0, 1, 1, STALE_YES, est, applied);
+    check(!applied, "a record with an update between its capture and the pass was applied");
+
+    // and a ring write to any channel register while the pass reads the record
+    command(CMD_CAP_ONCE);
+    wait_record_ready();
+    prior = sh_delay[1];
+    command(CMD_EST_ONCE);
+    request = access_request_cycle;
+    last_pass_request = request;
+    pass_count++;
+    reg_write(TARGET_CHANNEL0 + 0, REG_COEF + 8 * 40 + 5, rnd(-3000, 3000) & 16'hFFFF);
+    reg_read(TARGET_TOP, REG_STATUS, value);
+    check((value & STATUS_EST_BUSY) != 0, "the pass ended before the coefficient write was answered");
+    poll_register(TARGET_TOP, REG_EST_STATUS, 16'hFF00, (pass_count & 255) << 8, 4000, seen);
+    wait_cycles(60);
+    check_pass(0, 1, prior, 1, STALE_YES, request, est, applied);
+    check(!applied, "a record with an update during its pass was applied");
+
+    // the next record is fresh again
+    controlled_pass(0, 1, 1, STALE_NO, est, applied);
+    check(applied && iabs(sh_delay[1] - expected1) <= 3, "the pass after the stale ones was not applied at the settled delay");
 
     // back-to-back passes on channel 3
     infer_allowed[1] = 0;
     reg_write(TARGET_TOP, REG_EST_CFG, (3 << 2) | 0);
     infer_allowed[3] = 1;
-    capture_tail_slack = 700;
     auto_first_switch = switch_log.size();
     prior = sh_delay[3];
     auto_before = prior;
     auto_cycles = 26000;
+    reg_read(TARGET_TOP, REG_EST_STATUS, value);
+    pass_count = (value >> 8) & 255;
+    burst_last_count = pass_count;
+    burst_status.delete();
+    burst_start.delete();
     set_ctrl(CTRL_ACQ_RUN | CTRL_CAP_AUTO | CTRL_EST_AUTO | CTRL_EST_APPLY);
-    wait_cycles(auto_cycles);
-    late_beat = beat_cycle.size() - (auto_cycles / 3);
+    burst_begin = access_last_cycle;
+    fresh_start = 1;
+    foreach (update_high[i])
+      if (update_high[i] > burst_begin - STALE_WINDOW_CYCLES)
+        fresh_start = 0;
+    collect_passes(burst_begin + auto_cycles);
+    burst_end = cyc;
+    late_cycle = burst_end - auto_cycles / 3;
     set_ctrl(CTRL_ACQ_RUN | CTRL_EST_APPLY);
+    collect_passes(cyc + 1400);
     poll_register(TARGET_TOP, REG_STATUS, STATUS_EST_BUSY | STATUS_CAPTURE_ACTIVE, 0, 3000, seen);
+    collect_passes(cyc);
     wait_cycles(80);
+    pass_count = burst_last_count;
+    check(burst_status.size() >= 30, $sformatf("only %0d passes ran in the burst of %0d cycles", burst_status.size(), auto_cycles));
 
-    // every switch must follow from some record and the delay before it
+    // each pass is applied unless stale, starts a record after the one before, and is stale exactly when
+    // one of the two passes before it was applied
+    last_applied = -3;
+    applied_count = 0;
+    foreach (burst_status[k]) begin
+      check(burst_status[k][4] == !burst_status[k][3],
+            $sformatf("burst pass %0d: EST_STATUS 0x%04x, applied must be the opposite of stale", k, burst_status[k]));
+      if (k > 0)
+        check(burst_start[k] - burst_start[k - 1] >= RECORD_WORDS,
+              $sformatf("burst pass %0d started %0d cycles after the one before", k, burst_start[k] - burst_start[k - 1]));
+      if (k < 2) begin
+        stale = fresh_start ? STALE_NO : STALE_ANY;
+        if (k == 1 && burst_status[0][4])
+          stale = STALE_YES;
+      end else begin
+        stale = back_to_back_stale(burst_status[k - 1][4], burst_status[k - 2][4]) ? STALE_YES : STALE_NO;
+      end
+      if (stale != STALE_ANY)
+        check(burst_status[k][3] == stale,
+              $sformatf("burst pass %0d (start cycle %0d): stale bit %0d, expected %0d", k, burst_start[k], burst_status[k][3], stale));
+      if (burst_status[k][4]) begin
+        check(k - last_applied >= 3, $sformatf("burst passes %0d and %0d were both applied", last_applied, k));
+        last_applied = k;
+        applied_count++;
+      end
+    end
+
+    // every switch follows an applied pass within the update latency and from some record
     previous = prior;
     last_switch = -1;
     late_switches = 0;
+    settle_switch = -1;
     for (int i = auto_first_switch; i < switch_log.size(); i++) begin
       if (switch_log[i].channel != 3)
         continue;
       check(switch_explained(0, 3, previous, switch_log[i].delay, switch_log[i].beat - 4000, switch_log[i].beat - RECORD_WORDS),
             $sformatf("channel 3 switched from delay %0d to %0d, which no record explains", previous, switch_log[i].delay));
-      if (switch_log[i].beat >= late_beat) begin
+      mapped = 0;
+      for (int k = burst_start.size() - 1; k >= 0 && !mapped; k--) begin
+        if (burst_start[k] < beat_cycle[switch_log[i].last_beat] - MULTIPLY_TO_STREAM) begin
+          mapped = 1;
+          pass_of[i] = k;
+          earliest = beat_cycle[switch_log[i].beat] - MULTIPLY_TO_STREAM - burst_start[k];
+          latency = beat_cycle[switch_log[i].last_beat] - MULTIPLY_TO_STREAM - burst_start[k];
+          check(burst_status[k][4] && earliest <= UPDATE_LATENCY_LIMIT,
+                $sformatf("channel 3 switched to delay %0d %0d cycles after burst pass %0d (EST_STATUS 0x%04x)",
+                          switch_log[i].delay, latency, k, burst_status[k]));
+          max_update_latency = imax(max_update_latency, earliest);
+        end
+      end
+      check(mapped, $sformatf("channel 3 switched to delay %0d before any pass of the burst", switch_log[i].delay));
+      if (beat_cycle[switch_log[i].beat] >= late_cycle) begin
         late_switches++;
         check(iabs(switch_log[i].delay - previous) <= 2,
               $sformatf("channel 3 still moves from %0d to %0d late in the burst", previous, switch_log[i].delay));
       end
+      if (settle_switch >= 0)
+        check(iabs(switch_log[i].delay - previous) <= 2 && iabs(switch_log[i].delay - expected3) <= 3,
+              $sformatf("channel 3 left the settled delay %0d for %0d", previous, switch_log[i].delay));
+      if (iabs(switch_log[i].delay - expected3) > 3)
+        settle_switch = -1;
+      else if (settle_switch < 0)
+        settle_switch = i;
       previous = switch_log[i].delay;
       last_switch = i;
     end
-    $display("NOTE back-to-back passes: channel 3 moved from %0d to %0d, %0d small moves late in the burst",
-             prior, sh_delay[3], late_switches);
+
+    // applied passes that left the delay as it was count as updates too, apart from the last, which check_pass notes
+    for (int k = 0; k + 1 < burst_status.size(); k++) begin
+      mapped = 0;
+      foreach (pass_of[i])
+        if (pass_of[i] == k)
+          mapped = 1;
+      if (burst_status[k][4] && !mapped)
+        void'(note_update(burst_start[k] + 1, burst_start[k] + UPDATE_LATENCY_LIMIT - 1));
+    end
+
+    // the delay settles and stays settled while the burst goes on
+    settle_pass = -1;
+    if (settle_switch >= 0 && pass_of.exists(settle_switch))
+      settle_pass = pass_of[settle_switch];
+    applied_after_settle = 0;
+    if (settle_pass >= 0)
+      for (int k = settle_pass + 1; k < burst_status.size(); k++)
+        if (burst_status[k][4] && burst_start[k] < burst_end)
+          applied_after_settle++;
+    $display("NOTE back-to-back passes: %0d passes, %0d applied; channel 3 moved from %0d to %0d, settled after pass %0d, then %0d applied passes, %0d small moves late in the burst",
+             burst_status.size(), applied_count, prior, sh_delay[3], settle_pass, applied_after_settle, late_switches);
+    check(settle_switch >= 0, $sformatf("channel 3 never settled within 3 of delay %0d", expected3));
+    check(settle_switch >= 0 && beat_cycle[switch_log[settle_switch].beat] < late_cycle,
+          "channel 3 settled only in the last third of the burst");
+    check(applied_after_settle >= 4, $sformatf("only %0d applied passes after channel 3 settled", applied_after_settle));
     check(iabs(sh_delay[3] - expected3) <= 3,
           $sformatf("channel 3 settled at delay %0d, the fixture skew gives %0d", sh_delay[3], expected3));
 
     // the last pass starts from the delay in force at its start event
     reg_read(TARGET_TOP, REG_EST_TIME, time_value);
     start = cycle_from_counter(time_value);
+    check(burst_start.size() > 0 && start == burst_start[burst_start.size() - 1],
+          $sformatf("EST_TIME of the last pass is cycle %0d, the burst saw its start in another cycle", start));
     if (last_switch >= 0 && beat_cycle[switch_log[last_switch].beat] > start) begin
       previous = auto_before;
       for (int i = auto_first_switch; i < last_switch; i++)
@@ -1973,7 +2182,8 @@ module elkins_dpe_tb;
     end else begin
       prior = sh_delay[3];
     end
-    check_pass(0, 3, prior, 1, STALE_ANY, cyc - auto_cycles - 4000, est, applied);
+    check_pass(0, 3, prior, 1, STALE_ANY, burst_begin, est, applied);
+    check(last_stale_expected != STALE_ANY, "the stale bit of the last pass of the burst was not judged");
     set_ctrl(0);
     wait_drain();
     check(latency_samples > 0, "no update latency was measured");
@@ -2252,7 +2462,16 @@ module elkins_dpe_tb;
     int time_value;
     int low;
     int high;
+    int start;
+    int stale;
+    int stale_count;
+    int fresh_count;
+    int capture_request;
+    int write_low;
+    int write_high;
     int taps[8];
+    write_low = 0;
+    write_high = 0;
     for (int k = 0; k < 8; k++)
       taps[k] = bank[0][0][k];
     load_phase(2, 0, taps);
@@ -2270,13 +2489,17 @@ module elkins_dpe_tb;
     reg_read(TARGET_TOP, REG_EST_TIME, time_value);
     calibration += cycle_from_counter(time_value) - last_pass_request;
 
-    // flat passes reload the same phase, so the stream does not change
+    // flat passes reload the same phase, so the stream does not change. A write that is acknowledged
+    // before the pass decides makes its record stale, so only writes after the decision meet the reload.
     stim_kind[2] = STIM_ZERO;
     low = NEVER;
     high = -NEVER;
+    stale_count = 0;
+    fresh_count = 0;
     phase = sh_delay[2] & 63;
-    for (int j = 0; j < 24; j++) begin
+    for (int j = 0; j < 32; j++) begin
       command(CMD_CAP_ONCE);
+      capture_request = access_last_cycle;
       wait_record_ready();
       command(CMD_EST_ONCE);
       request = access_request_cycle;
@@ -2293,12 +2516,30 @@ module elkins_dpe_tb;
                         status, value, bank[2][phase][tap] & 16'hFFFF));
       end else begin
         reg_write(TARGET_CHANNEL0 + 2, REG_COEF + phase * 8 + tap, bank[2][phase][tap] & 16'hFFFF);
+        write_low = access_last_cycle;
+        write_high = access_response_cycle;
       end
       low = imin(low, access_request_cycle - request - calibration);
       high = imax(high, access_request_cycle - request - calibration);
-      poll_register(TARGET_TOP, REG_EST_STATUS, 16'hFF1F, ((pass_count & 255) << 8) | EST_FLAT | EST_APPLIED, 4000, seen);
+      poll_register(TARGET_TOP, REG_EST_STATUS, 16'hFF00, (pass_count & 255) << 8, 4000, seen);
+      reg_read(TARGET_TOP, REG_EST_TIME, time_value);
+      start = cycle_from_counter(time_value);
+      stale = stale_outcome(capture_request, request, start + 1, start + UPDATE_LATENCY_LIMIT - 1, -1);
+      check((seen & 7) == EST_FLAT, $sformatf("coefficient sweep pass %0d: EST_STATUS 0x%04x is not flat", j, seen));
+      if (stale != STALE_ANY)
+        check(seen[3] == stale, $sformatf("coefficient sweep pass %0d: stale bit %0d, expected %0d (write %0d..%0d, start event %0d)",
+                                          j, seen[3], stale, j % 2 ? write_low : 0, j % 2 ? write_high : 0, start));
+      check(seen[4] == !seen[3], $sformatf("coefficient sweep pass %0d: EST_STATUS 0x%04x, applied must be the opposite of stale", j, seen));
+      if (seen[4])
+        void'(note_update(start + 1, start + UPDATE_LATENCY_LIMIT - 1));
+      if (j % 2 == 1 && seen[4])
+        fresh_count++;
+      if (j % 2 == 1 && !seen[4])
+        stale_count++;
     end
-    $display("NOTE coefficient accesses started %0d to %0d cycles from the expected reload", low, high);
+    $display("NOTE coefficient accesses started %0d to %0d cycles from the expected reload; writes: %0d with a reload, %0d before the decision",
+             low, high, fresh_count, stale_count);
+    check(fresh_count >= 4, $sformatf("only %0d coefficient writes met a reload", fresh_count));
     for (int k = 0; k < 8; k++)
       reg_expect(TARGET_CHANNEL0 + 2, REG_COEF + phase * 8 + k, bank[2][phase][k]);
     set_ctrl(0);
@@ -2318,9 +2559,11 @@ module elkins_dpe_tb;
     int seen;
     int request;
     int phase_list[3];
+    int near_delay[10];
     int first;
     estimate_t est;
     bit applied;
+    near_delay = '{12'h003, 12'h005, 12'h011, 12'h021, 12'h041, 12'h081, 12'h101, 12'h401, 12'h801, 12'hC01};
     common_setup();
     check_reset_values();
 
@@ -2397,6 +2640,11 @@ module elkins_dpe_tb;
       check_decode(TARGET_CHANNEL0 + c, 12'h600);
       check_decode(TARGET_CHANNEL0 + c, 12'hFFF);
     end
+
+    // offsets one bit away from DELAY leave the delay that the estimator starts from alone
+    foreach (near_delay[i])
+      for (int c = 0; c < 4; c++)
+        reg_status(1, TARGET_CHANNEL0 + c, near_delay[i], delay_register(MAX_DELAY - 7 * c), STATUS_DECODE);
     check_decode(TARGET_POWER0, 12'h400);
     check_decode(TARGET_POWER1, 12'hFFF);
     for (int target = 7; target < 15; target++) begin
@@ -2462,6 +2710,16 @@ module elkins_dpe_tb;
     poll_register(TARGET_TOP, REG_EST_STATUS, 16'hFF00, (pass_count & 255) << 8, 4000, seen);
     reg_expect(TARGET_CHANNEL0, REG_RECORD + 100, record_value_before);
     check_pass(0, 1, sh_delay[1], 0, STALE_NO, request, est, applied);
+
+    // the other channels as targets
+    for (int target = 0; target < 4; target++) begin
+      if (target == 1)
+        continue;
+      reg_write(TARGET_TOP, REG_EST_CFG, (target << 2) | (target == 0 ? 1 : 0));
+      controlled_pass(target == 0 ? 1 : 0, target, 0, STALE_NO, est, applied);
+    end
+    reg_write(TARGET_TOP, REG_EST_CFG, EST_CFG_RESET);
+    reg_read(TARGET_CHANNEL0, REG_RECORD + 100, record_value_before);
 
     // a power record read while a capture writes it is BUSY; the channel read bank stays readable
     first = beat_cycle.size();
@@ -2919,6 +3177,42 @@ module elkins_dpe_tb;
     // the bank survives, the reset phase is loaded at the start
     set_ctrl(CTRL_ACQ_RUN);
     wait_cycles(500);
+    set_ctrl(0);
+    wait_drain();
+
+    // scan_mode holds every reset released, so an rst_n pulse under it clears nothing, even when scan_mode
+    // falls in the cycle after rst_n rises
+    reg_write(TARGET_TOP, REG_EST_CFG, 16'h0009);
+    set_ctrl(CTRL_EST_APPLY | CTRL_REC_HOLD);
+    for (int c = 0; c < 4; c++) begin
+      reg_write(TARGET_CHANNEL0 + c, REG_DELAY, delay_register(64 * (c + 2)));
+      reg_write(TARGET_CHANNEL0 + c, REG_EQ_TAP + 1, 1000 + c);
+    end
+    wait_cycles(20);
+    avoid_edges(1);
+    scan_mode = 1'b1;
+    wait_cycles(4);
+    avoid_edges(1);
+    rst_n = 1'b0;
+    #(RESET_MIN_NS + 0.01);
+    avoid_edges(1);
+    rst_n = 1'b1;
+    @(posedge clk);
+    #1;
+    scan_mode = 1'b0;
+    wait_cycles(8);
+    reg_expect(TARGET_RING, 0, 0);
+    reg_expect(TARGET_TOP, REG_CTRL, CTRL_EST_APPLY | CTRL_REC_HOLD);
+    reg_expect(TARGET_TOP, REG_EST_CFG, 16'h0009);
+    reg_read(TARGET_TOP, REG_CYCLE, value);
+    check(cycle_from_counter(value) >= access_request_cycle && cycle_from_counter(value) <= access_response_cycle,
+          $sformatf("CYCLE reads %0d after an rst_n pulse under scan_mode, so it restarted", value));
+    for (int c = 0; c < 4; c++) begin
+      reg_expect(TARGET_CHANNEL0 + c, REG_DELAY, delay_register(sh_delay[c]));
+      reg_expect(TARGET_CHANNEL0 + c, REG_EQ_TAP + 1, 1000 + c);
+    end
+    set_ctrl(CTRL_ACQ_RUN);
+    wait_cycles(400);
     set_ctrl(0);
     wait_drain();
   endtask
