@@ -1,0 +1,174 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+export PROJECT_ROOT := $(CURDIR)
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export TMPDIR := /tmp
+
+# Every run is held to eight threads.
+NUM_CORES := 8
+
+LEVELS := dpe_channel elkins_dpe
+
+BUILD_DIR_dpe_channel ?= build/dpe_channel
+BUILD_DIR_elkins_dpe ?= build/elkins_dpe
+DESIGN_JSON_dpe_channel ?= designs/dpe_channel.json
+DESIGN_JSON_elkins_dpe ?= designs/elkins_dpe.json
+
+design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON_$(1))")).get("$(2)") or []))' 2>/dev/null)
+design_files = $(addprefix $(PROJECT_ROOT)/,$(call design_key,$(1),files))
+design_includes = $(addprefix $(PROJECT_ROOT)/,$(call design_key,$(1),inc))
+
+results = $(BUILD_DIR_$(1))/results/ihp-sg13g2/$(1)/base
+platform = $(BUILD_DIR_$(1))/platform
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(PROJECT_ROOT)/$(BUILD_DIR_$(1)) \
+  PLATFORM_DIR=$(PROJECT_ROOT)/$(call platform,$(1)) \
+  DESIGN_FILES="$(call design_files,$(1))" \
+  VERILOG_INCLUDE_DIRS="$(call design_includes,$(1))" \
+  NUM_CORES=$(NUM_CORES)
+
+# own stage: level, script, database written
+define stage
+	@echo "== $(1): $(3)"
+	@start=$$(date +%s); \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/$(2).tcl RUN_LOG_NAME_STEM=$(3); \
+	test -s $(call results,$(1))/$(3).odb; \
+	echo "$(3) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR_$(1))/stage_times.txt
+endef
+
+stage_inputs = flow/$(1)/config.mk flow/scripts/load.tcl constraints/$(1).flow.sdc constraints/common.sdc
+
+.PHONY: help
+help:
+	@echo "make synth-LEVEL early-LEVEL                     LEVEL: $(LEVELS)"
+	@echo "make floorplan-dpe_channel scan-dpe_channel macros-dpe_channel pins-dpe_channel pdn-dpe_channel"
+	@echo "     global_place-dpe_channel scan_chains-dpe_channel place-dpe_channel check-floorplan-dpe_channel"
+	@echo "     cts-dpe_channel global_route-dpe_channel route-dpe_channel final-dpe_channel"
+	@echo "make ci, make signoff"
+
+# synthesis, both levels
+define synthesis_rules
+
+$(call platform,$(1))/make_tracks.tcl: flow/platform/make_tracks.tcl flow/platform/fastroute.tcl
+	rm -rf $(call platform,$(1))
+	mkdir -p $(call platform,$(1))
+	for entry in $(FLOW_HOME)/platforms/ihp-sg13g2/*; do ln -s $$$$entry $(call platform,$(1))/; done
+	rm $(call platform,$(1))/make_tracks.tcl $(call platform,$(1))/fastroute.tcl
+	cp flow/platform/make_tracks.tcl flow/platform/fastroute.tcl $(call platform,$(1))/
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD_DIR_$(1))/synth.v
+
+$(BUILD_DIR_$(1))/synth.v: $(DESIGN_JSON_$(1)) $$(call design_key,$(1),files) flow/$(1)/config.mk flow/synth.tcl \
+    constraints/$(1).flow.sdc constraints/common.sdc | $(call platform,$(1))/make_tracks.tcl
+	@echo "== $(1): synthesis"
+	@mkdir -p $(BUILD_DIR_$(1))
+	rm -f $(call results,$(1))/1_2_yosys.v
+	@start=$$$$(date +%s); \
+	$$(call orfs,$(1)) $(PROJECT_ROOT)/$(call results,$(1))/1_2_yosys.v; \
+	echo "1_synth $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD_DIR_$(1))/stage_times.txt
+	cp $(call results,$(1))/1_2_yosys.v $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+# partition stages
+define partition_rules
+
+$(call results,$(1))/1_synth.odb: $(BUILD_DIR_$(1))/synth.v
+	$$(call orfs,$(1)) synth
+
+.PHONY: floorplan-$(1) scan-$(1) macros-$(1) pins-$(1) pdn-$(1)
+floorplan-$(1): $(call results,$(1))/2_1_floorplan.odb
+scan-$(1): $(call results,$(1))/2_2_scan.odb
+macros-$(1): $(call results,$(1))/2_3_macros.odb
+pins-$(1): $(call results,$(1))/2_4_pins.odb
+pdn-$(1): $(call results,$(1))/2_5_pdn.odb
+
+$(call results,$(1))/2_1_floorplan.odb: $(call results,$(1))/1_synth.odb flow/scripts/floorplan.tcl $(call stage_inputs,$(1))
+	$$(call stage,$(1),floorplan,2_1_floorplan)
+$(call results,$(1))/2_2_scan.odb: $(call results,$(1))/2_1_floorplan.odb flow/scripts/scan_replace.tcl $(call stage_inputs,$(1))
+	$$(call stage,$(1),scan_replace,2_2_scan)
+$(call results,$(1))/2_3_macros.odb: $(call results,$(1))/2_2_scan.odb flow/scripts/macro_place.tcl $(call stage_inputs,$(1))
+	$$(call stage,$(1),macro_place,2_3_macros)
+$(call results,$(1))/2_4_pins.odb: $(call results,$(1))/2_3_macros.odb flow/scripts/pin_place.tcl $(call stage_inputs,$(1))
+	$$(call stage,$(1),pin_place,2_4_pins)
+$(call results,$(1))/2_5_pdn.odb: $(call results,$(1))/2_4_pins.odb flow/scripts/pdn.tcl $(call stage_inputs,$(1))
+	$$(call stage,$(1),pdn,2_5_pdn)
+
+.PHONY: global_place-$(1) scan_chains-$(1) place-$(1)
+global_place-$(1): $(call results,$(1))/3_1_global_place.odb
+scan_chains-$(1): $(call results,$(1))/3_2_scan_chains.odb
+place-$(1): $(BUILD_DIR_$(1))/place.odb
+
+$(call results,$(1))/3_1_global_place.odb: $(call results,$(1))/2_5_pdn.odb flow/scripts/global_place.tcl $(call stage_inputs,$(1))
+	$$(call stage,$(1),global_place,3_1_global_place)
+$(call results,$(1))/3_2_scan_chains.odb: $(call results,$(1))/3_1_global_place.odb flow/scripts/scan_chains.tcl $(call stage_inputs,$(1))
+	$$(call stage,$(1),scan_chains,3_2_scan_chains)
+$(call results,$(1))/3_3_place.odb: $(call results,$(1))/3_2_scan_chains.odb flow/scripts/detail_place.tcl $(call stage_inputs,$(1))
+	$$(call stage,$(1),detail_place,3_3_place)
+$(BUILD_DIR_$(1))/place.odb: $(call results,$(1))/3_3_place.odb
+	cp $$< $$@
+
+.PHONY: cts-$(1) global_route-$(1) route-$(1) final-$(1)
+cts-$(1): $(call results,$(1))/4_cts.odb
+global_route-$(1): $(call results,$(1))/5_1_global_route.odb
+route-$(1): $(call results,$(1))/5_2_route.odb
+final-$(1): $(BUILD_DIR_$(1))/final.odb $(BUILD_DIR_$(1))/final.gds
+
+$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_3_place.odb flow/scripts/cts.tcl $(call stage_inputs,$(1))
+	$$(call stage,$(1),cts,4_cts)
+$(call results,$(1))/5_1_global_route.odb: $(call results,$(1))/4_cts.odb flow/scripts/global_route.tcl $(call stage_inputs,$(1))
+	$$(call stage,$(1),global_route,5_1_global_route)
+$(call results,$(1))/5_2_route.odb: $(call results,$(1))/5_1_global_route.odb flow/scripts/detail_route.tcl $(call stage_inputs,$(1))
+	$$(call stage,$(1),detail_route,5_2_route)
+$(call results,$(1))/6_final.odb: $(call results,$(1))/5_2_route.odb flow/scripts/final.tcl $(call stage_inputs,$(1))
+	$$(call stage,$(1),final,6_final)
+
+$(BUILD_DIR_$(1))/final.odb: $(call results,$(1))/6_final.odb
+	cp $$< $$@
+$(BUILD_DIR_$(1))/final.gds: $(call results,$(1))/6_final.odb
+	$$(call orfs,$(1)) do-gds
+	cp $(call results,$(1))/6_final.gds $$@
+
+# floorplan and scan targets on the placed database, or on CHECK_ODB
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $$(if $$(CHECK_ODB),,$(call results,$(1))/3_3_place.odb)
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$$(abspath $$(or $$(CHECK_ODB),$(call results,$(1))/3_3_place.odb))
+
+.PHONY: early-$(1)
+early-$(1): $(BUILD_DIR_$(1))/place.odb
+	signoff run signoff/$(1).toml --early $(BUILD_DIR_$(1))/place.odb
+endef
+
+$(eval $(call partition_rules,dpe_channel))
+
+# the top is judged early on its netlist until it is placed
+.PHONY: early-elkins_dpe
+early-elkins_dpe: $(BUILD_DIR_elkins_dpe)/synth.v
+	signoff run signoff/elkins_dpe.toml --early $(BUILD_DIR_elkins_dpe)/synth.v
+
+# continuous integration: the sources, the partition through placement, the
+# floorplan and scan check, and the constraints of both levels
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+.PHONY: signoff
+signoff: final-dpe_channel
+	signoff run signoff/dpe_channel.toml
+
+.PHONY: clean-dpe_channel clean-elkins_dpe
+clean-dpe_channel:
+	rm -rf $(BUILD_DIR_dpe_channel)
+clean-elkins_dpe:
+	rm -rf $(BUILD_DIR_elkins_dpe)
+
+# the top's own stages
+-include flow/elkins_dpe/rules.mk

@@ -1,0 +1,79 @@
+export DESIGN_NAME = elkins_dpe
+export PLATFORM = ihp-sg13g2
+
+export VERILOG_FILES = $(DESIGN_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/elkins_dpe.flow.sdc
+
+# memories and partitions
+# The channel partition is a black box, timed by the views written from its
+# own database in one session per corner.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+VIEWS_DIR = $(PROJECT_ROOT)/build/dpe_channel/views
+export SYNTH_BLACKBOXES = dpe_channel
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(VIEWS_DIR)/dpe_channel.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+                        $(VIEWS_DIR)/dpe_channel_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                        $(VIEWS_DIR)/dpe_channel_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+                       $(VIEWS_DIR)/dpe_channel_typ.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export CLOCK_GATE_MIN_REGISTERS = 8
+export SCAN_ENABLE_PORT = scan_en
+
+# floorplan
+# STRIP_ROWS sets the height of the top's strip above the partition row, and
+# STREAM_SPACE the width left east of the record macros for the stream
+# registers.
+export PARTITION = dpe_channel
+export PARTITION_CHANNEL = 30
+export STRIP_ROWS = 64
+export CORE_MARGIN = 10
+export REMOVE_ABC_BUFFERS = 1
+export TIE_SEPARATION = 0
+export PARTITION_CHAINS = 4
+export RECORD_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+export STREAM_SPACE = 150
+export RECORD_GAP = 20
+export RECORD_HALO_X = 10
+export RECORD_HALO_SOUTH = 20
+
+# pins
+export SIDE_PIN_LAYER = Metal3
+export SIDE_PIN_PITCH = 1.68
+export NORTH_PIN_LAYER = Metal4
+export NORTH_PIN_PITCH = 1.92
+export WEST_PINS = adc_valid adc_data0* adc_data1* adc_data2* adc_data3*
+export EAST_PINS = stream_valid stream_data*
+export NORTH_PINS = scan_in* rst_n clk ring_rst_n ring_clk ring_in_valid ring_in_data* \
+  ring_out_valid ring_out_data* scan_en scan_mode scan_out*
+
+# power grid
+export PDN_TOPMETAL1_WIDTH = 4.0
+export PDN_TOPMETAL1_SPACING = 4.0
+export PDN_TOPMETAL1_PER_PARTITION = 16
+export PDN_TOPMETAL2_WIDTH = 8.0
+export PDN_TOPMETAL2_SPACING = 10.0
+export PDN_TOPMETAL2_PITCH = 40
+export PDN_TOPMETAL2_EDGE = 2.0
+export PDN_MACRO_METAL5_WIDTH = 1.6
+export PDN_MACRO_METAL5_PITCH = 15.12
+
+# placement
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PLACE_DENSITY = 0.70
+export SETUP_SLACK_MARGIN = 0.05

@@ -1,0 +1,134 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+load_stage 2_3_pdn
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc microns { value } {
+  return [ord::dbu_to_microns $value]
+}
+
+# centre of the pins of one instance or of the ports whose names match
+proc pin_centre { block inst pattern } {
+  set xs {}
+  set ys {}
+  if { $inst eq "" } {
+    foreach bterm [$block getBTerms] {
+      if { [string match $pattern [$bterm getName]] } {
+        set box [$bterm getBBox]
+        lappend xs [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+        lappend ys [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      }
+    }
+  } else {
+    foreach iterm [$inst getITerms] {
+      if { [string match $pattern [[$iterm getMTerm] getName]] } {
+        set box [$iterm getBBox]
+        lappend xs [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+        lappend ys [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      }
+    }
+  }
+  if { ![llength $xs] } {
+    error "no pin matches $pattern"
+  }
+  set x_sum [tcl::mathfunc::double [expr [join $xs +]]]
+  set y_sum [tcl::mathfunc::double [expr [join $ys +]]]
+  return [list [expr { $x_sum / [llength $xs] }] [expr { $y_sum / [llength $ys] }]]
+}
+
+# pipeline registers of the long buses
+# Wire length alone leaves the placer free to put the stages of a chain of
+# registers anywhere along it, and it tends to stack them at one end, which
+# leaves one long hop. Each bus stage is therefore fixed at its share of the
+# way for global placement, one bit a row, and legalized later with the rest.
+set row_height 3.78
+set core [$block getCoreArea]
+set strip_bottom 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(PARTITION) } {
+    set strip_bottom [expr { max($strip_bottom, [microns [[$inst getBBox] yMax]]) }]
+  }
+}
+set stage_bottom [expr { $strip_bottom + 2 * $row_height }]
+
+# Register names keep the bus and the bit, as in u_power_unit.bus1_data[17],
+# with the brackets escaped in the database.
+proc place_stage { block bus width sources targets fraction bottom { spread 0.0 } } {
+  set placed 0
+  foreach inst [$block getInsts] {
+    set name [string map [list \\ ""] [$inst getName]]
+    if { [string first "$bus\[" $name] != 0 || ![regexp {^[^\[]*\[(\d+)\]\$_DFF} $name -> bit] } {
+      continue
+    }
+    set lane [expr { $bit / $width }]
+    lassign [lindex $sources $lane] x0 y0
+    lassign [lindex $targets $lane] x1 y1
+    set x [expr { $x0 + $fraction * ($x1 - $x0) + ($lane - 1.5) * $spread }]
+    set y [expr { $bottom + ($bit % $width) * 3.78 }]
+    $inst setLocation [ord::microns_to_dbu [expr { round($x / 0.48) * 0.48 }]] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+    incr placed
+  }
+  if { !$placed } {
+    error "no register of $bus"
+  }
+  return $placed
+}
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(PARTITION) } {
+    lappend partitions [list $inst [microns [[$inst getBBox] xMin]]]
+  }
+}
+set partitions [lmap entry [lsort -real -index 1 $partitions] { lindex $entry 0 }]
+set record_west [microns [$core xMax]]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(RECORD_SRAM) } {
+    set record_west [expr { min($record_west, [microns [[$inst getBBox] xMin]]) }]
+  }
+}
+
+# ADC samples: west-edge registers, two bus stages, partition input register
+set adc [pin_centre $block "" adc_*]
+set sources [lrepeat 4 $adc]
+set targets [lmap inst $partitions { pin_centre $block $inst in_data* }]
+set count [place_stage $block u_adc_pipeline.bus_data 12 $sources $targets [expr { 1 / 3.0 }] $stage_bottom]
+incr count [place_stage $block u_adc_pipeline.channel_data 12 $sources $targets [expr { 2 / 3.0 }] $stage_bottom]
+
+# Channel outputs: partition output register, top input register and two bus
+# stages to the power multipliers, which sit west of the record macros.
+set sources [lmap inst $partitions { pin_centre $block $inst out_data* }]
+set targets [lrepeat 4 [list $record_west $stage_bottom]]
+incr count [place_stage $block u_power_unit.input_data 16 $sources $targets [expr { 1 / 3.0 }] $stage_bottom]
+incr count [place_stage $block u_power_unit.bus1_data 16 $sources $targets [expr { 2 / 3.0 }] $stage_bottom]
+
+# Record reads: the estimator's input registers stand in the middle of the
+# strip beside its multipliers, so that the channel select and the first
+# multiply stage stay local.
+set sources [lmap inst $partitions { pin_centre $block $inst rec_data* }]
+set middle [list [expr { [microns [expr { ([$core xMin] + [$core xMax]) / 2 }]] }] $stage_bottom]
+set targets [lrepeat 4 $middle]
+incr count [place_stage $block u_skew_estimator.record_data 16 $sources $targets 1.0 $stage_bottom 20.0]
+puts "$count bus registers placed along their buses"
+
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
+  -pad_left 1 -pad_right 1
+
+# the bus registers are legalized with the other cells
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "FIRM" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# supplies of the new cells
+global_connect
+
+save_stage 3_1_global_place

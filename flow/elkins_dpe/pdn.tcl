@@ -1,0 +1,113 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+load_stage 2_2_scan
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set core_height [ord::dbu_to_microns [$core dy]]
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# TopMetal1 inside a partition is the partition's own, so the vertical
+# TopMetal1 straps stop at the partitions and feed only the strip and the
+# channels. Their pitch divides the partition pitch, which puts one VDD and
+# VSS pair in the middle of every channel. The horizontal TopMetal2 straps
+# cross the whole die, and the pitch is stretched so that a VDD and VSS pair
+# lies along both the south and the north core edge, where the taps are.
+set partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq $::env(PARTITION) } {
+    lappend partitions [list $inst [ord::dbu_to_microns [[$inst getBBox] xMin]]]
+  }
+}
+set partitions [lmap entry [lsort -real -index 1 $partitions] { lindex $entry 0 }]
+set west_box [[lindex $partitions 0] getBBox]
+set next_box [[lindex $partitions 1] getBBox]
+set partition_pitch [ord::dbu_to_microns [expr { [$next_box xMin] - [$west_box xMin] }]]
+set channel_middle [ord::dbu_to_microns [expr { ([$west_box xMax] + [$next_box xMin]) / 2 }]]
+set topmetal1_width $::env(PDN_TOPMETAL1_WIDTH)
+set topmetal1_spacing $::env(PDN_TOPMETAL1_SPACING)
+set topmetal1_pitch [expr { round($partition_pitch / $::env(PDN_TOPMETAL1_PER_PARTITION) * 200) / 200.0 }]
+set topmetal1_offset [expr { $channel_middle - $core_x - $topmetal1_width - $topmetal1_spacing / 2.0 }]
+set topmetal1_offset [expr { $topmetal1_offset - floor($topmetal1_offset / $topmetal1_pitch) * $topmetal1_pitch }]
+
+set topmetal2_width $::env(PDN_TOPMETAL2_WIDTH)
+set topmetal2_spacing $::env(PDN_TOPMETAL2_SPACING)
+set topmetal2_edge $::env(PDN_TOPMETAL2_EDGE)
+set pair [expr { 2 * $topmetal2_width + $topmetal2_spacing }]
+set span [expr { $core_height - 2 * $topmetal2_edge - $pair }]
+set topmetal2_count [expr { max(1, round($span / $::env(PDN_TOPMETAL2_PITCH))) }]
+set topmetal2_pitch [expr { floor($span / $topmetal2_count * 200) / 200.0 }]
+puts [format "TopMetal1 straps %.2f um wide at %.2f um, TopMetal2 straps %.2f um wide at %.3f um" \
+  $topmetal1_width $topmetal1_pitch $topmetal2_width $topmetal2_pitch]
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -spacing $topmetal1_spacing \
+  -pitch $topmetal1_pitch -offset $topmetal1_offset
+add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -spacing $topmetal2_spacing \
+  -pitch $topmetal2_pitch -offset $topmetal2_edge
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# partitions
+# Their supply pins are TopMetal1 straps, joined by vias from the TopMetal2
+# straps that cross them.
+define_pdn_grid -name partition -macro -cells $::env(PARTITION) -voltage_domains CORE
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# record macros
+# Their supplies run upright on Metal4, so Metal5 straps cross every supply
+# pin and rise to the TopMetal1 straps.
+define_pdn_grid -name record -macro -cells $::env(RECORD_SRAM) -voltage_domains CORE \
+  -halo [list $::env(RECORD_HALO_X) $::env(RECORD_HALO_X)]
+add_pdn_stripe -grid record -layer Metal5 -width $::env(PDN_MACRO_METAL5_WIDTH) \
+  -pitch $::env(PDN_MACRO_METAL5_PITCH) -offset [expr { $::env(PDN_MACRO_METAL5_PITCH) / 2.0 }]
+add_pdn_connect -grid record -layers {Metal4 Metal5}
+add_pdn_connect -grid record -layers {Metal5 TopMetal1}
+
+pdngen
+
+# supply taps
+# Each rail is fed at three points on its TopMetal2 strap along the south
+# core edge and three on its strap along the north core edge, near one sixth,
+# one half and five sixths of the die width.
+set die_width [ord::dbu_to_microns [$die dx]]
+set taps [open $::env(RESULTS_DIR)/supply_taps.txt w]
+foreach name {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2" } {
+        lappend straps [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]] \
+          [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+      }
+    }
+  }
+  set straps [lsort -real -index 0 $straps]
+  foreach strap [list [lindex $straps 0] [lindex $straps end]] {
+    lassign $strap y0 y1 x0 x1
+    set y [expr { ($y0 + $y1) / 2.0 }]
+    foreach fraction {1 3 5} {
+      set x [expr { round($die_width * $fraction / 6.0 / 0.48) * 0.48 }]
+      if { $x < $x0 || $x > $x1 } {
+        error "tap of $name at $x is off its TopMetal2 strap"
+      }
+      puts $taps [format "%s TopMetal2 %.2f %.3f" $name $x $y]
+    }
+  }
+}
+close $taps
+puts [exec cat $::env(RESULTS_DIR)/supply_taps.txt]
+
+save_stage 2_3_pdn

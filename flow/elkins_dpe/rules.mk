@@ -1,0 +1,92 @@
+TOP_THREADS := 6
+TOP_RESULTS := $(call results,elkins_dpe)
+TOP_PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# partition views
+# The views are written from the newest routed or placed partition database,
+# unless DPE_CHANNEL_ABSTRACT_SOURCE names one.
+VIEWS_DIR := build/dpe_channel/views
+DPE_CHANNEL_RESULTS ?= $(call results,dpe_channel) build/flowdev/real_dpe_channel/results/ihp-sg13g2/dpe_channel/base
+DPE_CHANNEL_ABSTRACT_SOURCE ?= $(firstword $(shell ls -t $(BUILD_DIR_dpe_channel)/final.odb $(foreach dir,$(DPE_CHANNEL_RESULTS),\
+  $(dir)/6_final.odb $(dir)/5_2_route.odb $(dir)/3_3_place.odb) 2>/dev/null))
+DPE_CHANNEL_VIEWS := $(VIEWS_DIR)/dpe_channel.lef $(VIEWS_DIR)/dpe_channel_slow.lib \
+  $(VIEWS_DIR)/dpe_channel_typ.lib $(VIEWS_DIR)/dpe_channel_fast.lib
+
+view_libs_slow = $(TOP_PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_LIBS)/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+view_libs_typ = $(TOP_PLATFORM_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(SRAM_LIBS)/RM_IHPSG13_1P_512x16_c2_bm_bist_typ_1p20V_25C.lib
+view_libs_fast = $(TOP_PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(SRAM_LIBS)/RM_IHPSG13_1P_512x16_c2_bm_bist_fast_1p32V_m55C.lib
+
+# view session: corner, outputs
+define view_session
+	@mkdir -p $(VIEWS_DIR)
+	cd $(PROJECT_ROOT) && VIEW_CORNER=$(1) VIEW_LIB_FILES="$(view_libs_$(1))" \
+	  VIEW_SOURCE=$(abspath $(DPE_CHANNEL_ABSTRACT_SOURCE)) $(2) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  openroad -no_splash -no_init -threads $(TOP_THREADS) -exit flow/elkins_dpe/views.tcl \
+	  2>&1 | tee $(VIEWS_DIR)/$(3).log
+endef
+
+.PHONY: views-dpe_channel
+views-dpe_channel: $(DPE_CHANNEL_VIEWS)
+
+$(VIEWS_DIR)/dpe_channel_%.lib: $(DPE_CHANNEL_ABSTRACT_SOURCE) flow/elkins_dpe/views.tcl flow/elkins_dpe/views.sdc
+	@test -n "$(DPE_CHANNEL_ABSTRACT_SOURCE)" || { echo "no routed or placed dpe_channel database"; exit 1; }
+	$(call view_session,$*,VIEW_LIB=$(abspath $@),dpe_channel_$*)
+	test -s $@
+
+$(VIEWS_DIR)/dpe_channel.lef: $(DPE_CHANNEL_ABSTRACT_SOURCE) flow/elkins_dpe/views.tcl flow/elkins_dpe/views.sdc
+	@test -n "$(DPE_CHANNEL_ABSTRACT_SOURCE)" || { echo "no routed or placed dpe_channel database"; exit 1; }
+	$(call view_session,typ,VIEW_LEF=$(abspath $@),dpe_channel_lef)
+	test -s $@
+
+# synthesis
+$(BUILD_DIR_elkins_dpe)/synth.v: $(DPE_CHANNEL_VIEWS)
+$(BUILD_DIR_elkins_dpe)/synth.v: NUM_CORES := $(TOP_THREADS)
+
+# own stage of the top: script, database written
+top_stage_inputs = flow/elkins_dpe/config.mk flow/scripts/load.tcl constraints/elkins_dpe.flow.sdc constraints/common.sdc
+
+define top_stage
+	@echo "== elkins_dpe: $(2)"
+	@start=$$(date +%s); \
+	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2); \
+	test -s $(TOP_RESULTS)/$(2).odb; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR_elkins_dpe)/stage_times.txt
+endef
+
+$(TOP_RESULTS)/1_synth.odb: $(BUILD_DIR_elkins_dpe)/synth.v
+	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) synth
+
+.PHONY: floorplan-elkins_dpe scan-elkins_dpe pdn-elkins_dpe
+floorplan-elkins_dpe: $(TOP_RESULTS)/2_1_floorplan.odb
+scan-elkins_dpe: $(TOP_RESULTS)/2_2_scan.odb
+pdn-elkins_dpe: $(TOP_RESULTS)/2_3_pdn.odb
+
+$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/elkins_dpe/floorplan.tcl $(top_stage_inputs)
+	$(call top_stage,flow/elkins_dpe/floorplan.tcl,2_1_floorplan)
+$(TOP_RESULTS)/2_2_scan.odb: $(TOP_RESULTS)/2_1_floorplan.odb flow/scripts/scan_replace.tcl $(top_stage_inputs)
+	$(call top_stage,flow/scripts/scan_replace.tcl,2_2_scan)
+$(TOP_RESULTS)/2_3_pdn.odb: $(TOP_RESULTS)/2_2_scan.odb flow/elkins_dpe/pdn.tcl $(top_stage_inputs)
+	$(call top_stage,flow/elkins_dpe/pdn.tcl,2_3_pdn)
+
+.PHONY: global_place-elkins_dpe
+global_place-elkins_dpe: $(TOP_RESULTS)/3_1_global_place.odb
+
+$(TOP_RESULTS)/3_1_global_place.odb: $(TOP_RESULTS)/2_3_pdn.odb flow/elkins_dpe/global_place.tcl $(top_stage_inputs)
+	$(call top_stage,flow/elkins_dpe/global_place.tcl,3_1_global_place)
+
+.PHONY: scan_chains-elkins_dpe place-elkins_dpe
+scan_chains-elkins_dpe: $(TOP_RESULTS)/3_2_scan_chains.odb
+place-elkins_dpe: $(TOP_RESULTS)/3_3_place.odb
+
+$(TOP_RESULTS)/3_2_scan_chains.odb: $(TOP_RESULTS)/3_1_global_place.odb flow/elkins_dpe/scan_chains.tcl $(top_stage_inputs)
+	$(call top_stage,flow/elkins_dpe/scan_chains.tcl,3_2_scan_chains)
+$(TOP_RESULTS)/3_3_place.odb: $(TOP_RESULTS)/3_2_scan_chains.odb flow/elkins_dpe/detail_place.tcl $(top_stage_inputs)
+	$(call top_stage,flow/elkins_dpe/detail_place.tcl,3_3_place)

@@ -1,0 +1,47 @@
+# One corner's libraries only: with several loaded, write_timing_model gives
+# every view the slow corner's clock-to-output.
+set corner $::env(VIEW_CORNER)
+foreach library $::env(VIEW_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(VIEW_SOURCE)
+read_sdc $::env(PROJECT_ROOT)/flow/elkins_dpe/views.sdc
+
+# parasitics of the source stage
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    set routed 1
+    break
+  }
+}
+if { $routed } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# A built tree is timed as propagated, so the model's arcs include the
+# partition's clock insertion delay.
+set clock_tree 0
+foreach inst [$block getInsts] {
+  if { [string match clkbuf* [$inst getName]] } {
+    set clock_tree 1
+    break
+  }
+}
+if { $clock_tree } {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+puts "views of [file tail $::env(VIEW_SOURCE)] at $corner: routed $routed, clock tree $clock_tree"
+
+if { [info exists ::env(VIEW_LIB)] } {
+  write_timing_model -library_name dpe_channel_$corner -cell_name dpe_channel $::env(VIEW_LIB)
+}
+if { [info exists ::env(VIEW_LEF)] } {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}

@@ -1,0 +1,24 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+load_stage 5_1_global_route 1
+
+# filler cells ahead of the router
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+source $::env(PLATFORM_DIR)/fastroute.tcl
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# antennas left by the router
+# The fillers make room for diodes beside the failing pins, and only the
+# nets that the diodes touch are routed again.
+if { [check_antennas] } {
+  remove_fillers
+  repair_antennas -iterations 3
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas
+}
+
+save_stage 5_2_route
