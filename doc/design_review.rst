@@ -31,7 +31,7 @@ fix. The plan was fixed as stated, and each fix is part of the *Elkins-DPE speci
      - high
      - Valid-qualified stages, ``in_valid`` forced low and the pipeline drained before the datapath gate
        closes, and a separate register gate opened by accesses, ``est_busy`` and reloads.
-     - ``test=stopstart``, ``test=deskew_edges``
+     - ``test=stop_start``, ``test=deskew_edges``
    * - R3
      - ``ring_rst_n`` pulses while a read is pending in the main domain. The late acknowledge of that read
        is taken as the end of the next write, which was never performed.
@@ -44,9 +44,10 @@ fix. The plan was fixed as stated, and each fix is part of the *Elkins-DPE speci
        route out. The first-cut strip (1,258 um) also leaves 22 um of a 1,280 um core for every halo
        and exit.
      - high
-     - Both pairs stack with a channel of about 40 um under the upper macro and one exit of about 70 um
-       between the stacks, which gives a strip of about 1,120 um. The rescale rule counts channels,
-       exit and halos.
+     - Both pairs stack with a channel under the upper macro and an exit between the stacks, and the
+       rescale rule counts channels, exit and halos. The planned 40 um channel and 70 um exit overflowed
+       in global routing at the coefficient stack, so that channel is 80 um and the stacks sit at the
+       two ends of the core, which leaves about 175 um of exit.
      - partition floorplan and global route, no overflow at the stack channels and exit
    * - R5
      - In the workload the estimator reads all read banks each cycle and each power-record macro is
@@ -93,8 +94,11 @@ was again fixed as stated.
      - A capture that overlaps a delay update still shows the old skew. The estimator corrects the same
        skew again, so each correction is applied twice and the delay oscillates.
      - high
-     - The stale-record rule. A pass on a record captured during or less than 32 cycles after an update
-       changes no delay.
+     - The stale-record rule. A pass changes no delay if its record's capture began less than 32 cycles
+       after an update, or an update came after the capture began and before the pass decided. The
+       first form of the rule ended at the end of the capture, and ``test=deskew`` showed the delay
+       still swinging between 640 and 768, because the record captured during a pass ends before that
+       pass's ``dly_load``.
      - ``test=deskew``, ``test=deskew_edges``
    * - 2
      - A capture that ends during an estimator pass or a host read swaps the banks under it, so the pass
@@ -109,7 +113,7 @@ was again fixed as stated.
      - medium
      - Histories and the delay line are cleared when an acquisition starts, and samples left in the
        delay line do not hold the datapath gate open.
-     - ``test=stopstart``
+     - ``test=stop_start``
    * - 4
      - The ring has no flow control, so a response collides with traffic passing the node.
      - high
@@ -129,7 +133,7 @@ was again fixed as stated.
      - medium
      - The capture is aborted once the pipeline has drained, with no swap and the incomplete status
        set, and the next capture starts at word 0.
-     - ``test=capture``, ``test=stopstart``
+     - ``test=capture``, ``test=stop_start``
 
 The resets are also tested at their minimum length, alone and together, by ``test=reset_main``,
 ``test=reset_ring`` and ``test=reset_both``, and the idle power target is measured with ``test=idle``.
