@@ -53,7 +53,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=deskew",
+      "+test=deskew_edges",
+      "+test=ring",
+      "+test=capture",
+      "+test=stop_start",
+      "+test=reload",
+      "+test=energy",
+      "+test=reset_main",
+      "+test=reset_ring",
+      "+test=reset_both"
     ],
     "instance": "dut.u_channel0"
   },

@@ -579,9 +579,14 @@ The partition outline is a rectangle near 1.6:1 with its long edges horizontal. 
 strip along the south edge, flush with the core edge. All signal pins of these macros lie on one
 long edge, on Metal2 and Metal3, and each macro blocks Metal1 to Metal4. The two ``64x64`` macros stack
 at the west end and the capture pair stacks at the east end. In each stack both macros face north
-(mirrored about the x axis), and a channel of about 40 um under the upper macro holds the output
-registers and tie cells of the lower one. A single exit of about 70 um between the stacks carries the
-nets of both lower macros to the logic. The resampler sits against the coefficient stack and the
+(mirrored about the x axis), and a channel under the upper macro holds the output registers and
+tie cells of the lower one. The channel is 80 um in the coefficient stack and 40 um in the capture
+stack. The lower coefficient macro has about 200 nets, and no vertical layer crosses a macro, so they
+all run along its channel to the exit. A 40 um channel gives about 130 tracks for them and overflowed
+in global routing. The stacks sit flush with the west and east ends of the core, so the exit between
+them takes the whole spare width (at least 70 um) and carries the nets of both lower macros to the
+logic. Soft blockages keep the placer's cells out of the channels, and a buffer at each channel mouth
+keeps the router from taking a net straight across a macro. The resampler sits against the coefficient stack and the
 capture logic against the capture stack. Signal pins are on the north edge, facing the top strip, in
 the order of the data flow.
 
@@ -621,8 +626,35 @@ figure, and the outline will be rescaled at 1.6:1.
 The strip with its channels, exit and halos must fit within the long edge. It does so as long as the
 cell area is at least about 217,000 um\ :sup:`2` (about 12,000 cells), since a smaller core at 1.6:1
 would be shorter than 1,121 um. If it doesn't fit, the core grows at 1.6:1 and the lower utilization is
-recorded with its reason. The final outline will come from the partition floorplan run on the measured
-area, and that run's global route must show no overflow at the stack channels and the exit.
+recorded with its reason.
+
+The first synthesis at two equalizer taps gave 296,850 um\ :sup:`2` of cells after scan replacement,
+which sets the built outline below (run record *Partition first pass*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - built
+     - derivation
+   * - core area
+     - 941,000 um\ :sup:`2`
+     - (296,850 + 191,597) / 0.52
+   * - core outline
+     - 1,226.4 x 767.3 um
+     - 1.60:1, on the row and track grid
+   * - utilization at the floorplan
+     - 51.9%
+     - cells after scan replacement and macros over the core
+   * - coefficient channel
+     - 83.1 um
+     - 80 um set, measured between the macros
+   * - capture channel
+     - 43.0 um
+     - 40 um set, measured between the macros
+   * - exit between the stacks
+     - 174.8 um
+     - 1,226.4 less both stacks and their halos
 
 Top
 ^^^

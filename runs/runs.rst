@@ -1,0 +1,50 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner in ``func`` with 250 ps of
+uncertainty and 5% OCV, hold at the fast corner. Overflow is the global router's total, DRC the
+detailed router's markers, area the placed standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial synthesis
+     - dpe_channel
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 255,660 logic
+     - trial_synthesis.rst
+   * - coefficient channel 40 um
+     - dpe_channel
+     - global route
+     - 
+     - 
+     - 
+     - 706
+     - 
+     - 
+     - partition_first_pass.rst
+   * - first full pass
+     - dpe_channel
+     - GDS
+     - +0.012 (global route)
+     - 0.00
+     - -0.03 (own extraction)
+     - 0
+     - 0
+     - 309,012 placed
+     - partition_first_pass.rst
