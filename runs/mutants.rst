@@ -27,7 +27,8 @@ part-select write, which came back from synthesis as a select at a negative offs
 every coefficient write were lost. The mask is now a shift. That run also found the stale-record rule
 too narrow (``test=deskew``), and the bench was held to the wider rule before the counts above.
 
-None of the survivors can be told apart at the ports:
+Reading the RTL, none of the survivors can be told apart at the ports. This rests on that reading,
+not on a proof:
 
 - Top 21 ORs ``scan_mode`` into the reset input of ``u_channel2``'s synchronizer. That input is the
   top synchronizer's output, which is already forced high whenever ``scan_mode`` is high.
