@@ -35,3 +35,30 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released through their own two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds every reset released while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.request", "u_ring_bridge.ack", "u_ring_bridge.main_idle", "u_main_reset.sync_stage2"]
+reason = "request and acknowledge of the four-phase handshake, the main side's idle flag, and the main domain's reset state for the ring side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.payload_write", "u_ring_bridge.payload_target", "u_ring_bridge.payload_offset", "u_ring_bridge.payload_wdata", "u_ring_bridge.request_tag"]
+reason = "the ring side loads the payload and tag before it raises the request and holds them until the acknowledge, and the main side samples them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.result_rdata", "u_ring_bridge.result_status", "u_ring_bridge.access_tag"]
+reason = "the main side holds the result and the returned tag from before it raises the acknowledge until the request falls, and the ring side takes them only once the synchronized acknowledge is seen"

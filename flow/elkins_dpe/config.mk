@@ -62,18 +62,22 @@ export NORTH_PINS = scan_in* rst_n clk ring_rst_n ring_clk ring_in_valid ring_in
   ring_out_valid ring_out_data* scan_en scan_mode scan_out*
 
 # power grid
+# The outermost TopMetal2 straps stand PDN_TOPMETAL2_EDGE from the core edge,
+# far enough in that the southern pair crosses the partitions' supply pins.
 export PDN_TOPMETAL1_WIDTH = 4.0
 export PDN_TOPMETAL1_SPACING = 4.0
 export PDN_TOPMETAL1_PER_PARTITION = 16
 export PDN_TOPMETAL2_WIDTH = 8.0
 export PDN_TOPMETAL2_SPACING = 10.0
 export PDN_TOPMETAL2_PITCH = 40
-export PDN_TOPMETAL2_EDGE = 2.0
+export PDN_TOPMETAL2_EDGE = 12.0
 export PDN_MACRO_METAL5_WIDTH = 1.6
 export PDN_MACRO_METAL5_PITCH = 15.12
 
 # placement
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# At 0.55 the placer spread the estimator's multipliers along the strip, and their
+# first stage missed by 0.7 ns after repair. At 0.70 it closed.
 export PLACE_DENSITY = 0.70
 export SETUP_SLACK_MARGIN = 0.05

@@ -18,9 +18,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# TopMetal1 inside a partition is the partition's own, so the vertical
-# TopMetal1 straps stop at the partitions and feed only the strip and the
-# channels. Their pitch divides the partition pitch, which puts one VDD and
+# TopMetal1 inside a partition is the partition's own, so an obstruction
+# over each partition stops the vertical TopMetal1 straps there, and they
+# feed only the strip and the channels. Their pitch divides the partition pitch, which puts one VDD and
 # VSS pair in the middle of every channel. The horizontal TopMetal2 straps
 # cross the whole die, and the pitch is stretched so that a VDD and VSS pair
 # lies along both the south and the north core edge, where the taps are.
@@ -31,6 +31,11 @@ foreach inst [$block getInsts] {
   }
 }
 set partitions [lmap entry [lsort -real -index 1 $partitions] { lindex $entry 0 }]
+set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $topmetal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 set west_box [[lindex $partitions 0] getBBox]
 set next_box [[lindex $partitions 1] getBBox]
 set partition_pitch [ord::dbu_to_microns [expr { [$next_box xMin] - [$west_box xMin] }]]
@@ -94,13 +99,19 @@ foreach name {VDD VSS} {
       }
     }
   }
-  set straps [lsort -real -index 0 $straps]
-  foreach strap [list [lindex $straps 0] [lindex $straps end]] {
-    lassign $strap y0 y1 x0 x1
-    set y [expr { ($y0 + $y1) / 2.0 }]
+  set south [tcl::mathfunc::min {*}[lmap strap $straps { lindex $strap 0 }]]
+  set north [tcl::mathfunc::max {*}[lmap strap $straps { lindex $strap 0 }]]
+  foreach edge [list $south $north] {
     foreach fraction {1 3 5} {
       set x [expr { round($die_width * $fraction / 6.0 / 0.48) * 0.48 }]
-      if { $x < $x0 || $x > $x1 } {
+      set y ""
+      foreach strap $straps {
+        lassign $strap y0 y1 x0 x1
+        if { $y0 == $edge && $x >= $x0 && $x <= $x1 } {
+          set y [expr { ($y0 + $y1) / 2.0 }]
+        }
+      }
+      if { $y eq "" } {
         error "tap of $name at $x is off its TopMetal2 strap"
       }
       puts $taps [format "%s TopMetal2 %.2f %.3f" $name $x $y]

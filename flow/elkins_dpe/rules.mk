@@ -7,9 +7,8 @@ SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 # The views are written from the newest routed or placed partition database,
 # unless DPE_CHANNEL_ABSTRACT_SOURCE names one.
 VIEWS_DIR := build/dpe_channel/views
-DPE_CHANNEL_RESULTS ?= $(call results,dpe_channel) build/flowdev/real_dpe_channel/results/ihp-sg13g2/dpe_channel/base
-DPE_CHANNEL_ABSTRACT_SOURCE ?= $(firstword $(shell ls -t $(BUILD_DIR_dpe_channel)/final.odb $(foreach dir,$(DPE_CHANNEL_RESULTS),\
-  $(dir)/6_final.odb $(dir)/5_2_route.odb $(dir)/3_3_place.odb) 2>/dev/null))
+DPE_CHANNEL_ABSTRACT_SOURCE ?= $(firstword $(shell ls -t $(BUILD_DIR_dpe_channel)/final.odb \
+  $(addprefix $(call results,dpe_channel)/,6_final.odb 5_2_route.odb 3_3_place.odb) 2>/dev/null))
 DPE_CHANNEL_VIEWS := $(VIEWS_DIR)/dpe_channel.lef $(VIEWS_DIR)/dpe_channel_slow.lib \
   $(VIEWS_DIR)/dpe_channel_typ.lib $(VIEWS_DIR)/dpe_channel_fast.lib
 
@@ -23,14 +22,16 @@ view_libs_fast = $(TOP_PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib \
   $(SRAM_LIBS)/RM_IHPSG13_1P_512x16_c2_bm_bist_fast_1p32V_m55C.lib
 
-# view session: corner, outputs
+# view session: corner, view written, log name
 define view_session
-	@mkdir -p $(VIEWS_DIR)
-	cd $(PROJECT_ROOT) && VIEW_CORNER=$(1) VIEW_LIB_FILES="$(view_libs_$(1))" \
+	@mkdir -p $(VIEWS_DIR) $(BUILD_DIR_elkins_dpe)
+	@start=$$(date +%s); \
+	VIEW_CORNER=$(1) VIEW_LIB_FILES="$(view_libs_$(1))" \
 	  VIEW_SOURCE=$(abspath $(DPE_CHANNEL_ABSTRACT_SOURCE)) $(2) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-	  openroad -no_splash -no_init -threads $(TOP_THREADS) -exit flow/elkins_dpe/views.tcl \
-	  2>&1 | tee $(VIEWS_DIR)/$(3).log
+	  openroad -no_splash -no_init -threads $(TOP_THREADS) -exit flow/elkins_dpe/views.tcl > $(VIEWS_DIR)/$(3).log 2>&1; \
+	grep -h "^views of" $(VIEWS_DIR)/$(3).log; \
+	echo "$(3) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR_elkins_dpe)/stage_times.txt
 endef
 
 .PHONY: views-dpe_channel
@@ -47,7 +48,9 @@ $(VIEWS_DIR)/dpe_channel.lef: $(DPE_CHANNEL_ABSTRACT_SOURCE) flow/elkins_dpe/vie
 	test -s $@
 
 # synthesis
-$(BUILD_DIR_elkins_dpe)/synth.v: $(DPE_CHANNEL_VIEWS)
+# The partition is a black box whose views synthesis reads only for its
+# ports, so new views restart the top from the database of the netlist.
+$(BUILD_DIR_elkins_dpe)/synth.v: | $(DPE_CHANNEL_VIEWS)
 $(BUILD_DIR_elkins_dpe)/synth.v: NUM_CORES := $(TOP_THREADS)
 
 # own stage of the top: script, database written
@@ -61,7 +64,8 @@ define top_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR_elkins_dpe)/stage_times.txt
 endef
 
-$(TOP_RESULTS)/1_synth.odb: $(BUILD_DIR_elkins_dpe)/synth.v
+$(TOP_RESULTS)/1_synth.odb: $(BUILD_DIR_elkins_dpe)/synth.v $(DPE_CHANNEL_VIEWS)
+	rm -f $@
 	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) synth
 
 .PHONY: floorplan-elkins_dpe scan-elkins_dpe pdn-elkins_dpe
@@ -90,3 +94,29 @@ $(TOP_RESULTS)/3_2_scan_chains.odb: $(TOP_RESULTS)/3_1_global_place.odb flow/elk
 	$(call top_stage,flow/elkins_dpe/scan_chains.tcl,3_2_scan_chains)
 $(TOP_RESULTS)/3_3_place.odb: $(TOP_RESULTS)/3_2_scan_chains.odb flow/elkins_dpe/detail_place.tcl $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/detail_place.tcl,3_3_place)
+
+# floorplan and scan targets on the placed database, or on CHECK_ODB
+.PHONY: check-floorplan-elkins_dpe
+check-floorplan-elkins_dpe: $(if $(CHECK_ODB),,$(TOP_RESULTS)/3_3_place.odb)
+	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/elkins_dpe/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(abspath $(or $(CHECK_ODB),$(TOP_RESULTS)/3_3_place.odb))
+
+# functional setup at the slow corner on a stage's database
+REPORT_STAGE ?= 3_3_place
+.PHONY: timing-elkins_dpe
+timing-elkins_dpe: $(TOP_RESULTS)/$(REPORT_STAGE).odb flow/elkins_dpe/report_timing.tcl
+	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/elkins_dpe/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE) REPORT_STAGE=$(REPORT_STAGE)
+
+# picture of the placed top
+.PHONY: image-elkins_dpe
+image-elkins_dpe: $(BUILD_DIR_elkins_dpe)/placed.png
+
+$(BUILD_DIR_elkins_dpe)/placed.png: $(TOP_RESULTS)/3_3_place.odb flow/elkins_dpe/layout_image.py
+	echo 'read_db $(abspath $<); write_def $(abspath $(TOP_RESULTS)/3_3_place.def)' | \
+	  openroad -no_splash -no_init -exit
+	IMAGE_DEF=$(TOP_RESULTS)/3_3_place.def IMAGE_PNG=$@ \
+	  IMAGE_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(SRAM_LIBS)/../lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(abspath $(VIEWS_DIR)/dpe_channel.lef)" \
+	  klayout -b -r flow/elkins_dpe/layout_image.py
+	test -s $@

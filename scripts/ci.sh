@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# checks of every landing; each step is counted, and the last line gives the totals
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "== $name"
+    if "$@" >"$out/$name.log" 2>&1; then
+        echo "   passed"
+        passed=$((passed + 1))
+    else
+        echo "   FAILED (log: $out/$name.log)"
+        tail -n 30 "$out/$name.log" | sed 's/^/   | /'
+        failed=$((failed + 1))
+    fi
+}
+
+
+signoff_step() {
+    name=$1
+    shift
+    step "$name" bash -c 'signoff run "$@" | tee '"$out/$name.verdict"'; test "${PIPESTATUS[0]}" -eq 0 && tail -n 1 '"$out/$name.verdict"' | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"' signoff "$@"
+}
+
+# partition flow through global placement and detailed placement, in the background
+make place-dpe_channel >"$out/flow.log" 2>&1 &
+flow=$!
+
+step lock signoff lock
+signoff_step elkins_dpe.function signoff/elkins_dpe.toml --only lock,design,bench,mutants --out "$out/elkins_dpe.function" -j 6
+signoff_step dpe_channel.function signoff/dpe_channel.toml --only lock,design,bench,mutants --out "$out/dpe_channel.function" -j 6
+
+step dpe_channel.place wait "$flow"
+cat "$out/flow.log" >>"$out/dpe_channel.place.log"
+signoff_step dpe_channel.early signoff/dpe_channel.toml --early build/dpe_channel/place.odb --out "$out/dpe_channel.early"
+step dpe_channel.floorplan make check-floorplan-dpe_channel
+
+# the top's netlist needs the partition's views, written from the placed partition
+step elkins_dpe.synth make synth-elkins_dpe
+signoff_step elkins_dpe.early signoff/elkins_dpe.toml --early build/elkins_dpe/synth.v --out "$out/elkins_dpe.early"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
