@@ -48,3 +48,23 @@ detailed router's markers, area the placed standard cells.
      - 0
      - 309,012 placed
      - partition_first_pass.rst
+   * - first placements
+     - elkins_dpe
+     - placement
+     - -0.70
+     -
+     -
+     -
+     -
+     -
+     - top_placement.rst
+   * - bus stages fixed, buffer chains removed
+     - elkins_dpe
+     - placement
+     - +0.087
+     - 0.000
+     - -0.77 (not repaired)
+     -
+     -
+     - 22,405 cells
+     - top_placement.rst
