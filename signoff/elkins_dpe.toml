@@ -43,12 +43,6 @@ modes = ["func"]
 reason = "outside resets, asserted asynchronously and released through their own two-flop synchronizers"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode holds every reset released while the chains shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_bridge.request", "u_ring_bridge.ack", "u_ring_bridge.main_idle", "u_main_reset.sync_stage2"]
 reason = "request and acknowledge of the four-phase handshake, the main side's idle flag, and the main domain's reset state for the ring side"
