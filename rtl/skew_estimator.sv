@@ -44,7 +44,6 @@ module skew_estimator (
   logic               pass_stale;
   logic [6:1]         read_pipe;
   logic [7:1]         last_pipe;
-  logic [3:0][15:0]   record_data;
   logic signed [15:0] reference;
   logic signed [15:0] target;
   logic signed [15:0] reference_prev;
@@ -153,15 +152,13 @@ module skew_estimator (
     end
   end
 
-  // record input registers
+  // record input registers, with the channels chosen ahead of them to keep the select out of the multiply stage
   always_ff @(posedge est_clk) begin
     if (read_pipe[3]) begin
-      record_data <= rec_data;
+      reference <= rec_data[reference_channel];
+      target <= rec_data[target_channel];
     end
   end
-
-  assign reference = record_data[reference_channel];
-  assign target = record_data[target_channel];
 
   // previous samples, cleared so that word 0 adds nothing to E and L
   always_ff @(posedge est_clk) begin
