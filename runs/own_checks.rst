@@ -1,0 +1,237 @@
+Project checks outside sign-off
+===============================
+
+Three targets of the specification are not measured by the sign-off command: scan shift through
+every chain, known control outputs after reset in a four-state simulation, and the idle power of the
+partition. Each has its own script in ``scripts/``. Each prints one verdict line that starts with
+``PASS`` or ``FAIL`` after the check's name, and exits non-zero on a failure, also when a tool, file or
+figure is missing. Build outputs go to ``build/own/``. No script uses more than four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - run time
+   * - scan shift, partition
+     - ``python3 scripts/scan_shift_sim.py dpe_channel``
+     - 25 s
+   * - scan shift, top
+     - ``python3 scripts/scan_shift_sim.py elkins_dpe``
+     - 70 s
+   * - four-state reset, top and partition
+     - ``python3 scripts/reset_four_state.py``
+     - 1 s
+   * - idle power, partition
+     - ``python3 scripts/idle_power.py``
+     - 4 min, 3 of them building the simulator
+
+Scan shift simulation
+---------------------
+
+The netlist of the level is simulated in Verilator with ``scan_en`` and ``scan_mode`` high and both
+resets released. The cell models are written by Yosys from the typical Liberty (``read_liberty``),
+which leaves out ``sg13g2_slgcp_1``, so the script adds a model of that clock gate. The SRAMs use the
+PDK models with ``FUNCTIONAL`` defined. Flops start from random values.
+
+The chain order is read from the flow's chain report (``scan_chains.txt`` of the level) and checked
+against the lengths in the stitching log. Every chain is then loaded with ten or more patterns. After
+each load, the script reads every flop of every chain by its instance name and compares it with the
+bit that the report's order puts there. All but the last pattern are position codes, in which every
+pair of flops of a chain differs in at least one pattern, so two flops that exchange places are
+found. The last load is random and is shifted out behind a further random pattern. Every shifted-out
+bit must match, and the delay at which the second pattern reappears at ``scan_out`` gives the measured
+length, which must equal the report's.
+
+At the top, chain k (0 to 3) is expected to pass chain k of ``u_channel0`` to ``u_channel3``, in the
+partition report's order, and then the top's own flops of chain k. Chains 0 to 3 are shifted with
+``clk`` alone and chain 4 with ``ring_clk`` alone, so a flop on the wrong clock is also found. The top
+uses its ``6_final.v`` once the flow writes one. Until then the script writes a netlist from the
+newest top database with chains into ``build/own/scan/elkins_dpe/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - netlist
+     - chain lengths, measured and reported
+     - result
+   * - ``dpe_channel``
+     - final (``6_final.v``)
+     - 466, 467, 467, 467
+     - PASS
+   * - ``elkins_dpe``
+     - placed top (``3_3_place.odb``) with the partition's ``6_final.v``
+     - 2,401, 2,405, 2,405, 2,406 and 117
+     - PASS
+
+Each top chain k holds 4 x the partition's chain k plus 537 or 538 top flops. Chain 4 holds the 117
+``ring_clk`` flops.
+
+With ``--corrupt cut`` or ``--corrupt swap`` the script checks a copy of the partition netlist, written
+to its build folder, in which the middle of partition chain 1 is broken. A cut ties the scan input of
+one flop low, and a swap exchanges two neighbouring flops by rewiring three scan inputs. Both copies
+fail:
+
+.. code-block:: text
+
+   checking a corrupted copy build/own/scan/dpe_channel_cut/dpe_channel_cut.v: scan input of u_resampler.product[5][9]$_DFFE_PP_ tied low
+   chain 1: 467 flops in the report, measured length None, 276 of 531 shifted-out bits wrong, 234 flops out of place after 10 loads
+   SCAN SHIFT FAIL dpe_channel (dpe_channel_cut.v): chains 1 broken; measured/report lengths 466/466 ?/467 467/467 467/467
+
+   checking a corrupted copy build/own/scan/dpe_channel_swap/dpe_channel_swap.v: u_resampler.product[5][9]$_DFFE_PP_ and u_resampler.product[4][18]$_DFFE_PP_ swapped
+   chain 1: 467 flops in the report, measured length 467, 0 of 531 shifted-out bits wrong, 2 flops out of place after 10 loads
+   SCAN SHIFT FAIL dpe_channel (dpe_channel_swap.v): chains 1 broken; measured/report lengths 466/466 467/467 467/467 467/467
+
+A swap leaves the shifted-out stream and the length unchanged, so only the flop readback finds it. At
+the top, ``--corrupt swap`` puts the broken partition netlist in all four places and fails with eight
+flops out of place on chain 1.
+
+The simulation has no delays, so it proves the connections and the clocking of the chains, not their
+timing, and it shifts only (no capture cycle).
+
+Four-state reset simulation
+---------------------------
+
+Icarus simulates the RTL of the design as listed in the design files, with the PDK SRAM models
+(``FUNCTIONAL`` defined) and a model of ``sg13g2_slgcp_1``, because the PDK cell model does not compile
+in Icarus. Every register, memory word and input starts unknown. One nanosecond in, the inputs take
+functional values (``scan_en`` and ``scan_mode`` low, a quiet ring) and both resets are asserted for
+the minimum length of 133.3 ns from the *Elkins-DPE interface*, section *Resets*. The ADC inputs keep
+switching throughout with random data and ``adc_valid``. The outputs are judged on every falling edge
+of either clock from 1 ns after the assertion to the end, 1,500 ``clk`` cycles after the release.
+Then one ring read of ``ID`` must return 0xD9E1. The partition is also simulated alone, with its
+``rst_n`` and randomly switching samples, followed by reads of ``CH_CTRL``, ``DELAY``, ``CH_STATUS`` and
+``EQ_TAP0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - rule
+     - source
+   * - ``stream_valid``, ``ring_out_valid``, ``scan_out``
+     - never unknown
+     - *Resets*
+   * - ``stream_valid``, ``ring_out_valid``
+     - low while ``rst_n`` or ``ring_rst_n`` respectively is asserted
+     - *Resets*
+   * - ``stream_valid``
+     - low throughout, since ``acq_run`` is never set
+     - *Resets*
+   * - ``stream_data``
+     - 0 whenever ``stream_valid`` is low
+     - *Stream*
+   * - ``ring_out_data``
+     - may be unknown only while ``ring_out_valid`` is low
+     - the interface gives it no value then
+   * - ``out_valid``, ``cfg_ack``, ``cfg_status``, ``scan_out`` (partition)
+     - never unknown, ``cfg_ack`` low during reset, ``out_valid`` low throughout
+     - *Channel partition ports*
+   * - ``out_data`` (partition)
+     - 0 while ``out_valid`` is low
+     - *Channel partition ports*
+   * - ``cfg_rdata`` (partition)
+     - may be unknown only while ``cfg_ack`` is low
+     - the interface gives it no value then
+   * - ``rec_data`` (partition)
+     - may be unknown, since no record read is made and no reset clears the SRAMs
+     - *Resets*
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - judged edges
+     - data outputs seen unknown
+     - result
+   * - ``elkins_dpe``
+     - 2,146
+     - none
+     - PASS
+   * - ``dpe_channel``
+     - 1,551
+     - ``rec_data`` on 33 edges, after the register clock had loaded the unwritten SRAM output
+     - PASS
+
+``--drop FILE TEXT`` simulates a copy of one RTL file without its first line that contains TEXT. Two
+removed resets were seen to fail:
+
+.. code-block:: text
+
+   $ python3 scripts/reset_four_state.py elkins_dpe --drop rtl/top_regs.sv "acq_run <= 1'b0;" --build build/own/reset_bad
+   elkins_dpe: ERROR 391.698 ns: stream_valid is unknown
+   elkins_dpe: RESET FOUR-STATE FAIL 2060 errors
+
+   $ python3 scripts/reset_four_state.py dpe_channel --drop rtl/channel_regs.sv "cfg_status <= STATUS_OK;" --build build/own/reset_bad
+   dpe_channel: ERROR 8.334 ns: cfg_status is xx
+   dpe_channel: RESET FOUR-STATE FAIL 1518 errors
+
+Only both resets together are applied here. Each reset alone, resets in mid-traffic and between the
+clocks are runs of the testbench. The netlists are not simulated in four states.
+
+Idle power
+----------
+
+The testbench runs ``+test=idle`` and ``+test=workload`` on the top RTL in which every partition is the
+partition's final netlist (``6_final.v``, fill cells left out), with the same cell and SRAM models as the
+scan check and no delays. The bench itself is unchanged and passes on this netlist. It is instantiated
+in a small module that switches on a VCD dump of ``dut.u_channel0`` at a given time. Each test runs
+twice from one build: the first run gives the ``FIGURE`` window (``idle_start_ns`` to ``idle_end_ns``,
+``workload_start_ns`` to ``workload_end_ns``), the second dumps from the window's start and must print
+the same window and ``BENCH PASS``. The dump is cut at the window's end.
+
+OpenSTA then reads ``6_final.v``, ``6_final.sdc`` and the extracted ``6_final.spef`` of the partition with
+the typ_1p20V_25C Liberty of the cells and SRAMs, and reads each dump with ``read_vcd``. The simulated
+netlist is the analysed one, so nets and pins map by name. The script counts the annotated pins among
+all cell and macro pins (the internal state pins of the Liberty aside) and fails below 90%.
+Standard-cell power is the total less the macro group. The check passes when idle is at most 15% of
+the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window (ns)
+     - pins annotated
+     - clock (mW)
+     - sequential (mW)
+     - combinational (mW)
+     - standard cells (mW)
+   * - idle
+     - 48,656.4 to 248,648.4
+     - 71,598 of 71,598
+     - 1.784
+     - 0.140
+     - 0.003
+     - 1.927
+   * - workload
+     - 51,031.3 to 185,192.6
+     - 71,598 of 71,598
+     - 14.952
+     - 13.026
+     - 8.387
+     - 36.364
+
+Idle is 5.3% of the workload, so the check passes. The macros (3.922 mW in the workload) are left out.
+In the idle window no combinational net of the partition switches, and the clock power is that of the
+tree up to the two root gates and of the port registers on the free clock.
+
+Two bad inputs were seen to fail. ``--open-root-gates`` checks a copy of the netlist in which the
+enables of ``u_data_gate`` and ``u_register_gate`` are tied high. The bench still passes on it, and idle
+rises to 7.197 mW, 19.7% of the workload:
+
+.. code-block:: text
+
+   IDLE POWER FAIL: dpe_channel idle 7.197 mW is 19.7% of workload 36.494 mW (limit 15%), typ_1p20V_25C, standard cells only
+
+The dumps were also read with the scope of ``u_channel1``, which is not traced. No pin was annotated,
+OpenSTA fell back to its default activity, and the script failed on the annotation:
+
+.. code-block:: text
+
+   idle: 48656.4 to 248648.4 ns, standard-cell power 25.690 mW (...), 0 of 71598 pins annotated (0.0%)
+   IDLE POWER FAIL: activity annotation below 90% in idle, workload
+
+The activity has no glitches, since the simulation has no delays. Only the partition is measured. The
+top has no final netlist yet, and its idle figure is not computed by this script.
