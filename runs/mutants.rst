@@ -15,7 +15,7 @@ partition is tested where it stands in the top.
    * - ``elkins_dpe``
      - 29 of 30
      - 18 of 20
-     - 21, 111, 113
+     - 21, 112, 114
    * - ``dpe_channel``
      - 29 of 30
      - 18 of 20
@@ -32,9 +32,9 @@ not on a proof:
 
 - Top 21 ORs ``scan_mode`` into the reset input of ``u_channel2``'s synchronizer. That input is the
   top synchronizer's output, which is already forced high whenever ``scan_mode`` is high.
-- Top 111 leaves a ring-side read-ready flop without reset. It copies a signal that reset holds at 0 on a
+- Top 112 leaves a ring-side read-ready flop without reset. It copies a signal that reset holds at 0 on a
   clock that runs during reset, so it is clear before any output leaves reset.
-- Top 113 drops the ring state check from the acknowledge. It matters only while the acknowledge is
+- Top 114 drops the ring state check from the acknowledge. It matters only while the acknowledge is
   still high, a few ring cycles after an access, when a host that keeps one frame outstanding sends
   nothing.
 - Partition 2 removes ``cfg_req_q`` from the register clock gate's enable. The access state that
