@@ -32,8 +32,9 @@ not on a proof:
 
 - Top 21 ORs ``scan_mode`` into the reset input of ``u_channel2``'s synchronizer. That input is the
   top synchronizer's output, which is already forced high whenever ``scan_mode`` is high.
-- Top 112 leaves a ring-side read-ready flop without reset. It copies a signal that reset holds at 0 on a
-  clock that runs during reset, so it is clear before any output leaves reset.
+- Top 112 leaves ``ring_read_ready`` of ``u_channel1``'s coefficient bank without reset. It copies a
+  signal that reset holds at 0 on a clock that runs during reset, so it is clear before any output
+  leaves reset.
 - Top 114 drops the ring state check from the acknowledge. It matters only while the acknowledge is
   still high, a few ring cycles after an access, when a host that keeps one frame outstanding sends
   nothing.
