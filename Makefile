@@ -30,7 +30,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PLATFORM_DIR=$(PROJECT_ROOT)/$(call platform,$(1)) \
   DESIGN_FILES="$(call design_files,$(1))" \
   VERILOG_INCLUDE_DIRS="$(call design_includes,$(1))" \
-  NUM_CORES=$(NUM_CORES)
+  NUM_CORES=$(or $(2),$(NUM_CORES))
 
 # own stage: level, script, database written
 define stage
@@ -40,6 +40,11 @@ define stage
 	test -s $(call results,$(1))/$(3).odb; \
 	echo "$(3) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR_$(1))/stage_times.txt
 endef
+
+# The corners of one mode run side by side, at two threads each.
+CLOCK_MODES := func shift
+CLOCK_CORNERS := slow fast typ
+CLOCK_THREADS := 2
 
 stage_inputs = flow/$(1)/config.mk flow/scripts/load.tcl constraints/$(1).flow.sdc constraints/common.sdc
 
@@ -145,6 +150,35 @@ check-floorplan-$(1): $$(if $$(CHECK_ODB),,$(call results,$(1))/3_3_place.odb)
 .PHONY: early-$(1)
 early-$(1): $(BUILD_DIR_$(1))/place.odb
 	signoff run signoff/$(1).toml --early $(BUILD_DIR_$(1))/place.odb
+
+# clock skew, insertion delay and clock-path slew in every mode at every
+# corner, on the final database or on CLOCK_ODB
+.PHONY: clock-report-$(1)
+clock-report-$(1): $$(if $$(CLOCK_ODB),,$(BUILD_DIR_$(1))/final.odb)
+	@mkdir -p $(BUILD_DIR_$(1))/clock
+	@rm -f $(BUILD_DIR_$(1))/clock/*
+	@for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    report=$(PROJECT_ROOT)/$(BUILD_DIR_$(1))/clock/$$$${mode}_$$$${corner}.txt; \
+	    $(call orfs,$(1),$(CLOCK_THREADS)) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl \
+	      RUN_LOG_NAME_STEM=clock_$$$${mode}_$$$${corner} CLOCK_MODE=$$$$mode CLOCK_CORNER=$$$$corner \
+	      CLOCK_ODB=$$(abspath $$(or $$(CLOCK_ODB),$(BUILD_DIR_$(1))/final.odb)) \
+	      CLOCK_SDC=constraints/$(1).$$$$mode.sdc CLOCK_REPORT=$$$$report >/dev/null & \
+	  done; \
+	  wait; \
+	done
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    report=$(BUILD_DIR_$(1))/clock/$$$${mode}_$$$${corner}.txt; \
+	    if [ ! -s $$$$report ]; then echo "FAIL $$$$mode $$$$corner: no report"; status=1; continue; fi; \
+	    grep '^summary' $$$$report | cut -c9- || true; \
+	    grep '^FAIL' $$$$report && status=1; \
+	    tail -1 $$$$report | grep -qx PASS || status=1; \
+	  done; \
+	done; \
+	if [ $$$$status -ne 0 ]; then echo "clock report: FAIL (reports in $(BUILD_DIR_$(1))/clock/)"; exit 1; fi; \
+	echo "clock report: PASS (reports in $(BUILD_DIR_$(1))/clock/)"
 endef
 
 $(eval $(call partition_rules,dpe_channel))
