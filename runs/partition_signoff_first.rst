@@ -57,3 +57,16 @@ Causes, as read from the reports:
 
 The static drop of 0.108% was computed with the supply fed at the partition's own TopMetal1 pins,
 since the partition has no sources of its own. The top's sources are its twelve TopMetal2 taps.
+
+Second run
+----------
+
+The clock tree was then rebuilt so that the SRAM clock pins are led by their own buffers (0.5 ns of lead
+set in ``flow/dpe_channel/config.mk``) and the tree is held to a clock-path slew of 0.4 ns, hold was
+repaired, and the final stage writes the database before extraction. The whole sign-off run on that
+build gave setup +0.444 ns and hold +0.044 ns, with routing and slack passing, and a static drop of
+0.099% on 27.5 mW. It still failed antenna (one net at a ratio of 225 against 200), electrical (23 slew
+misses on the upper coefficient SRAM's inputs, worst 1.034 ns against 0.595 ns) and record, and drc
+and lvs failed because the GDS had been streamed before the last final stage (48,649 database shapes
+missing from it). The DRC deck was therefore not judged on the second build. Its pictures, the IR map
+and the clock report of that build were not committed.

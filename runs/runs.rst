@@ -68,3 +68,23 @@ detailed router's markers, area the placed standard cells.
      -
      - 22,405 cells
      - top_placement.rst
+   * - first whole sign-off
+     - dpe_channel
+     - GDS, sign-off
+     - -0.094
+     - -0.182
+     - -0.033
+     - 0
+     - 8,731 min-area (lost patches)
+     - 345,560
+     - partition_signoff_first.rst
+   * - tree balanced against SRAM clocks, hold repaired
+     - dpe_channel
+     - GDS, sign-off
+     - +0.444
+     - 0.000
+     - +0.044
+     - 0
+     - see pending (stale GDS)
+     -
+     - partition_signoff_first.rst
