@@ -15,38 +15,41 @@ four times beside the top's own logic in `elkins_dpe`.
 The routed partition: the coefficient stack in the south-west, the capture stack in the south-east,
 with the logic above and the pins on the north edge.
 
-**Status: not signed off.** The RTL, the testbench and the partition's flow to GDS are complete; the
-top is being placed, and neither level has passed a whole sign-off run yet. The open items are listed
-in [signoff/pending](signoff/pending) and below.
+**Status: not signed off.** The RTL, the testbench and the partition's flow to GDS are complete, and
+the top is placed. No level has passed a whole sign-off run. The partition's misses are listed in
+[signoff/pending](signoff/pending); the top has not had a whole run yet.
 
 ## Targets and results
 
-Figures come from commit `FIGURES_COMMIT` and from the runs named, which are recorded in [runs/](runs/).
+Figures come from the runs named, recorded in [runs/](runs/), on the sources of commit `ebb2ec1`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 1 sample per channel per cycle | 1.000 | testbench `test=workload` |
 | deskew update latency | at most 27 cycles | 21 | testbench `test=deskew` |
-| main clock, slow corner, func | 8.333 ns, 250 ps uncertainty, 5% OCV | partition WNS +0.012 ns at global route | runs/partition_first_pass.rst |
-| hold, fast corner | 50 ps uncertainty | see runs/partition_first_pass.rst | runs/partition_first_pass.rst |
-| partition cells | about 19,000 | 18,724 logic cells (19,720 with buffers, ties and SRAMs) | runs/trial_synthesis.rst |
-| top cells | about 14,000 | 17,088 (plain synthesis) | runs/trial_synthesis.rst |
-| partition outline | near 1.6:1, 52% start | 1226.4 x 767.3 um, 51.9% planned | runs/partition_first_pass.rst |
-| static IR drop | 0.8% per level | not yet measured | |
-| idle power | at most 15% of full load | not yet measured | |
-| mutants | 85% general, 70% control | 29 of 30, 18 of 20 (top) | `signoff --only mutants` |
-| coverage | 90% lines and branches | passes (top) | `signoff --only coverage` |
+| partition setup, slow corner, func | 8.333 ns, 250 ps uncertainty, 5% OCV | +0.444 ns | second whole sign-off run (runs/partition_signoff_first.rst) |
+| partition hold, fast corner | 50 ps uncertainty | +0.044 ns | same run |
+| top setup at placement, slow corner | within 0.42 ns of closing | +0.087 ns (ideal clocks) | runs/top_placement.rst |
+| partition static IR drop | 0.8% | 0.099% (27.5 mW, fed at its TopMetal1 pins) | same run |
+| top static IR drop | 0.8% | not measured | |
+| idle standard-cell power | at most 15% of full load | 5.3% (partition, 1.93 of 36.4 mW) | runs/own_checks.rst |
+| partition cells | about 19,000 | 18,724 logic cells | runs/trial_synthesis.rst |
+| top cells | about 14,000 | 17,400 logic cells | runs/top_placement.rst |
+| partition outline | near 1.6:1, 52% start | 1226.4 x 767.3 um, 51.9% | runs/partition_signoff_first.rst |
+| mutants | 85% general, 70% control | 29 of 30, 18 of 20 at both levels | runs/mutants.rst |
+| coverage | 90% lines and branches | passes at both levels | `signoff --only coverage` |
 
 ## Closed and open
 
 Closed: the specification and interface, the review table, the reference model and the
-self-checking testbench with all twelve runs passing, mutants and coverage at the top, and the
-partition from RTL through its own stages to a GDS with no routing violation and no global-route
-overflow.
+self-checking testbench with all twelve runs passing, mutants and coverage at both levels, the
+partition from RTL to a routed database with setup and hold met, and the own checks of scan shift,
+four-state reset and partition idle power.
 
-Open: a whole sign-off run of each level, the top's placement and routing, the partition's clock
-tree skew between gated branches and SRAM clock pins, IR drop, idle power, the scan shift simulation
-on the final netlists, flat timing across the hierarchy, and the hand-off views.
+Open: the partition's antenna net, SRAM input slew and a GDS streamed from the final database (see
+signoff/pending); the top's clock tree, routing, GDS and whole sign-off run; the top's IR drop; flat
+timing across the hierarchy (`scripts/flat_timing.tcl` is written but has no routed top to read); and
+the hand-off views. The RTL is not frozen yet.
 
 ## Use
 
