@@ -57,7 +57,9 @@ export RECORD_CHANNEL = 40
 export MACRO_HALO_X = 15
 export MACRO_HALO_Y = 5
 export MACRO_EXIT = 70
-export CHANNEL_BUFFER = sg13g2_buf_2
+# The channel buffers drive up to 0.21 pF along the lower coefficient macro,
+# which gave buf_2 0.91 ns of slew against the macro's 0.595.
+export CHANNEL_BUFFER = sg13g2_buf_8
 export MACRO_ORIENTATION = MX
 
 # pins
@@ -90,10 +92,16 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export CTS_ROOT_BUFFER = sg13g2_buf_16
+# Below its root the tree takes buf_8 at most. With buf_16 throughout it had
+# 28% more area for about 0.1 ns less skew at the slow corner.
 export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
 export CTS_WIRE_LAYER = Metal4
 export CLOCK_TRIM_NS = 0.07
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export SRAM_CLOCK_LEAD = 0.5
 export SRAM_CLOCK_BUFFER_DELAY = 0.2
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 10
+export ANTENNA_ROUNDS = 3
+export ANTENNA_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

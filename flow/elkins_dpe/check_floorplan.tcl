@@ -150,9 +150,15 @@ foreach inst $records {
     [expr { [um [$box yMin]] - $::env(RECORD_HALO_SOUTH) }] [expr { [um [$box xMax]] + $::env(RECORD_HALO_X) }] \
     [um [$box yMax]] [$inst getName]]
 }
+set previous ""
 foreach inst $partitions {
   set box [$inst getBBox]
   lappend keepouts [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getName]]
+  if { $previous ne "" } {
+    lappend keepouts [list [um [[$previous getBBox] xMax]] [um [$box yMin]] [um [$box xMin]] [um [$box yMax]] \
+      "the channel west of [$inst getName]"]
+  }
+  set previous $inst
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -173,7 +179,7 @@ foreach inst [$block getInsts] {
   }
 }
 if { !$intruders } {
-  pass "no cell on a macro or in a record macro keep-out"
+  pass "no cell on a macro, in a record macro keep-out or in a channel between partitions"
 }
 set row_area 0.0
 foreach row [$block getRows] {

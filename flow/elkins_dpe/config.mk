@@ -8,10 +8,12 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/elkins_dpe.flow.sdc
 # The channel partition is a black box, timed by the views written from its
 # own database in one session per corner.
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-VIEWS_DIR = $(PROJECT_ROOT)/build/dpe_channel/views
+DPE_CHANNEL_VIEWS_DIR ?= $(PROJECT_ROOT)/build/dpe_channel/views
+DPE_CHANNEL_GDS ?= $(PROJECT_ROOT)/build/dpe_channel/final.gds
+VIEWS_DIR = $(DPE_CHANNEL_VIEWS_DIR)
 export SYNTH_BLACKBOXES = dpe_channel
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(VIEWS_DIR)/dpe_channel.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(DPE_CHANNEL_GDS)
 
 # corners
 export CORNERS = slow fast
@@ -37,10 +39,12 @@ export SCAN_ENABLE_PORT = scan_en
 # floorplan
 # STRIP_ROWS sets the height of the top's strip above the partition row, and
 # STREAM_SPACE the width left east of the record macros for the stream
-# registers.
+# registers. At 64 rows only 30 um of the strip stayed free under the record
+# macros, and global routing overflowed there by 22,000 with the rest
+# spilled over the partitions. At 84 rows it routed without overflow.
 export PARTITION = dpe_channel
 export PARTITION_CHANNEL = 30
-export STRIP_ROWS = 64
+export STRIP_ROWS = 84
 export CORE_MARGIN = 10
 export REMOVE_ABC_BUFFERS = 1
 export TIE_SEPARATION = 0
@@ -81,3 +85,25 @@ export MAX_ROUTING_LAYER = Metal5
 # first stage missed by 0.7 ns after repair. At 0.70 it closed.
 export PLACE_DENSITY = 0.70
 export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# clock tree
+# The partitions' tree has its own buffer distance, since their pins lie up
+# to 2.7 mm from the root and shorter hops only add latency.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_WIRE_LAYER = Metal4
+export PARTITION_CLOCK_BUF_DISTANCE = 300
+export CLOCK_DELAY_BUFFER = sg13g2_buf_16
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_CLOCK_LEAD = 0.5
+export SRAM_CLOCK_BUFFER_DELAY = 0.2
+
+# routing
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_DIODE_PIN = A
+export ANTENNA_ROUNDS = 3
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

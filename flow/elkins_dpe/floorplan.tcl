@@ -63,12 +63,18 @@ puts [format "strip %.2f um tall from y %.2f, channels %.2f um" [expr { $core_to
   $strip_bottom $channel]
 
 # partitions, west to east, pins north
+# The plain channels between them are keep-outs, since every partition pin
+# faces the strip and no cell belongs there.
 set x $margin_x
+set channels {}
 foreach inst $partitions {
   place_macro -macro_name [$inst getName] -location [list $x $margin_y] -orientation R0 -exact
   $inst setPlacementStatus LOCKED
   puts [format "%s at %.2f %.2f, %.2f x %.2f um" [$inst getName] $x $margin_y $partition_width $partition_height]
   set x [expr { $x + $partition_width + $channel }]
+  if { $inst ne [lindex $partitions end] } {
+    lappend channels [list [expr { $x - $channel }] $margin_y $x $strip_bottom]
+  }
 }
 
 # power-record macros
@@ -127,6 +133,12 @@ foreach keepout $keepouts {
   set box [lmap value $keepout { ord::microns_to_dbu $value }]
   odb::dbBlockage_create $block {*}$box
   cut_rows_at $block $box
+}
+
+# The channels keep their rows under a placement blockage. Without rows the
+# detailed placer's padding check fails on the partitions beside them.
+foreach channel $channels {
+  odb::dbBlockage_create $block {*}[lmap value $channel { ord::microns_to_dbu $value }]
 }
 
 # pins

@@ -55,7 +55,7 @@ set stage_bottom [expr { $strip_bottom + 2 * $row_height }]
 
 # Register names keep the bus and the bit, as in u_power_unit.bus1_data[17],
 # with the brackets escaped in the database.
-proc place_stage { block bus width sources targets fraction bottom { spread 0.0 } } {
+proc place_stage { block bus width sources targets fraction bottom } {
   set placed 0
   foreach inst [$block getInsts] {
     set name [string map [list \\ ""] [$inst getName]]
@@ -65,7 +65,7 @@ proc place_stage { block bus width sources targets fraction bottom { spread 0.0 
     set lane [expr { $bit / $width }]
     lassign [lindex $sources $lane] x0 y0
     lassign [lindex $targets $lane] x1 y1
-    set x [expr { $x0 + $fraction * ($x1 - $x0) + ($lane - 1.5) * $spread }]
+    set x [expr { $x0 + $fraction * ($x1 - $x0) }]
     set y [expr { $bottom + ($bit % $width) * 3.78 }]
     $inst setLocation [ord::microns_to_dbu [expr { round($x / 0.48) * 0.48 }]] [ord::microns_to_dbu $y]
     $inst setPlacementStatus FIRM
@@ -105,13 +105,14 @@ set targets [lrepeat 4 [list $record_west $stage_bottom]]
 incr count [place_stage $block u_power_unit.input_data 16 $sources $targets [expr { 1 / 3.0 }] $stage_bottom]
 incr count [place_stage $block u_power_unit.bus1_data 16 $sources $targets [expr { 2 / 3.0 }] $stage_bottom]
 
-# Record reads: the estimator's input registers stand in the middle of the
-# strip beside its multipliers, so that the channel select and the first
-# multiply stage stay local.
-set sources [lmap inst $partitions { pin_centre $block $inst rec_data* }]
-set middle [list [expr { [microns [expr { ([$core xMin] + [$core xMax]) / 2 }]] }] $stage_bottom]
-set targets [lrepeat 4 $middle]
-incr count [place_stage $block u_skew_estimator.record_data 16 $sources $targets 1.0 $stage_bottom 20.0]
+# Record reads: the estimator's reference and target registers, behind the
+# channel select, stand side by side in the middle of the strip beside its
+# multipliers, so that the first multiply stage stays local.
+set middle [microns [expr { ([$core xMin] + [$core xMax]) / 2 }]]
+foreach bus {u_skew_estimator.reference u_skew_estimator.target} offset {-10.0 10.0} {
+  set target [list [list [expr { $middle + $offset }] $stage_bottom]]
+  incr count [place_stage $block $bus 16 $target $target 1.0 $stage_bottom]
+}
 puts "$count bus registers placed along their buses"
 
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \

@@ -6,7 +6,6 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
-set core_height [ord::dbu_to_microns [$core dy]]
 
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -20,10 +19,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # TopMetal1 inside a partition is the partition's own, so an obstruction
 # over each partition stops the vertical TopMetal1 straps there, and they
-# feed only the strip and the channels. Their pitch divides the partition pitch, which puts one VDD and
-# VSS pair in the middle of every channel. The horizontal TopMetal2 straps
-# cross the whole die, and the pitch is stretched so that a VDD and VSS pair
-# lies along both the south and the north core edge, where the taps are.
+# feed only the strip and the channels. Their pitch divides the partition
+# pitch, which puts one VDD and VSS pair in the middle of every channel.
 set partitions {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq $::env(PARTITION) } {
@@ -46,22 +43,59 @@ set topmetal1_pitch [expr { round($partition_pitch / $::env(PDN_TOPMETAL1_PER_PA
 set topmetal1_offset [expr { $channel_middle - $core_x - $topmetal1_width - $topmetal1_spacing / 2.0 }]
 set topmetal1_offset [expr { $topmetal1_offset - floor($topmetal1_offset / $topmetal1_pitch) * $topmetal1_pitch }]
 
+# TopMetal2 straps in two sets
+# A strap across the partitions' north edge can reach neither the partition
+# pins, which end below that edge, nor the strip's TopMetal1 straps, which
+# end above it, and pdngen leaves it without a via (PDN-0110). The straps
+# over the partition row therefore end at the top of the partition pins, and
+# the strip has its own set, which starts PDN_TOPMETAL2_EDGE above that edge.
+# Each set is stretched over its band at about PDN_TOPMETAL2_PITCH, so a VDD
+# and VSS pair lies along both the south and the north core edge, where the
+# taps are.
 set topmetal2_width $::env(PDN_TOPMETAL2_WIDTH)
 set topmetal2_spacing $::env(PDN_TOPMETAL2_SPACING)
 set topmetal2_edge $::env(PDN_TOPMETAL2_EDGE)
 set pair [expr { 2 * $topmetal2_width + $topmetal2_spacing }]
-set span [expr { $core_height - 2 * $topmetal2_edge - $pair }]
-set topmetal2_count [expr { max(1, round($span / $::env(PDN_TOPMETAL2_PITCH))) }]
-set topmetal2_pitch [expr { floor($span / $topmetal2_count * 200) / 200.0 }]
-puts [format "TopMetal1 straps %.2f um wide at %.2f um, TopMetal2 straps %.2f um wide at %.3f um" \
-  $topmetal1_width $topmetal1_pitch $topmetal2_width $topmetal2_pitch]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set strip_bottom 0.0
+set pin_top 0.0
+foreach inst $partitions {
+  set strip_bottom [expr { max($strip_bottom, [ord::dbu_to_microns [[$inst getBBox] yMax]]) }]
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    set pin_top [expr { max($pin_top, [ord::dbu_to_microns [[$iterm getBBox] yMax]]) }]
+  }
+}
+
+# bands of the first strap's centre, as offsets from the south core edge
+set row_first $topmetal2_edge
+set row_last [expr { $pin_top - $core_y - $pair + $topmetal2_width / 2.0 }]
+set strip_first [expr { $strip_bottom + $topmetal2_edge - $core_y }]
+set strip_last [expr { $core_top - $topmetal2_edge - $core_y - $pair + $topmetal2_width }]
+set topmetal2_sets {}
+foreach { first last } [list $row_first $row_last $strip_first $strip_last] {
+  set count [expr { max(1, round(($last - $first) / $::env(PDN_TOPMETAL2_PITCH))) }]
+  set pitch [expr { floor(($last - $first) / $count * 200) / 200.0 }]
+  lappend topmetal2_sets [list $first $pitch [expr { $count + 1 }]]
+}
+puts [format "TopMetal1 straps %.2f um wide at %.2f um" $topmetal1_width $topmetal1_pitch]
+foreach set $topmetal2_sets name {partitions strip} {
+  lassign $set first pitch count
+  puts [format "TopMetal2 straps over the %s: %d pairs %.2f um wide at %.3f um from y %.2f" $name $count \
+    $topmetal2_width $pitch [expr { $core_y + $first }]]
+}
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -spacing $topmetal1_spacing \
   -pitch $topmetal1_pitch -offset $topmetal1_offset
-add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -spacing $topmetal2_spacing \
-  -pitch $topmetal2_pitch -offset $topmetal2_edge
+foreach set $topmetal2_sets {
+  lassign $set first pitch count
+  add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -spacing $topmetal2_spacing \
+    -pitch $pitch -offset $first -number_of_straps $count
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

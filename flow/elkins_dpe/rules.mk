@@ -4,13 +4,18 @@ TOP_PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # partition views
-# The views are written from the newest routed or placed partition database,
-# unless DPE_CHANNEL_ABSTRACT_SOURCE names one.
-VIEWS_DIR := build/dpe_channel/views
-DPE_CHANNEL_ABSTRACT_SOURCE ?= $(firstword $(shell ls -t $(BUILD_DIR_dpe_channel)/final.odb \
-  $(addprefix $(call results,dpe_channel)/,6_final.odb 5_2_route.odb 3_3_place.odb) 2>/dev/null))
+# The views are written from the partition's final database, or else from its
+# newest routed or placed one, unless DPE_CHANNEL_ABSTRACT_SOURCE names another
+# database. The views of a database outside the partition's build folder, such
+# as a pinned copy, are written beside it, so that they never replace the
+# partition's own. The partition's GDS is the one beside its database.
+DPE_CHANNEL_ABSTRACT_SOURCE ?= $(or $(wildcard $(BUILD_DIR_dpe_channel)/final.odb),$(firstword $(shell ls -t \
+  $(addprefix $(call results,dpe_channel)/,6_final.odb 5_2_route.odb 3_3_place.odb) 2>/dev/null)))
+VIEWS_DIR := $(if $(filter $(BUILD_DIR_dpe_channel)/%,$(DPE_CHANNEL_ABSTRACT_SOURCE)),$(BUILD_DIR_dpe_channel)/views,$(patsubst %/,%,$(dir $(DPE_CHANNEL_ABSTRACT_SOURCE)))/views)
 DPE_CHANNEL_VIEWS := $(VIEWS_DIR)/dpe_channel.lef $(VIEWS_DIR)/dpe_channel_slow.lib \
   $(VIEWS_DIR)/dpe_channel_typ.lib $(VIEWS_DIR)/dpe_channel_fast.lib
+export DPE_CHANNEL_VIEWS_DIR := $(abspath $(VIEWS_DIR))
+export DPE_CHANNEL_GDS := $(abspath $(DPE_CHANNEL_ABSTRACT_SOURCE:.odb=.gds))
 
 view_libs_slow = $(TOP_PLATFORM_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_LIBS)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -95,18 +100,50 @@ $(TOP_RESULTS)/3_2_scan_chains.odb: $(TOP_RESULTS)/3_1_global_place.odb flow/elk
 $(TOP_RESULTS)/3_3_place.odb: $(TOP_RESULTS)/3_2_scan_chains.odb flow/elkins_dpe/detail_place.tcl $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/detail_place.tcl,3_3_place)
 
+.PHONY: cts-elkins_dpe global_route-elkins_dpe route-elkins_dpe final-elkins_dpe
+cts-elkins_dpe: $(TOP_RESULTS)/4_cts.odb
+global_route-elkins_dpe: $(TOP_RESULTS)/5_1_global_route.odb
+route-elkins_dpe: $(TOP_RESULTS)/5_2_route.odb
+final-elkins_dpe: $(BUILD_DIR_elkins_dpe)/final.odb $(BUILD_DIR_elkins_dpe)/final.gds
+
+$(TOP_RESULTS)/4_1_cts.odb: $(TOP_RESULTS)/3_3_place.odb flow/elkins_dpe/cts.tcl $(top_stage_inputs)
+	$(call top_stage,flow/elkins_dpe/cts.tcl,4_1_cts)
+
+# The tree builder stops with CTS-0065 when it runs a second time in one
+# session, so the partitions' tree is built in a stage of its own.
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb flow/elkins_dpe/partition_clock.tcl $(top_stage_inputs)
+	$(call top_stage,flow/elkins_dpe/partition_clock.tcl,4_cts)
+$(TOP_RESULTS)/5_1_global_route.odb: $(TOP_RESULTS)/4_cts.odb flow/elkins_dpe/global_route.tcl $(top_stage_inputs)
+	$(call top_stage,flow/elkins_dpe/global_route.tcl,5_1_global_route)
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_global_route.odb flow/elkins_dpe/detail_route.tcl $(top_stage_inputs)
+	$(call top_stage,flow/elkins_dpe/detail_route.tcl,5_2_route)
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_2_route.odb flow/scripts/final.tcl $(top_stage_inputs)
+	$(call top_stage,flow/scripts/final.tcl,6_final)
+
+# final database and GDS, with the partition's GDS and the record macros'
+$(BUILD_DIR_elkins_dpe)/final.odb: $(TOP_RESULTS)/6_final.odb
+	cp $< $@
+$(BUILD_DIR_elkins_dpe)/final.gds: $(TOP_RESULTS)/6_final.odb $(DPE_CHANNEL_GDS)
+	@test -s "$(DPE_CHANNEL_GDS)" || { echo "no partition GDS beside $(DPE_CHANNEL_ABSTRACT_SOURCE)"; exit 1; }
+	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) do-gds
+	cp $(TOP_RESULTS)/6_final.gds $@
+
 # floorplan and scan targets on the placed database, or on CHECK_ODB
 .PHONY: check-floorplan-elkins_dpe
 check-floorplan-elkins_dpe: $(if $(CHECK_ODB),,$(TOP_RESULTS)/3_3_place.odb)
 	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/elkins_dpe/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(abspath $(or $(CHECK_ODB),$(TOP_RESULTS)/3_3_place.odb))
 
-# functional setup at the slow corner on a stage's database
+# functional setup and hold at the slow and the fast corner on a stage's
+# database, one corner a session
 REPORT_STAGE ?= 3_3_place
 .PHONY: timing-elkins_dpe
 timing-elkins_dpe: $(TOP_RESULTS)/$(REPORT_STAGE).odb flow/elkins_dpe/report_timing.tcl
-	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/elkins_dpe/report_timing.tcl \
-	  RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE) REPORT_STAGE=$(REPORT_STAGE)
+	for corner in slow fast; do \
+	  $(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/elkins_dpe/report_timing.tcl \
+	    RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE)_$$corner REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$$corner \
+	    | grep -E "^(setup|$(REPORT_STAGE))"; \
+	done
 
 # picture of the placed top
 .PHONY: image-elkins_dpe

@@ -34,6 +34,7 @@ foreach stack $channels {
     set inside {}
     set outside {}
     set driver_inside 0
+    set macro_driver ""
     set clock 0
     foreach pin [$net getITerms] {
       set inst [$pin getInst]
@@ -45,6 +46,9 @@ foreach stack $channels {
         lappend inside $pin
         if { [$pin isOutputSignal] } {
           set driver_inside 1
+          if { $inst eq $lower } {
+            set macro_driver $pin
+          }
         }
       } else {
         lappend outside $pin
@@ -64,9 +68,16 @@ foreach stack $channels {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
-    set column [expr { $mouth < $x0 ? -($buffers / $rows + 1) : $buffers / $rows }]
-    set x [expr { $mouth + $column * [$buffer_master getWidth] }]
-    $buffer setLocation $x [expr { $y0 + ($buffers % $rows) * $row_height }]
+    # A macro output cannot drive the run along the channel to its mouth
+    # (64 fF at most on the record macros), so its buffer sits at the pin.
+    if { $macro_driver ne "" } {
+      lassign [$macro_driver getAvgXY] found pin_x pin_y
+      $buffer setLocation [expr { $pin_x - [$buffer_master getWidth] / 2 }] $y0
+    } else {
+      set column [expr { $mouth < $x0 ? -($buffers / $rows + 1) : $buffers / $rows }]
+      set x [expr { $mouth + $column * [$buffer_master getWidth] }]
+      $buffer setLocation $x [expr { $y0 + ($buffers % $rows) * $row_height }]
+    }
     $buffer setPlacementStatus PLACED
     incr buffers
   }

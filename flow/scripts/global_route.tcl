@@ -11,6 +11,10 @@ global_route -congestion_iterations 30 -verbose \
 # both checks are repaired again with the global routes kept up to date.
 estimate_parasitics -global_routing
 global_route -start_incremental
+# The SRAM data inputs allow 0.595 ns of slew at the slow corner and 0.476 ns
+# at the typical one, and long routes to the upper coefficient macro broke
+# both, so slew is repaired with a margin that covers the typical corner.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -20,13 +20,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # partition's supply pins. A Metal5 strap over a rail, or one wider than
 # about 1.4 um, keeps pdngen from stacking vias from nearby rails up to
 # TopMetal1 (PDN-0179), so the Metal5 straps are narrow and run between rails.
+# The offset gives the strap's centre line, halfway between two rails. A strap
+# 0.49 um off a rail left 0.18 um of Metal5 to the via stack of that rail,
+# which breaks M5.b (0.21 um) in the kit's deck.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_TOPMETAL1_WIDTH) \
   -pitch $::env(PDN_TOPMETAL1_PITCH) -offset [expr { $::env(PDN_TOPMETAL1_PITCH) / 4.0 }]
 set row_height 3.78
-set metal5_offset [expr { (round($::env(PDN_METAL5_PITCH) / 4.0 / $row_height) + 0.5) * $row_height
-  - $::env(PDN_METAL5_WIDTH) / 2.0 }]
+set metal5_offset [expr { (round($::env(PDN_METAL5_PITCH) / 4.0 / $row_height) + 0.5) * $row_height }]
 add_pdn_stripe -grid core -layer Metal5 -width $::env(PDN_METAL5_WIDTH) \
   -pitch $::env(PDN_METAL5_PITCH) -offset $metal5_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
