@@ -17,6 +17,20 @@ BUILD_DIR_elkins_dpe ?= build/elkins_dpe
 DESIGN_JSON_dpe_channel ?= designs/dpe_channel.json
 DESIGN_JSON_elkins_dpe ?= designs/elkins_dpe.json
 
+# Stages are redone when the content of their inputs changes, not their
+# dates: each source file has a stamp in HASH_DIR, which is rewritten, and so
+# gets a new date, only when the file's checksum changes. A fresh checkout of
+# unchanged files therefore leaves the stages in build/ as they are.
+HASH_DIR := build/hash
+hashed = $(addprefix $(HASH_DIR)/,$(addsuffix .md5,$(1)))
+
+$(HASH_DIR)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ 2>/dev/null || md5sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
 design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON_$(1))")).get("$(2)") or []))' 2>/dev/null)
 design_files = $(addprefix $(PROJECT_ROOT)/,$(call design_key,$(1),files))
 design_includes = $(addprefix $(PROJECT_ROOT)/,$(call design_key,$(1),inc))
@@ -46,7 +60,7 @@ CLOCK_MODES := func shift
 CLOCK_CORNERS := slow fast typ
 CLOCK_THREADS := 2
 
-stage_inputs = flow/$(1)/config.mk flow/scripts/load.tcl constraints/$(1).flow.sdc constraints/common.sdc
+stage_inputs = $(call hashed,flow/$(1)/config.mk flow/scripts/load.tcl constraints/$(1).flow.sdc constraints/common.sdc)
 
 .PHONY: help
 help:
@@ -59,7 +73,7 @@ help:
 # synthesis, both levels
 define synthesis_rules
 
-$(call platform,$(1))/make_tracks.tcl: flow/platform/make_tracks.tcl flow/platform/fastroute.tcl
+$(call platform,$(1))/make_tracks.tcl: $(call hashed,flow/platform/make_tracks.tcl) $(call hashed,flow/platform/fastroute.tcl)
 	rm -rf $(call platform,$(1))
 	mkdir -p $(call platform,$(1))
 	for entry in $(FLOW_HOME)/platforms/ihp-sg13g2/*; do ln -s $$$$entry $(call platform,$(1))/; done
@@ -69,8 +83,8 @@ $(call platform,$(1))/make_tracks.tcl: flow/platform/make_tracks.tcl flow/platfo
 .PHONY: synth-$(1)
 synth-$(1): $(BUILD_DIR_$(1))/synth.v
 
-$(BUILD_DIR_$(1))/synth.v: $(DESIGN_JSON_$(1)) $$(call design_key,$(1),files) flow/$(1)/config.mk flow/synth.tcl \
-    constraints/$(1).flow.sdc constraints/common.sdc | $(call platform,$(1))/make_tracks.tcl
+$(BUILD_DIR_$(1))/synth.v: $(call hashed,$(DESIGN_JSON_$(1))) $$(call hashed,$$(call design_key,$(1),files)) $(call hashed,flow/$(1)/config.mk) $(call hashed,flow/synth.tcl) \
+    $(call hashed,constraints/$(1).flow.sdc constraints/common.sdc) | $(call platform,$(1))/make_tracks.tcl
 	@echo "== $(1): synthesis"
 	@mkdir -p $(BUILD_DIR_$(1))
 	rm -f $(call results,$(1))/1_2_yosys.v
@@ -95,15 +109,15 @@ macros-$(1): $(call results,$(1))/2_3_macros.odb
 pins-$(1): $(call results,$(1))/2_4_pins.odb
 pdn-$(1): $(call results,$(1))/2_5_pdn.odb
 
-$(call results,$(1))/2_1_floorplan.odb: $(call results,$(1))/1_synth.odb flow/scripts/floorplan.tcl $(call stage_inputs,$(1))
+$(call results,$(1))/2_1_floorplan.odb: $(call results,$(1))/1_synth.odb $(call hashed,flow/scripts/floorplan.tcl) $(call stage_inputs,$(1))
 	$$(call stage,$(1),floorplan,2_1_floorplan)
-$(call results,$(1))/2_2_scan.odb: $(call results,$(1))/2_1_floorplan.odb flow/scripts/scan_replace.tcl $(call stage_inputs,$(1))
+$(call results,$(1))/2_2_scan.odb: $(call results,$(1))/2_1_floorplan.odb $(call hashed,flow/scripts/scan_replace.tcl) $(call stage_inputs,$(1))
 	$$(call stage,$(1),scan_replace,2_2_scan)
-$(call results,$(1))/2_3_macros.odb: $(call results,$(1))/2_2_scan.odb flow/scripts/macro_place.tcl $(call stage_inputs,$(1))
+$(call results,$(1))/2_3_macros.odb: $(call results,$(1))/2_2_scan.odb $(call hashed,flow/scripts/macro_place.tcl) $(call stage_inputs,$(1))
 	$$(call stage,$(1),macro_place,2_3_macros)
-$(call results,$(1))/2_4_pins.odb: $(call results,$(1))/2_3_macros.odb flow/scripts/pin_place.tcl $(call stage_inputs,$(1))
+$(call results,$(1))/2_4_pins.odb: $(call results,$(1))/2_3_macros.odb $(call hashed,flow/scripts/pin_place.tcl) $(call stage_inputs,$(1))
 	$$(call stage,$(1),pin_place,2_4_pins)
-$(call results,$(1))/2_5_pdn.odb: $(call results,$(1))/2_4_pins.odb flow/scripts/pdn.tcl $(call stage_inputs,$(1))
+$(call results,$(1))/2_5_pdn.odb: $(call results,$(1))/2_4_pins.odb $(call hashed,flow/scripts/pdn.tcl) $(call stage_inputs,$(1))
 	$$(call stage,$(1),pdn,2_5_pdn)
 
 .PHONY: global_place-$(1) scan_chains-$(1) place-$(1)
@@ -111,32 +125,41 @@ global_place-$(1): $(call results,$(1))/3_1_global_place.odb
 scan_chains-$(1): $(call results,$(1))/3_2_scan_chains.odb
 place-$(1): $(BUILD_DIR_$(1))/place.odb
 
-$(call results,$(1))/3_1_global_place.odb: $(call results,$(1))/2_5_pdn.odb flow/scripts/global_place.tcl $(call stage_inputs,$(1))
+$(call results,$(1))/3_1_global_place.odb: $(call results,$(1))/2_5_pdn.odb $(call hashed,flow/scripts/global_place.tcl) $(call stage_inputs,$(1))
 	$$(call stage,$(1),global_place,3_1_global_place)
-$(call results,$(1))/3_2_scan_chains.odb: $(call results,$(1))/3_1_global_place.odb flow/scripts/scan_chains.tcl $(call stage_inputs,$(1))
+$(call results,$(1))/3_2_scan_chains.odb: $(call results,$(1))/3_1_global_place.odb $(call hashed,flow/scripts/scan_chains.tcl) $(call stage_inputs,$(1))
 	$$(call stage,$(1),scan_chains,3_2_scan_chains)
-$(call results,$(1))/3_3_place.odb: $(call results,$(1))/3_2_scan_chains.odb flow/scripts/detail_place.tcl $(call stage_inputs,$(1))
+$(call results,$(1))/3_3_place.odb: $(call results,$(1))/3_2_scan_chains.odb $(call hashed,flow/scripts/detail_place.tcl) $(call stage_inputs,$(1))
 	$$(call stage,$(1),detail_place,3_3_place)
 $(BUILD_DIR_$(1))/place.odb: $(call results,$(1))/3_3_place.odb
 	cp $$< $$@
 
-.PHONY: cts-$(1) global_route-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) global_route-$(1) route-$(1) eco-$(1) final-$(1)
 cts-$(1): $(call results,$(1))/4_cts.odb
 global_route-$(1): $(call results,$(1))/5_1_global_route.odb
 route-$(1): $(call results,$(1))/5_2_route.odb
-final-$(1): $(BUILD_DIR_$(1))/final.odb $(BUILD_DIR_$(1))/final.gds
+eco-$(1): $(call results,$(1))/5_3_eco.odb
+final-$(1): $(BUILD_DIR_$(1))/final.odb $(BUILD_DIR_$(1))/final.gds $(BUILD_DIR_$(1))/final.v $(BUILD_DIR_$(1))/final.spef
 
-$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_3_place.odb flow/scripts/cts.tcl $(call stage_inputs,$(1))
+$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_3_place.odb $(call hashed,flow/scripts/cts.tcl) $(call stage_inputs,$(1))
 	$$(call stage,$(1),cts,4_cts)
-$(call results,$(1))/5_1_global_route.odb: $(call results,$(1))/4_cts.odb flow/scripts/global_route.tcl $(call stage_inputs,$(1))
+$(call results,$(1))/5_1_global_route.odb: $(call results,$(1))/4_cts.odb $(call hashed,flow/scripts/global_route.tcl) $(call stage_inputs,$(1))
 	$$(call stage,$(1),global_route,5_1_global_route)
-$(call results,$(1))/5_2_route.odb: $(call results,$(1))/5_1_global_route.odb flow/scripts/detail_route.tcl $(call stage_inputs,$(1))
+$(call results,$(1))/5_2_route.odb: $(call results,$(1))/5_1_global_route.odb $(call hashed,flow/scripts/detail_route.tcl) $(call stage_inputs,$(1))
 	$$(call stage,$(1),detail_route,5_2_route)
-$(call results,$(1))/6_final.odb: $(call results,$(1))/5_2_route.odb flow/scripts/final.tcl $(call stage_inputs,$(1))
+$(call results,$(1))/5_2_route.spef: $(call results,$(1))/5_2_route.odb $(call hashed,flow/scripts/extract.tcl)
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/extract.tcl RUN_LOG_NAME_STEM=5_2_extract \
+	  EXTRACT_STAGE=5_2_route
+$(call results,$(1))/5_3_eco.odb: $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_2_route.spef \
+    $(call hashed,flow/scripts/eco.tcl) $(call stage_inputs,$(1))
+	$$(call stage,$(1),eco,5_3_eco)
+$(call results,$(1))/6_final.odb: $(call results,$(1))/5_3_eco.odb $(call hashed,flow/scripts/final.tcl) $(call stage_inputs,$(1))
 	$$(call stage,$(1),final,6_final)
 
 $(BUILD_DIR_$(1))/final.odb: $(call results,$(1))/6_final.odb
 	cp $$< $$@
+$(BUILD_DIR_$(1))/final.v $(BUILD_DIR_$(1))/final.spef: $(BUILD_DIR_$(1))/final.%: $(call results,$(1))/6_final.odb
+	cp $(call results,$(1))/6_final.$$* $$@
 $(BUILD_DIR_$(1))/final.gds: $(call results,$(1))/6_final.odb
 	$$(call orfs,$(1)) do-gds
 	cp $(call results,$(1))/6_final.gds $$@
@@ -150,6 +173,12 @@ check-floorplan-$(1): $$(if $$(CHECK_ODB),,$(call results,$(1))/3_3_place.odb)
 .PHONY: early-$(1)
 early-$(1): $(BUILD_DIR_$(1))/place.odb
 	signoff run signoff/$(1).toml --early $(BUILD_DIR_$(1))/place.odb
+
+endef
+
+$(eval $(call partition_rules,dpe_channel))
+
+define clock_report_rules
 
 # clock skew, insertion delay and clock-path slew in every mode at every
 # corner, on the final database or on CLOCK_ODB
@@ -181,7 +210,7 @@ clock-report-$(1): $$(if $$(CLOCK_ODB),,$(BUILD_DIR_$(1))/final.odb)
 	echo "clock report: PASS (reports in $(BUILD_DIR_$(1))/clock/)"
 endef
 
-$(eval $(call partition_rules,dpe_channel))
+$(foreach level,$(LEVELS),$(eval $(call clock_report_rules,$(level))))
 
 # the top is judged early on its netlist until it is placed
 .PHONY: early-elkins_dpe
@@ -194,9 +223,11 @@ early-elkins_dpe: $(BUILD_DIR_elkins_dpe)/synth.v
 ci:
 	scripts/ci.sh
 
+# every level to GDS with its ECO and hand-off views, then the sign-off of
+# each level and the project's own checks
 .PHONY: signoff
-signoff: final-dpe_channel
-	signoff run signoff/dpe_channel.toml
+signoff: final-dpe_channel final-elkins_dpe handoff-dpe_channel handoff-elkins_dpe
+	scripts/signoff.sh
 
 .PHONY: clean-dpe_channel clean-elkins_dpe
 clean-dpe_channel:
@@ -206,3 +237,6 @@ clean-elkins_dpe:
 
 # the top's own stages
 -include flow/elkins_dpe/rules.mk
+
+# hand-off views
+-include flow/handoff.mk

@@ -42,12 +42,12 @@ endef
 .PHONY: views-dpe_channel
 views-dpe_channel: $(DPE_CHANNEL_VIEWS)
 
-$(VIEWS_DIR)/dpe_channel_%.lib: $(DPE_CHANNEL_ABSTRACT_SOURCE) flow/elkins_dpe/views.tcl flow/elkins_dpe/views.sdc
+$(VIEWS_DIR)/dpe_channel_%.lib: $(DPE_CHANNEL_ABSTRACT_SOURCE) $(call hashed,flow/elkins_dpe/views.tcl) $(call hashed,flow/elkins_dpe/views.sdc)
 	@test -n "$(DPE_CHANNEL_ABSTRACT_SOURCE)" || { echo "no routed or placed dpe_channel database"; exit 1; }
 	$(call view_session,$*,VIEW_LIB=$(abspath $@),dpe_channel_$*)
 	test -s $@
 
-$(VIEWS_DIR)/dpe_channel.lef: $(DPE_CHANNEL_ABSTRACT_SOURCE) flow/elkins_dpe/views.tcl flow/elkins_dpe/views.sdc
+$(VIEWS_DIR)/dpe_channel.lef: $(DPE_CHANNEL_ABSTRACT_SOURCE) $(call hashed,flow/elkins_dpe/views.tcl) $(call hashed,flow/elkins_dpe/views.sdc)
 	@test -n "$(DPE_CHANNEL_ABSTRACT_SOURCE)" || { echo "no routed or placed dpe_channel database"; exit 1; }
 	$(call view_session,typ,VIEW_LEF=$(abspath $@),dpe_channel_lef)
 	test -s $@
@@ -59,7 +59,7 @@ $(BUILD_DIR_elkins_dpe)/synth.v: | $(DPE_CHANNEL_VIEWS)
 $(BUILD_DIR_elkins_dpe)/synth.v: NUM_CORES := $(TOP_THREADS)
 
 # own stage of the top: script, database written
-top_stage_inputs = flow/elkins_dpe/config.mk flow/scripts/load.tcl constraints/elkins_dpe.flow.sdc constraints/common.sdc
+top_stage_inputs = $(call hashed,flow/elkins_dpe/config.mk flow/scripts/load.tcl constraints/elkins_dpe.flow.sdc constraints/common.sdc)
 
 define top_stage
 	@echo "== elkins_dpe: $(2)"
@@ -78,51 +78,61 @@ floorplan-elkins_dpe: $(TOP_RESULTS)/2_1_floorplan.odb
 scan-elkins_dpe: $(TOP_RESULTS)/2_2_scan.odb
 pdn-elkins_dpe: $(TOP_RESULTS)/2_3_pdn.odb
 
-$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/elkins_dpe/floorplan.tcl $(top_stage_inputs)
+$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(call hashed,flow/elkins_dpe/floorplan.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/floorplan.tcl,2_1_floorplan)
-$(TOP_RESULTS)/2_2_scan.odb: $(TOP_RESULTS)/2_1_floorplan.odb flow/scripts/scan_replace.tcl $(top_stage_inputs)
+$(TOP_RESULTS)/2_2_scan.odb: $(TOP_RESULTS)/2_1_floorplan.odb $(call hashed,flow/scripts/scan_replace.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/scripts/scan_replace.tcl,2_2_scan)
-$(TOP_RESULTS)/2_3_pdn.odb: $(TOP_RESULTS)/2_2_scan.odb flow/elkins_dpe/pdn.tcl $(top_stage_inputs)
+$(TOP_RESULTS)/2_3_pdn.odb: $(TOP_RESULTS)/2_2_scan.odb $(call hashed,flow/elkins_dpe/pdn.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/pdn.tcl,2_3_pdn)
 
 .PHONY: global_place-elkins_dpe
 global_place-elkins_dpe: $(TOP_RESULTS)/3_1_global_place.odb
 
-$(TOP_RESULTS)/3_1_global_place.odb: $(TOP_RESULTS)/2_3_pdn.odb flow/elkins_dpe/global_place.tcl $(top_stage_inputs)
+$(TOP_RESULTS)/3_1_global_place.odb: $(TOP_RESULTS)/2_3_pdn.odb $(call hashed,flow/elkins_dpe/global_place.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/global_place.tcl,3_1_global_place)
 
 .PHONY: scan_chains-elkins_dpe place-elkins_dpe
 scan_chains-elkins_dpe: $(TOP_RESULTS)/3_2_scan_chains.odb
 place-elkins_dpe: $(TOP_RESULTS)/3_3_place.odb
 
-$(TOP_RESULTS)/3_2_scan_chains.odb: $(TOP_RESULTS)/3_1_global_place.odb flow/elkins_dpe/scan_chains.tcl $(top_stage_inputs)
+$(TOP_RESULTS)/3_2_scan_chains.odb: $(TOP_RESULTS)/3_1_global_place.odb $(call hashed,flow/elkins_dpe/scan_chains.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/scan_chains.tcl,3_2_scan_chains)
-$(TOP_RESULTS)/3_3_place.odb: $(TOP_RESULTS)/3_2_scan_chains.odb flow/elkins_dpe/detail_place.tcl $(top_stage_inputs)
+$(TOP_RESULTS)/3_3_place.odb: $(TOP_RESULTS)/3_2_scan_chains.odb $(call hashed,flow/elkins_dpe/detail_place.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/detail_place.tcl,3_3_place)
 
-.PHONY: cts-elkins_dpe global_route-elkins_dpe route-elkins_dpe final-elkins_dpe
+.PHONY: cts-elkins_dpe global_route-elkins_dpe route-elkins_dpe eco-elkins_dpe final-elkins_dpe
 cts-elkins_dpe: $(TOP_RESULTS)/4_cts.odb
 global_route-elkins_dpe: $(TOP_RESULTS)/5_1_global_route.odb
 route-elkins_dpe: $(TOP_RESULTS)/5_2_route.odb
-final-elkins_dpe: $(BUILD_DIR_elkins_dpe)/final.odb $(BUILD_DIR_elkins_dpe)/final.gds
+eco-elkins_dpe: $(TOP_RESULTS)/5_3_eco.odb
+final-elkins_dpe: $(BUILD_DIR_elkins_dpe)/final.odb $(BUILD_DIR_elkins_dpe)/final.gds $(BUILD_DIR_elkins_dpe)/final.v \
+  $(BUILD_DIR_elkins_dpe)/final.spef
 
-$(TOP_RESULTS)/4_1_cts.odb: $(TOP_RESULTS)/3_3_place.odb flow/elkins_dpe/cts.tcl $(top_stage_inputs)
+$(TOP_RESULTS)/4_1_cts.odb: $(TOP_RESULTS)/3_3_place.odb $(call hashed,flow/elkins_dpe/cts.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/cts.tcl,4_1_cts)
 
 # The tree builder stops with CTS-0065 when it runs a second time in one
 # session, so the partitions' tree is built in a stage of its own.
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb flow/elkins_dpe/partition_clock.tcl $(top_stage_inputs)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb $(call hashed,flow/elkins_dpe/partition_clock.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/partition_clock.tcl,4_cts)
-$(TOP_RESULTS)/5_1_global_route.odb: $(TOP_RESULTS)/4_cts.odb flow/elkins_dpe/global_route.tcl $(top_stage_inputs)
+$(TOP_RESULTS)/5_1_global_route.odb: $(TOP_RESULTS)/4_cts.odb $(call hashed,flow/elkins_dpe/global_route.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/global_route.tcl,5_1_global_route)
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_global_route.odb flow/elkins_dpe/detail_route.tcl $(top_stage_inputs)
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_global_route.odb $(call hashed,flow/elkins_dpe/detail_route.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/detail_route.tcl,5_2_route)
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_2_route.odb flow/scripts/final.tcl $(top_stage_inputs)
+$(TOP_RESULTS)/5_2_route.spef: $(TOP_RESULTS)/5_2_route.odb $(call hashed,flow/scripts/extract.tcl)
+	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/extract.tcl \
+	  RUN_LOG_NAME_STEM=5_2_extract EXTRACT_STAGE=5_2_route
+$(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route.spef $(call hashed,flow/scripts/eco.tcl) \
+    $(top_stage_inputs)
+	$(call top_stage,flow/scripts/eco.tcl,5_3_eco)
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_3_eco.odb $(call hashed,flow/scripts/final.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/scripts/final.tcl,6_final)
 
 # final database and GDS, with the partition's GDS and the record macros'
 $(BUILD_DIR_elkins_dpe)/final.odb: $(TOP_RESULTS)/6_final.odb
 	cp $< $@
+$(BUILD_DIR_elkins_dpe)/final.v $(BUILD_DIR_elkins_dpe)/final.spef: $(BUILD_DIR_elkins_dpe)/final.%: $(TOP_RESULTS)/6_final.odb
+	cp $(TOP_RESULTS)/6_final.$* $@
 $(BUILD_DIR_elkins_dpe)/final.gds: $(TOP_RESULTS)/6_final.odb $(DPE_CHANNEL_GDS)
 	@test -s "$(DPE_CHANNEL_GDS)" || { echo "no partition GDS beside $(DPE_CHANNEL_ABSTRACT_SOURCE)"; exit 1; }
 	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) do-gds
@@ -138,7 +148,7 @@ check-floorplan-elkins_dpe: $(if $(CHECK_ODB),,$(TOP_RESULTS)/3_3_place.odb)
 # database, one corner a session
 REPORT_STAGE ?= 3_3_place
 .PHONY: timing-elkins_dpe
-timing-elkins_dpe: $(TOP_RESULTS)/$(REPORT_STAGE).odb flow/elkins_dpe/report_timing.tcl
+timing-elkins_dpe: $(TOP_RESULTS)/$(REPORT_STAGE).odb $(call hashed,flow/elkins_dpe/report_timing.tcl)
 	for corner in slow fast; do \
 	  $(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/elkins_dpe/report_timing.tcl \
 	    RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE)_$$corner REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$$corner \
@@ -149,7 +159,7 @@ timing-elkins_dpe: $(TOP_RESULTS)/$(REPORT_STAGE).odb flow/elkins_dpe/report_tim
 .PHONY: image-elkins_dpe
 image-elkins_dpe: $(BUILD_DIR_elkins_dpe)/placed.png
 
-$(BUILD_DIR_elkins_dpe)/placed.png: $(TOP_RESULTS)/3_3_place.odb flow/elkins_dpe/layout_image.py
+$(BUILD_DIR_elkins_dpe)/placed.png: $(TOP_RESULTS)/3_3_place.odb $(call hashed,flow/elkins_dpe/layout_image.py)
 	echo 'read_db $(abspath $<); write_def $(abspath $(TOP_RESULTS)/3_3_place.def)' | \
 	  openroad -no_splash -no_init -exit
 	IMAGE_DEF=$(TOP_RESULTS)/3_3_place.def IMAGE_PNG=$@ \

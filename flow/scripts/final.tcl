@@ -1,5 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
-load_stage 5_2_route 1
+load_stage 5_3_eco 1
 
 # database and views
 # They are written ahead of the extraction, which drops the router's patches.

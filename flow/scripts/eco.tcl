@@ -1,0 +1,107 @@
+# ECO on the routed database
+# The last slew, capacitance, setup and hold misses are repaired on the
+# extracted parasitics of the routed stage. Cells that the repair leaves
+# alone are locked while the new and resized ones are legalised, and only
+# the nets whose pins changed or moved are routed again.
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+load_stage 5_2_route 1
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+}
+
+# Margins, the same at both levels. The sign-off's slow corner reads the
+# extracted capacitance times 1.12, so slew and capacitance are repaired 15%
+# inside their limits. Hold gets 0.05 ns, since sign-off's fast corner reads
+# the capacitance times 0.88.
+set slew_margin 15
+set cap_margin 15
+set setup_margin 0.02
+set hold_margin 0.05
+proc misses { } {
+  return [format "setup %.3f ns, hold %.3f ns, %d slew, %d capacitance misses" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+puts "before the ECO: [misses]"
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"
+repair_timing -hold -hold_margin $hold_margin
+
+# legalise new and resized cells only
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+         && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+
+# nets to route again
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] master location
+    if { $master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] } {
+      continue
+    }
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set fillers [lmap name $::env(FILL_CELLS) { string cat $name }]
+set removed 0
+dict for { name entry } $before {
+  if { [$block findInst $name] eq "NULL" && [lindex $entry 0] ni $fillers } {
+    incr removed
+  }
+}
+dict for { name net } $touched {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: $changed cells new, resized or moved, $removed removed, [dict size $touched] nets routed again"
+global_route -end_incremental
+
+source $::env(PLATFORM_DIR)/fastroute.tcl
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set rounds 0
+while { [check_antennas] } {
+  if { [incr rounds] > $::env(ANTENNA_ROUNDS) } {
+    error "antenna violations are left after $::env(ANTENNA_ROUNDS) rounds of repair"
+  }
+  repair_antennas
+  detailed_placement
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+save_stage 5_3_eco

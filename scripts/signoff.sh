@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# sign-off of every level from its final database, and the project's own checks
+# Every step runs, also after a failure, and the last line gives the totals.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff_all
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=()
+
+step() {
+    local name=$1
+    shift
+    echo "== $name"
+    if "$@" >"$out/$name.log" 2>&1; then
+        echo "   passed"
+        passed=$((passed + 1))
+    else
+        echo "   FAILED (log: $out/$name.log)"
+        failed+=("$name")
+    fi
+    grep -E "^(SIGNOFF|[A-Z ]+(PASS|FAIL))" "$out/$name.log" | tail -n 3 | sed 's/^/   | /'
+}
+
+# sign-off
+step signoff.dpe_channel signoff run signoff/dpe_channel.toml -j 8
+step signoff.elkins_dpe signoff run signoff/elkins_dpe.toml -j 8
+
+# clock trees
+step clock.dpe_channel make clock-report-dpe_channel
+step clock.elkins_dpe make clock-report-elkins_dpe
+
+# scan chains, reset and idle power
+step scan.dpe_channel python3 scripts/scan_shift_sim.py dpe_channel
+step scan.elkins_dpe python3 scripts/scan_shift_sim.py elkins_dpe
+step reset python3 scripts/reset_four_state.py
+step idle_power python3 scripts/idle_power.py
+
+# flat timing across the hierarchy
+for mode in func shift; do
+    for corner in slow fast; do
+        step "flat.$mode.$corner" env FLAT_MODE=$mode FLAT_CORNER=$corner \
+            openroad -no_splash -no_init -threads 4 -exit scripts/flat_timing.tcl
+    done
+done
+
+echo "$passed passed, ${#failed[@]} failed${failed:+: ${failed[*]}}"
+[ "${#failed[@]}" -eq 0 ]
