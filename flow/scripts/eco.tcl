@@ -21,17 +21,19 @@ set slew_margin 15
 set cap_margin 15
 set setup_margin 0.02
 set hold_margin 0.05
-proc misses { } {
-  return [format "setup %.3f ns, hold %.3f ns, %d slew, %d capacitance misses" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-puts "before the ECO: [misses]"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
+
+# The resizer sizes its new buffers without wire parasitics here (EST-0027),
+# and chose buf_1 for a 0.1 pF run to an SRAM pin, so the weakest buffers are
+# barred in this stage.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 
 remove_fillers
 global_route -start_incremental
