@@ -56,3 +56,14 @@ reason = "the ring side loads the payload and tag before it raises the request a
 scheme = "qualified"
 from = ["u_ring_bridge.result_rdata", "u_ring_bridge.result_status", "u_ring_bridge.access_tag"]
 reason = "the main side holds the result and the returned tag from before it raises the acknowledge until the request falls, and the ring side takes them only once the synchronized acknowledge is seen"
+
+# Six TopMetal2 taps a rail, three on the south and three on the north core
+# edge, at one sixth, one half and five sixths of the 5,068.8 um die width,
+# on the outermost TopMetal2 strap of each rail (VDD centred 23.34 and
+# 1,081.32 um, VSS 41.34 and 1,099.32 um from the die's south edge).
+[power]
+mode = "func"
+sources.VDD = [["TopMetal2", 844.8, 23.34], ["TopMetal2", 2534.4, 23.34], ["TopMetal2", 4224.0, 23.34],
+  ["TopMetal2", 844.8, 1081.32], ["TopMetal2", 2534.4, 1081.32], ["TopMetal2", 4224.0, 1081.32]]
+sources.VSS = [["TopMetal2", 844.8, 41.34], ["TopMetal2", 2534.4, 41.34], ["TopMetal2", 4224.0, 41.34],
+  ["TopMetal2", 844.8, 1099.32], ["TopMetal2", 2534.4, 1099.32], ["TopMetal2", 4224.0, 1099.32]]
