@@ -78,20 +78,73 @@ set top_row [expr { [[$block getCoreArea] yMax] - [ord::microns_to_dbu 3.78] }]
 set partitions [instances_of $block $::env(PARTITION)]
 
 # partition tree
-# A root buffer beside the clock pin drives the four partition clock pins on
-# a net of their own, and the tree builder balances them on it.
-set partition_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] partition_clock_root]
+# A root buffer beside the clock pin drives a tree of equal branches: a
+# buffer at the middle of each pair of partition pins, and one of the whole
+# row, repeaters at most PARTITION_CLOCK_BUF_DISTANCE apart on each branch,
+# and a buffer beside each pin. The tree builder had driven two pins 1.3 mm
+# apart from one buffer.
+set tree_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set tree_row [expr { [tcl::mathfunc::max {*}[lmap inst $partitions { [$inst getBBox] yMax }]] + [$tree_master getHeight] }]
+set tree_step [ord::microns_to_dbu $::env(PARTITION_CLOCK_BUF_DISTANCE)]
+set ::tree_index 0
+
+proc tree_buffer { block master input x y } {
+  set buffer [odb::dbInst_create $block $master "partition_clock_buffer_$::tree_index"]
+  set net [odb::dbNet_create $block "partition_clock_$::tree_index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  place_beside $buffer [expr { $x - [$master getWidth] / 2 }] $y
+  incr ::tree_index
+  return $net
+}
+
+proc tree_hop { block master input from_x from_y to_x to_y step } {
+  set count [expr { int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / double($step))) }]
+  for { set i 1 } { $i < $count } { incr i } {
+    set input [tree_buffer $block $master $input [expr { $from_x + ($to_x - $from_x) * $i / $count }] \
+      [expr { $from_y + ($to_y - $from_y) * $i / $count }]]
+  }
+  return [tree_buffer $block $master $input $to_x $to_y]
+}
+
+proc tree_branch { block master input x y pins row step } {
+  if { [llength $pins] == 1 } {
+    lassign [lindex $pins 0] iterm pin_x
+    set net [tree_hop $block $master $input $x $y $pin_x $row $step]
+    $iterm connect $net
+    return
+  }
+  set half [expr { [llength $pins] / 2 }]
+  foreach part [list [lrange $pins 0 [expr { $half - 1 }]] [lrange $pins $half end]] {
+    set centre [expr { ([lindex $part 0 1] + [lindex $part end 1]) / 2 }]
+    if { [llength $part] == 1 } {
+      tree_branch $block $master $input $x $y $part $row $step
+    } else {
+      tree_branch $block $master [tree_hop $block $master $input $x $y $centre $row $step] $centre $row \
+        $part $row $step
+    }
+  }
+}
+
+set partition_root [odb::dbInst_create $block $tree_master partition_clock_root]
 set partition_net [odb::dbNet_create $block partition_clock]
 $partition_net setSigType CLOCK
 [$partition_root findITerm A] connect $clock_net
 [$partition_root findITerm X] connect $partition_net
-foreach inst $partitions {
-  [$inst findITerm clk] connect $partition_net
-}
 place_beside $partition_root [expr { $clock_x + [ord::microns_to_dbu 10] }] $top_row
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-clock_tree_synthesis -clk_nets partition_clock -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -distance_between_buffers $::env(PARTITION_CLOCK_BUF_DISTANCE) -repair_clock_nets
+set pins {}
+foreach inst $partitions {
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  lappend pins [list $iterm $x]
+}
+set pins [lsort -integer -index 1 $pins]
+set row_centre [expr { ([lindex $pins 0 1] + [lindex $pins end 1]) / 2 }]
+tree_branch $block $tree_master [tree_hop $block $tree_master $partition_net $clock_x $top_row $row_centre $tree_row \
+  $tree_step] $row_centre $tree_row $pins $tree_row $tree_step
+puts "$::tree_index buffers in the partition tree"
+detailed_placement
 set_propagated_clock [all_clocks]
 
 # balance across the partition edge

@@ -111,8 +111,8 @@ final-elkins_dpe: $(BUILD_DIR_elkins_dpe)/final.odb $(BUILD_DIR_elkins_dpe)/fina
 $(TOP_RESULTS)/4_1_cts.odb: $(TOP_RESULTS)/3_3_place.odb $(call hashed,flow/elkins_dpe/cts.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/cts.tcl,4_1_cts)
 
-# The tree builder stops with CTS-0065 when it runs a second time in one
-# session, so the partitions' tree is built in a stage of its own.
+# The partitions' tree is built by hand in a stage of its own, balanced
+# against the register tree of the stage before and the partitions' views.
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb $(call hashed,flow/elkins_dpe/partition_clock.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/partition_clock.tcl,4_cts)
 $(TOP_RESULTS)/5_1_global_route.odb: $(TOP_RESULTS)/4_cts.odb $(call hashed,flow/elkins_dpe/global_route.tcl) $(top_stage_inputs)
