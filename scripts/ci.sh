@@ -35,8 +35,8 @@ make place-dpe_channel >"$out/flow.log" 2>&1 &
 flow=$!
 
 step lock signoff lock
-signoff_step elkins_dpe.function signoff/elkins_dpe.toml --only lock,design,bench,mutants --out "$out/elkins_dpe.function" -j 6
-signoff_step dpe_channel.function signoff/dpe_channel.toml --only lock,design,bench,mutants --out "$out/dpe_channel.function" -j 6
+signoff_step elkins_dpe.function signoff/elkins_dpe.toml --only lock,design,bench,mutants,coverage --out "$out/elkins_dpe.function" -j 6
+signoff_step dpe_channel.function signoff/dpe_channel.toml --only lock,design,bench,mutants,coverage --out "$out/dpe_channel.function" -j 6
 
 step dpe_channel.place wait "$flow"
 cat "$out/flow.log" >>"$out/dpe_channel.place.log"
