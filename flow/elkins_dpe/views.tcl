@@ -17,8 +17,14 @@ foreach net [$block getNets] {
   }
 }
 if { $routed } {
+  # The timer sees the extracted values only through a SPEF. Without it the
+  # views were timed with no wire load, and their clock-to-output at the
+  # fast corner was 0.7 ns short of the partition netlist's.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname [expr { [info exists ::env(VIEW_LIB)] ? $::env(VIEW_LIB) : $::env(VIEW_LEF) }]].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
