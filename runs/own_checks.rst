@@ -3,9 +3,10 @@ Project checks outside sign-off
 
 Three targets of the specification are not measured by the sign-off command: scan shift through
 every chain, known control outputs after reset in a four-state simulation, and the idle power of the
-partition. Each has its own script in ``scripts/``. Each prints one verdict line that starts with
-``PASS`` or ``FAIL`` after the check's name, and exits non-zero on a failure, also when a tool, file or
-figure is missing. Build outputs go to ``build/own/``. No script uses more than four threads.
+partition. Each has its own script in ``scripts/``, and so has the flat timing of the top with its
+partitions (see the run record *Flat timing across the hierarchy*). Each prints one verdict line that
+starts with ``PASS`` or ``FAIL`` after the check's name, and exits non-zero on a failure, also when a
+tool, file or figure is missing. Build outputs go to ``build/own/``. No script uses more than four threads.
 
 .. list-table::
    :header-rows: 1
@@ -14,24 +15,36 @@ figure is missing. Build outputs go to ``build/own/``. No script uses more than 
      - command
      - run time
    * - scan shift, partition
-     - ``python3 scripts/scan_shift_sim.py dpe_channel``
-     - 25 s
+     - ``python3 scripts/scan_shift_sim.py dpe_channel --netlist build/own/inputs/dpe_channel/final.v
+       --chains build/own/inputs/dpe_channel/scan_chains.txt --threads 2``
+     - 26 s
    * - scan shift, top
-     - ``python3 scripts/scan_shift_sim.py elkins_dpe``
-     - 70 s
-   * - four-state reset, top and partition
+     - ``python3 scripts/scan_shift_sim.py elkins_dpe --netlist build/own/inputs/elkins_dpe/final.v
+       --chains build/own/inputs/elkins_dpe/scan_chains.txt
+       --partition-netlist build/own/inputs/dpe_channel/final.v
+       --partition-chains build/own/inputs/dpe_channel/scan_chains.txt --threads 2``
+     - 85 s
+   * - four-state reset, RTL of top and partition
      - ``python3 scripts/reset_four_state.py``
      - 1 s
+   * - four-state reset, partition netlist
+     - ``python3 scripts/reset_four_state.py dpe_channel --netlist build/own/inputs/dpe_channel/final.v
+       --chains build/own/inputs/dpe_channel/scan_chains.txt --build build/own/reset_netlist``
+     - 10 s
    * - idle power, partition
-     - ``python3 scripts/idle_power.py``
-     - 4 min, 3 of them building the simulator
+     - ``python3 scripts/idle_power.py --netlist build/own/inputs/dpe_channel/final.v
+       --spef build/own/inputs/dpe_channel/final.spef --sdc build/own/inputs/dpe_channel/6_final.sdc``
+     - 5 min, 3 of them building the simulator
 
 Scan shift simulation
 ---------------------
 
 The netlist of the level is simulated in Verilator with ``scan_en`` and ``scan_mode`` high and both
-resets released. The cell models are written by Yosys from the typical Liberty (``read_liberty``),
-which leaves out ``sg13g2_slgcp_1``, so the script adds a model of that clock gate. The SRAMs use the
+resets released. Without ``--netlist`` and ``--chains`` the script takes the flow's ``6_final.v`` and
+``scan_chains.txt`` of the level, and at the top the partition's as well. ``--threads`` sets the
+threads of the Verilator build (4 by default). The cell models are written by Yosys from the typical
+Liberty (``read_liberty``), which leaves out ``sg13g2_slgcp_1``, so the script adds a model of that
+clock gate. The SRAMs use the
 PDK models with ``FUNCTIONAL`` defined. Flops start from random values.
 
 The chain order is read from the flow's chain report (``scan_chains.txt`` of the level) and checked
@@ -45,9 +58,15 @@ length, which must equal the report's.
 
 At the top, chain k (0 to 3) is expected to pass chain k of ``u_channel0`` to ``u_channel3``, in the
 partition report's order, and then the top's own flops of chain k. Chains 0 to 3 are shifted with
-``clk`` alone and chain 4 with ``ring_clk`` alone, so a flop on the wrong clock is also found. The top
-uses its ``6_final.v`` once the flow writes one. Until then the script writes a netlist from the
-newest top database with chains into ``build/own/scan/elkins_dpe/``.
+``clk`` alone and chain 4 with ``ring_clk`` alone, so a flop on the wrong clock is also found. Without a
+top ``6_final.v`` the script writes a netlist from the newest top database with chains into
+``build/own/scan/elkins_dpe/``.
+
+The final netlists were copied into ``build/own/inputs/`` before the runs. The top's ``final.v`` (written
+14:52:56, the flow's ``6_final.v`` of 14:37) and the partition's ``final.v`` (written 15:07:53, the ECO
+run's ``6_final.v`` of 15:07:35, which passed the partition's sign-off at 15:30) were simulated, with
+the chain reports and stitching logs of the stitching step (partition 14:06, top 14:21), copied beside
+the netlists.
 
 .. list-table::
    :header-rows: 1
@@ -57,19 +76,21 @@ newest top database with chains into ``build/own/scan/elkins_dpe/``.
      - chain lengths, measured and reported
      - result
    * - ``dpe_channel``
-     - final (``6_final.v``)
+     - final ``final.v`` of 15:07:53
      - 466, 467, 467, 467
      - PASS
    * - ``elkins_dpe``
-     - placed top (``3_3_place.odb``) with the partition's ``6_final.v``
-     - 2,401, 2,405, 2,405, 2,406 and 117
+     - final ``final.v`` of 14:52:56 with the partition's ``final.v`` of 15:07:53
+     - 2,393, 2,397, 2,397, 2,398 and 117
      - PASS
 
-Each top chain k holds 4 x the partition's chain k plus 537 or 538 top flops. Chain 4 holds the 117
-``ring_clk`` flops.
+Each top chain k holds 4 x the partition's chain k plus 529 or 530 top flops. Chain 4 holds the 117
+``ring_clk`` flops. Every length agrees with the stitching log of the level.
 
-With ``--corrupt cut`` or ``--corrupt swap`` the script checks a copy of the partition netlist, written
-to its build folder, in which the middle of partition chain 1 is broken. A cut ties the scan input of
+The corrupted copies below were first checked on the partition's ``6_final.v`` of an earlier run, and
+the swap again on the final netlist of 15:07:53 with the same output. With ``--corrupt cut`` or
+``--corrupt swap`` the script checks a copy of the partition netlist, written to its build folder, in
+which the middle of partition chain 1 is broken. A cut ties the scan input of
 one flop low, and a swap exchanges two neighbouring flops by rewiring three scan inputs. Both copies
 fail:
 
@@ -168,20 +189,61 @@ removed resets were seen to fail:
    dpe_channel: RESET FOUR-STATE FAIL 1518 errors
 
 Only both resets together are applied here. Each reset alone, resets in mid-traffic and between the
-clocks are runs of the testbench. The netlists are not simulated in four states.
+clocks are runs of the testbench.
+
+With ``--netlist`` and ``--chains`` the partition's netlist is simulated in place of its RTL, with the
+same testbench and rules. The cells are the PDK's Verilog models, which are four-state primitives,
+less ``sg13g2_slgcp_1`` (the model above serves) and ``sg13g2_sdfrbpq_1``, the only flop of the
+netlist. That flop is modelled in ``scripts/`` from the same primitives with a clock-to-output of
+0.1 ns, since without a delay a flop behind a longer chain of clock buffers takes its neighbour's new
+state in the same time step. Module path delays are on (``-gspecify``), which gives the SRAMs their
+1 ns clock-to-output. In the netlist, ``scan_out[k]`` is the last flop of chain k, not a constant as in
+the RTL. Where that flop has no reset (its ``RESET_B`` tied high), the interface gives the output no
+value in functional operation, so those bits are counted and not failed. Chains 1 and 3 end on flops
+with a reset, and their bits must stay known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - source
+     - judged edges
+     - data outputs seen unknown
+     - result
+   * - ``dpe_channel``
+     - ``final.v`` of 15:07:53
+     - 1,551
+     - ``rec_data`` on 33 edges, ``scan_out[0]`` and ``scan_out[2]`` on all 1,551 edges (chains 0 and 2 end
+       on ``u_delay_line.history[3][11]`` and ``u_coef_bank.coef_word[0][0]``, which have no reset)
+     - PASS
+
+``--untie-reset FLOP`` ties the reset of one flop inactive in a copy of the netlist. A register that
+holds its value fails:
+
+.. code-block:: text
+
+   $ python3 scripts/reset_four_state.py dpe_channel --netlist build/own/inputs/dpe_channel/final.v --chains build/own/inputs/dpe_channel/scan_chains.txt --untie-reset 'u_regs.delay_int[0]$_DFFE_PN0P_' --build build/own/reset_netlist_bad
+   dpe_channel: ERROR 12701.016 ns: read of 0x001 gave status 00 data 000X
+   dpe_channel: ERROR 12701.016 ns: cfg_rdata is 000000000000000x with cfg_ack
+   dpe_channel: RESET FOUR-STATE FAIL 2 errors
+
+Flops that load a known value on every clock edge are not found this way. ``u_regs.cfg_status[1]`` and
+``u_equalizer.out_valid`` were each tied so and passed, since the first rising edge of ``clk`` during
+the reset loads them before the first judged edge. The top netlist is not simulated in four states.
 
 Idle power
 ----------
 
 The testbench runs ``+test=idle`` and ``+test=workload`` on the top RTL in which every partition is the
-partition's final netlist (``6_final.v``, fill cells left out), with the same cell and SRAM models as the
+partition's final netlist (``final.v`` of 15:07:53 from ``build/own/inputs/dpe_channel/``, fill cells
+left out), with the same cell and SRAM models as the
 scan check and no delays. The bench itself is unchanged and passes on this netlist. It is instantiated
 in a small module that switches on a VCD dump of ``dut.u_channel0`` at a given time. Each test runs
 twice from one build: the first run gives the ``FIGURE`` window (``idle_start_ns`` to ``idle_end_ns``,
 ``workload_start_ns`` to ``workload_end_ns``), the second dumps from the window's start and must print
 the same window and ``BENCH PASS``. The dump is cut at the window's end.
 
-OpenSTA then reads ``6_final.v``, ``6_final.sdc`` and the extracted ``6_final.spef`` of the partition with
+OpenSTA then reads that ``final.v``, the flow's ``6_final.sdc`` and the extracted ``final.spef`` of the partition with
 the typ_1p20V_25C Liberty of the cells and SRAMs, and reads each dump with ``read_vcd``. The simulated
 netlist is the analysed one, so nets and pins map by name. The script counts the annotated pins among
 all cell and macro pins (the internal state pins of the Liberty aside) and fails below 90%.
@@ -200,24 +262,24 @@ the workload.
      - standard cells (mW)
    * - idle
      - 48,656.4 to 248,648.4
-     - 71,598 of 71,598
-     - 1.784
-     - 0.140
+     - 71,427 of 71,427
+     - 1.456
+     - 0.139
      - 0.003
-     - 1.927
+     - 1.598
    * - workload
      - 51,031.3 to 185,192.6
-     - 71,598 of 71,598
-     - 14.952
-     - 13.026
-     - 8.387
-     - 36.364
+     - 71,427 of 71,427
+     - 11.199
+     - 13.020
+     - 8.357
+     - 32.575
 
-Idle is 5.3% of the workload, so the check passes. The macros (3.922 mW in the workload) are left out.
+Idle is 4.9% of the workload, so the check passes. The macros (3.922 mW in the workload) are left out.
 In the idle window no combinational net of the partition switches, and the clock power is that of the
 tree up to the two root gates and of the port registers on the free clock.
 
-Two bad inputs were seen to fail. ``--open-root-gates`` checks a copy of the netlist in which the
+The two bad inputs below were checked on the partition's ``6_final.v`` of an earlier run. ``--open-root-gates`` checks a copy of the netlist in which the
 enables of ``u_data_gate`` and ``u_register_gate`` are tied high. The bench still passes on it, and idle
 rises to 7.197 mW, 19.7% of the workload:
 
@@ -233,5 +295,5 @@ OpenSTA fell back to its default activity, and the script failed on the annotati
    idle: 48656.4 to 248648.4 ns, standard-cell power 25.690 mW (...), 0 of 71598 pins annotated (0.0%)
    IDLE POWER FAIL: activity annotation below 90% in idle, workload
 
-The activity has no glitches, since the simulation has no delays. Only the partition is measured. The
-top has no final netlist yet, and its idle figure is not computed by this script.
+The activity has no glitches, since the simulation has no delays. Only the partition is measured, and
+the top's idle figure is not computed by this script.

@@ -6,16 +6,78 @@ import subprocess
 import sys
 from pathlib import Path
 
-from scan_shift_sim import CLOCK_GATE_MODEL, SRAM_VERILOG
+from scan_shift_sim import CLOCK_GATE_MODEL, PDK_ROOT, SRAM_VERILOG, read_chains, verilog_name
 
 ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ["elkins_dpe", "dpe_channel"]
 TIME_LIMIT_S = 600
+CELL_VERILOG = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
+OWN_CELLS = ROOT / "scripts/reset_four_state.cells.sv"
+REPLACED_CELLS = ["sg13g2_sdfrbpq_1", "sg13g2_slgcp_1"]
 
 
-def simulate(level, drop, build):
+def instance_block(text, name):
+    match = re.search(rf"^\s*\w+\s+{re.escape(verilog_name(name))}\s*\((.*?)\);", text, re.M | re.S)
+    if not match:
+        raise RuntimeError(f"no instance {name} in the netlist")
+    return match
+
+
+def reset_net(text, name):
+    pin = re.search(r"\.RESET_B\((.*?)\)\s*[,)]", instance_block(text, name).group(0) + ")", re.S)
+    if not pin:
+        raise RuntimeError(f"{name} has no RESET_B")
+    return pin.group(1).strip()
+
+
+def tied_high(text, net):
+    if net in ("1'b1", "1'h1"):
+        return True
+    return re.search(rf"\bsg13g2_tiehi\s+\S+\s*\(\s*\.L_HI\({re.escape(net)}\)", text) is not None
+
+
+def prepare_netlist(netlist, chains, untie, build):
+    # netlist copy without fill cells
+    text = re.sub(r"^\s*sg13g2_fill_\d+ \S+ \(\);\n", "", Path(netlist).read_text(), flags=re.M)
+    if untie:
+        block = instance_block(text, untie)
+        changed = re.sub(r"\.RESET_B\((.*?)\)(\s*[,)])", lambda m: f".RESET_B(1'b1){m.group(2)}",
+                         block.group(0) + ")", count=1, flags=re.S)
+        text = text[:block.start()] + changed[:-1] + text[block.end():]
+        print(f"reset of {untie} tied inactive in the copy")
+    copy = build / "dpe_channel.v"
+    copy.write_text(text)
+
+    # a chain that ends on a flop without reset gives scan_out no value after reset
+    free = ""
+    for chain in reversed(read_chains(chains)):
+        free += "1" if tied_high(text, reset_net(text, chain[-1])) else "0"
+
+    # the kit's cell models, less those that scripts/ models
+    cells = build / "cells.v"
+    library = (CELL_VERILOG / "sg13g2_stdcell.v").read_text()
+    for name in REPLACED_CELLS:
+        library, count = re.subn(rf"^module {name} \(.*?^endmodule\n", "", library, flags=re.M | re.S)
+        if count != 1:
+            raise RuntimeError(f"no model of {name} in the kit")
+    cells.write_text(library)
+    return [OWN_CELLS, cells, CELL_VERILOG / "sg13g2_udp.v", copy], free
+
+
+def simulate(level, drop, build, netlist=None, chains=None, untie=None):
     design = json.loads((ROOT / "designs" / f"{level}.json").read_text())
     files = [ROOT / f for f in design["files"]]
+    options = []
+    plusargs = []
+    if netlist:
+        for f in (netlist, chains, OWN_CELLS, CELL_VERILOG / "sg13g2_stdcell.v"):
+            if not Path(f).exists():
+                raise RuntimeError(f"missing {f}")
+        files, free = prepare_netlist(netlist, chains, untie, build)
+        print(f"{level}: netlist {netlist}, scan_out bits {free} end on flops without reset")
+        plusargs.append(f"+scan_out_free={free}")
+        # module path delays give the SRAM its clock-to-output
+        options.append("-gspecify")
 
     # a copy of one RTL file with one line removed, to see the check fail
     if drop:
@@ -43,13 +105,13 @@ def simulate(level, drop, build):
     image = build / "bench.vvp"
     compile_log = build / "compile.log"
     with open(compile_log, "w") as log:
-        result = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "reset_four_state_bench", "-o", str(image)]
+        result = subprocess.run(["iverilog", "-g2012"] + options + ["-DFUNCTIONAL", "-s", "reset_four_state_bench", "-o", str(image)]
                                 + [str(f) for f in files + models + [gate, bench]], stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         raise RuntimeError(f"iverilog failed, see {compile_log}")
     run_log = build / "run.log"
     with open(run_log, "w") as log:
-        result = subprocess.run(["vvp", "-n", str(image)], stdout=log, stderr=subprocess.STDOUT, timeout=TIME_LIMIT_S)
+        result = subprocess.run(["vvp", "-n", str(image)] + plusargs, stdout=log, stderr=subprocess.STDOUT, timeout=TIME_LIMIT_S)
     output = run_log.read_text()
     for line in output.splitlines():
         if line.startswith(("ERROR", "NOTE", "RESET")):
@@ -64,8 +126,15 @@ def main():
     parser.add_argument("levels", nargs="*", default=LEVELS, help="elkins_dpe, dpe_channel or both (default)")
     parser.add_argument("--drop", nargs=2, metavar=("FILE", "TEXT"),
                         help="simulate a copy of FILE without its first line that contains TEXT")
+    parser.add_argument("--netlist", help="simulate this partition netlist in place of the RTL (dpe_channel only)")
+    parser.add_argument("--chains", help="chain report of the netlist")
+    parser.add_argument("--untie-reset", metavar="FLOP", help="with --netlist, tie the reset of one flop inactive")
     parser.add_argument("--build", default=str(ROOT / "build/own/reset"))
     args = parser.parse_args()
+    if args.netlist and (args.levels != ["dpe_channel"] or not args.chains or args.drop):
+        parser.error("--netlist needs the level dpe_channel alone and --chains, and excludes --drop")
+    if args.untie_reset and not args.netlist:
+        parser.error("--untie-reset needs --netlist")
 
     verdicts = []
     for level in args.levels:
@@ -74,7 +143,7 @@ def main():
         build = Path(args.build) / level
         build.mkdir(parents=True, exist_ok=True)
         try:
-            passed = simulate(level, args.drop, build)
+            passed = simulate(level, args.drop, build, args.netlist, args.chains, args.untie_reset)
         except (RuntimeError, subprocess.TimeoutExpired) as error:
             print(f"{level}: {error}")
             passed = False

@@ -122,7 +122,7 @@ def module_ports(netlist, module):
     return ports, instances
 
 
-def top_netlist(build):
+def top_netlist(build, threads):
     final = results_dir(TOP) / "6_final.v"
     if final.exists():
         return final, None
@@ -136,7 +136,7 @@ def top_netlist(build):
     if not netlist.exists() or netlist.stat().st_mtime < source.stat().st_mtime:
         script = build / "write_netlist.tcl"
         script.write_text(f"read_db {source}\nwrite_verilog {netlist}.tmp\n")
-        run(["openroad", "-no_splash", "-no_init", "-threads", str(THREADS), "-exit", str(script)],
+        run(["openroad", "-no_splash", "-no_init", "-threads", str(threads), "-exit", str(script)],
             build / "write_netlist.log")
         os.replace(f"{netlist}.tmp", netlist)
     return netlist, source.name
@@ -292,6 +292,7 @@ def main():
     parser.add_argument("--partition-chains", help="partition chain report used inside the top")
     parser.add_argument("--build", help="build folder (default: build/own/scan/LEVEL)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--threads", type=int, default=THREADS)
     parser.add_argument("--corrupt", choices=["cut", "swap"],
                         help="check a copy of the partition netlist with chain 1 broken in the middle")
     args = parser.parse_args()
@@ -312,7 +313,7 @@ def main():
         if args.netlist:
             netlist = Path(args.netlist)
         else:
-            netlist, source = top_netlist(build)
+            netlist, source = top_netlist(build, args.threads)
         report = Path(args.chains or results_dir(TOP) / "scan_chains.txt")
         netlists = [netlist, partition_netlist]
     for f in netlists + [report] + ([partition_report] if level == TOP else []):
@@ -379,7 +380,7 @@ def main():
     models = write_cell_models(ROOT / "build/own/cells")
     sources = [str(p) for p in models + sram_models(netlists) + netlists + [bench]]
     objects = build / "obj"
-    run(["verilator", "--binary", "--timing", "-j", str(THREADS), "--top-module", "scan_shift_bench",
+    run(["verilator", "--binary", "--timing", "-j", str(args.threads), "--top-module", "scan_shift_bench",
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "-DFUNCTIONAL",
          "-O1", "--Mdir", str(objects), "-o", "scan_shift_bench"] + sources, build / "build.log")
     run([str(objects / "scan_shift_bench"), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"],
@@ -412,7 +413,7 @@ def main():
             print(f"  first flop out of place: position {first}, {'/'.join(chain[first])}")
         if length != reported or mismatches or wrong:
             failures.append(c)
-    where = f" ({netlist.name}{', from ' + source if source else ''})"
+    where = f" ({netlist}{', from ' + source if source else ''}{' with ' + str(partition_netlist) if level == TOP else ''})"
     if failures:
         print(f"SCAN SHIFT FAIL {level}{where}: chains {', '.join(map(str, failures))} broken; measured/report lengths {' '.join(lengths)}")
         return 1

@@ -32,17 +32,20 @@ step signoff.elkins_dpe signoff run signoff/elkins_dpe.toml -j 8
 step clock.dpe_channel make clock-report-dpe_channel
 step clock.elkins_dpe make clock-report-elkins_dpe
 
-# scan chains, reset and idle power
-step scan.dpe_channel python3 scripts/scan_shift_sim.py dpe_channel
-step scan.elkins_dpe python3 scripts/scan_shift_sim.py elkins_dpe
-step reset python3 scripts/reset_four_state.py
+# scan chains, reset and idle power on the final netlists
+step scan.dpe_channel python3 scripts/scan_shift_sim.py dpe_channel --threads 2
+step scan.elkins_dpe python3 scripts/scan_shift_sim.py elkins_dpe --threads 2
+step reset.rtl python3 scripts/reset_four_state.py
+step reset.dpe_channel python3 scripts/reset_four_state.py dpe_channel --netlist build/dpe_channel/final.v \
+    --chains build/dpe_channel/results/ihp-sg13g2/dpe_channel/base/scan_chains.txt --build build/own/reset_netlist
 step idle_power python3 scripts/idle_power.py
 
 # flat timing across the hierarchy
 for mode in func shift; do
     for corner in slow fast; do
-        step "flat.$mode.$corner" env FLAT_MODE=$mode FLAT_CORNER=$corner \
-            openroad -no_splash -no_init -threads 4 -exit scripts/flat_timing.tcl
+        step "flat.$mode.$corner" env FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_TOP=build/elkins_dpe \
+            FLAT_PARTITION=build/dpe_channel FLAT_REPORTS=build/own/flat/${mode}_$corner \
+            sta -no_splash -no_init -exit -threads 1 scripts/flat_timing.tcl
     done
 done
 
