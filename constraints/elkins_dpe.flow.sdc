@@ -32,10 +32,16 @@ set_output_delay {*}$ring -max 13.0 [get_ports {ring_out_valid ring_out_data[*]}
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # scan ports, a quarter of the period of the chain's clock
-set main_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+# scan_en and scan_mode fan out to every scan flop of the four partitions,
+# which takes up to 6 ns inside a partition at the slow corner. The sign-off
+# holds them by case analysis in func and gives them 30 ns in shift, so the
+# flow times them from the port edge over one main-clock period.
+set main_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set main_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$main -max 2.083 $main_scan_inputs
 set_input_delay {*}$main -min 0.0 $main_scan_inputs
+set_input_delay {*}$main -max 0.0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$main -min 0.0 [get_ports {scan_en scan_mode}]
 set_output_delay {*}$main -max 2.083 $main_scan_outputs
 set_output_delay {*}$main -min 0.0 $main_scan_outputs
 set_input_delay {*}$ring -max 8.333 [get_ports {scan_in[4]}]

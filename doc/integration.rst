@@ -11,52 +11,45 @@ timing are given in the *Elkins-DPE interface*, and its structure, floorplan and
 Hand-off views
 --------------
 
-The Makefile builds each level in a folder of its own (``build/dpe_channel`` and ``build/elkins_dpe``).
-It has no targets yet that write the hand-off views, and none of the views below has been built.
+``make handoff-dpe_channel`` and ``make handoff-elkins_dpe`` write the views of each level into
+``build/LEVEL/handoff/`` from the level's final database. GDS, netlist and SPEF are copies of the final
+stage's files. LEF, each Liberty view and each SDC are written in an OpenROAD session of their own
+(``flow/scripts/handoff.tcl``).
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - levels
+     - file
      - variants
-     - status
-   * - GDS
-     - ``elkins_dpe``, ``dpe_channel``
+   * - GDS, with the standard cells, the SRAMs and (at the top) the partition merged
+     - ``LEVEL.gds``
      - one
-     - not yet built
-   * - LEF (abstract)
-     - ``elkins_dpe``, ``dpe_channel``
+   * - LEF abstract
+     - ``LEVEL.lef``
      - one
-     - not yet built
    * - Liberty timing view
-     - ``elkins_dpe``, ``dpe_channel``
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
-     - not yet built
-   * - netlist (Verilog, after the final layout)
-     - ``elkins_dpe``, ``dpe_channel``
+   * - netlist after the final layout
+     - ``LEVEL.v``
      - one
-     - not yet built
    * - SPEF
-     - ``elkins_dpe``, ``dpe_channel``
-     - slow with maximum RC, fast with minimum RC, typical
-     - not yet built
+     - ``LEVEL.spef``
+     - one, nominal
    * - SDC
-     - ``elkins_dpe``, ``dpe_channel``
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - ``func``, ``shift``
-     - not yet written
-   * - static IR drop maps, before and after the fixes
-     - ``elkins_dpe``, ``dpe_channel``
-     - workload activity at typ_1p20V_25C
-     - not yet built
-   * - idle power figure
-     - ``elkins_dpe``
-     - ``test=idle`` against ``test=workload``
-     - not yet measured
 
-Each Liberty view is written in a session with only that corner loaded, so the fast view carries
-the fast clock-to-output and hides no hold miss at the chip level. The views describe the macro with
-its clock tree built, so the clock insertion delay is in the Liberty arcs.
+Each Liberty view is written with only its corner loaded, because a session with several corners
+gives every view the slow clock-to-output and so hides hold misses at the chip level. The view is
+timed on the extracted SPEF with the clock tree propagated, so the clock insertion delay is in its
+arcs, and with the clocks alone as constraints, because a port driving cell would be counted into
+every arc. The kit's extraction rules are nominal, so there is one SPEF. Sign-off reads it with the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner, and the chip should do the
+same. The SDC files are the level's sign-off constraints as OpenSTA writes them after reading them on
+the final database, so port delays that count from the mean clock arrival appear as plain numbers
+against a reference pin.
 
 Outline and pins
 ----------------
