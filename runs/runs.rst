@@ -88,3 +88,43 @@ detailed router's markers, area the placed standard cells.
      - see pending (stale GDS)
      -
      - partition_signoff_first.rst
+   * - slew-margined repair, GDS from the final database
+     - dpe_channel
+     - GDS, sign-off
+     - +0.714
+     - 0.000
+     - +0.046
+     - 0
+     - 0
+     - 337,320
+     - partition_signoff.rst
+   * - ECO on the routed database, buf_1 and buf_2 barred
+     - dpe_channel
+     - GDS, SIGNOFF PASS
+     - +0.688
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - 337,478
+     - partition_signoff.rst
+   * - first routed top
+     - elkins_dpe
+     - GDS, sign-off without drc
+     - +0.017 (views)
+     - 0.000
+     - -0.019
+     - 0
+     - 0
+     -
+     - top_signoff_first.rst
+   * - register groups, views on extracted wires, scan enable budget
+     - elkins_dpe
+     - GDS, sign-off
+     - -0.372
+     - -1.91
+     - met
+     - 0
+     - 0
+     - 374,245
+     - top_signoff_second.rst

@@ -125,8 +125,14 @@ $(TOP_RESULTS)/5_2_route.spef: $(TOP_RESULTS)/5_2_route.odb $(call hashed,flow/s
 $(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route.spef $(call hashed,flow/scripts/eco.tcl) \
     $(top_stage_inputs)
 	$(call top_stage,flow/scripts/eco.tcl,5_3_eco)
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_3_eco.odb $(call hashed,flow/scripts/final.tcl) $(top_stage_inputs)
-	$(call top_stage,flow/scripts/final.tcl,6_final)
+$(TOP_RESULTS)/5_3_eco.spef: $(TOP_RESULTS)/5_3_eco.odb $(call hashed,flow/scripts/extract.tcl)
+	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/extract.tcl \
+	  RUN_LOG_NAME_STEM=5_3_extract EXTRACT_STAGE=5_3_eco
+$(TOP_RESULTS)/5_4_eco_nets.odb: $(TOP_RESULTS)/5_3_eco.odb $(TOP_RESULTS)/5_3_eco.spef \
+    $(call hashed,flow/elkins_dpe/eco_nets.tcl) $(top_stage_inputs)
+	$(call top_stage,flow/elkins_dpe/eco_nets.tcl,5_4_eco_nets)
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_4_eco_nets.odb $(call hashed,flow/elkins_dpe/final.tcl) $(top_stage_inputs)
+	$(call top_stage,flow/elkins_dpe/final.tcl,6_final)
 
 # final database and GDS, with the partition's GDS and the record macros'
 $(BUILD_DIR_elkins_dpe)/final.odb: $(TOP_RESULTS)/6_final.odb

@@ -1,0 +1,159 @@
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+load_stage 5_3_eco 1
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# parasitics as sign-off reads them
+# The extraction rules are nominal, and sign-off scales every capacitance by
+# 1.12 at the slow corner and 0.88 at the fast one.
+proc scale_last { line factor } {
+  set line [string trimright $line]
+  set split [string last " " $line]
+  return "[string range $line 0 $split][format %.6g [expr { [string range $line [expr { $split + 1 }] end] * $factor }]]"
+}
+
+proc scale_spef { source target factor } {
+  set input [open $source]
+  set output [open $target w]
+  set in_caps 0
+  while { [gets $input line] >= 0 } {
+    if { [string index $line 0] eq "*" } {
+      set in_caps [string equal -length 4 $line "*CAP"]
+      if { [string equal -length 6 $line "*D_NET"] } {
+        set line [scale_last $line $factor]
+      }
+    } elseif { $in_caps && $line ne "" } {
+      set line [scale_last $line $factor]
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+
+foreach corner $::env(CORNERS) factor {1.12 0.88} {
+  set spef $::env(RESULTS_DIR)/5_3_eco_$corner.spef
+  scale_spef $::env(RESULTS_DIR)/5_3_eco.spef $spef $factor
+  read_spef -corner $corner $spef
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# drivers of long nets
+# The ECO's repair sizes new buffers without wire parasitics, so on a long
+# net it splits off the near loads and leaves the long wire on the driver,
+# which then read up to 1.08 pF against 0.6. Each driver of a net with a
+# capacitance or slew miss gets a buf_16 beside it that takes the whole net.
+utl::teeStringBegin
+report_check_types -max_capacitance -max_slew -violators
+set report [utl::teeStringEnd]
+set drivers {}
+foreach line [split $report \n] {
+  if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] } {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set drivers [get_full_name $driver] 1
+  }
+}
+
+set master [[ord::get_db] findMaster sg13g2_buf_16]
+set index 0
+dict for { name unused } $drivers {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master "net_driver_$index"]
+  set output [odb::dbNet_create $block "net_driver_${index}_out"]
+  foreach load [$net getITerms] {
+    if { $load ne $iterm } {
+      $load disconnect
+      $load connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation [expr { $x - [$master getWidth] / 2 }] [lindex [$inst getLocation] 1]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "$index long nets get a buffer beside their driver"
+
+# slow drivers on setup paths
+# Sizing keeps each net's wires, so the extracted parasitics stay valid for
+# it.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
+
+# legalise new and resized cells only
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+         && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# nets to route again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] master location
+    if { $master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] } {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for { name net } $touched {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "[dict size $touched] nets routed again"
+global_route -end_incremental
+
+source $::env(PLATFORM_DIR)/fastroute.tcl
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_nets_drc.rpt -droute_end_iter 64 -verbose 1
+set rounds 0
+while { [check_antennas] } {
+  if { [incr rounds] > $::env(ANTENNA_ROUNDS) } {
+    error "antenna violations are left after $::env(ANTENNA_ROUNDS) rounds of repair"
+  }
+  repair_antennas
+  detailed_placement
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_nets_drc.rpt -droute_end_iter 64 -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+save_stage 5_4_eco_nets
