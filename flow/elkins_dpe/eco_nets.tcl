@@ -44,6 +44,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Every edit follows the start of incremental routing, so that the global
+# router routes the new and changed nets.
+remove_fillers
+global_route -start_incremental
+
 # drivers of long nets
 # The ECO's repair sizes new buffers without wire parasitics, so on a long
 # net it splits off the near loads and leaves the long wire on the driver,
@@ -92,11 +97,58 @@ dict for { name unused } $drivers {
 }
 puts "$index long nets get a buffer beside their driver"
 
+# far sinks of clock leaves
+# The tree builder can hang a register 0.9 mm from the other sinks of its
+# leaf, whose clock pin then read 217 ps of slew at the typical corner
+# against 150. Sinks over 300 um from the leaf driver get a buf_8 of their
+# own, placed among them. 0.16 ns at the slow corner stands for 150 ps at the
+# typical one.
+set clock_master [[ord::get_db] findMaster sg13g2_buf_8]
+set far_limit [ord::microns_to_dbu 300]
+set slow_leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  if { [get_property $pin slew_max] > 0.16 } {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set slow_leaves [$net getName] $net
+  }
+}
+set leaves 0
+dict for { name net } $slow_leaves {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach load [$net getITerms] {
+    lassign [$load getAvgXY] found x y
+    if { $load ne $driver && abs($x - $driver_x) + abs($y - $driver_y) > $far_limit } {
+      lappend far [list $load $x $y]
+    }
+  }
+  if { ![llength $far] } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $clock_master "clock_leaf_$leaves"]
+  set output [odb::dbNet_create $block "clock_leaf_${leaves}_out"]
+  $output setSigType CLOCK
+  foreach entry $far {
+    [lindex $entry 0] disconnect
+    [lindex $entry 0] connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set x [expr { round([tcl::mathop::+ 0.0 {*}[lmap entry $far { lindex $entry 1 }]] / [llength $far]) }]
+  set y [expr { round([tcl::mathop::+ 0.0 {*}[lmap entry $far { lindex $entry 2 }]] / [llength $far]) }]
+  $buffer setLocation [expr { $x - [$clock_master getWidth] / 2 }] $y
+  $buffer setPlacementStatus PLACED
+  incr leaves
+}
+puts "$leaves clock leaves get a buffer among their far sinks"
+
 # slow drivers on setup paths
 # Sizing keeps each net's wires, so the extracted parasitics stay valid for
 # it.
-remove_fillers
-global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 
 # legalise new and resized cells only
