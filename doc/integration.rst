@@ -54,9 +54,8 @@ against a reference pin.
 Outline and pins
 ----------------
 
-The first-cut core is about 5,210 um wide and 1,040 um tall. The four partitions fill the south part
-and the top's logic a strip of about 240 um along the north edge. The outline will be fixed by the top
-floorplan run, once the partition area is measured, and the LEF then gives it with all pin
+The routed macro is 5,068.8 um wide and 1,122.66 um tall. The four partitions fill the south part
+and the top's logic a strip along the north edge, and the LEF gives the outline with all pin
 coordinates. Signal routing stays on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry the supply.
 
 .. list-table::
@@ -137,8 +136,8 @@ The macro has five scan chains. Chains 0 to 3 run on ``clk`` and chain 4 on ``ri
 at ``scan_in[k]`` and leaves at ``scan_out[k]``. In shift, both clocks run at 25 MHz, ``scan_mode`` and
 ``scan_en`` are high, and the scan ports are timed with 25% of the shift period (10 ns) outside the
 macro. ``scan_mode`` high holds all resets released and makes all clock gates follow ``scan_en``. In
-functional operation ``scan_en`` and ``scan_mode`` must be tied low. The chain lengths will come from
-the scan insertion run and are not known yet.
+functional operation ``scan_en`` and ``scan_mode`` must be tied low. Chains 0 to 3 hold 2,393, 2,397,
+2,397 and 2,398 flops, and chain 4 holds 117.
 
 Power
 -----
@@ -146,9 +145,11 @@ Power
 The macro has one supply, VDD and VSS, at 1.2 V nominal (1.08 to 1.32 V over the corners). The memory
 array supply of the SRAMs is joined to VDD inside. Each rail has six TopMetal2 taps, three on the north
 edge and three on the south edge, near one sixth, one half and five sixths of the macro width. On the
-first-cut outline these are near x = 868, 2,605 and 4,342 um from the west edge of the core. The final
-coordinates will come from the top floorplan run and be given in the LEF. The chip must feed all twelve
-taps, since the block's IR drop is signed off with these twelve points as its only supply sources.
+routed macro (5,068.8 by 1,122.66 um) they lie at x = 844.8, 2,534.4 and 4,224.0 um, on the outermost
+TopMetal2 straps: VDD at y = 23.34 and 1,081.32 um, VSS at y = 41.34 and 1,099.32 um. The chip must feed
+all twelve taps, since the block's IR drop is signed off with these twelve points as its only supply
+sources. The signed-off static drop is 0.71% on VDD and 0.68% on VSS at the top, and 0.10% and 0.13%
+inside a partition.
 
 The block keeps its static drop within 1.6% of the supply at the workload power (0.8% in the
 partitions and 0.8% at the top), which is 2% at 1.25 times that power. The chip's drop up to the taps is
@@ -170,5 +171,5 @@ Known limits
   integer in bits 9:6 and the phase in bits 5:0.
 - Only the ``func`` and ``shift`` modes are timed. Scan capture should be clocked no faster than the
   shift rate.
-- The outline, pin coordinates, tap coordinates, chain lengths, IR drop and idle power are first-cut
-  or missing until the runs named above have been made.
+- The macro is not signed off until the DRC of its flattened layout has a verdict, which takes over
+  two hours and had not finished when these notes were written.

@@ -56,8 +56,8 @@ The partition files are those that passed the partition's sign-off at 15:30. Eve
 unannotated and none is partly annotated. All of them are ``clkload`` cells, whose outputs drive no
 net (71 at the top and 120 in each partition copy).
 
-Results
--------
+Results on the first routed top
+-------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +228,48 @@ Bad inputs
 
 ``build/own/flat/no_spef`` holds the partition netlist without its SPEF, and ``build/own/flat/unlinked`` a
 copy of the partition netlist in which one ``sg13g2_buf_16`` is renamed. Each exits with status 1.
+
+Final top
+---------
+
+The script was run again on the top of the fifth sign-off run (top_signoff_final.rst) and the
+signed-off partition, with ``FLAT_TOP=build/elkins_dpe`` and ``FLAT_PARTITION=build/dpe_channel``, as
+``make signoff`` runs it. It first read -0.253 ns of setup at slow on
+``u_power_unit.bus2_data[38]`` to ``u_power_unit.u_multiplier1.partial_high[22]``, a path inside the
+top that sign-off read at +0.069 ns. The same figure came with sign-off's own SPEF files read
+unscaled, so the parasitics were not the cause. The cell delays were about 4% longer: the script read
+the standard cells from the kit's ``libs.ref`` Liberty, while the flow and sign-off read the platform's
+copy in ``$FLOW_HOME``, which is a different file. The script now reads the platform's copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ns)
+     - hold (ns)
+     - result
+   * - ``func``
+     - slow
+     - +0.069
+     - +0.271
+     - PASS
+   * - ``func``
+     - fast
+     - +3.178
+     - +0.048
+     - PASS
+   * - ``shift``
+     - slow
+     - +4.628
+     - +0.271
+     - PASS
+   * - ``shift``
+     - fast
+     - +6.930
+     - +0.048
+     - PASS
+
+The worst setup path is the one above, and the worst hold path ``u_channelN/u_regs.cfg_rdata[13]`` to
+``u_channelN/rec_addr_q[7]`` (scan input) inside a partition copy. Every run linked the whole
+design with no cell left without a Liberty view.

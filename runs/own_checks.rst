@@ -83,6 +83,10 @@ the netlists.
      - final ``final.v`` of 14:52:56 with the partition's ``final.v`` of 15:07:53
      - 2,393, 2,397, 2,397, 2,398 and 117
      - PASS
+   * - ``elkins_dpe``
+     - ``6_final.v`` of the fifth top sign-off build (18:22) with the partition's ``6_final.v``
+     - 2,393, 2,397, 2,397, 2,398 and 117
+     - PASS
 
 Each top chain k holds 4 x the partition's chain k plus 529 or 530 top flops. Chain 4 holds the 117
 ``ring_clk`` flops. Every length agrees with the stitching log of the level.

@@ -128,3 +128,13 @@ detailed router's markers, area the placed standard cells.
      - 0
      - 374,245
      - top_signoff_second.rst
+   * - net ECO stage, delay buffers of late registers taken out
+     - elkins_dpe
+     - GDS, sign-off without a DRC verdict
+     - +0.069
+     - 0.000
+     - +0.055
+     - 0
+     - 0
+     -
+     - top_signoff_final.rst

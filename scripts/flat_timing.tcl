@@ -36,7 +36,10 @@ proc scale_spef {source target factor} {
 }
 
 # views of the corner
-set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# The cells are timed with the flow's and the sign-off's Liberty, which is not
+# the same file as the kit's libs.ref copy. With the kit's copy, one top path
+# read 0.3 ns slower than in sign-off.
+set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set sram_names {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 switch $corner {
