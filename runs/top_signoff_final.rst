@@ -54,3 +54,11 @@ Flat timing of this build passes in every mode and corner and reads the same +0.
 The IR drop is the same as in the first run, whose map (doc/images/elkins_dpe_ir_first.png) stays
 the before-fix picture. The drop is worst at the partitions' supply pins, and the partition's own
 0.10 to 0.13% comes on top of it, which leaves 0.8% at the top and 0.8% in the partition each met.
+
+The project's clock report (``make clock-report-elkins_dpe``) on this build gives a register
+insertion delay of 4.35 ns at slow, 2.82 ns at typ and 1.99 ns at fast for ``clk``, and a worst
+clock-pin slew of 0.161, 0.138 and 0.126 ns. It prints PASS, but at the top it judges nothing beyond
+the presence of its reports: the top's SDC sets no clock-path slew limit, and its port-register
+figure counts the partitions' clock pins, which are meant to lead the top registers by the
+partitions' own insertion delay, so its largest deviation (2.86 ns at slow) is not a skew miss.
+Port skew and clock-pin slew at the top are judged by sign-off's clocks check, which passed.

@@ -61,7 +61,9 @@ partition from RTL to GDS with its whole sign-off passed, the top routed to GDS 
 check but DRC passed, flat timing across the hierarchy in both modes at both corners, hand-off
 views of both levels, and the own checks of scan shift, four-state reset and partition idle power.
 
-Open: the top's DRC verdict and its record row (signoff/pending). The top's clock fixes after the
+Open: the top's DRC verdict and its record row (signoff/pending). `make signoff` has not yet been
+run end to end from a clean checkout as one command; its stages, the sign-off of each level and
+each own check were run one by one on the builds named above. The top's clock fixes after the
 tree (register groups, driver copies, leaf buffers and the removal of exclusive delay buffers) are
 scripted repairs of the tree builder's result, not a tree that is balanced by construction.
 
