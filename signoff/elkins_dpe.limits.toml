@@ -63,3 +63,7 @@ min = 1.0
 [[goal]]
 figure = "bench_update_latency_cycles"
 max = 27
+
+[[goal]]
+figure = "die_area_um2"
+max = 5691000
