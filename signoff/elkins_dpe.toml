@@ -1,6 +1,6 @@
 include = "signoff/elkins_dpe.limits.toml"
 design = "designs/elkins_dpe.json"
-patience = 6
+patience = 12
 
 [files]
 synth = "build/elkins_dpe/synth.v"
