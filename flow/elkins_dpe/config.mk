@@ -45,6 +45,7 @@ export SCAN_ENABLE_PORT = scan_en
 export PARTITION = dpe_channel
 export PARTITION_CHANNEL = 30
 export STRIP_ROWS = 84
+export ROW_BREAK_SITES = 6
 export CORE_MARGIN = 10
 export REMOVE_ABC_BUFFERS = 1
 export TIE_SEPARATION = 0

@@ -135,6 +135,28 @@ foreach keepout $keepouts {
   cut_rows_at $block $box
 }
 
+# row breaks
+# Tie diffusion and n-wells of abutting cells merge along a row, and the
+# kit's latch-up and well rules slow down steeply with the length of the
+# merged shapes: the strip's 5 mm rows kept those rules running for hours.
+# The strip's rows therefore break over the middle of each channel and each
+# partition, with a gap that keeps the n-wells apart.
+set break_gap [expr { $::env(ROW_BREAK_SITES) * $site_width }]
+set breaks {}
+for { set index 0 } { $index < 4 } { incr index } {
+  set partition_x [expr { $margin_x + $index * ($partition_width + $channel) }]
+  lappend breaks [expr { $partition_x + $partition_width / 2.0 }]
+  if { $index < 3 } {
+    lappend breaks [expr { $partition_x + $partition_width + $channel / 2.0 }]
+  }
+}
+foreach middle $breaks {
+  set x0 [snap [expr { $middle - $break_gap / 2.0 }] $site_width]
+  set box [lmap value [list $x0 $strip_bottom [expr { $x0 + $break_gap }] $core_top] { ord::microns_to_dbu $value }]
+  cut_rows_at $block $box
+}
+puts [format "strip rows broken at %d places, %.2f um gaps" [llength $breaks] $break_gap]
+
 # The channels keep their rows under a placement blockage. Without rows the
 # detailed placer's padding check fails on the partitions beside them.
 foreach channel $channels {
