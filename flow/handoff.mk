@@ -2,6 +2,7 @@
 # GDS, netlist and SPEF are copies; LEF, Liberty for each corner and SDC for
 # each mode are written in one OpenROAD session each.
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_THREADS ?= 4
 HANDOFF_MODES := func shift
 handoff_dir = $(BUILD_DIR_$(1))/handoff
 
@@ -23,7 +24,7 @@ define handoff_session
 	HANDOFF_LEVEL=$(1) HANDOFF_VIEW=$(2) HANDOFF_CORNER=$(3) HANDOFF_OUT=$(abspath $(4)) \
 	  HANDOFF_LIBS="$(handoff_libs_$(1)_$(3))" HANDOFF_CLOCKS="$(handoff_clocks_$(1))" \
 	  HANDOFF_ODB=$(abspath $(BUILD_DIR_$(1))/final.odb) HANDOFF_SPEF=$(abspath $(BUILD_DIR_$(1))/final.spef) $(5) \
-	  openroad -no_splash -no_init -threads 4 -exit flow/scripts/handoff.tcl > $(4).log 2>&1
+	  openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff.tcl > $(4).log 2>&1
 	test -s $(4)
 endef
 
