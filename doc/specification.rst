@@ -109,7 +109,8 @@ Top
 
 The top receives the ADC samples, feeds the partitions, forms power and energy, records power,
 runs the estimator, and holds the ring node and its clock crossing. The only clock crossings of the
-design are at the top. The top-level logic is estimated at 14,000 cells.
+design are at the top. The top-level logic was estimated at 14,000 cells and is built with 17,509
+(section *Floorplan*).
 
 .. list-table::
    :header-rows: 1
@@ -660,44 +661,103 @@ Top
 ^^^
 
 The four partitions stand in a row along the south part of the die, from ``u_channel0`` in the west to
-``u_channel3`` in the east, with plain channels of 30 um between them. The top-level logic forms a strip
-along the north edge over the whole row, and each partition connects straight up into it. The ADC
-registers sit at the west end of the strip, the estimator in the middle, and the power unit, the
+``u_channel3`` in the east, with plain channels of 29.76 um between them. The top-level logic forms a
+strip along the north edge over the whole row, and each partition connects straight up into it. The
+ADC registers sit at the west end of the strip, the estimator in the middle, and the power unit, the
 power-record macros and the stream registers at the east end. The power-record macros lie flush with
 the north edge, unrotated so that their pins face south, and west of the stream registers, which keeps
 the east end of the strip free for the stream pins. The ring node, the bridge and the scan ports sit
 at the north edge.
 
+The outline follows from the partition and the strip. The partitions abut the south core edge, and the
+strip takes a whole number of rows above them. A margin of 10 um around the core, rounded up to the
+site and row grid, holds the pins and the supply taps. The figures below are read from the floorplan
+stage and the final database of the top's fifth build (sources of commit ``75d40c8``, run record *Top,
+third to fifth sign-off runs*).
+
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - first cut
+     - built
      - derivation
-   * - row width
-     - 5,210 um
-     - 4 x 1,280 + 3 x 30
-   * - strip height
-     - about 240 um
-     - 191.34 macro + 20 halo at its pins + 30 of rows for its registers and the buses
-   * - top core
-     - 5,210 x 1,040 um
-     - 800 + 240
+   * - partition outline
+     - 1,239.84 x 782.46 um
+     - core of 1,226.40 x 767.34 um with margins of 6.72 and 7.56 um, 207 rows of 3.78 um
+   * - channel between partitions
+     - 29.76 um
+     - 30 um rounded down to 62 sites of 0.48 um
+   * - row width and core width
+     - 5,048.64 um
+     - 4 x 1,239.84 + 3 x 29.76
+   * - strip
+     - 84 rows, 317.52 um
+     - from y = 793.80 to 1,111.32 um, set by routing under the record macros
+   * - core height
+     - 1,099.98 um
+     - (207 + 84) x 3.78
+   * - core margin
+     - 10.08 um west and east, 11.34 um south and north
+     - 10 um rounded up to 21 sites and to 3 rows
+   * - die
+     - 5,068.80 x 1,122.66 um
+     - 5,690,539 um\ :sup:`2`, within the die-area goal of 5,691,000 um\ :sup:`2`
+   * - power-record macros
+     - x = 4,055.52 and 4,492.32 um, y = 919.98 um
+     - flush with the north core edge, 20.16 um apart, with 149.76 um of strip east of them
+   * - rows under the record macros
+     - 28 rows, 106.18 um
+     - 919.98 less the 20 um halo at the macro pins, less 793.80
    * - strip utilization
-     - 33%
-     - (14,000 x 18 + 2 x 416.64 x 191.34) / (5,210 x 240)
+     - 33.3%
+     - (374,567 + 159,440) / (5,048.64 x 317.52), placed cells and record macros
    * - stream pins
-     - 217 um of the east edge
-     - 129 pins at 1.68 um (four Metal3 tracks), within the strip's 240 um
+     - 215.0 um of the east edge
+     - 129 pins at 1.68 um (four Metal3 tracks), y = 845.04 to 1,060.08 um
    * - ADC pins
-     - 82 um of the west edge
-     - 49 pins at 1.68 um
+     - 80.6 um of the west edge
+     - 49 pins at 1.68 um, y = 912.24 to 992.88 um
 
-The strip height is set by the power-record macros, not by the cell area. The top's 252,000
-um\ :sup:`2` of cells and 159,440 um\ :sup:`2` of macros would need only 152 um over the row at 52%. The
-low utilization leaves room for the bus buffers and the pipeline stages of the long buses. The top
-outline is a first cut that follows the partition outline, and the die adds the margin that the top
-floorplan sets for pins and supply taps. The final outline will come from the top floorplan run.
+The top-level logic was planned at 14,000 cells of about 18 um\ :sup:`2`, or 252,000 um\ :sup:`2`
+after scan replacement. The flow's synthesis of the frozen RTL gives 17,509 logic cells, 25% more,
+which take 282,506 um\ :sup:`2` after scan replacement (16.1 um\ :sup:`2` a cell). The rise lies in
+the arithmetic units. The five 16 by 16 multipliers (two in the power unit, three in the estimator)
+take about 1,780 cells each, and with the sequential interpolator and the two 64-bit energy
+accumulators they hold 12,115 cells. That leaves 1,885 cells of the estimate for the rest of the
+top, which needs 4,779 (run record *Trial synthesis and the equalizer length*, section *Units of the
+top*). No unit was cut to reach the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - planned
+     - built
+     - source
+   * - logic cells
+     - 14,000
+     - 17,509 (2,234 flops, 42 clock gates, 15,233 others)
+     - synthesis report, buffers and ties left out
+   * - cell area after scan replacement
+     - 252,000 um\ :sup:`2`
+     - 282,506 um\ :sup:`2`
+     - final database, the synthesized cells as sized there
+   * - placed cells
+     -
+     - 23,670, 374,567 um\ :sup:`2`
+     - final database, with 3,890 buffers, 1,682 ties and 589 antenna diodes
+
+The strip height is set by routing under the power-record macros, not by the cell area. The cells
+and the record macros would need (282,506 + 159,440) / 0.52 = 849,900 um\ :sup:`2`, only 168 um over
+the row at 52%. The first placement had a strip of 64 rows (241.92 um, run record *Top placement*),
+which left about 30 um of rows under the record macros. Global routing of that layout overflowed
+there by about 22,000, with the rest spilled over the partitions. At 84 rows the global route of the
+fifth build has no overflow on any layer. The low utilization also leaves room for the bus buffers
+and the pipeline stages of the long buses.
+
+The first cut assumed partitions of 1,280 x 800 um, which gave a row of 5,210 um and a core of 5,210 x
+1,040 um with a strip of about 240 um. The built partition is 40 um narrower, so the row is 161 um
+shorter, and the strip is 78 um taller.
 
 Power grid and IR drop
 ----------------------
@@ -773,30 +833,53 @@ project script on the final netlist of each level.
 Figures still to come
 ---------------------
 
+Every figure that the plan left open has been measured, apart from the two marked as still to come.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run that gives it
-   * - cell area of the partition and the top
-     - first synthesis of each level, after scan replacement
-   * - partition outline and utilization
-     - partition floorplan run on the measured area
-   * - top outline and tap coordinates
-     - top floorplan run
-   * - congestion at the stack channels and exit
-     - partition floorplan and global route
-   * - scan chain lengths
-     - scan insertion run of each level
-   * - ``FIGURE channel_samples_per_cycle``
-     - ``test=workload``
-   * - ``FIGURE update_latency_cycles``
-     - ``test=deskew``
-   * - static IR drop of each level
-     - sign-off of each level on the routed layout, with the workload's activity
-   * - idle standard-cell power ratio
-     - idle-power script of the project on the final netlists, with ``test=idle`` and ``test=workload``
-   * - skew between gated and ungated branches
-     - clock skew script of the project on the routed layout
+     - result
+     - run that gave it
    * - ``EQ_TAPS``
+     - 2
      - trial synthesis of the partition
+   * - cell area after scan replacement
+     - partition 296,850 um\ :sup:`2`, top 282,506 um\ :sup:`2`
+     - partition first pass, top fifth build
+   * - partition outline and utilization
+     - 1,226.4 x 767.3 um core, 51.9% at the floorplan
+     - partition first pass
+   * - congestion at the stack channels and exit
+     - no overflow with an 80 um coefficient channel, 706 with 40 um
+     - partition first pass
+   * - top outline and tap coordinates
+     - 5,068.80 x 1,122.66 um die, taps at x = 844.8, 2,534.4 and 4,224.0 um
+     - top fifth build
+   * - scan chain lengths
+     - partition 466, 467, 467 and 467, top 2,393, 2,397, 2,397, 2,398 and 117
+     - scan shift simulation on the final netlists
+   * - ``FIGURE channel_samples_per_cycle``
+     - 1.000
+     - ``test=workload``, partition sign-off
+   * - ``FIGURE update_latency_cycles``
+     - 21
+     - ``test=deskew``, partition sign-off
+   * - static IR drop
+     - partition 0.10% VDD and 0.13% VSS, top 0.71% VDD and 0.68% VSS, estimates
+     - partition sign-off (``d92f1a3``), top fifth sign-off run (``75d40c8``)
+   * - idle standard-cell power ratio, partition
+     - 4.9%
+     - idle-power script on the partition's final netlist
+   * - skew between gated and ungated branches, top
+     - 0.588 ns between branch means at the slow corner
+     - clock report of the top's fifth build
+   * - idle standard-cell power ratio, top
+     - still to come
+     - the idle-power script measures the partition only
+   * - skew between gated and ungated branches, partition
+     - still to come
+     - clock report on the signed-off partition build
+
+The IR drop figures are estimates, because the SRAMs enter the analysis only through their abstracts
+(supply pins on Metal4, no internal grid) and their power through the typical Liberty alone.

@@ -66,3 +66,57 @@ register enables) then gave these counts, from ``synth_stat.txt`` of that run:
 The top's own logic, synthesized the same plain way with the partitions as black boxes, has 17,088
 cells against the plan's 14,000. Half of it is the five 16 by 16 multipliers (two for power, three
 in the correlator) at about 1,790 cells each. Nothing was cut to reach the estimate.
+
+Units of the top
+----------------
+
+The flow synthesizes the top flat, so its report gives no count by unit. The split below comes from
+``scripts/unit_cells.tcl``, which maps every module of the top on its own with the slow Liberty and the
+partitions as black boxes::
+
+    UNIT_REPORT=build/units/elkins_dpe_units.txt yosys -q -c scripts/unit_cells.tcl
+
+It was run on the frozen RTL of commit ``1d53dc6``. It gives 16,894 standard cells without buffers,
+against 17,509 logic cells in the flow's flat synthesis of the same RTL, which also infers 41 more
+clock gates on register enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - of which in 16 by 16 multipliers
+   * - skew estimator, with its interpolator (1,889) and root gate
+     - 8,940
+     - 5,328 (three)
+   * - power unit, with the bus stages to the multipliers
+     - 4,583
+     - 3,552 (two)
+   * - energy accumulators, two
+     - 1,346
+     -
+   * - configuration bus and top registers
+     - 803
+     -
+   * - ring node and bridge, with their synchronizers
+     - 539
+     -
+   * - ADC pipeline
+     - 302
+     -
+   * - power-record control and wrappers, two
+     - 228
+     -
+   * - capture control
+     - 141
+     -
+   * - reset synchronizers and top-level gates
+     - 12
+     -
+   * - total
+     - 16,894
+     - 8,880
+
+The five multipliers take 1,776 cells each. With the interpolator and the two 64-bit accumulators
+they hold 12,115 cells, so an estimate of 14,000 would leave 1,885 for the rest of the top, which
+needs 4,779.
