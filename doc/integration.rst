@@ -6,82 +6,98 @@ and equalizes them, and sends the aligned samples and the power of two channel p
 stream. It is configured over an 8-bit register ring on a separate clock at the north edge. The macro
 contains four copies of the hardened channel partition (``dpe_channel``). Its ports, registers and
 timing are given in the *Elkins-DPE interface*, and its structure, floorplan and power plan in the
-*Elkins-DPE specification*. These notes give what the chip needs in order to place and connect it.
+*Elkins-DPE specification*. These notes give what the chip needs in order to place, connect and time
+it.
 
-Hand-off views
---------------
-
-``make handoff-dpe_channel`` and ``make handoff-elkins_dpe`` write the views of each level into
-``build/LEVEL/handoff/`` from the level's final database. GDS, netlist and SPEF are copies of the final
-stage's files. LEF, each Liberty view and each SDC are written in an OpenROAD session of their own
-(``flow/scripts/handoff.tcl``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-     - variants
-   * - GDS, with the standard cells, the SRAMs and (at the top) the partition merged
-     - ``LEVEL.gds``
-     - one
-   * - LEF abstract
-     - ``LEVEL.lef``
-     - one
-   * - Liberty timing view
-     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
-   * - netlist after the final layout
-     - ``LEVEL.v``
-     - one
-   * - SPEF
-     - ``LEVEL.spef``
-     - one, nominal
-   * - SDC
-     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - ``func``, ``shift``
-
-Each Liberty view is written with only its corner loaded, because a session with several corners
-gives every view the slow clock-to-output and so hides hold misses at the chip level. The view is
-timed on the extracted SPEF with the clock tree propagated, so the clock insertion delay is in its
-arcs, and with the clocks alone as constraints, because a port driving cell would be counted into
-every arc. The kit's extraction rules are nominal, so there is one SPEF. Sign-off reads it with the
-capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner, and the chip should do the
-same. The SDC files are the level's sign-off constraints as OpenSTA writes them after reading them on
-the final database, so port delays that count from the mean clock arrival appear as plain numbers
-against a reference pin.
+Unless a figure names another run, it comes from the top's fifth build (sources of commit ``75d40c8``,
+run record *Top, third to fifth sign-off runs*) and the partition's signed-off build (sources of commit
+``d92f1a3``, run record *Partition sign-off*). The macro is not
+signed off: the DRC of its flattened layout has no verdict yet.
 
 Outline and pins
 ----------------
 
-The routed macro is 5,068.8 um wide and 1,122.66 um tall. The four partitions fill the south part
-and the top's logic a strip along the north edge, and the LEF gives the outline with all pin
-coordinates. Signal routing stays on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry the supply.
+The macro is 5,068.80 um wide and 1,122.66 um tall, with the origin at its south-west corner. The four
+partitions fill the south part from y = 11.34 to 793.80 um, and the top's logic a strip of 317.52 um
+along the north edge. Signal routing stays on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry the
+supply. The LEF gives every pin shape, and the table gives the pin centres as placed by the floorplan
+stage.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - ports
-     - planned order
+     - layer
+     - ports, in order
+     - position (um)
    * - west
-     - ``adc_valid``, ``adc_data0`` to ``adc_data3``
-     - from north to south ``adc_valid``, then ``adc_data0`` to ``adc_data3``, all within the strip's part
-       of the edge
+     - Metal3, 1.68 um pitch
+     - ``adc_valid`` at the north end, then ``adc_data0[0]`` to ``adc_data3[11]`` southward
+     - y = 992.88 down to 912.24
    * - east
-     - ``stream_valid``, ``stream_data``
-     - from north to south ``stream_valid``, then ``stream_data`` from bit 0 to bit 127, within the strip's
-       part of the edge
+     - Metal3, 1.68 um pitch
+     - ``stream_valid`` at the north end, then ``stream_data[0]`` to ``stream_data[127]`` southward
+     - y = 1,060.08 down to 845.04
    * - north
-     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, ``scan_en``,
-       ``scan_mode``, ``scan_in``, ``scan_out``
-     - ``clk`` at the middle of the edge, the ring and scan ports beside it
+     - Metal4, 1.92 um pitch
+     - ``scan_out[0]`` to ``scan_out[3]``
+     - x = 12.00 to 17.76
+   * - north
+     - Metal4
+     - ``scan_in[0]`` to ``scan_in[3]``, above the scan inputs of ``u_channel0``
+     - x = 1,166.40 to 1,172.16
+   * - north
+     - Metal4
+     - ``scan_in[4]``, ``rst_n``, ``clk``, ``ring_rst_n``, ``ring_clk``, ``ring_in_valid``,
+       ``ring_in_data[0]`` to ``[7]``, ``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``, ``scan_en``,
+       ``scan_mode``, ``scan_out[4]``, from west to east
+     - x = 2,530.56 to 2,578.56, ``clk`` at 2,534.40
    * - south
+     - 
      - none
-     - supply taps only
+     - 
 
-Clocks and resets
------------------
+Supply taps
+-----------
+
+The macro has one supply, VDD and VSS, at 1.2 V nominal (1.08 to 1.32 V over the corners). The
+memory-array supply of the SRAMs is joined to VDD inside. Each rail has six taps on its outermost
+TopMetal2 straps, three along the south edge and three along the north edge, near one sixth, one half
+and five sixths of the macro width. These twelve points are the only supply sources of the macro's IR
+sign-off, so the chip must feed all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - layer
+     - x (um)
+     - y, south strap (um)
+     - y, north strap (um)
+   * - VDD
+     - TopMetal2, 8 um strap
+     - 844.8, 2,534.4, 4,224.0
+     - 23.34
+     - 1,081.32
+   * - VSS
+     - TopMetal2, 8 um strap
+     - 844.8, 2,534.4, 4,224.0
+     - 41.34
+     - 1,099.32
+
+The LEF's VDD and VSS pins hold the whole grid (Metal1 rails, the Metal5 straps over the record
+macros, and the TopMetal1 and TopMetal2 straps), not the taps alone. A chip connection elsewhere on the
+grid is outside what was analysed.
+
+The static drop of the fifth build at the twelve taps is 0.71% on VDD and 0.68% on VSS at the top, and
+the partition's own drop from its TopMetal1 pins is 0.10% on VDD and 0.13% on VSS. Each level stays
+within its 0.8%, so the block stays within 1.6% of the supply at the workload power, which is 2% at
+1.25 times that power. The chip's drop up to the taps comes on top. These drops are estimates,
+because the SRAMs enter the analysis through their abstracts (supply pins, no internal grid) and their
+power through the typical Liberty alone.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +108,88 @@ Clocks and resets
      - 120 MHz (8.333 ns) in functional operation, 25 MHz in scan shift
    * - ``ring_clk``
      - 30 MHz (33.333 ns), asynchronous to ``clk``, 25 MHz in scan shift
+
+Input and output delays are counted from the mean clock arrival at the macro's port registers, so the
+chip's clock should reach its own registers on these paths with about the same delay. The project's
+clock report of the fifth build (``make clock-report-elkins_dpe``) gives these late arrivals, with the
+5% derate, counted from the clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrival (ns)
+     - slow
+     - typ
+     - fast
+   * - ``clk``, mean of the port registers
+     - 4.533
+     - 2.980
+     - 2.127
+   * - ``clk``, all top registers, from earliest to latest
+     - 1.674 to 5.094
+     - 
+     - 
+   * - ``ring_clk``, mean of the port registers
+     - 0.923
+     - 0.597
+     - 0.410
+
+The chip drives ``adc_*`` with at most 3.75 ns of delay, takes ``stream_*`` with at most 4.2 ns, and
+drives and takes ``ring_*`` with at most 13 ns, each counted that way. Each port is timed with an
+``sg13g2_buf_4`` driver and a 20 fF load.
+
+Partition clock pins
+^^^^^^^^^^^^^^^^^^^^
+
+The partitions' clock pins are driven by a tree of their own, built by hand in the top's flow. A root
+buffer beside the clock entry feeds a buffer between each pair of partition pins and then a buffer
+beside each pin, so the four pins see about the same delay. A partition clocks its port registers its
+own insertion delay after its pin, so the top's registers on the partition edge must be clocked that
+much later than the pins. The tree stage adds delay buffers at the root of the register tree until
+the edge registers come closest to the middle of the shortest and the longest clock path of the
+partition's slow view after the pins. On the fifth build that stage printed::
+
+    partition clock pins at 1.864 ns, 552 edge registers at 3.635 ns, clock tree path 2.234 ns
+    5 delay buffers (...): edge registers 2.278 ns after the partition clock pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency (ns)
+     - slow
+     - typ
+     - fast
+   * - arrival at ``u_channel0/clk`` to ``u_channel3/clk``, late
+     - 1.674 to 1.737
+     - 1.096 to 1.147
+     - 0.776 to 0.817
+   * - arrival at ``u_channel0/clk`` to ``u_channel3/clk``, early
+     - 1.515 to 1.572
+     - 0.992 to 1.037
+     - 0.702 to 0.740
+   * - partition, pin to its port registers, mean
+     - 2.639
+     - 1.662
+     - 1.110
+   * - partition view, clock tree path, shortest to longest
+     - 1.949 to 2.777
+     - 1.265 to 1.798
+     - 0.880 to 1.226
+
+The pin arrivals were read with OpenSTA on the final top database, its extracted wires and the
+``func`` constraints, with the 5% derate. The partition's port-register mean comes from its sign-off
+run, and the view's paths from its hand-off Liberty (run record *Hand-off views*). The hold and setup
+of every path across a partition edge were checked flat, with the partition netlist in all four
+places (run record *Flat timing across the hierarchy*).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - provide
    * - ``rst_n``
      - active low, asynchronous assertion, at least 4 ring cycles (133.3 ns) long
    * - ``ring_rst_n``
@@ -104,10 +202,17 @@ both clocks run. Each can be asserted alone. A main-domain reset stops the strea
 requests answer RESET, while the ring node goes on forwarding. A ring-domain reset stops all traffic
 through the node while it is asserted, and the main domain goes on acquiring and streaming.
 
-Input and output delays are counted from the mean clock arrival at the macro's port registers. The
-chip drives ``adc_*`` with at most 3.75 ns of delay, takes ``stream_*`` with at most 4.2 ns, and drives and
-takes ``ring_*`` with at most 13 ns, each counted that way. Each port is timed with an ``sg13g2_buf_4``
-driver and a 20 fF load.
+Scan
+----
+
+The macro has five scan chains. Chains 0 to 3 run on ``clk`` and chain 4 on ``ring_clk``. Chain k enters
+at ``scan_in[k]`` and leaves at ``scan_out[k]``. In shift, both clocks run at 25 MHz, ``scan_mode`` and
+``scan_en`` are high, and the scan ports are timed with 25% of the shift period (10 ns) outside the
+macro. ``scan_mode`` high holds all resets released and makes all clock gates follow ``scan_en``. In
+functional operation ``scan_en`` and ``scan_mode`` must be tied low. The scan shift simulation on the
+final netlists measured chains of 2,393, 2,397, 2,397 and 2,398 flops and 117 flops on chain 4 (run
+record *Project checks outside sign-off*). Only shift is timed, so scan capture should be clocked no
+faster than the shift rate.
 
 Register ring
 -------------
@@ -129,31 +234,100 @@ The block is the ring node with identifier 0x01. The host must keep these rules.
 - After a ring reset, the node ignores a frame that began before it left reset. The host leaves at least
   one ring cycle with ``ring_in_valid`` low between frames, so the node finds a frame boundary again.
 
-Scan
-----
+Timing views and corners
+------------------------
 
-The macro has five scan chains. Chains 0 to 3 run on ``clk`` and chain 4 on ``ring_clk``. Chain k enters
-at ``scan_in[k]`` and leaves at ``scan_out[k]``. In shift, both clocks run at 25 MHz, ``scan_mode`` and
-``scan_en`` are high, and the scan ports are timed with 25% of the shift period (10 ns) outside the
-macro. ``scan_mode`` high holds all resets released and makes all clock gates follow ``scan_en``. In
-functional operation ``scan_en`` and ``scan_mode`` must be tied low. Chains 0 to 3 hold 2,393, 2,397,
-2,397 and 2,398 flops, and chain 4 holds 117.
+.. list-table::
+   :header-rows: 1
 
-Power
------
+   * - corner
+     - cells
+     - SRAMs
+     - wire capacitance
+     - use
+   * - slow
+     - slow_1p08V_125C
+     - slow_1p08V_125C
+     - 1.12 times the extraction
+     - setup and hold
+   * - typ
+     - typ_1p20V_25C
+     - typ_1p20V_25C
+     - as extracted
+     - power, IR drop, clock-pin slew
+   * - fast
+     - fast_1p32V_m40C
+     - fast_1p32V_m55C, the kit's nearest view
+     - 0.88 times the extraction
+     - hold and setup
 
-The macro has one supply, VDD and VSS, at 1.2 V nominal (1.08 to 1.32 V over the corners). The memory
-array supply of the SRAMs is joined to VDD inside. Each rail has six TopMetal2 taps, three on the north
-edge and three on the south edge, near one sixth, one half and five sixths of the macro width. On the
-routed macro (5,068.8 by 1,122.66 um) they lie at x = 844.8, 2,534.4 and 4,224.0 um, on the outermost
-TopMetal2 straps: VDD at y = 23.34 and 1,081.32 um, VSS at y = 41.34 and 1,099.32 um. The chip must feed
-all twelve taps, since the block's IR drop is signed off with these twelve points as its only supply
-sources. The signed-off static drop is 0.71% on VDD and 0.68% on VSS at the top, and 0.10% and 0.13%
-inside a partition.
+Both modes are timed at the slow and the fast corner with 250 ps of setup and 50 ps of hold
+uncertainty and a 5% derate, early and late, on cells and nets. The extraction rules of the kit are
+nominal, so there is one SPEF, and sign-off scales its capacitance for each corner as the table gives.
+The chip should read the SPEF the same way.
 
-The block keeps its static drop within 1.6% of the supply at the workload power (0.8% in the
-partitions and 0.8% at the top), which is 2% at 1.25 times that power. The chip's drop up to the taps is
-not part of this figure.
+Hand-off views
+--------------
+
+``make handoff-dpe_channel`` and ``make handoff-elkins_dpe`` write the views of each level into
+``build/LEVEL/handoff/`` from the level's final database. GDS, netlist and SPEF are copies of the final
+stage's files. LEF, each Liberty view and each SDC are written in an OpenROAD session of their own
+(``flow/scripts/handoff.tcl``). Both were last run on the builds named above (run record *Hand-off
+views*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files, for LEVEL ``elkins_dpe`` and ``dpe_channel``
+     - variants
+   * - GDS, with the standard cells, the SRAMs and (at the top) the partition merged
+     - ``LEVEL.gds``
+     - one
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - one
+   * - Liberty timing model
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - slow, typ and fast, as in the table of corners
+   * - netlist after the final layout
+     - ``LEVEL.v``
+     - one, and the top's netlist instantiates ``dpe_channel`` four times
+   * - SPEF
+     - ``LEVEL.spef``
+     - one, nominal
+   * - SDC
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``func``, ``shift``
+
+Each Liberty view is written with only its corner loaded, because a session with several corners
+gives every view the slow clock-to-output and so hides hold misses at the chip level. The view is
+timed on a copy of the SPEF whose capacitance carries the corner's factor, with the clock tree
+propagated, so the clock insertion delay is in its arcs. Its only constraints are the clocks, because
+a port driving cell would be counted into every arc. The views model ``func`` timing, with ``clk`` at
+8.333 ns and ``ring_clk`` at 33.333 ns.
+
+The SDC files are the level's sign-off constraints as OpenSTA writes them after reading them on the
+final database, so port delays that count from the mean clock arrival appear as plain numbers against
+a reference pin inside the level. They serve to time the level from its netlist and SPEF. Their first
+line names the constraint file whose comments give the reason for each exception.
+
+Not checked
+-----------
+
+- The DRC of the flattened top has no verdict. The rule groups that finished in the fifth run showed
+  no marker (signoff/pending). ``make signoff`` has not run end to end from a clean checkout.
+- The top's idle power was not measured. The partition's idle standard-cell power is 4.9% of its
+  workload power (run record *Project checks outside sign-off*).
+- The Liberty views were not compared against a chip-level or flat timing run of the views
+  themselves. Sign-off times the top through the partition views written on nominal wires, and the
+  flat run of both netlists covers the paths across the partition edge.
+- The LEF abstracts carry no antenna values. Antenna diodes sit beside every partition input at the
+  top, but a chip net into a macro port is not checked against the ports' gates.
+- IR drop is static only, with the workload's activity. Power leaves out glitches, since the activity
+  comes from a simulation without delays.
+- Equivalence was checked with ``scan_en`` and ``scan_mode`` low only, and the scan outputs were not
+  compared. Scan capture is not timed.
 
 Known limits
 ------------
@@ -169,7 +343,3 @@ Known limits
 - The energy accumulators wrap modulo 2\ :sup:`64`, which takes about 143 s at full-scale power.
 - ``DELAY`` holds the integer delay in bits 3:0 and the phase in bits 9:4, while ``EST_DELAY`` holds the
   integer in bits 9:6 and the phase in bits 5:0.
-- Only the ``func`` and ``shift`` modes are timed. Scan capture should be clocked no faster than the
-  shift rate.
-- The macro is not signed off until the DRC of its flattened layout has a verdict, which takes over
-  two hours and had not finished when these notes were written.
