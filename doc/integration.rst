@@ -125,10 +125,10 @@ clock report of the fifth build (``make clock-report-elkins_dpe``) gives these l
      - 4.533
      - 2.980
      - 2.127
-   * - ``clk``, all top registers, from earliest to latest
+   * - ``clk``, every register and partition clock pin, earliest to latest
      - 1.674 to 5.094
-     - 
-     - 
+     - 1.096 to 3.346
+     - 0.776 to 2.390
    * - ``ring_clk``, mean of the port registers
      - 0.923
      - 0.597
