@@ -16,12 +16,13 @@ The routed top, 5,068.8 x 1,122.7 um: the four partitions along the south edge, 
 the north edge with the ADC registers at the west end and the power-record SRAMs at the east end. The
 routed partition is in [doc/images/dpe_channel.png](doc/images/dpe_channel.png).
 
-**Status: not signed off.** The partition `dpe_channel` passed a whole sign-off run (SIGNOFF PASS,
-recorded in [runs/signoff.csv](runs/signoff.csv)). The top `elkins_dpe` is routed to GDS with its
-hand-off views, and its last whole run passed every check that finished, timing, clocks,
-electrical, IR drop, LVS and routing included, but the DRC of the flattened top takes over two
-hours and had no verdict when these figures were written. That item and the top's record row stand
-in [signoff/pending](signoff/pending). The RTL is frozen at commit `1d53dc6`.
+**Status: not signed off.** The partition `dpe_channel` passed its fifth whole sign-off run on the
+sources of commit `d92f1a3` (SIGNOFF PASS, recorded in [runs/signoff.csv](runs/signoff.csv)). The top
+`elkins_dpe` is routed to GDS with its hand-off views, and its fifth whole run, on the sources of
+commit `75d40c8`, passed every check that finished, timing, clocks, electrical, IR drop, LVS and
+routing included, but the DRC of the flattened top takes over two hours and had no verdict when
+these figures were written. That item and the top's record row stand in
+[signoff/pending](signoff/pending). The RTL is frozen at commit `1d53dc6`.
 
 ## Targets and results
 
@@ -31,25 +32,25 @@ run on the sources of commit `75d40c8` ([runs/top_signoff_final.rst](runs/top_si
 flat timing and the own checks from [runs/flat_timing.rst](runs/flat_timing.rst) and
 [runs/own_checks.rst](runs/own_checks.rst), on the same builds.
 
-| target | limit | measured | run |
+| target | limit | measured | run and commit |
 |---|---|---|---|
-| throughput | 1 sample per channel per cycle | 1.000 | testbench `test=workload` |
-| deskew update latency | at most 27 cycles | 21 | testbench `test=deskew` |
-| partition setup, slow corner, func | 8.333 ns, 250 ps uncertainty, 5% OCV | +0.688 ns | partition sign-off |
-| partition hold, fast corner | 50 ps uncertainty | +0.043 ns | partition sign-off |
-| top setup, slow corner, func | as the partition | +0.069 ns | top sign-off, fifth run |
-| top hold, fast corner | as the partition | +0.055 ns | top sign-off, fifth run |
-| flat timing across the hierarchy | setup and hold met | +0.069 ns setup, +0.048 ns hold | runs/flat_timing.rst |
-| top port-register skew and clock-pin slew | 0.5 ns, 150 ps | met | top sign-off, fifth run |
-| partition static IR drop | 0.8% | 0.10% VDD, 0.13% VSS (27.6 mW) | partition sign-off |
-| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.71% VDD, 0.68% VSS | top sign-off, fifth run |
-| idle standard-cell power | at most 15% of full load | 4.9% (partition, 1.60 of 32.6 mW) | runs/own_checks.rst |
-| scan shift through every chain | chains flush | passes at both levels | runs/own_checks.rst |
-| partition cells | about 19,000 | 18,722 logic cells, 23,212 placed | partition sign-off |
-| top DRC | no marker | no verdict yet (finished rule groups clean) | signoff/pending |
-| top cells | about 14,000 | 17,400 logic cells, 23,661 placed | runs/top_placement.rst, second top build |
-| mutants | 85% general, 70% control | 29 of 30, 18 of 20 at both levels | runs/mutants.rst |
-| coverage | 90% lines and branches | passes at both levels | `signoff --only coverage` |
+| throughput | 1 sample per channel per cycle | 1.000 | testbench `test=workload` in the partition's fifth sign-off run, `d92f1a3` |
+| deskew update latency | at most 27 cycles | 21 | testbench `test=deskew` in the partition's fifth sign-off run, `d92f1a3` |
+| partition setup, slow corner, func | 8.333 ns, 250 ps uncertainty, 5% OCV | +0.688 ns | partition sign-off, fifth run, `d92f1a3` |
+| partition hold, fast corner | 50 ps uncertainty | +0.043 ns | partition sign-off, fifth run, `d92f1a3` |
+| top setup, slow corner, func | as the partition | +0.069 ns | top sign-off, fifth run, `75d40c8` |
+| top hold, fast corner | as the partition | +0.055 ns | top sign-off, fifth run, `75d40c8` |
+| flat timing across the hierarchy | setup and hold met | +0.069 ns setup, +0.048 ns hold | runs/flat_timing.rst, top `75d40c8` with partition `d92f1a3` |
+| top port-register skew and clock-pin slew | 0.5 ns, 150 ps | met | top sign-off, fifth run, `75d40c8` |
+| partition static IR drop | 0.8% | 0.10% VDD, 0.13% VSS (27.6 mW), estimate | partition sign-off, fifth run, `d92f1a3` |
+| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.71% VDD, 0.68% VSS, estimate | top sign-off, fifth run, `75d40c8` |
+| idle standard-cell power | at most 15% of full load | 4.9% (partition, 1.60 of 32.6 mW) | runs/own_checks.rst, partition netlist of `d92f1a3` |
+| scan shift through every chain | chains flush | passes at both levels | runs/own_checks.rst, netlists of `d92f1a3` and `75d40c8` |
+| partition cells | about 19,000 | 18,722 logic cells, 23,212 placed | partition sign-off, fifth run, `d92f1a3` |
+| top DRC | no marker | no verdict yet (finished rule groups clean) | top sign-off, fifth run, `75d40c8`, signoff/pending |
+| top cells | about 14,000 | 17,509 logic cells, 23,670 placed | synthesis report and final database of the top's fifth build, `75d40c8` |
+| mutants | 85% general, 70% control | 29 of 30, 18 of 20 at both levels | runs/mutants.rst, sign-off runs of `d92f1a3` and `75d40c8` |
+| coverage | 90% lines and branches | passes at both levels | sign-off runs of `d92f1a3` and `75d40c8` |
 
 `EQ_TAPS` is 2, the smallest allowed, which comes nearest the cell estimates.
 
