@@ -41,7 +41,16 @@ their values. The change in the arcs, new less old, was:
      - -0.069 to -0.020
      - 2.331 to 2.283
 
-Each figure is the change of the largest table entry of an arc. The SDC files now begin with a line
+Each figure is the change of the largest table entry of an arc.
+
+A lib session stops when the SPEF has no ``*C_UNIT`` line, since the factor could not then be applied.
+This was seen once on the bad input ``tests/cases/handoff_no_c_unit.spef``, a SPEF header without that
+line. The session below exits with 1, prints ``no *C_UNIT line in ...`` and writes no Liberty file::
+
+    HANDOFF_LEVEL=dpe_channel HANDOFF_VIEW=lib HANDOFF_CORNER=slow HANDOFF_OUT=$PWD/build/bad_slow.lib \
+      HANDOFF_LIBS="(the slow Liberty files of the cells and both partition SRAMs)" HANDOFF_CLOCKS="clk 8.333" \
+      HANDOFF_ODB=$PWD/build/dpe_channel/final.odb HANDOFF_SPEF=$PWD/tests/cases/handoff_no_c_unit.spef \
+      openroad -no_splash -no_init -exit flow/scripts/handoff.tcl The SDC files now begin with a line
 that names the constraint file they were read from, because ``write_sdc`` drops the comments that give
 the reason for each exception.
 
