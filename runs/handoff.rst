@@ -4,7 +4,9 @@ Hand-off views
 ``make handoff-dpe_channel`` and ``make handoff-elkins_dpe`` were run on the final databases of the
 partition's signed-off build (sources of ``d92f1a3``) and of the top's fifth build (sources of
 ``75d40c8``), two threads a session. The partition took 39 s and the top 50 s. Both gave every view
-that the integration notes list, and every session log ends with its ``wrote`` line.
+that the integration notes list, and every session log ends with its ``wrote`` line. Both were run
+again, in 114 s together, once the guard on the capacitance unit below was in place, and the typical
+views came out identical.
 
 Before this run, each Liberty view was timed on the nominal SPEF. Sign-off reads the same extraction
 with every capacitance 1.12 times larger at the slow corner and 0.88 times at the fast one, so the
@@ -45,7 +47,8 @@ Each figure is the change of the largest table entry of an arc.
 
 A lib session stops when the SPEF has no ``*C_UNIT`` line, since the factor could not then be applied.
 This was seen once on the bad input ``tests/cases/handoff_no_c_unit.spef``, a SPEF header without that
-line. The session below exits with 1, prints ``no *C_UNIT line in ...`` and writes no Liberty file::
+line. The session below exits with 1, prints ``no *C_UNIT line in ...`` and leaves neither a Liberty
+file nor a SPEF copy::
 
     HANDOFF_LEVEL=dpe_channel HANDOFF_VIEW=lib HANDOFF_CORNER=slow HANDOFF_OUT=$PWD/build/bad_slow.lib \
       HANDOFF_LIBS="(the slow Liberty files of the cells and both partition SRAMs)" HANDOFF_CLOCKS="clk 8.333" \

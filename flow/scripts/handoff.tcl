@@ -25,6 +25,9 @@ switch $::env(HANDOFF_VIEW) {
       puts $output $line
     }
     if { [eof $input] } {
+      close $input
+      close $output
+      file delete $spef
       error "no *C_UNIT line in $::env(HANDOFF_SPEF)"
     }
     fcopy $input $output
