@@ -53,12 +53,13 @@ file nor a SPEF copy::
     HANDOFF_LEVEL=dpe_channel HANDOFF_VIEW=lib HANDOFF_CORNER=slow HANDOFF_OUT=$PWD/build/bad_slow.lib \
       HANDOFF_LIBS="(the slow Liberty files of the cells and both partition SRAMs)" HANDOFF_CLOCKS="clk 8.333" \
       HANDOFF_ODB=$PWD/build/dpe_channel/final.odb HANDOFF_SPEF=$PWD/tests/cases/handoff_no_c_unit.spef \
-      openroad -no_splash -no_init -exit flow/scripts/handoff.tcl The SDC files now begin with a line
-that names the constraint file they were read from, because ``write_sdc`` drops the comments that give
-the reason for each exception.
+      openroad -no_splash -no_init -exit flow/scripts/handoff.tcl
 
-Not changed by this run: the partition views that the top's own flow and sign-off read
-(``build/dpe_channel/views/``) are still timed on the nominal SPEF. The top's flat timing reads both
+The SDC files now begin with a line that names the constraint file they were read from, because
+``write_sdc`` drops the comments that give the reason for each exception.
+
+The partition views that the top's own flow and sign-off read (``build/dpe_channel/views/``) were
+not changed, and they are still timed on the nominal SPEF. The top's flat timing reads both
 levels with scaled capacitance and covers the paths across the partition edge. The views were not
 compared against a chip-level timing run, and the LEF and GDS were not checked beyond the sign-off
 runs of each level.
