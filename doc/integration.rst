@@ -11,8 +11,8 @@ it.
 
 Unless a figure names another run, it comes from the top's fifth build (sources of commit ``75d40c8``,
 run record *Top, third to fifth sign-off runs*) and the partition's signed-off build (sources of commit
-``d92f1a3``, run record *Partition sign-off*). The macro is not
-signed off: the DRC of its flattened layout has no verdict yet.
+``d92f1a3``, run record *Partition sign-off*). The DRC of the macro's flattened layout has no verdict
+yet, so the macro is not signed off.
 
 Outline and pins
 ----------------
