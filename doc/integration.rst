@@ -142,12 +142,14 @@ Partition clock pins
 ^^^^^^^^^^^^^^^^^^^^
 
 The partitions' clock pins are driven by a tree of their own, built by hand in the top's flow. A root
-buffer beside the clock entry feeds a buffer between each pair of partition pins and then a buffer
-beside each pin, so the four pins see about the same delay. A partition clocks its port registers its
-own insertion delay after its pin, so the top's registers on the partition edge must be clocked that
-much later than the pins. The tree stage adds delay buffers at the root of the register tree until
-the edge registers come closest to the middle of the shortest and the longest clock path of the
-partition's slow view after the pins. On the fifth build that stage printed::
+buffer beside the clock port drives equal branches, with a buffer at the middle of the row, one at
+the middle of each pair of partition pins and one beside each pin, and repeaters at most 300 um
+apart on each branch. The four pins therefore see about the same delay. A partition clocks its port
+registers its own insertion delay after its pin, so the top's registers on the partition edge must
+be clocked that much later than the pins. That delay is taken as the middle of the shortest and the
+longest clock path of the partition's slow view. The tree stage adds delay buffers at the root of the
+register tree, or of the partition tree, as long as each one brings the edge registers closer to that
+delay after the pins. On the fifth build that stage printed::
 
     partition clock pins at 1.864 ns, 552 edge registers at 3.635 ns, clock tree path 2.234 ns
     5 delay buffers (...): edge registers 2.278 ns after the partition clock pins
