@@ -24,6 +24,22 @@ if { $routed } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file rootname [expr { [info exists ::env(VIEW_LIB)] ? $::env(VIEW_LIB) : $::env(VIEW_LEF) }]].spef
   write_spef $spef
+
+  # Sign-off reads every capacitance 1.12 times larger at the slow corner and
+  # 0.88 times at the fast one, so the SPEF's capacitance unit carries that
+  # factor. With nominal wires the slow view's setup arcs were up to 0.25 ns
+  # short.
+  set factor [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+  set input [open $spef]
+  set text [read $input]
+  close $input
+  if { ![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $text line unit name] } {
+    error "no *C_UNIT line in $spef"
+  }
+  set scaled [string map [list $line "*C_UNIT [expr { $unit * $factor }] $name"] $text]
+  set output [open $spef w]
+  puts -nonewline $output $scaled
+  close $output
   read_spef $spef
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
