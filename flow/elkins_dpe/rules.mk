@@ -6,11 +6,13 @@ SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 # partition views
 # The views are written from the partition's final database, or else from its
 # newest routed or placed one, unless DPE_CHANNEL_ABSTRACT_SOURCE names another
-# database. The views of a database outside the partition's build folder, such
-# as a pinned copy, are written beside it, so that they never replace the
-# partition's own. The partition's GDS is the one beside its database.
+# database. In a clean checkout none exists yet when make reads this file, so
+# the views then wait for the final database. The views of a database outside
+# the partition's build folder, such as a pinned copy, are written beside it,
+# so that they never replace the partition's own. The partition's GDS is the
+# one beside its database.
 DPE_CHANNEL_ABSTRACT_SOURCE ?= $(or $(wildcard $(BUILD_DIR_dpe_channel)/final.odb),$(firstword $(shell ls -t \
-  $(addprefix $(call results,dpe_channel)/,6_final.odb 5_2_route.odb 3_3_place.odb) 2>/dev/null)))
+  $(addprefix $(call results,dpe_channel)/,6_final.odb 5_2_route.odb 3_3_place.odb) 2>/dev/null)),$(BUILD_DIR_dpe_channel)/final.odb)
 VIEWS_DIR := $(if $(filter $(BUILD_DIR_dpe_channel)/%,$(DPE_CHANNEL_ABSTRACT_SOURCE)),$(BUILD_DIR_dpe_channel)/views,$(patsubst %/,%,$(dir $(DPE_CHANNEL_ABSTRACT_SOURCE)))/views)
 DPE_CHANNEL_VIEWS := $(VIEWS_DIR)/dpe_channel.lef $(VIEWS_DIR)/dpe_channel_slow.lib \
   $(VIEWS_DIR)/dpe_channel_typ.lib $(VIEWS_DIR)/dpe_channel_fast.lib
