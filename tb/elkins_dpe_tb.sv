@@ -676,6 +676,7 @@ module elkins_dpe_tb;
 
   always @(negedge clk) begin
     stream_monitor();
+    virus_sample();
     drive_adc();
   end
 
@@ -1741,6 +1742,200 @@ module elkins_dpe_tb;
     $display("FIGURE cycles %0d", cyc);
   endfunction
 
+  // power-virus window
+  // The frozen sequence leaves about 21 idle cycles in each record period of about 533 (capture arming, the swap
+  // after est_busy falls, the pass's lead cycles). The bound of 32 catches a pass or capture that no longer starts
+  // back to back, which costs at least a whole interpolation.
+  localparam int RECORD_PERIOD_LIMIT = RECORD_WORDS + 32;
+  localparam real NOISE_CORRELATION_LIMIT = 0.05;
+  localparam int NOISE_LAGS = 15;
+  localparam int FULL_SCALE_MARGIN = 8;
+  localparam real CHANGE_FRACTION_MIN = 0.99;
+
+  string workload_fault = "";
+  bit virus_window = 0;
+  int virus_cycles = 0;
+  int virus_gaps = 0;
+  int virus_beats = 0;
+  int virus_changes[6];
+  bit [127:0] virus_last_beat;
+  int virus_adc[4][$];
+  int pass_seen_count[$];
+  int pass_seen_time[$];
+
+  function automatic void virus_sample();
+    bit [11:0] sample[4];
+    if (!virus_window)
+      return;
+    virus_cycles++;
+    sample = '{adc_data0, adc_data1, adc_data2, adc_data3};
+    if (adc_valid !== 1'b1)
+      virus_gaps++;
+    else
+      for (int c = 0; c < 4; c++)
+        virus_adc[c].push_back(signed12(sample[c]));
+    if (stream_valid === 1'b1) begin
+      if (virus_beats > 0) begin
+        for (int f = 0; f < 4; f++)
+          if (stream_data[16 * f +: 16] != virus_last_beat[16 * f +: 16])
+            virus_changes[f]++;
+        for (int p = 0; p < 2; p++)
+          if (stream_data[64 + 32 * p +: 32] != virus_last_beat[64 + 32 * p +: 32])
+            virus_changes[4 + p]++;
+      end
+      virus_beats++;
+      virus_last_beat = stream_data;
+    end
+  endfunction
+
+  function automatic real noise_correlation(input int a, input int b, input int lag);
+    real mean_a;
+    real mean_b;
+    real sum_ab;
+    real sum_aa;
+    real sum_bb;
+    int n;
+    n = virus_adc[a].size() - NOISE_LAGS;
+    mean_a = 0.0;
+    mean_b = 0.0;
+    for (int i = NOISE_LAGS; i < n; i++) begin
+      mean_a += virus_adc[a][i];
+      mean_b += virus_adc[b][i + lag];
+    end
+    mean_a /= n - NOISE_LAGS;
+    mean_b /= n - NOISE_LAGS;
+    sum_ab = 0.0;
+    sum_aa = 0.0;
+    sum_bb = 0.0;
+    for (int i = NOISE_LAGS; i < n; i++) begin
+      sum_ab += (virus_adc[a][i] - mean_a) * (virus_adc[b][i + lag] - mean_b);
+      sum_aa += (virus_adc[a][i] - mean_a) * (virus_adc[a][i] - mean_a);
+      sum_bb += (virus_adc[b][i + lag] - mean_b) * (virus_adc[b][i + lag] - mean_b);
+    end
+    if (sum_aa <= 0.0 || sum_bb <= 0.0)
+      return 1.0;
+    return sum_ab / $sqrt(sum_aa * sum_bb);
+  endfunction
+
+  // full scale, uncorrelated between channels and from one sample to the next
+  function automatic void check_virus_noise();
+    int low;
+    int high;
+    real power;
+    real rms;
+    real worst;
+    real r;
+    int worst_a;
+    int worst_b;
+    int worst_lag;
+    for (int c = 0; c < 4; c++) begin
+      if (virus_adc[c].size() <= 2 * NOISE_LAGS) begin
+        fail($sformatf("channel %0d took %0d samples in the workload window", c, virus_adc[c].size()));
+        return;
+      end
+      low = 2047;
+      high = -2048;
+      power = 0.0;
+      foreach (virus_adc[c][i]) begin
+        low = imin(low, virus_adc[c][i]);
+        high = imax(high, virus_adc[c][i]);
+        power += real'(virus_adc[c][i]) * virus_adc[c][i];
+      end
+      rms = $sqrt(power / virus_adc[c].size());
+      $display("NOTE workload channel %0d: ADC samples %0d to %0d, rms %0.1f", c, low, high, rms);
+      check(low <= -2048 + FULL_SCALE_MARGIN && high >= 2047 - FULL_SCALE_MARGIN,
+            $sformatf("workload channel %0d spans %0d to %0d, not the full 12-bit scale", c, low, high));
+      check(rms > 0.95 * 2048.0 / $sqrt(3.0) && rms < 1.05 * 2048.0 / $sqrt(3.0),
+            $sformatf("workload channel %0d has an rms of %0.1f, not that of full-scale uniform noise (%0.1f)",
+                      c, rms, 2048.0 / $sqrt(3.0)));
+    end
+    worst = 0.0;
+    worst_a = 0;
+    worst_b = 0;
+    worst_lag = 0;
+    for (int a = 0; a < 4; a++)
+      for (int b = a; b < 4; b++)
+        for (int lag = (a == b ? 1 : -NOISE_LAGS); lag <= NOISE_LAGS; lag++) begin
+          r = noise_correlation(a, b, lag);
+          if (r < 0.0)
+            r = -r;
+          if (r > worst) begin
+            worst = r;
+            worst_a = a;
+            worst_b = b;
+            worst_lag = lag;
+          end
+        end
+    $display("NOTE workload noise: largest correlation %0.4f (channel %0d against channel %0d, lag %0d)",
+             worst, worst_a, worst_b, worst_lag);
+    check(worst < NOISE_CORRELATION_LIMIT,
+          $sformatf("workload channels %0d and %0d correlate by %0.3f at lag %0d, the noise is not uncorrelated",
+                    worst_a, worst_b, worst, worst_lag));
+  endfunction
+
+  // every stage loads a new sample in every cycle, and every field moves
+  function automatic void check_virus_stream();
+    string names[6] = '{"channel 0", "channel 1", "channel 2", "channel 3", "power 0", "power 1"};
+    check(virus_gaps == 0, $sformatf("adc_valid was low in %0d of %0d workload cycles", virus_gaps, virus_cycles));
+    check(virus_beats == virus_cycles,
+          $sformatf("%0d beats left in %0d workload cycles, so the pipelines did not take a sample in every cycle",
+                    virus_beats, virus_cycles));
+    for (int f = 0; f < 6; f++) begin
+      check(virus_changes[f] >= CHANGE_FRACTION_MIN * (virus_beats - 1),
+            $sformatf("the %s field changed in %0d of %0d workload beats", names[f], virus_changes[f], virus_beats - 1));
+    end
+    $display("NOTE workload fields changed in %0d, %0d, %0d, %0d, %0d and %0d of %0d beats", virus_changes[0],
+             virus_changes[1], virus_changes[2], virus_changes[3], virus_changes[4], virus_changes[5], virus_beats - 1);
+  endfunction
+
+  // a pass reads one word of every read bank per cycle and ends at EST_TIME, and every pass takes a new record
+  task automatic observe_pass();
+    int status_first;
+    int status_last;
+    int time_value;
+    int count;
+    reg_read(TARGET_TOP, REG_EST_STATUS, status_first);
+    reg_read(TARGET_TOP, REG_EST_TIME, time_value);
+    reg_read(TARGET_TOP, REG_EST_STATUS, status_last);
+    if (((status_first ^ status_last) & 16'hFF00) != 0)
+      return;
+    count = (status_last >> 8) & 255;
+    if (pass_seen_count.size() > 0) begin
+      if (count == (pass_seen_count[$] & 255))
+        return;
+      count = pass_seen_count[$] + ((count - pass_seen_count[$]) & 255);
+    end
+    pass_seen_count.push_back(count);
+    pass_seen_time.push_back(cycle_from_counter(time_value));
+  endtask
+
+  function automatic void check_virus_passes(input int first_cycle, input int last_cycle);
+    int passes;
+    int span;
+    int period;
+    real duty;
+    if (pass_seen_count.size() < 2) begin
+      fail($sformatf("only %0d estimator passes were seen in the workload window", pass_seen_count.size()));
+      return;
+    end
+    for (int i = 1; i < pass_seen_count.size(); i++) begin
+      period = (pass_seen_time[i] - pass_seen_time[i - 1]) / (pass_seen_count[i] - pass_seen_count[i - 1]);
+      check(period <= RECORD_PERIOD_LIMIT,
+            $sformatf("estimator passes %0d to %0d ended %0d cycles apart on average, more than %0d",
+                      pass_seen_count[i - 1], pass_seen_count[i], period, RECORD_PERIOD_LIMIT));
+    end
+    check(pass_seen_time[0] - first_cycle <= 2 * RECORD_PERIOD_LIMIT && last_cycle - pass_seen_time[$] <= 2 * RECORD_PERIOD_LIMIT,
+          $sformatf("the passes seen (cycle %0d to %0d) do not cover the workload window (cycle %0d to %0d)",
+                    pass_seen_time[0], pass_seen_time[$], first_cycle, last_cycle));
+    passes = pass_seen_count[$] - pass_seen_count[0];
+    span = pass_seen_time[$] - pass_seen_time[0];
+    duty = real'(RECORD_WORDS * passes) / span;
+    $display("NOTE workload record access duty %0.4f: %0d passes of %0d reads in %0d cycles, %0d observed",
+             duty, passes, RECORD_WORDS, span, pass_seen_count.size());
+    check(duty >= real'(RECORD_WORDS) / RECORD_PERIOD_LIMIT,
+          $sformatf("record access duty %0.4f is below %0.4f", duty, real'(RECORD_WORDS) / RECORD_PERIOD_LIMIT));
+  endfunction
+
   // workload: the power-virus run
   task automatic test_workload();
     int taps[8];
@@ -1771,23 +1966,41 @@ module elkins_dpe_tb;
     ok_records = 0;
     busy_power = 0;
     ok_power = 0;
+    void'($value$plusargs("workload_fault=%s", workload_fault));
     common_setup();
     for (int c = 0; c < 4; c++) begin
       random_taps(4096, taps);
       load_phase(c, 0, taps);
       for (int k = 0; k < eq_taps; k++)
-        reg_write(TARGET_CHANNEL0 + c, REG_EQ_TAP + k, rnd(-24000, 24000) & 16'hFFFF);
+        reg_write(TARGET_CHANNEL0 + c, REG_EQ_TAP + k,
+                  (workload_fault == "zero_equalizer" && c == 2) ? 0 : rnd(-24000, 24000) & 16'hFFFF);
       reg_write(TARGET_CHANNEL0 + c, REG_DELAY, delay_register(64 * (3 + 4 * c)));
-      stimulus_noise(c, c, 0, 2048);
+      stimulus_noise(c, c, 0, workload_fault == "half_scale" ? 1024 : 2048);
     end
-    valid_percent = 100;
-    set_ctrl(CTRL_ACQ_RUN | CTRL_CAP_AUTO | CTRL_EST_AUTO);
+
+    // stimulus faults that the window checks must find
+    if (workload_fault == "correlated")
+      stimulus_noise(1, 0, 5, 2048);
+    valid_percent = workload_fault == "gaps" ? 99 : 100;
+    if (workload_fault == "no_est_auto")
+      set_ctrl(CTRL_ACQ_RUN | CTRL_CAP_AUTO);
+    else
+      set_ctrl(CTRL_ACQ_RUN | CTRL_CAP_AUTO | CTRL_EST_AUTO);
+    if (workload_fault != "")
+      $display("NOTE workload fault %s", workload_fault);
     wait_cycles(1500);
 
     first_beat = beat_cycle.size();
     first_cycle = cyc;
     start_ns = $realtime;
+    virus_window = 1;
     while (cyc < first_cycle + window_cycles) begin
+      observe_pass();
+      if (workload_fault == "estimator_pauses") begin
+        set_ctrl(sh_ctrl & ~CTRL_EST_AUTO);
+        wait_cycles(200);
+        set_ctrl(sh_ctrl | CTRL_EST_AUTO);
+      end
       case (rnd(0, 3))
         0: begin
           source = rnd(0, 3);
@@ -1835,9 +2048,13 @@ module elkins_dpe_tb;
         default: energy_snapshot_check(rnd(0, 1));
       endcase
     end
+    virus_window = 0;
     last_beat = beat_cycle.size();
     last_cycle = cyc;
     end_ns = $realtime;
+    check_virus_noise();
+    check_virus_stream();
+    check_virus_passes(first_cycle, last_cycle);
     $display("NOTE record reads during the workload: %0d BUSY, %0d OK; power record reads: %0d BUSY, %0d OK",
              busy_records, ok_records, busy_power, ok_power);
     check(busy_records > 0, "no record read returned BUSY while the estimator ran back to back");
@@ -1876,9 +2093,8 @@ module elkins_dpe_tb;
     wait_cycles(2000);
     set_ctrl(0);
     wait_drain();
-    for (int c = 0; c < 4; c++)
-      stim_kind[c] = STIM_ZERO;
-    valid_percent = 0;
+
+    // the converter keeps delivering samples while acquisition is stopped
     wait_cycles(100);
     beats = beat_cycle.size();
     idle_start = $realtime;
