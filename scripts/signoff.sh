@@ -39,6 +39,7 @@ step reset.rtl python3 scripts/reset_four_state.py
 step reset.dpe_channel python3 scripts/reset_four_state.py dpe_channel --netlist build/dpe_channel/final.v \
     --chains build/dpe_channel/results/ihp-sg13g2/dpe_channel/base/scan_chains.txt --build build/own/reset_netlist
 step idle_power python3 scripts/idle_power.py
+step idle_power.block python3 scripts/idle_power_block.py
 
 # flat timing across the hierarchy
 for mode in func shift; do
