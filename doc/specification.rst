@@ -762,13 +762,73 @@ clock buffers, and setup and hold are closed again afterward.
 Idle power
 ----------
 
-With acquisition stopped and both clocks running, standard-cell power must be at most 15% of the
-standard-cell power of the workload. The idle activity comes from ``test=idle``, in which the ADC inputs
-keep switching, as a converter does while acquisition is stopped, and the ring is quiet. All root
-gates are then closed. The clock tree up to the gates and the flops on ungated clocks still take clock
-power, and the west-edge ADC registers, ``CYCLE``, the synchronizers and the ring node still switch.
-The stages behind the west-edge registers load only accepted samples. The figure is measured by a
-project script on the final netlist of each level.
+With acquisition stopped and both clocks running, the standard-cell power of the whole block must be at
+most 15% of its standard-cell power on the workload. The same bound is applied to the partition and to
+the top's own logic, each against its own workload power. The idle activity comes from ``test=idle``,
+in which the ADC keeps delivering valid samples, as a converter does while acquisition is stopped, and
+the ring is quiet. Every root gate is then closed. The figures are measured by the project's idle-power
+scripts on the final netlists with extracted parasitics at typ_1p20V_25C, and the macros are left out.
+
+The root gates are placed as below in the final layouts. The depth counts the clock buffers between
+the clock pin of the level and the gate. Registers behind a gate include those behind the inferred
+gates that hang below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - level
+     - placed at (um)
+     - depth
+     - registers behind it
+     - macros behind it
+     - clock buffers behind it
+   * - ``u_data_gate``
+     - ``dpe_channel``
+     - 685.9, 574.6
+     - 3
+     - 1,434
+     - none
+     - 561
+   * - ``u_register_gate``
+     - ``dpe_channel``
+     - 621.1, 423.4
+     - 8
+     - 337
+     - both coefficient macros
+     - 120
+   * - ``u_skew_estimator.u_clock_gate``
+     - ``elkins_dpe``
+     - 2,848.3, 926.1
+     - 19
+     - 806
+     - none
+     - 290
+
+The clock pin of the partition is at 39.3, 781.5 um and that of the top at 2,534.3, 1,121.7 um. The
+partition's flow leaves its two gates where placement puts them, near the middle of the core. The
+top's flow places the estimator gate beside the clock pin before the tree is built, and in the final
+layout it lies about 370 um from the pin, 19 levels down the tree. None of the three gates therefore
+sits at the root, and every buffer above a gate runs at idle.
+
+The following stays clocked at idle:
+
+- In each partition, 96 registers on the free clock (27 of them directly, the rest behind 5 inferred
+  gates), the clock pins of both capture macros and 95 clock buffers. These are the port registers and
+  the logic that forms the gate enables. They must see a request in the cycle it arrives, so that the
+  gate opens before the logic behind it needs an edge.
+- At the top, 1,311 registers on the free clock. Of these, 1,208 sit behind 27 inferred gates, which
+  open only in cycles in which their registers load. The other 103 are clocked in every cycle: the
+  valid and run bits of the ADC pipeline, the power unit and the capture control, the top registers
+  with ``CYCLE``, which counts every cycle by definition, the configuration bus, and the reset and
+  bridge synchronizers, which must sample in every cycle. The free tree also feeds the clock pins of
+  the four partitions and of the two power-record macros through 800 buffers.
+- The ring domain, which has no gate. Its registers are clocked but hold their values while the ring
+  is quiet.
+
+The west-edge ADC registers load only accepted samples, so the switching ADC inputs reach no further
+than their input pins. The measured ratios stand in the run record *Project checks outside
+sign-off*.
 
 Figures still to come
 ---------------------

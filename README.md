@@ -43,7 +43,7 @@ flat timing and the own checks from [runs/flat_timing.rst](runs/flat_timing.rst)
 | top port-register skew and clock-pin slew | 0.5 ns, 150 ps | met | top sign-off, fifth run |
 | partition static IR drop | 0.8% | 0.10% VDD, 0.13% VSS (27.6 mW) | partition sign-off |
 | top static IR drop, twelve TopMetal2 taps | 0.8% | 0.71% VDD, 0.68% VSS | top sign-off, fifth run |
-| idle standard-cell power | at most 15% of full load | 4.9% (partition, 1.60 of 32.6 mW) | runs/own_checks.rst |
+| idle standard-cell power | at most 15% of full load | 8.4% whole block (14.7 of 174.7 mW), 4.9% partition, top's own logic 18.3% (over) | runs/own_checks.rst |
 | scan shift through every chain | chains flush | passes at both levels | runs/own_checks.rst |
 | partition cells | about 19,000 | 18,722 logic cells, 23,212 placed | partition sign-off |
 | top DRC | no marker | no verdict yet (finished rule groups clean) | signoff/pending |
@@ -59,11 +59,14 @@ Closed: the specification and interface, the review table, the reference model a
 self-checking testbench with all twelve runs passing, mutants and coverage at both levels, the
 partition from RTL to GDS with its whole sign-off passed, the top routed to GDS with every sign-off
 check but DRC passed, flat timing across the hierarchy in both modes at both corners, hand-off
-views of both levels, and the own checks of scan shift, four-state reset and partition idle power.
+views of both levels, the own checks of scan shift and four-state reset, and the idle power of the
+partition and of the whole block.
 
-Open: the top's DRC verdict and its record row (signoff/pending). `make signoff` has not yet been
-run end to end from a clean checkout as one command; its stages, the sign-off of each level and
-each own check were run one by one on the builds named above. The top's clock fixes after the
+Open: the top's DRC verdict and its record row, the idle power of the top's own logic (18.3% against
+15%), and the access duty of the record SRAMs in the workload (0.96 against every cycle), all listed
+in signoff/pending. `make signoff` has not yet been run end to end from a clean checkout as one
+command; its stages, the sign-off of each level and each own check were run one by one on the builds
+named above. The top's clock fixes after the
 tree (register groups, driver copies, leaf buffers and the removal of exclusive delay buffers) are
 scripted repairs of the tree builder's result, not a tree that is balanced by construction.
 
