@@ -2,8 +2,7 @@ Project checks outside sign-off
 ===============================
 
 Three targets of the specification are not measured by the sign-off command: scan shift through
-every chain, known control outputs after reset in a four-state simulation, and the idle power of the
-partition. Each has its own script in ``scripts/``, and so has the flat timing of the top with its
+every chain, known control outputs after reset in a four-state simulation, and idle power. Each has its own script in ``scripts/``, and so has the flat timing of the top with its
 partitions (see the run record *Flat timing across the hierarchy*). Each prints one verdict line that
 starts with ``PASS`` or ``FAIL`` after the check's name, and exits non-zero on a failure, also when a
 tool, file or figure is missing. Build outputs go to ``build/own/``. No script uses more than four threads.
@@ -35,6 +34,9 @@ tool, file or figure is missing. Build outputs go to ``build/own/``. No script u
      - ``python3 scripts/idle_power.py --netlist build/own/inputs/dpe_channel/final.v
        --spef build/own/inputs/dpe_channel/final.spef --sdc build/own/inputs/dpe_channel/6_final.sdc``
      - 5 min, 3 of them building the simulator
+   * - idle power, top's own logic and whole block
+     - ``python3 scripts/idle_power_block.py --threads 1``
+     - 26 min on one thread, 20 of them building the simulator
 
 Scan shift simulation
 ---------------------
@@ -301,3 +303,83 @@ OpenSTA fell back to its default activity, and the script failed on the annotati
 
 The activity has no glitches, since the simulation has no delays. Only the partition is measured, and
 the top's idle figure is not computed by this script.
+
+Idle power of the whole block
+-----------------------------
+
+``scripts/idle_power_block.py`` runs the same two tests on the top's ``final.v`` with the partition's
+``final.v`` in all four places, both without fill cells and with no delays, and dumps the activity of
+the whole block over each window as SAIF. Verilator counts the time before the dump starts into the
+file's ``DURATION`` and into the ``T0`` of every net, which would scale every rate by the window's
+share of the run. The script takes that time out again and then checks that ``clk`` toggles twice in
+every cycle of the window. OpenSTA reads both netlists, the top's ``6_final.sdc``, the top's
+``final.spef`` and the partition's ``final.spef`` on each of the four instances, with the typ_1p20V_25C
+Liberty. The power of every leaf instance is summed by owner, the four partitions and the top's own
+logic, and the macros are left out. The check fails when idle exceeds 15% of the workload for the
+top's own logic or for the whole block, or when fewer than 90% of the pins are annotated.
+
+The inputs were the top's ``final.v`` and ``final.spef`` of 18:21:15 (the fifth top sign-off build, sources
+of commit ``75d40c8``) and the partition's ``final.v`` and ``final.spef`` of 15:07:53 (sources of commit
+``d92f1a3``), with the bench of commit ``00e726d``, in which the ADC keeps delivering samples at idle.
+Both tests passed on these netlists, and 357,521 of 358,045 pins were annotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - idle (mW)
+     - workload (mW)
+     - idle share
+   * - top's own logic
+     - 8.306
+     - 45.304
+     - 18.3%
+   * - ``u_channel0``
+     - 1.599
+     - 32.682
+     - 4.9%
+   * - ``u_channel1``
+     - 1.599
+     - 32.809
+     - 4.9%
+   * - ``u_channel2``
+     - 1.599
+     - 31.678
+     - 5.0%
+   * - ``u_channel3``
+     - 1.599
+     - 32.268
+     - 5.0%
+   * - whole block
+     - 14.701
+     - 174.741
+     - 8.4%
+
+The whole block meets its 15% at 8.4%. The top's own logic does not, at 18.3%, so the check fails and
+the miss stands in the pending list. Of its 8.306 mW at idle, 7.3 mW is drawn by the buffers of the
+free clock tree (4.17 mW in ``clkbuf_*`` cells and 2.98 mW in the ``delaybuf_*_clk`` cells that balance the
+tree), which still feeds the four partitions, the power-record macros and the 19 levels above the
+estimator gate. The flops draw 0.75 mW. The macros drew 0.079 mW at idle and 25.465 mW on the workload. The partition in
+``u_channel0`` agrees with the partition's own script within 0.3% (32.575 mW on the workload, 1.598 mW
+at idle), which cross-checks the window correction of the SAIF.
+
+The whole-block figures also show how much the sign-off's power check, which takes the activity of
+the whole workload run rather than its window, understates the power virus. Over the window the block
+draws 200.2 mW (174.7 mW of standard cells and 25.5 mW of macros). The two sign-off runs give 27.6 mW
+for each partition and 41.8 mW for the top's own logic, 152.2 mW in all, 24% less. The static IR drops
+of both levels rest on those lower figures. Static drop scales with current, so at the window's power
+the top's 0.71% would be near 0.93%, over its share of 0.8%. That estimate was not checked by a run.
+
+``tests/cases/idle_power_open_gates.sh`` runs the script with ``--open-root-gates``, which checks copies of
+both netlists in which the enables of ``u_data_gate``, ``u_register_gate`` and
+``u_skew_estimator.u_clock_gate`` are tied high, and passes when the whole block fails. On the same
+builds, with ``--threads 3``, the bench still passed and idle rose to 34.904 mW:
+
+.. code-block:: text
+
+   top's own logic: idle 11.463 mW is 25.3% of workload 45.304 mW
+   whole block: idle 34.904 mW is 19.9% of workload 175.136 mW
+   IDLE POWER BLOCK FAIL: top's own logic and whole block over 15%, standard cells only
+
+The activity has no glitches, since the simulation has no delays, and the ring clock tree was not
+examined by the gate report.
