@@ -21,6 +21,11 @@ partition is tested where it stands in the top.
      - 18 of 20
      - 2, 102, 104
 
+The counts and survivors above were found again with the bench of commit ``00e726d``, which added the
+power-virus checks of the workload (``--only mutants,coverage`` at each level, build/signoff/mutcov_top
+and build/signoff/mutcov_channel). Coverage stayed at 99.8% of lines and 99.6% of branches at the top
+and 100% in the partition.
+
 The first run on the top stopped before any mutant, because the workload failed on the RTL as Yosys
 reads it while it passed under Verilator. The coefficient bank built its bit mask with an indexed
 part-select write, which came back from synthesis as a select at a negative offset, so lanes 1 to 3 of

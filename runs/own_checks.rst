@@ -281,7 +281,9 @@ the workload.
      - 8.357
      - 32.575
 
-Idle is 4.9% of the workload, so the check passes. The macros (3.922 mW in the workload) are left out.
+Idle is 4.9% of the workload, so the check passes. These figures come from the bench before commit
+``00e726d``, whose idle run held the ADC inputs at 0. The whole-block run below repeats them with the
+new bench within 0.3%. The macros (3.922 mW in the workload) are left out.
 In the idle window no combinational net of the partition switches, and the clock power is that of the
 tree up to the two root gates and of the port registers on the free clock.
 
