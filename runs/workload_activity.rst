@@ -44,8 +44,9 @@ Results
 
 Figures from ``signoff run signoff/elkins_dpe.toml --only bench --out build/signoff/bench_top -j 3`` on
 the sources of commit ``00e726d``. The same command for ``dpe_channel`` (``build/signoff/bench_channel``)
-passed as well. The twelve runs took 34 s together. ``--only gatesim`` passed at both levels (24 runs each
-on the synthesized and final netlists, build/signoff/gatesim_top and build/signoff/gatesim_channel), and
+passed as well. The twelve runs took 34 s together. ``--only gatesim`` passed at both levels, with every run on
+the synthesized and the final netlist from three random starts and from all ones (build/signoff/gatesim_top
+and build/signoff/gatesim_channel), and
 the workload also passed on the final netlists of all five instances in the whole-block idle-power run,
 so the window checks hold on the netlists as well.
 
