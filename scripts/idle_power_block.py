@@ -117,8 +117,8 @@ def annotation(annotated, pins):
 
 
 def window_saif(path, start_ps, end_ps, cycles):
-    # Verilator counts the time before $dumpvars as T0 of every net and into DURATION, which would dilute
-    # every rate by the window's share of the run, so that time is taken out again here.
+    # verilator counts the time before $dumpvars into DURATION and the T0 of every net, which would scale
+    # every rate by the window's share of the run, so that time is taken out again
     text = path.read_text()
     duration = re.search(r"^\(DURATION (\d+)\)$", text, re.M)
     if not duration or abs(int(duration.group(1)) - end_ps) > 1000:

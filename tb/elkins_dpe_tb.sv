@@ -1743,9 +1743,9 @@ module elkins_dpe_tb;
   endfunction
 
   // power-virus window
-  // The frozen sequence leaves about 21 idle cycles in each record period of about 533 (capture arming, the swap
-  // after est_busy falls, the pass's lead cycles). The bound of 32 catches a pass or capture that no longer starts
-  // back to back, which costs at least a whole interpolation.
+  // the capture and estimator sequence leaves about 21 of every 533 cycles without a record access (capture
+  // arming, the swap after est_busy falls, the pass's lead cycles); a bound of 32 still catches a pass or
+  // capture that no longer follows back to back
   localparam int RECORD_PERIOD_LIMIT = RECORD_WORDS + 32;
   localparam real NOISE_CORRELATION_LIMIT = 0.05;
   localparam int NOISE_LAGS = 15;
