@@ -818,10 +818,11 @@ The following stays clocked at idle:
   the logic that forms the gate enables. They must see a request in the cycle it arrives, so that the
   gate opens before the logic behind it needs an edge.
 - At the top, 1,311 registers on the free clock. Of these, 1,208 sit behind 27 inferred gates, which
-  open only in cycles in which their registers load. The other 103 are clocked in every cycle: the
-  valid and run bits of the ADC pipeline, the power unit and the capture control, the top registers
-  with ``CYCLE``, which counts every cycle by definition, the configuration bus, and the reset and
-  bridge synchronizers, which must sample in every cycle. The free tree also feeds the clock pins of
+  open only in cycles in which their registers load. The other 103 are clocked in every cycle. They
+  are the valid and run bits of the ADC pipeline, the power unit, the energy accumulators, the power
+  records and the capture control, the top registers with ``CYCLE``, which counts every cycle by
+  definition, the configuration bus, and the reset and bridge synchronizers, which must sample in
+  every cycle. The free tree also feeds the clock pins of
   the four partitions and of the two power-record macros through 800 buffers.
 - The ring domain, which has no gate. Its registers are clocked but hold their values while the ring
   is quiet.
