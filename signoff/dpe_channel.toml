@@ -61,3 +61,8 @@ output_pct = [0.0, 25.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# power and IR over the workload's power-virus window alone
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

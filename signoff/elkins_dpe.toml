@@ -61,8 +61,13 @@ reason = "the main side holds the result and the returned tag from before it rai
 # edge, at one sixth, one half and five sixths of the 5,068.8 um die width,
 # on the outermost TopMetal2 strap of each rail (VDD centred 23.34 and
 # 1,081.32 um, VSS 41.34 and 1,099.32 um from the die's south edge).
+# Power and IR are taken over the workload's power-virus window alone: the
+# whole run also holds the configuration before it and draws about a quarter
+# less.
 [power]
 mode = "func"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 sources.VDD = [["TopMetal2", 844.8, 23.34], ["TopMetal2", 2534.4, 23.34], ["TopMetal2", 4224.0, 23.34],
   ["TopMetal2", 844.8, 1081.32], ["TopMetal2", 2534.4, 1081.32], ["TopMetal2", 4224.0, 1081.32]]
 sources.VSS = [["TopMetal2", 844.8, 41.34], ["TopMetal2", 2534.4, 41.34], ["TopMetal2", 4224.0, 41.34],
