@@ -62,10 +62,67 @@ proc may_be_first_stage { inst } {
   return [expr { [[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SCD] ne "NULL" }]
 }
 
+# A flop has a reset when its RESET_B is driven by logic or a port, not by
+# a tie cell.
+proc has_reset { inst } {
+  set pin [$inst findITerm RESET_B]
+  if { $pin eq "NULL" || [$pin getNet] eq "NULL" } {
+    return 0
+  }
+  set net [$pin getNet]
+  if { [llength [$net getBTerms]] } {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [expr { ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] }]
+    }
+  }
+  return 0
+}
+
+proc center { box } {
+  return [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+proc distance { inst point } {
+  lassign [center [$inst getBBox]] x y
+  return [expr { abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) }]
+}
+
+# last flop of a chain
+# Every chain ends on a flop with a reset, so that scan_out is known from
+# the reset on. Of those flops, the one that adds the shortest detour between
+# the chain's last flop and its scan output is moved to the end.
+proc end_on_reset { order port } {
+  set port_point [center [$port getBBox]]
+  set last_point [center [[lindex $order end] getBBox]]
+  set best -1
+  for { set index 0 } { $index < [llength $order] } { incr index } {
+    set inst [lindex $order $index]
+    if { ![has_reset $inst] || [may_be_first_stage $inst] } {
+      continue
+    }
+    set cost [expr { [distance $inst $last_point] + [distance $inst $port_point] }]
+    if { $best < 0 || $cost < $best_cost } {
+      set best $index
+      set best_cost $cost
+    }
+  }
+  if { $best < 0 } {
+    error "no flop with a reset can end the chain to [$port getName]"
+  }
+  lassign $last_point x y
+  puts [format "%s: %s ends the chain, %.1f um of detour" [$port getName] [[lindex $order $best] getName] \
+    [expr { $best_cost - abs($x - [lindex $port_point 0]) - abs($y - [lindex $port_point 1]) }]]
+  return [concat [lreplace $order $best $best] [list [lindex $order $best]]]
+}
+
 # chains by location
 # The flops in the sram channels are taken out first. Each channel's flops
-# end the chain whose stripe holds the channel's mouth, in order of distance
-# from the mouth, so the chain enters the channel once.
+# follow the stripe of the chain that holds the channel's mouth, in order of
+# distance from the mouth, so the chain enters the channel once.
 set channels [sram_channels]
 set outside {}
 set groups {}
@@ -137,16 +194,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     lappend order {*}$members
   }
   set order [concat [lmap flop $order { lindex $flop 0 }] [lindex $tails $chain]]
-
-  set end [expr { [llength $order] - 1 }]
-  while { $end >= 0 && [may_be_first_stage [lindex $order $end]] } {
-    incr end -1
-  }
-  if { $end < 0 } {
-    error "chain $chain has only flops that may start a synchronizer"
-  }
-  set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
-  lappend ordered_chains $order
+  lappend ordered_chains [end_on_reset $order [$block findBTerm "scan_out\[$chain\]"]]
 }
 
 # stitching
