@@ -77,15 +77,160 @@ proc may_be_first_stage { inst } {
   return [expr { [[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SCD] ne "NULL" }]
 }
 
-proc end_safely { order } {
-  set end [expr { [llength $order] - 1 }]
-  while { $end >= 0 && [may_be_first_stage [lindex $order $end]] } {
-    incr end -1
+# A flop has a reset when its RESET_B is driven by logic or a port, not by
+# a tie cell.
+proc has_reset { inst } {
+  set pin [$inst findITerm RESET_B]
+  if { $pin eq "NULL" || [$pin getNet] eq "NULL" } {
+    return 0
   }
-  if { $end < 0 } {
-    error "a chain has only flops that may start a synchronizer"
+  set net [$pin getNet]
+  if { [llength [$net getBTerms]] } {
+    return 1
   }
-  return [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [expr { ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]] }]
+    }
+  }
+  return 0
+}
+
+# flops behind a reset
+# A flop that drives a reset, such as the last stage of a reset
+# synchronizer, ends no chain, so that no scan output hangs on a reset tree.
+proc reset_sources { block } {
+  set nets {}
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if { $pin ne "NULL" && [$pin getNet] ne "NULL" } {
+      lappend nets [$pin getNet]
+    }
+  }
+  set seen {}
+  set sources {}
+  while { [llength $nets] } {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if { [dict exists $seen $net] } {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set driver [$iterm getInst]
+      if { [$driver findITerm CLK] ne "NULL" } {
+        dict set sources $driver 1
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $sources
+}
+
+proc center { box } {
+  return [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+# last flop of a chain
+# Every chain ends on a flop with a reset, so that scan_out is known from
+# the reset on. When that flop comes from another chain, the other chain
+# takes a flop of this one in its place, so every chain keeps its length.
+# The choice is the one that adds the least wire, the detour to the scan
+# output and the exchange together.
+proc gap { a b } {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+
+proc close_chains { orders first last candidates } {
+  set block [ord::get_db_block]
+  set points {}
+  foreach order [lrange $orders $first $last] {
+    foreach inst $order {
+      dict set points $inst [center [$inst getBBox]]
+    }
+  }
+  set taken {}
+  for { set chain $first } { $chain <= $last } { incr chain } {
+    set order [lindex $orders $chain]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_point [center [$port getBBox]]
+    set last_point [dict get $points [lindex $order end]]
+    set direct [gap $last_point $port_point]
+
+    set ranked {}
+    foreach inst $candidates {
+      if { [lsearch -exact $taken $inst] < 0 } {
+        set point [dict get $points $inst]
+        lappend ranked [list $inst [expr { [gap $point $last_point] + [gap $point $port_point] - $direct }]]
+      }
+    }
+    if { [llength $ranked] == 0 } {
+      error "no flop with a reset is left to end the chain to [$port getName]"
+    }
+
+    # The exchange never costs less than nothing, so the search stops at the
+    # first detour longer than the best total.
+    set best {}
+    foreach entry [lsort -real -index 1 $ranked] {
+      lassign $entry inst detour
+      if { [llength $best] && $detour >= [lindex $best 1] + [lindex $best 4] } {
+        break
+      }
+      if { [lsearch -exact $order $inst] >= 0 } {
+        set best [list $inst $detour $chain NULL 0.0]
+        continue
+      }
+      for { set donor $first } { [lsearch -exact [lindex $orders $donor] $inst] < 0 } { incr donor } {}
+      set other [lindex $orders $donor]
+      set at [lsearch -exact $other $inst]
+      set neighbours [lmap index [list [expr { $at - 1 }] [expr { $at + 1 }]] {
+        if { $index < 0 || $index >= [llength $other] } {
+          continue
+        }
+        dict get $points [lindex $other $index]
+      }]
+      set direct_neighbours [expr { [llength $neighbours] == 2 ? [gap {*}$neighbours] : 0.0 }]
+      foreach substitute $order {
+        if { [lsearch -exact $taken $substitute] >= 0 } {
+          continue
+        }
+        set cost [expr { -$direct_neighbours }]
+        foreach point $neighbours {
+          set cost [expr { $cost + [gap [dict get $points $substitute] $point] }]
+        }
+        if { ![llength $best] || $detour + $cost < [lindex $best 1] + [lindex $best 4] } {
+          set best [list $inst $detour $donor $substitute $cost]
+        }
+      }
+    }
+
+    lassign $best end detour donor substitute cost
+    if { $donor == $chain } {
+      set at [lsearch -exact $order $end]
+      set order [lreplace $order $at $at]
+      puts [format "%s: %s ends the chain, %.1f um of detour" [$port getName] [$end getName] $detour]
+    } else {
+      set other [lindex $orders $donor]
+      set at [lsearch -exact $other $end]
+      lset orders $donor [lreplace $other $at $at $substitute]
+      set at [lsearch -exact $order $substitute]
+      set order [lreplace $order $at $at]
+      puts [format "%s: %s of chain %d ends the chain, %.1f um of detour, and %s takes its place, %.1f um more" \
+        [$port getName] [$end getName] $donor $detour [$substitute getName] $cost]
+    }
+    lset orders $chain [concat $order [list $end]]
+    lappend taken $end
+  }
+  return $orders
 }
 
 # scan flops by clock
@@ -117,14 +262,26 @@ set ordered {}
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set band [lrange $main_flops [expr { $chain * $count / $chains }] [expr { ($chain + 1) * $count / $chains - 1 }]]
   set band [lsort -real -decreasing -index 1 $band]
-  lappend ordered [end_safely [lmap flop $band { lindex $flop 0 }]]
+  lappend ordered [lmap flop $band { lindex $flop 0 }]
 }
 
 # chain 4
 # The ring_clk flops sit around the ring ports in the middle of the north
 # edge, and their chain runs through them from west to east.
-set ring_chain [end_safely [lmap flop [lsort -real -index 1 $ring_flops] { lindex $flop 0 }]]
-lappend ordered $ring_chain
+lappend ordered [lmap flop [lsort -real -index 1 $ring_flops] { lindex $flop 0 }]
+
+# chain ends, by clock
+set sources [reset_sources $block]
+foreach { first last members } [list 0 [expr { $chains - 1 }] $main_flops $chains $chains $ring_flops] {
+  set closers [lmap flop $members {
+    set inst [lindex $flop 0]
+    if { ![has_reset $inst] || [may_be_first_stage $inst] || [dict exists $sources $inst] } {
+      continue
+    }
+    set inst
+  }]
+  set ordered [close_chains $ordered $first $last $closers]
+}
 
 # stitching
 # Chains 0 to 3 start at the scan outputs of the last partition, which the

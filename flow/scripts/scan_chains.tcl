@@ -81,42 +81,141 @@ proc has_reset { inst } {
   return 0
 }
 
+# flops behind a reset
+# A flop that drives a reset, such as the last stage of a reset
+# synchronizer, ends no chain, so that no scan output hangs on a reset tree.
+proc reset_sources { block } {
+  set nets {}
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if { $pin ne "NULL" && [$pin getNet] ne "NULL" } {
+      lappend nets [$pin getNet]
+    }
+  }
+  set seen {}
+  set sources {}
+  while { [llength $nets] } {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if { [dict exists $seen $net] } {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set driver [$iterm getInst]
+      if { [$driver findITerm CLK] ne "NULL" } {
+        dict set sources $driver 1
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $sources
+}
+
 proc center { box } {
   return [list [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
     [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
 }
 
-proc distance { inst point } {
-  lassign [center [$inst getBBox]] x y
-  return [expr { abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) }]
-}
-
 # last flop of a chain
 # Every chain ends on a flop with a reset, so that scan_out is known from
-# the reset on. Of those flops, the one that adds the shortest detour between
-# the chain's last flop and its scan output is moved to the end.
-proc end_on_reset { order port } {
-  set port_point [center [$port getBBox]]
-  set last_point [center [[lindex $order end] getBBox]]
-  set best -1
-  for { set index 0 } { $index < [llength $order] } { incr index } {
-    set inst [lindex $order $index]
-    if { ![has_reset $inst] || [may_be_first_stage $inst] } {
-      continue
-    }
-    set cost [expr { [distance $inst $last_point] + [distance $inst $port_point] }]
-    if { $best < 0 || $cost < $best_cost } {
-      set best $index
-      set best_cost $cost
+# the reset on. When that flop comes from another chain, the other chain
+# takes a flop of this one in its place, so every chain keeps its length.
+# The choice is the one that adds the least wire, the detour to the scan
+# output and the exchange together.
+proc gap { a b } {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+
+proc close_chains { orders first last candidates } {
+  set block [ord::get_db_block]
+  set points {}
+  foreach order [lrange $orders $first $last] {
+    foreach inst $order {
+      dict set points $inst [center [$inst getBBox]]
     }
   }
-  if { $best < 0 } {
-    error "no flop with a reset can end the chain to [$port getName]"
+  set taken {}
+  for { set chain $first } { $chain <= $last } { incr chain } {
+    set order [lindex $orders $chain]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_point [center [$port getBBox]]
+    set last_point [dict get $points [lindex $order end]]
+    set direct [gap $last_point $port_point]
+
+    set ranked {}
+    foreach inst $candidates {
+      if { [lsearch -exact $taken $inst] < 0 } {
+        set point [dict get $points $inst]
+        lappend ranked [list $inst [expr { [gap $point $last_point] + [gap $point $port_point] - $direct }]]
+      }
+    }
+    if { [llength $ranked] == 0 } {
+      error "no flop with a reset is left to end the chain to [$port getName]"
+    }
+
+    # The exchange never costs less than nothing, so the search stops at the
+    # first detour longer than the best total.
+    set best {}
+    foreach entry [lsort -real -index 1 $ranked] {
+      lassign $entry inst detour
+      if { [llength $best] && $detour >= [lindex $best 1] + [lindex $best 4] } {
+        break
+      }
+      if { [lsearch -exact $order $inst] >= 0 } {
+        set best [list $inst $detour $chain NULL 0.0]
+        continue
+      }
+      for { set donor $first } { [lsearch -exact [lindex $orders $donor] $inst] < 0 } { incr donor } {}
+      set other [lindex $orders $donor]
+      set at [lsearch -exact $other $inst]
+      set neighbours [lmap index [list [expr { $at - 1 }] [expr { $at + 1 }]] {
+        if { $index < 0 || $index >= [llength $other] } {
+          continue
+        }
+        dict get $points [lindex $other $index]
+      }]
+      set direct_neighbours [expr { [llength $neighbours] == 2 ? [gap {*}$neighbours] : 0.0 }]
+      foreach substitute $order {
+        if { [lsearch -exact $taken $substitute] >= 0 } {
+          continue
+        }
+        set cost [expr { -$direct_neighbours }]
+        foreach point $neighbours {
+          set cost [expr { $cost + [gap [dict get $points $substitute] $point] }]
+        }
+        if { ![llength $best] || $detour + $cost < [lindex $best 1] + [lindex $best 4] } {
+          set best [list $inst $detour $donor $substitute $cost]
+        }
+      }
+    }
+
+    lassign $best end detour donor substitute cost
+    if { $donor == $chain } {
+      set at [lsearch -exact $order $end]
+      set order [lreplace $order $at $at]
+      puts [format "%s: %s ends the chain, %.1f um of detour" [$port getName] [$end getName] $detour]
+    } else {
+      set other [lindex $orders $donor]
+      set at [lsearch -exact $other $end]
+      lset orders $donor [lreplace $other $at $at $substitute]
+      set at [lsearch -exact $order $substitute]
+      set order [lreplace $order $at $at]
+      puts [format "%s: %s of chain %d ends the chain, %.1f um of detour, and %s takes its place, %.1f um more" \
+        [$port getName] [$end getName] $donor $detour [$substitute getName] $cost]
+    }
+    lset orders $chain [concat $order [list $end]]
+    lappend taken $end
   }
-  lassign $last_point x y
-  puts [format "%s: %s ends the chain, %.1f um of detour" [$port getName] [[lindex $order $best] getName] \
-    [expr { $best_cost - abs($x - [lindex $port_point 0]) - abs($y - [lindex $port_point 1]) }]]
-  return [concat [lreplace $order $best $best] [list [lindex $order $best]]]
+  return $orders
 }
 
 # chains by location
@@ -194,8 +293,19 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     lappend order {*}$members
   }
   set order [concat [lmap flop $order { lindex $flop 0 }] [lindex $tails $chain]]
-  lappend ordered_chains [end_on_reset $order [$block findBTerm "scan_out\[$chain\]"]]
+  lappend ordered_chains $order
 }
+
+# chain ends
+set sources [reset_sources $block]
+set closers [lmap flop $flops {
+  set inst [lindex $flop 0]
+  if { ![has_reset $inst] || [may_be_first_stage $inst] || [dict exists $sources $inst] } {
+    continue
+  }
+  set inst
+}]
+set ordered_chains [close_chains $ordered_chains 0 [expr { $chains - 1 }] $closers]
 
 # stitching
 set scan_enable [port_net $block $::env(SCAN_ENABLE_PORT)]
