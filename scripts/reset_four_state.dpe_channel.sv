@@ -70,12 +70,6 @@ module reset_four_state_bench;
   int checks = 0;
   int rdata_unknown = 0;
   int rec_data_unknown = 0;
-  int scan_out_unknown = 0;
-  logic [3:0] scan_out_free = '0;
-  // The mask is applied by wires, because Icarus flagged a known scan_out when
-  // the masking expression followed a failed check in the same block.
-  wire [3:0] scan_out_judged = scan_out & ~scan_out_free;
-  wire [3:0] scan_out_counted = scan_out & scan_out_free;
   bit judging = 0;
 
   task automatic fail(input string message);
@@ -94,10 +88,8 @@ module reset_four_state_bench;
         fail("cfg_ack is unknown");
       if ($isunknown(cfg_status))
         fail($sformatf("cfg_status is %b", cfg_status));
-      if ($isunknown(scan_out_judged))
+      if ($isunknown(scan_out))
         fail($sformatf("scan_out is %b", scan_out));
-      if ($isunknown(scan_out_counted))
-        scan_out_unknown++;
       if (out_valid !== 1'b0)
         fail("out_valid is not low, although acq_run was never set");
       if (out_data !== '0)
@@ -140,10 +132,6 @@ module reset_four_state_bench;
       fail($sformatf("read of 0x%03h gave status %b data %h", address, cfg_status, cfg_rdata));
   endtask
 
-  // in a netlist, a chain that ends on a flop without reset may show an unknown scan_out
-  initial
-    void'($value$plusargs("scan_out_free=%b", scan_out_free));
-
   initial begin
     #1;
     acq_run = 1'b0;
@@ -178,8 +166,6 @@ module reset_four_state_bench;
 
     $display("NOTE %0d judged edges, cfg_rdata unknown on %0d edges with cfg_ack low, rec_data unknown on %0d edges",
              checks, rdata_unknown, rec_data_unknown);
-    if (scan_out_free != '0)
-      $display("NOTE scan_out bits %b may be unknown, and were on %0d edges", scan_out_free, scan_out_unknown);
     if (errors == 0 && checks > 0)
       $display("RESET FOUR-STATE PASS");
     else

@@ -6,14 +6,14 @@ import subprocess
 import sys
 from pathlib import Path
 
-from scan_shift_sim import CLOCK_GATE_MODEL, PDK_ROOT, SRAM_VERILOG, read_chains, verilog_name
+from scan_shift_sim import CLOCK_GATE_MODEL, PARTITION, PDK_ROOT, SRAM_VERILOG, TOP, verilog_name
 
 ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ["elkins_dpe", "dpe_channel"]
 TIME_LIMIT_S = 600
 CELL_VERILOG = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 OWN_CELLS = ROOT / "scripts/reset_four_state.cells.sv"
-REPLACED_CELLS = ["sg13g2_sdfrbpq_1", "sg13g2_slgcp_1"]
+REPLACED_CELLS = ["sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_slgcp_1"]
 
 
 def instance_block(text, name):
@@ -23,35 +23,28 @@ def instance_block(text, name):
     return match
 
 
-def reset_net(text, name):
-    pin = re.search(r"\.RESET_B\((.*?)\)\s*[,)]", instance_block(text, name).group(0) + ")", re.S)
-    if not pin:
-        raise RuntimeError(f"{name} has no RESET_B")
-    return pin.group(1).strip()
+def without_fill(netlist):
+    return re.sub(r"^\s*sg13g2_fill_\d+ \S+ \(\);\n", "", Path(netlist).read_text(), flags=re.M)
 
 
-def tied_high(text, net):
-    if net in ("1'b1", "1'h1"):
-        return True
-    return re.search(rf"\bsg13g2_tiehi\s+\S+\s*\(\s*\.L_HI\({re.escape(net)}\)", text) is not None
-
-
-def prepare_netlist(netlist, chains, untie, build):
-    # netlist copy without fill cells
-    text = re.sub(r"^\s*sg13g2_fill_\d+ \S+ \(\);\n", "", Path(netlist).read_text(), flags=re.M)
+def prepare_netlists(level, netlist, partition_netlist, untie, build):
+    # copies without fill cells, the partition's inside the top
+    text = without_fill(netlist)
     if untie:
         block = instance_block(text, untie)
         changed = re.sub(r"\.RESET_B\((.*?)\)(\s*[,)])", lambda m: f".RESET_B(1'b1){m.group(2)}",
                          block.group(0) + ")", count=1, flags=re.S)
+        if changed == block.group(0) + ")":
+            raise RuntimeError(f"{untie} has no RESET_B")
         text = text[:block.start()] + changed[:-1] + text[block.end():]
         print(f"reset of {untie} tied inactive in the copy")
-    copy = build / "dpe_channel.v"
+    copy = build / f"{level}.v"
     copy.write_text(text)
-
-    # a chain that ends on a flop without reset gives scan_out no value after reset
-    free = ""
-    for chain in reversed(read_chains(chains)):
-        free += "1" if tied_high(text, reset_net(text, chain[-1])) else "0"
+    copies = [copy]
+    if level == TOP:
+        inner = build / f"{PARTITION}.v"
+        inner.write_text(without_fill(partition_netlist))
+        copies.append(inner)
 
     # the kit's cell models, less those that scripts/ models
     cells = build / "cells.v"
@@ -61,21 +54,20 @@ def prepare_netlist(netlist, chains, untie, build):
         if count != 1:
             raise RuntimeError(f"no model of {name} in the kit")
     cells.write_text(library)
-    return [OWN_CELLS, cells, CELL_VERILOG / "sg13g2_udp.v", copy], free
+    return [OWN_CELLS, cells, CELL_VERILOG / "sg13g2_udp.v"] + copies
 
 
-def simulate(level, drop, build, netlist=None, chains=None, untie=None):
+def simulate(level, drop, build, netlist=None, partition_netlist=None, untie=None):
     design = json.loads((ROOT / "designs" / f"{level}.json").read_text())
     files = [ROOT / f for f in design["files"]]
     options = []
-    plusargs = []
     if netlist:
-        for f in (netlist, chains, OWN_CELLS, CELL_VERILOG / "sg13g2_stdcell.v"):
+        needed = [netlist, OWN_CELLS, CELL_VERILOG / "sg13g2_stdcell.v"] + ([partition_netlist] if level == TOP else [])
+        for f in needed:
             if not Path(f).exists():
                 raise RuntimeError(f"missing {f}")
-        files, free = prepare_netlist(netlist, chains, untie, build)
-        print(f"{level}: netlist {netlist}, scan_out bits {free} end on flops without reset")
-        plusargs.append(f"+scan_out_free={free}")
+        files = prepare_netlists(level, netlist, partition_netlist, untie, build)
+        print(f"{level}: netlist {netlist}" + (f" with {partition_netlist} inside" if level == TOP else ""))
         # module path delays give the SRAM its clock-to-output
         options.append("-gspecify")
 
@@ -111,7 +103,7 @@ def simulate(level, drop, build, netlist=None, chains=None, untie=None):
         raise RuntimeError(f"iverilog failed, see {compile_log}")
     run_log = build / "run.log"
     with open(run_log, "w") as log:
-        result = subprocess.run(["vvp", "-n", str(image)] + plusargs, stdout=log, stderr=subprocess.STDOUT, timeout=TIME_LIMIT_S)
+        result = subprocess.run(["vvp", "-n", str(image)], stdout=log, stderr=subprocess.STDOUT, timeout=TIME_LIMIT_S)
     output = run_log.read_text()
     for line in output.splitlines():
         if line.startswith(("ERROR", "NOTE", "RESET")):
@@ -126,15 +118,17 @@ def main():
     parser.add_argument("levels", nargs="*", default=LEVELS, help="elkins_dpe, dpe_channel or both (default)")
     parser.add_argument("--drop", nargs=2, metavar=("FILE", "TEXT"),
                         help="simulate a copy of FILE without its first line that contains TEXT")
-    parser.add_argument("--netlist", help="simulate this partition netlist in place of the RTL (dpe_channel only)")
-    parser.add_argument("--chains", help="chain report of the netlist")
+    parser.add_argument("--netlist", help="simulate this netlist of the one level given in place of its RTL")
+    parser.add_argument("--partition-netlist", help="with --netlist at elkins_dpe, the partition netlist inside the top")
     parser.add_argument("--untie-reset", metavar="FLOP", help="with --netlist, tie the reset of one flop inactive")
     parser.add_argument("--build", default=str(ROOT / "build/own/reset"))
     args = parser.parse_args()
-    if args.netlist and (args.levels != ["dpe_channel"] or not args.chains or args.drop):
-        parser.error("--netlist needs the level dpe_channel alone and --chains, and excludes --drop")
-    if args.untie_reset and not args.netlist:
-        parser.error("--untie-reset needs --netlist")
+    if args.netlist and (len(args.levels) != 1 or args.drop):
+        parser.error("--netlist needs one level and excludes --drop")
+    if args.netlist and (args.levels == [TOP]) != bool(args.partition_netlist):
+        parser.error("--partition-netlist goes with --netlist at elkins_dpe, and only there")
+    if (args.untie_reset or args.partition_netlist) and not args.netlist:
+        parser.error("--untie-reset and --partition-netlist need --netlist")
 
     verdicts = []
     for level in args.levels:
@@ -143,7 +137,7 @@ def main():
         build = Path(args.build) / level
         build.mkdir(parents=True, exist_ok=True)
         try:
-            passed = simulate(level, args.drop, build, args.netlist, args.chains, args.untie_reset)
+            passed = simulate(level, args.drop, build, args.netlist, args.partition_netlist, args.untie_reset)
         except (RuntimeError, subprocess.TimeoutExpired) as error:
             print(f"{level}: {error}")
             passed = False

@@ -37,7 +37,9 @@ step scan.dpe_channel python3 scripts/scan_shift_sim.py dpe_channel --threads 2
 step scan.elkins_dpe python3 scripts/scan_shift_sim.py elkins_dpe --threads 2
 step reset.rtl python3 scripts/reset_four_state.py
 step reset.dpe_channel python3 scripts/reset_four_state.py dpe_channel --netlist build/dpe_channel/final.v \
-    --chains build/dpe_channel/results/ihp-sg13g2/dpe_channel/base/scan_chains.txt --build build/own/reset_netlist
+    --build build/own/reset_netlist
+step reset.elkins_dpe python3 scripts/reset_four_state.py elkins_dpe --netlist build/elkins_dpe/final.v \
+    --partition-netlist build/dpe_channel/final.v --build build/own/reset_netlist
 step idle_power python3 scripts/idle_power.py
 
 # flat timing across the hierarchy
