@@ -6,7 +6,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from scan_shift_sim import CLOCK_GATE_MODEL, PARTITION, PDK_ROOT, SRAM_VERILOG, TOP, verilog_name
+from scan_shift_sim import CLOCK_GATE_MODEL, PARTITION, PDK_ROOT, SRAM_VERILOG, TOP
 
 ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ["elkins_dpe", "dpe_channel"]
@@ -17,7 +17,8 @@ REPLACED_CELLS = ["sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_slgcp_1"]
 
 
 def instance_block(text, name):
-    match = re.search(rf"^\s*\w+\s+{re.escape(verilog_name(name))}\s*\((.*?)\);", text, re.M | re.S)
+    # the netlist writer escapes every name with a $, although Verilog allows it plain
+    match = re.search(rf"^\s*\w+\s+\\?{re.escape(name)}\s*\((.*?)\);", text, re.M | re.S)
     if not match:
         raise RuntimeError(f"no instance {name} in the netlist")
     return match
