@@ -272,11 +272,26 @@ foreach inst [instances_of $block $::env(RECORD_SRAM)] {
   }
   set target [expr { [tcl::mathfunc::max {*}$arrivals] - $::env(SRAM_CLOCK_LEAD) }]
 
+  # The arrival of a net counts no wire to the new buffer, so only nets with
+  # a pin within 200 um of the macro's clock pin are taken. A net from across
+  # the strip once met the target on paper and clocked the macro 3.5 ns late.
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set reach [ord::microns_to_dbu 200]
   set best ""
   set best_error 1e9
   foreach net $register_nets {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" || [llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE) } {
+      continue
+    }
+    set near 0
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found x y
+      if { abs($x - $pin_x) + abs($y - $pin_y) <= $reach } {
+        set near 1
+      }
+    }
+    if { !$near } {
       continue
     }
     set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
@@ -296,7 +311,6 @@ foreach inst [instances_of $block $::env(RECORD_SRAM)] {
   [$buffer findITerm A] connect $best
   [$buffer findITerm X] connect $branch
   $iterm connect $branch
-  lassign [$iterm getAvgXY] found pin_x pin_y
   set macro_box [[$iterm getInst] getBBox]
   set halo [ord::microns_to_dbu $::env(RECORD_HALO_SOUTH)]
   place_beside $buffer [expr { $pin_x - [$buffer_master getWidth] / 2 }] \
