@@ -507,8 +507,25 @@ Every flop is a scan flop. The partition has four chains of about equal length. 
 (0 to 3) enters at ``scan_in[k]``, passes chain k of ``u_channel0`` to ``u_channel3`` from west to east, then
 the top-level ``clk`` flops of chain k, and leaves at ``scan_out[k]``. Chain 4 holds the ``ring_clk`` flops,
 so no chain mixes clocks. In ``shift`` both clocks run at 25 MHz, ``scan_mode`` holds all resets released
-and ``scan_en`` opens all clock gates. No chain ends on the first stage of a synchronizer. The chain
-lengths will come from the scan insertion run.
+and ``scan_en`` opens all clock gates. The partition's chains hold 466, 467, 467 and 467 flops, and the
+top's chains 2,393, 2,397, 2,397, 2,398 and 117.
+
+Chains are stitched by location after global placement. In the partition, the flops outside the SRAM
+channels are divided by x into four stripes, and each chain runs through its stripe in columns about
+60 um wide, down one column and up the next. It then takes the flops of the SRAM channel whose mouth
+lies in its stripe, in order of distance from the mouth. At the top, chains 0 to 3 each take the
+``clk`` flops of one horizontal band of the strip from east to west, and chain 4 runs through the
+``ring_clk`` flops from west to east.
+
+Every chain ends on a flop with an asynchronous reset. Many flops of the datapath have no reset, and a
+chain that ended on one would leave its ``scan_out`` unknown after reset, while no control output
+may be unknown after reset. The last flop is chosen from the flops of the chain's clock whose
+``RESET_B`` is not tied off. It is never the first stage of a synchronizer
+and never a flop that drives a reset, such as the last stage of a reset synchronizer. Of these flops,
+the one that adds the least wire is moved to the end of the chain. The wire counted is the detour
+between the chain's former last flop and its scan output and, for a flop taken from another chain,
+the link to the flop that the other chain receives in exchange. The exchange keeps the length of every
+chain.
 
 Timing modes and corners
 ------------------------
