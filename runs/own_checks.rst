@@ -28,9 +28,13 @@ tool, file or figure is missing. Build outputs go to ``build/own/``. No script u
      - ``python3 scripts/reset_four_state.py``
      - 1 s
    * - four-state reset, partition netlist
-     - ``python3 scripts/reset_four_state.py dpe_channel --netlist build/own/inputs/dpe_channel/final.v
-       --chains build/own/inputs/dpe_channel/scan_chains.txt --build build/own/reset_netlist``
-     - 10 s
+     - ``python3 scripts/reset_four_state.py dpe_channel --netlist build/dpe_channel/final.v
+       --build build/own/reset_netlist``
+     - 9 s
+   * - four-state reset, top netlist
+     - ``python3 scripts/reset_four_state.py elkins_dpe --netlist build/elkins_dpe/final.v
+       --partition-netlist build/dpe_channel/final.v --build build/own/reset_netlist``
+     - 44 s
    * - idle power, partition
      - ``python3 scripts/idle_power.py --netlist build/own/inputs/dpe_channel/final.v
        --spef build/own/inputs/dpe_channel/final.spef --sdc build/own/inputs/dpe_channel/6_final.sdc``
@@ -87,6 +91,18 @@ the netlists.
      - ``6_final.v`` of the fifth top sign-off build (18:22) with the partition's ``6_final.v``
      - 2,393, 2,397, 2,397, 2,398 and 117
      - PASS
+   * - ``dpe_channel``
+     - ``final.v`` rebuilt from the stitching stage on commit ``ac69df9``
+     - 466, 467, 467, 467
+     - PASS
+   * - ``elkins_dpe``
+     - ``final.v`` rebuilt on commit ``b872900`` with that partition ``final.v``
+     - 2,393, 2,397, 2,397, 2,398 and 117
+     - PASS
+
+The two rebuilt netlists end every chain on a flop with a reset (run record *Chains that end on a flop
+with a reset*). They were simulated in place, with the chain reports of their stitching step
+(``--threads 1`` for the partition and ``--threads 4`` for the top).
 
 Each top chain k holds 4 x the partition's chain k plus 529 or 530 top flops. Chain 4 holds the 117
 ``ring_clk`` flops. Every length agrees with the stitching log of the level.
@@ -195,30 +211,53 @@ removed resets were seen to fail:
 Only both resets together are applied here. Each reset alone, resets in mid-traffic and between the
 clocks are runs of the testbench.
 
-With ``--netlist`` and ``--chains`` the partition's netlist is simulated in place of its RTL, with the
-same testbench and rules. The cells are the PDK's Verilog models, which are four-state primitives,
-less ``sg13g2_slgcp_1`` (the model above serves) and ``sg13g2_sdfrbpq_1``, the only flop of the
-netlist. That flop is modelled in ``scripts/`` from the same primitives with a clock-to-output of
-0.1 ns, since without a delay a flop behind a longer chain of clock buffers takes its neighbour's new
-state in the same time step. Module path delays are on (``-gspecify``), which gives the SRAMs their
-1 ns clock-to-output. In the netlist, ``scan_out[k]`` is the last flop of chain k, not a constant as in
-the RTL. Where that flop has no reset (its ``RESET_B`` tied high), the interface gives the output no
-value in functional operation, so those bits are counted and not failed. Chains 1 and 3 end on flops
-with a reset, and their bits must stay known.
+With ``--netlist`` the final netlist of the level is simulated in place of its RTL, with the same
+testbench and rules. At the top, ``--partition-netlist`` gives the partition's netlist, which then
+stands in all four places. The cells are the PDK's Verilog models, which are four-state primitives,
+less ``sg13g2_slgcp_1`` (the model above serves) and the two scan flops ``sg13g2_sdfrbpq_1`` and
+``sg13g2_sdfrbpq_2``, the only flops of the netlists. These are modelled in ``scripts/`` from the same
+primitives with a clock-to-output of 0.1 ns, since without a delay a flop behind a longer chain of
+clock buffers takes its neighbour's new state in the same time step. Module path delays are on
+(``-gspecify``), which gives the SRAMs their 1 ns clock-to-output. In a netlist, ``scan_out[k]`` is the
+last flop of chain k, not a constant as in the RTL. Every chain ends on a flop with a reset (see the
+specification, section *Scan*), so an unknown ``scan_out`` fails like any other control output.
+
+The netlists of the build before that stitching rule (commit ``517a4e9``, partition ``final.v`` of
+15:07:53 and top ``final.v`` of 18:21, copied into ``build/before/``) were simulated first. Their chains end on flops without a reset,
+and both fail on every judged edge:
+
+.. code-block:: text
+
+   $ python3 scripts/reset_four_state.py dpe_channel --netlist build/before/dpe_channel/final.v --build build/own/reset_before
+   dpe_channel: ERROR 8.334 ns: scan_out is 0x0x
+   dpe_channel: RESET FOUR-STATE FAIL 1551 errors
+
+   $ python3 scripts/reset_four_state.py elkins_dpe --netlist build/before/elkins_dpe/final.v --partition-netlist build/before/dpe_channel/final.v --build build/own/reset_before
+   elkins_dpe: ERROR 8.334 ns: scan_out is xxxxx
+   elkins_dpe: RESET FOUR-STATE FAIL 2146 errors
+
+The error count equals the judged edges at both levels, so nothing but ``scan_out`` failed. A missing
+netlist also fails (``elkins_dpe: missing build/nothing.v``).
+
+The netlists rebuilt with the new rule (run record *Chains that end on a flop with a reset*) pass:
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - source
+     - netlist
      - judged edges
      - data outputs seen unknown
      - result
    * - ``dpe_channel``
-     - ``final.v`` of 15:07:53
+     - ``final.v`` of the rebuild
      - 1,551
-     - ``rec_data`` on 33 edges, ``scan_out[0]`` and ``scan_out[2]`` on all 1,551 edges (chains 0 and 2 end
-       on ``u_delay_line.history[3][11]`` and ``u_coef_bank.coef_word[0][0]``, which have no reset)
+     - ``rec_data`` on 33 edges
+     - PASS
+   * - ``elkins_dpe``
+     - ``final.v`` of the rebuild, with the partition's inside
+     - 2,146
+     - none
      - PASS
 
 ``--untie-reset FLOP`` ties the reset of one flop inactive in a copy of the netlist. A register that
@@ -226,14 +265,17 @@ holds its value fails:
 
 .. code-block:: text
 
-   $ python3 scripts/reset_four_state.py dpe_channel --netlist build/own/inputs/dpe_channel/final.v --chains build/own/inputs/dpe_channel/scan_chains.txt --untie-reset 'u_regs.delay_int[0]$_DFFE_PN0P_' --build build/own/reset_netlist_bad
+   $ python3 scripts/reset_four_state.py dpe_channel --netlist build/dpe_channel/final.v --untie-reset 'u_regs.delay_int[0]$_DFFE_PN0P_' --build build/own/reset_netlist_bad
    dpe_channel: ERROR 12701.016 ns: read of 0x001 gave status 00 data 000X
    dpe_channel: ERROR 12701.016 ns: cfg_rdata is 000000000000000x with cfg_ack
    dpe_channel: RESET FOUR-STATE FAIL 2 errors
 
 Flops that load a known value on every clock edge are not found this way. ``u_regs.cfg_status[1]`` and
 ``u_equalizer.out_valid`` were each tied so and passed, since the first rising edge of ``clk`` during
-the reset loads them before the first judged edge. The top netlist is not simulated in four states.
+the reset loads them before the first judged edge. On the rebuilt partition netlist, the last flop of
+chain 1 (``cfg_wdata_q[13]``, which holds its value) was tied so and fails with 1,517 errors, the first
+``scan_out is 00x0``. The last flop of chain 0 (``sample_valid``, which loads ``in_valid`` on every edge) passes
+when tied so, for the reason above.
 
 Idle power
 ----------

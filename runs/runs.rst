@@ -138,3 +138,33 @@ detailed router's markers, area the placed standard cells.
      - 0
      -
      - top_signoff_final.rst
+   * - chains end on a flop with a reset
+     - dpe_channel
+     - GDS, timing, crossings and equiv
+     - +0.974
+     - 0.000
+     - +0.041
+     - 0
+     - 0
+     - 337,636
+     - scan_chain_ends.rst
+   * - SRAM clock nets of the first rebuild taken from across the strip
+     - elkins_dpe
+     - global route, stopped
+     - -2.642 (clock tree)
+     -
+     -
+     - not removed
+     -
+     -
+     - scan_chain_ends.rst
+   * - chains end on a flop with a reset, SRAM clock nets within 200 um
+     - elkins_dpe
+     - GDS, timing (clocks and electrical fail), crossings and equiv
+     - +0.062
+     - 0.000
+     - +0.079
+     - 0
+     - 0
+     -
+     - scan_chain_ends.rst
