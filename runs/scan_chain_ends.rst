@@ -117,6 +117,9 @@ stitching on the same partition views was not run, so the share of each change i
 The top therefore stays open until its clock stage and net ECO meet the port skew and the SRAM pin
 limits on this placement.
 
+The floorplan and scan check of CI (``make check-floorplan-dpe_channel`` and
+``make check-floorplan-elkins_dpe``) passes on both placed databases of the rebuild, and the scan shift
+simulation and the four-state reset check pass on both final netlists (runs/own_checks.rst).
 Equivalence is proved with ``scan_en`` and ``scan_mode`` low and leaves the scan outputs uncompared,
 so the chain order is checked by the scan shift simulation alone. No other sign-off check was run on
 these builds, DRC included, and neither level has had a whole sign-off run since the change.
