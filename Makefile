@@ -226,8 +226,19 @@ ci:
 # every level to GDS with its ECO and hand-off views, then the sign-off of
 # each level and the project's own checks
 .PHONY: signoff
-signoff: final-dpe_channel final-elkins_dpe handoff-dpe_channel handoff-elkins_dpe
-	scripts/signoff.sh
+# The partition's sign-off runs while the top is built, and the own checks
+# beside the top's sign-off. The top is built by a make of its own, which reads
+# the partition's views only once they exist.
+signoff: final-dpe_channel handoff-dpe_channel
+	@status=0; \
+	scripts/signoff.sh partition & partition=$$!; \
+	$(MAKE) --no-print-directory final-elkins_dpe handoff-elkins_dpe || status=1; \
+	wait $$partition || status=1; \
+	test -s $(BUILD_DIR_elkins_dpe)/final.gds || exit 1; \
+	scripts/signoff.sh top & top=$$!; \
+	scripts/signoff.sh own || status=1; \
+	wait $$top || status=1; \
+	exit $$status
 
 .PHONY: clean-dpe_channel clean-elkins_dpe
 clean-dpe_channel:

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # sign-off of every level from its final database, and the project's own checks
-# Every step runs, also after a failure, and the last line gives the totals.
+# Groups: partition, top, own, or all of them in turn. Every step of a group
+# runs, also after a failure, and the last line gives the totals.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+groups=${1:-partition top own}
 out=build/signoff_all
-rm -rf "$out"
 mkdir -p "$out"
 passed=0
 failed=()
@@ -24,33 +25,51 @@ step() {
     grep -E "^(SIGNOFF|[A-Z ]+(PASS|FAIL))" "$out/$name.log" | tail -n 3 | sed 's/^/   | /'
 }
 
-# sign-off
-step signoff.dpe_channel signoff run signoff/dpe_channel.toml -j 8
-step signoff.elkins_dpe signoff run signoff/elkins_dpe.toml -j 8
+run_group() {
+    case $1 in
+    partition) partition ;;
+    top) top ;;
+    own) own ;;
+    *) echo "unknown group $1"; failed+=("$1") ;;
+    esac
+}
 
-# clock trees
-step clock.dpe_channel make clock-report-dpe_channel
-step clock.elkins_dpe make clock-report-elkins_dpe
+partition() {
+    step signoff.dpe_channel signoff run signoff/dpe_channel.toml -j 8
+}
 
-# scan chains, reset and idle power on the final netlists
-step scan.dpe_channel python3 scripts/scan_shift_sim.py dpe_channel --threads 2
-step scan.elkins_dpe python3 scripts/scan_shift_sim.py elkins_dpe --threads 2
-step reset.rtl python3 scripts/reset_four_state.py
-step reset.dpe_channel python3 scripts/reset_four_state.py dpe_channel --netlist build/dpe_channel/final.v \
-    --build build/own/reset_netlist
-step reset.elkins_dpe python3 scripts/reset_four_state.py elkins_dpe --netlist build/elkins_dpe/final.v \
-    --partition-netlist build/dpe_channel/final.v --build build/own/reset_netlist
-step idle_power python3 scripts/idle_power.py
-step idle_power.block python3 scripts/idle_power_block.py
+top() {
+    step signoff.elkins_dpe signoff run signoff/elkins_dpe.toml -j 8
+}
 
-# flat timing across the hierarchy
-for mode in func shift; do
-    for corner in slow fast; do
-        step "flat.$mode.$corner" env FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_TOP=build/elkins_dpe \
-            FLAT_PARTITION=build/dpe_channel FLAT_REPORTS=build/own/flat/${mode}_$corner \
-            sta -no_splash -no_init -exit -threads 1 scripts/flat_timing.tcl
+own() {
+    # clock trees
+    step clock.dpe_channel make clock-report-dpe_channel
+    step clock.elkins_dpe make clock-report-elkins_dpe
+
+    # scan chains, reset and idle power on the final netlists
+    step scan.dpe_channel python3 scripts/scan_shift_sim.py dpe_channel --threads 2
+    step scan.elkins_dpe python3 scripts/scan_shift_sim.py elkins_dpe --threads 2
+    step reset.rtl python3 scripts/reset_four_state.py
+    step reset.dpe_channel python3 scripts/reset_four_state.py dpe_channel --netlist build/dpe_channel/final.v \
+        --build build/own/reset_netlist
+    step reset.elkins_dpe python3 scripts/reset_four_state.py elkins_dpe --netlist build/elkins_dpe/final.v \
+        --partition-netlist build/dpe_channel/final.v --build build/own/reset_netlist
+    step idle_power python3 scripts/idle_power.py
+    step idle_power.block python3 scripts/idle_power_block.py
+
+    # flat timing across the hierarchy
+    for mode in func shift; do
+        for corner in slow fast; do
+            step "flat.$mode.$corner" env FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_TOP=build/elkins_dpe \
+                FLAT_PARTITION=build/dpe_channel FLAT_REPORTS=build/own/flat/${mode}_$corner \
+                sta -no_splash -no_init -exit -threads 1 scripts/flat_timing.tcl
+        done
     done
-done
+}
 
-echo "$passed passed, ${#failed[@]} failed${failed:+: ${failed[*]}}"
+for group in $groups; do
+    run_group "$group"
+done
+echo "$groups: $passed passed, ${#failed[@]} failed${failed:+: ${failed[*]}}"
 [ "${#failed[@]}" -eq 0 ]
