@@ -8,6 +8,9 @@ create_clock -name ring_clk -period 33.333 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks ring_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 
+# clock tree slew, at every corner
+set_max_transition 0.4 -clock_path [get_clocks {clk ring_clk}]
+
 # functional mode
 # Scan is off: scan_mode releases the reset bypass and scan_en leaves every
 # flop on its functional input and every clock gate on its enable.

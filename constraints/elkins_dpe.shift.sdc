@@ -8,6 +8,9 @@ create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks ring_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 
+# clock tree slew, at every corner
+set_max_transition 0.4 -clock_path [get_clocks {clk ring_clk}]
+
 # shift mode
 # scan_mode holds every reset released, and scan_en selects the scan input of
 # every flop and opens every clock gate.

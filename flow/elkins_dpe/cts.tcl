@@ -1,40 +1,15 @@
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+source $::env(PROJECT_ROOT)/flow/elkins_dpe/clock_tree.tcl
 load_stage 3_3_place
 
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
-
-proc instances_of { block master_name } {
-  set found {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] eq $master_name } {
-      lappend found $inst
-    }
-  }
-  return [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $found]
-}
-
-# root gates beside the clock pin
-set root_gates [root_clock_gates]
-set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set core [$block getCoreArea]
-set x [expr { max([$core xMin], [[$clock_pin getBBox] xMin] - [ord::microns_to_dbu 10]) }]
-set y [expr { [$core yMax] - [ord::microns_to_dbu 3.78] }]
-foreach gate $root_gates {
-  set inst [sta::sta_to_db_inst $gate]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set x [expr { $x + [[$inst getMaster] getWidth] + [ord::microns_to_dbu 4.8] }]
-}
-detailed_placement
 
 # macro clock pins off the tree
-# The tree builder puts macro clock pins and clock gates on one tree, adds
-# each partition's clock tree path from its view, and then delays only the
-# ungated registers to match, which left them 2.5 ns behind the gated ones.
-# The partitions therefore get a tree of their own in the next stage, and the
-# record macros join the register tree there.
+# The partitions get a tree of their own in the next stage, and the record
+# macros join the register tree there with their own lead.
 foreach inst [instances_of $block $::env(PARTITION)] {
   [$inst findITerm clk] disconnect
 }
@@ -44,94 +19,130 @@ foreach inst [instances_of $block $::env(RECORD_SRAM)] {
   }
 }
 
-# register groups
-# The tree builder clusters no sinks on a clock net of under 200 registers,
-# and its leaves then reached the few, scattered ungated registers over up
-# to 1.3 mm. They are grouped by location here, each group behind a buffer
-# at its centre, so that the tree builder balances the groups as it does
-# the clock gates.
-proc location_groups { sinks size span } {
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $sinks] <= $size && max($width, $height) <= $span } {
-    return [list $sinks]
+# clock gates among their registers
+# A gate left where the placer put it can sit up to 1 mm from its registers,
+# and the builder then reaches them through a chain of wire buffers. Each gate
+# is moved to the centre of the pins it clocks, inner gates first.
+set gates [lmap gate [get_cells -filter "ref_name == $::env(CLOCK_GATE_CELL)" *] { sta::sta_to_db_inst $gate }]
+proc gate_depth { gate } {
+  set depth 0
+  set net [[$gate findITerm CLK] getNet]
+  while { $net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" } {
+    set net [[[$driver getInst] findITerm CLK] getNet]
+    incr depth
   }
-  set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $sinks]
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat [location_groups [lrange $sorted 0 [expr { $half - 1 }]] $size $span] \
-    [location_groups [lrange $sorted $half end] $size $span]]
+  return $depth
 }
-
-proc sink_places { iterms } {
-  set places {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend places [list $iterm $x $y]
+foreach gate [lsort -command { apply { { a b } { expr { [gate_depth $b] - [gate_depth $a] } } } } $gates] {
+  set output [[$gate findITerm GCLK] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
   }
-  return $places
-}
-
-proc group_centre { group } {
-  set count [llength $group]
-  return [list [expr { round([tcl::mathop::+ 0.0 {*}[lmap sink $group { lindex $sink 1 }]] / $count) }] \
-    [expr { round([tcl::mathop::+ 0.0 {*}[lmap sink $group { lindex $sink 2 }]] / $count) }]]
-}
-
-proc drive_group { block master name input group } {
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block "${name}_clock"]
-  $net setSigType CLOCK
-  foreach sink $group {
-    [lindex $sink 0] disconnect
-    [lindex $sink 0] connect $net
-  }
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm X] connect $net
-  lassign [group_centre $group] x y
-  $buffer setLocation [expr { $x - [$master getWidth] / 2 }] $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-set clock_net [[$block findBTerm clk] getNet]
-set registers {}
-foreach iterm [$clock_net getITerms] {
-  if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(CLOCK_GATE_CELL) } {
-    lappend registers $iterm
+  if { [llength $xs] } {
+    place_beside $gate [expr { round([tcl::mathop::+ 0.0 {*}$xs] / [llength $xs]) }] \
+      [expr { round([tcl::mathop::+ 0.0 {*}$ys] / [llength $ys]) }]
   }
 }
-set group_master [[ord::get_db] findMaster sg13g2_buf_8]
-set group_span [ord::microns_to_dbu 100]
-set groups [location_groups [sink_places $registers] $::env(CTS_CLUSTER_SIZE) $group_span]
-set index 0
-foreach group $groups {
-  drive_group $block $group_master "register_group_$index" $clock_net $group
-  incr index
-}
-puts "[llength $registers] ungated registers in $index groups"
 detailed_placement
 
-# register tree
-# The tree builder must reconnect the root gates, so they are freed while it
-# runs. Liberty allows a fanout of 8, also on clock nets. The tree is built
-# on the resistance and capacitance of CTS_WIRE_LAYER, since the platform's
-# clock wire estimate is about four times the Metal3 to Metal5 routes. The
-# macro sinks (gates and register groups) are clustered within 150 um, since
-# the default diameter left gates 1.2 mm from their leaf.
+# strip sinks
+set clock_net [[$block findBTerm clk] getNet]
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set clock_x [[$clock_pin getBBox] xMin]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+}
+set trunk_y [expr { round([tcl::mathop::+ 0.0 {*}[lmap sink $sinks { lindex $sink 2 }]] / [llength $sinks]) }]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set trunk_y [expr { $trunk_y - ($trunk_y - [$core yMin]) % $row_height + [$core yMin] }]
+
+# register trunk
+# A binary tree of equal branches from the root over the strip's width ends
+# in TRUNK_TAPS taps at the sinks' mean height. Every tap is the same wire
+# length and buffer count from the root, and a branch with no sink is left
+# out. The tree builder then builds each tap's own tree.
+set trunk_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set trunk_step [ord::microns_to_dbu $::env(TRUNK_BUF_DISTANCE)]
+set tap_width [expr { double([$core xMax] - [$core xMin]) / $::env(TRUNK_TAPS) }]
+set top_row [expr { [$core yMax] - [$trunk_master getHeight] }]
+set ::taps {}
+
+proc tap_of { x } {
+  upvar #0 core core tap_width tap_width
+  return [expr { min($::env(TRUNK_TAPS) - 1, max(0, int(($x - [$core xMin]) / $tap_width))) }]
+}
+
+foreach sink $sinks {
+  lappend tap_sinks([tap_of [lindex $sink 1]]) [lindex $sink 0]
+}
+
+proc trunk_node { block master input from_x from_y low high } {
+  upvar #0 core core tap_width tap_width trunk_y trunk_y trunk_step step tap_sinks tap_sinks
+  set used 0
+  for { set tap $low } { $tap < $high } { incr tap } {
+    incr used [info exists tap_sinks($tap)]
+  }
+  if { !$used } {
+    return
+  }
+  set x [expr { round([$core xMin] + $tap_width * ($low + $high) / 2.0) }]
+  set net [clock_hop $block $master trunk $input $from_x $from_y $x $trunk_y $step]
+  if { $high - $low == 1 } {
+    foreach iterm $tap_sinks($low) {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend ::taps $net
+    return
+  }
+  set middle [expr { ($low + $high) / 2 }]
+  trunk_node $block $master $net $x $trunk_y $low $middle
+  trunk_node $block $master $net $x $trunk_y $middle $high
+}
+
+set root [odb::dbInst_create $block $trunk_master clock_root]
+set root_net [odb::dbNet_create $block clock_root]
+$root_net setSigType CLOCK
+[$root findITerm A] connect $clock_net
+[$root findITerm X] connect $root_net
+place_beside $root [expr { $clock_x - [$trunk_master getWidth] / 2 }] $top_row
+trunk_node $block $trunk_master $root_net $clock_x $top_row 0 $::env(TRUNK_TAPS)
+puts "[llength $sinks] sinks on [llength $::taps] taps, trunk at y [ord::dbu_to_microns $trunk_y] um, $::clock_buffers(trunk) trunk buffers"
+detailed_placement
+
+# tap and gate trees
+# The builder gets the taps, the nets behind every clock gate and the ring
+# clock as roots, so that it leaves the trunk as it is. Liberty allows a
+# fanout of 8, also on clock nets. Wires are taken as CTS_WIRE_LAYER, since
+# the platform's clock wire estimate is about four times the Metal3 to Metal5
+# routes.
+set roots [lmap net $::taps { $net getName }]
+foreach gate [get_cells -filter "ref_name == $::env(CLOCK_GATE_CELL)" *] {
+  foreach pin [get_pins -of_objects $gate -filter "direction == output"] {
+    lappend roots [get_full_name [get_nets -of_objects $pin]]
+  }
+}
+lappend roots [[[$block findBTerm ring_clk] getNet] getName]
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-unset_dont_touch $root_gates
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+clock_tree_synthesis -clk_nets $roots -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -macro_clustering_max_diameter 150 \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
-set_dont_touch $root_gates
 
 # tree buffers off the partitions
-# The tree builder moves branch points out of the partition blockages, some
-# of them below the die. Each such buffer is put back just north of the
+# The builder moves branch points out of the partition blockages, some of
+# them below the die. Each such buffer is put back just north of the
 # partition row, where the branch's sinks are.
 set partition_top [tcl::mathfunc::max {*}[lmap inst [instances_of $block $::env(PARTITION)] { [$inst getBBox] yMax }]]
 set moved 0
@@ -147,11 +158,31 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "$moved tree buffers moved north of the partitions"
+detailed_placement
 
 # clock nets over the fanout limit
-# On a small gated tree the tree builder can drive all 16 leaf buffers from
-# the root buffer. The root buffer is copied onto its own input net, and the
-# loads are shared among the copies by location, so that no level is added.
+# On a small gated tree the builder can drive all 16 leaf buffers from its
+# root buffer. That buffer is copied onto its own input net, and the loads are
+# shared among the copies by location, so that no level is added.
+proc location_groups { sinks size } {
+  if { [llength $sinks] <= $size } {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $wide ? 1 : 2 }] $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [location_groups [lrange $sorted 0 [expr { $half - 1 }]] $size] \
+    [location_groups [lrange $sorted $half end] $size]]
+}
+
+proc group_centre { group } {
+  set count [llength $group]
+  return [list [expr { round([tcl::mathop::+ 0.0 {*}[lmap sink $group { lindex $sink 1 }]] / $count) }] \
+    [expr { round([tcl::mathop::+ 0.0 {*}[lmap sink $group { lindex $sink 2 }]] / $count) }]]
+}
+
 set copies 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -164,13 +195,19 @@ foreach net [$block getNets] {
   }
   set inst [$driver getInst]
   set input [[$inst findITerm A] getNet]
-  set groups [location_groups [sink_places $loads] $::env(CTS_CLUSTER_SIZE) [ord::microns_to_dbu 1e6]]
+  set places [lmap load $loads { concat $load [lrange [$load getAvgXY] 1 2] }]
+  set groups [location_groups $places $::env(CTS_CLUSTER_SIZE)]
   if { [llength [$input getITerms]] + [llength $groups] - 2 > $::env(CTS_CLUSTER_SIZE) } {
     error "[$net getName]: [llength $loads] loads, and no room on [$input getName] for copies of its driver"
   }
   puts "[$net getName]: [llength $loads] loads in [llength $groups] groups"
   foreach group [lrange $groups 1 end] {
-    drive_group $block [$inst getMaster] "[$inst getName]_copy_$copies" $input $group
+    lassign [group_centre $group] x y
+    set copy_net [clock_buffer $block [$inst getMaster] copy $input $x $y]
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $copy_net
+    }
     incr copies
   }
   lassign [group_centre [lindex $groups 0]] x y
@@ -179,7 +216,127 @@ foreach net [$block getNets] {
 puts "$copies copies of clock buffers over the fanout limit"
 detailed_placement
 
+# branch balance
+# The builder balances each root's own tree but not the trees against each
+# other, so a gate with 10 registers is clocked up to 1.2 ns before the
+# estimator's inner gates. Each branch head (a clock gate, or the first buffer
+# of a tap's or the ring clock's ungated registers) is padded at its input
+# until the mean arrival of the registers it clocks directly comes within half
+# a fine stage of the latest branch of its clock: CLOCK_PAD_CELL stages for
+# whole multiples of CLOCK_PAD_DELAY, then CLOCK_DELAY_BUFFER stages of about
+# 0.1 ns at the slow corner. Outer heads are padded before the heads below
+# them, and each level is measured again for a second, fine pass.
 set_propagated_clock [all_clocks]
+set root_names [concat [lmap net $::taps { $net getName }] [[[$block findBTerm ring_clk] getNet] getName]]
+
+# heads from the register up to its root, nearest first
+proc branch_heads { iterm roots } {
+  set heads {}
+  set below $iterm
+  while { 1 } {
+    set net [$iterm getNet]
+    set driver [expr { [$net getName] in $roots ? "NULL" : [$net getFirstOutput] }]
+    if { $driver eq "NULL" } {
+      if { ![llength $heads] || [lindex $heads end] ne $below } {
+        lappend heads $below
+      }
+      return $heads
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if { $input ne "NULL" } {
+      lappend heads $input
+    } else {
+      set input [$inst findITerm A]
+      if { [string match *_regs [$net getName]] } {
+        lappend heads $input
+      }
+    }
+    set below $input
+    set iterm $input
+  }
+}
+
+# mean arrival of each head's own registers, the latest such mean at or below
+# each head, and each head's level from the root
+proc branch_figures { clock roots } {
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  set chains [dict create]
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set heads [branch_heads $iterm $roots]
+    dict lappend arrivals [lindex $heads 0] [get_property $pin arrival_max_rise]
+    dict set chains [lindex $heads 0] $heads
+  }
+  set means [dict create]
+  set latest [dict create]
+  set levels [dict create]
+  dict for { head values } $arrivals {
+    set mean [expr { [tcl::mathop::+ 0.0 {*}$values] / [llength $values] }]
+    dict set means $head $mean
+    set chain [dict get $chains $head]
+    set depth [llength $chain]
+    for { set index 0 } { $index < $depth } { incr index } {
+      set above [lindex $chain $index]
+      dict set levels $above [expr { $depth - 1 - $index }]
+      if { ![dict exists $latest $above] || [dict get $latest $above] < $mean } {
+        dict set latest $above $mean
+      }
+    }
+  }
+  return [list $means $latest $levels]
+}
+
+proc pad_head { block master head count } {
+  lassign [[$head getInst] getLocation] x y
+  set input [$head getNet]
+  $head disconnect
+  for { set i 0 } { $i < $count } { incr i } {
+    set input [clock_buffer $block $master pad $input $x $y]
+  }
+  $head connect $input
+}
+
+set coarse_master [[ord::get_db] findMaster $::env(CLOCK_PAD_CELL)]
+set fine_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set fine_delay 0.1
+foreach clock [all_clocks] {
+  lassign [branch_figures $clock $root_names] means latest levels
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  for { set level 0 } { $level < 4 } { incr level } {
+    foreach pass { coarse fine } {
+      lassign [branch_figures $clock $root_names] means latest levels
+      set stages 0
+      dict for { head level_of } $levels {
+        if { $level_of != $level } {
+          continue
+        }
+        set deficit [expr { $target - [dict get $latest $head] }]
+        if { $pass eq "coarse" } {
+          set count [expr { int(floor($deficit / $::env(CLOCK_PAD_DELAY))) }]
+          set master $coarse_master
+        } else {
+          set count [expr { int(round($deficit / $fine_delay)) }]
+          set master $fine_master
+        }
+        if { $count > 0 } {
+          pad_head $block $master $head $count
+          incr stages $count
+        }
+      }
+      puts [format "%s level %d, %s pass: %d stages toward %.3f ns" [get_full_name $clock] $level $pass $stages $target]
+    }
+  }
+  lassign [branch_figures $clock $root_names] means latest levels
+  puts [format "%s: %d branches, means %.3f to %.3f ns" [get_full_name $clock] [dict size $means] \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+}
+detailed_placement
+
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency

@@ -146,70 +146,6 @@ dict for { name net } $slow_leaves {
 }
 puts "$leaves clock leaves get a buffer among their far sinks"
 
-# late registers of the register tree
-# The tree builder delayed a lone location group at the east end of the strip
-# by a chain of delay buffers that serve it alone, and its register, a port
-# register, came 0.82 ns after the mean against the 0.5 allowed. Delay
-# buffers that drive nothing but one such register's branch are taken out,
-# nearest the root first, until the register is estimated within 0.3 ns of
-# the mean of the top's main-clock register pins.
-set arrivals [dict create]
-foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
-  if { ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
-    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
-  }
-}
-set mean_arrival [expr { [tcl::mathop::+ 0.0 {*}[dict values $arrivals]] / [dict size $arrivals] }]
-set bypassed {}
-dict for { name arrival } $arrivals {
-  if { $arrival <= $mean_arrival + 0.45 } {
-    continue
-  }
-  set chain {}
-  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-  while { 1 } {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      break
-    }
-    set inst [$driver getInst]
-    set input [[$inst findITerm A] getNet]
-    if { [llength [$net getITerms]] != 2 || $input eq "NULL" } {
-      break
-    }
-    if { [string match delaybuf_* [$inst getName]] } {
-      set chain [linsert $chain 0 $inst]
-    }
-    set net $input
-  }
-  set late [expr { $arrival - $mean_arrival }]
-  set removed 0
-  foreach inst $chain {
-    if { $late <= 0.3 } {
-      break
-    }
-    set in_pin [get_pins [$inst getName]/A]
-    set out_pin [get_pins [$inst getName]/X]
-    set late [expr { $late - ([get_property $out_pin arrival_max_rise] - [get_property $in_pin arrival_max_rise]) }]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach load [$output getITerms] {
-      if { [$load getInst] ne $inst } {
-        $load disconnect
-        $load connect $input
-      }
-    }
-    lappend bypassed $input
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr removed
-  }
-  if { $removed } {
-    puts [format "%s: %.3f ns after the mean, %d delay buffers taken out, %.3f ns estimated" $name \
-      [expr { $arrival - $mean_arrival }] $removed $late]
-  }
-}
-
 # slow drivers on setup paths
 # Sizing keeps each net's wires, so the extracted parasitics stay valid for
 # it.
@@ -247,9 +183,6 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
-}
-foreach net $bypassed {
-  dict set touched [$net getName] $net
 }
 dict for { name net } $touched {
   if { [$net getWire] ne "NULL" } {

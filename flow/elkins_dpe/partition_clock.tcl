@@ -1,20 +1,11 @@
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+source $::env(PROJECT_ROOT)/flow/elkins_dpe/clock_tree.tcl
 load_stage 4_1_cts
 
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
-
-proc instances_of { block master_name } {
-  set found {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] eq $master_name } {
-      lappend found $inst
-    }
-  }
-  return [lsort -command { apply { { a b } { string compare [$a getName] [$b getName] } } } $found]
-}
 
 proc mean { values } {
   return [expr { [tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values]) }]
@@ -67,11 +58,6 @@ proc branch_nets { root } {
   return $found
 }
 
-proc place_beside { inst x y } {
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
 set clock_net [[$block findBTerm clk] getNet]
 set clock_x [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMin]
 set top_row [expr { [[$block getCoreArea] yMax] - [ord::microns_to_dbu 3.78] }]
@@ -81,38 +67,15 @@ set partitions [instances_of $block $::env(PARTITION)]
 # A root buffer beside the clock pin drives a tree of equal branches: a
 # buffer at the middle of each pair of partition pins, and one of the whole
 # row, repeaters at most PARTITION_CLOCK_BUF_DISTANCE apart on each branch,
-# and a buffer beside each pin. The tree builder had driven two pins 1.3 mm
-# apart from one buffer.
+# and a buffer beside each pin.
 set tree_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 set tree_row [expr { [tcl::mathfunc::max {*}[lmap inst $partitions { [$inst getBBox] yMax }]] + [$tree_master getHeight] }]
 set tree_step [ord::microns_to_dbu $::env(PARTITION_CLOCK_BUF_DISTANCE)]
-set ::tree_index 0
-
-proc tree_buffer { block master input x y } {
-  set buffer [odb::dbInst_create $block $master "partition_clock_buffer_$::tree_index"]
-  set net [odb::dbNet_create $block "partition_clock_$::tree_index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm X] connect $net
-  place_beside $buffer [expr { $x - [$master getWidth] / 2 }] $y
-  incr ::tree_index
-  return $net
-}
-
-proc tree_hop { block master input from_x from_y to_x to_y step } {
-  set count [expr { int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / double($step))) }]
-  for { set i 1 } { $i < $count } { incr i } {
-    set input [tree_buffer $block $master $input [expr { $from_x + ($to_x - $from_x) * $i / $count }] \
-      [expr { $from_y + ($to_y - $from_y) * $i / $count }]]
-  }
-  return [tree_buffer $block $master $input $to_x $to_y]
-}
 
 proc tree_branch { block master input x y pins row step } {
   if { [llength $pins] == 1 } {
     lassign [lindex $pins 0] iterm pin_x
-    set net [tree_hop $block $master $input $x $y $pin_x $row $step]
-    $iterm connect $net
+    [lindex $pins 0 0] connect [clock_hop $block $master partition_clock $input $x $y $pin_x $row $step]
     return
   }
   set half [expr { [llength $pins] / 2 }]
@@ -121,7 +84,7 @@ proc tree_branch { block master input x y pins row step } {
     if { [llength $part] == 1 } {
       tree_branch $block $master $input $x $y $part $row $step
     } else {
-      tree_branch $block $master [tree_hop $block $master $input $x $y $centre $row $step] $centre $row \
+      tree_branch $block $master [clock_hop $block $master partition_clock $input $x $y $centre $row $step] $centre $row \
         $part $row $step
     }
   }
@@ -141,9 +104,9 @@ foreach inst $partitions {
 }
 set pins [lsort -integer -index 1 $pins]
 set row_centre [expr { ([lindex $pins 0 1] + [lindex $pins end 1]) / 2 }]
-tree_branch $block $tree_master [tree_hop $block $tree_master $partition_net $clock_x $top_row $row_centre $tree_row \
-  $tree_step] $row_centre $tree_row $pins $tree_row $tree_step
-puts "$::tree_index buffers in the partition tree"
+tree_branch $block $tree_master [clock_hop $block $tree_master partition_clock $partition_net $clock_x $top_row $row_centre \
+  $tree_row $tree_step] $row_centre $tree_row $pins $tree_row $tree_step
+puts "$::clock_buffers(partition_clock) buffers in the partition tree"
 detailed_placement
 set_propagated_clock [all_clocks]
 

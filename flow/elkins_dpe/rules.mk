@@ -108,12 +108,14 @@ eco-elkins_dpe: $(TOP_RESULTS)/5_3_eco.odb
 final-elkins_dpe: $(BUILD_DIR_elkins_dpe)/final.odb $(BUILD_DIR_elkins_dpe)/final.gds $(BUILD_DIR_elkins_dpe)/final.v \
   $(BUILD_DIR_elkins_dpe)/final.spef
 
-$(TOP_RESULTS)/4_1_cts.odb: $(TOP_RESULTS)/3_3_place.odb $(call hashed,flow/elkins_dpe/cts.tcl) $(top_stage_inputs)
+$(TOP_RESULTS)/4_1_cts.odb: $(TOP_RESULTS)/3_3_place.odb $(call hashed,flow/elkins_dpe/cts.tcl flow/elkins_dpe/clock_tree.tcl) \
+    $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/cts.tcl,4_1_cts)
 
 # The partitions' tree is built by hand in a stage of its own, balanced
 # against the register tree of the stage before and the partitions' views.
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb $(call hashed,flow/elkins_dpe/partition_clock.tcl) $(top_stage_inputs)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb $(call hashed,flow/elkins_dpe/partition_clock.tcl flow/elkins_dpe/clock_tree.tcl) \
+    $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/partition_clock.tcl,4_cts)
 $(TOP_RESULTS)/5_1_global_route.odb: $(TOP_RESULTS)/4_cts.odb $(call hashed,flow/elkins_dpe/global_route.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/global_route.tcl,5_1_global_route)
