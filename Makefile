@@ -181,7 +181,8 @@ $(eval $(call partition_rules,dpe_channel))
 define clock_report_rules
 
 # clock skew, insertion delay and clock-path slew in every mode at every
-# corner, on the final database or on CLOCK_ODB
+# corner, on the final database or on CLOCK_ODB, against the limits in
+# scripts/clock_limits.tcl or CLOCK_LIMITS, and the SDC with CLOCK_EXTRA_SDC
 .PHONY: clock-report-$(1)
 clock-report-$(1): $$(if $$(CLOCK_ODB),,$(BUILD_DIR_$(1))/final.odb)
 	@mkdir -p $(BUILD_DIR_$(1))/clock
@@ -192,7 +193,8 @@ clock-report-$(1): $$(if $$(CLOCK_ODB),,$(BUILD_DIR_$(1))/final.odb)
 	    $(call orfs,$(1),$(CLOCK_THREADS)) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl \
 	      RUN_LOG_NAME_STEM=clock_$$$${mode}_$$$${corner} CLOCK_MODE=$$$$mode CLOCK_CORNER=$$$$corner \
 	      CLOCK_ODB=$$(abspath $$(or $$(CLOCK_ODB),$(BUILD_DIR_$(1))/final.odb)) \
-	      CLOCK_SDC=constraints/$(1).$$$$mode.sdc CLOCK_REPORT=$$$$report >/dev/null & \
+	      CLOCK_SDC="constraints/$(1).$$$$mode.sdc $$(CLOCK_EXTRA_SDC)" CLOCK_REPORT=$$$$report \
+	      CLOCK_LIMITS=$$(abspath $$(or $$(CLOCK_LIMITS),scripts/clock_limits.tcl)) >/dev/null & \
 	  done; \
 	  wait; \
 	done

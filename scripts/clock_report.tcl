@@ -1,4 +1,4 @@
-foreach name {CLOCK_ODB CLOCK_SDC CLOCK_MODE CLOCK_CORNER CLOCK_REPORT} {
+foreach name {CLOCK_ODB CLOCK_SDC CLOCK_MODE CLOCK_CORNER CLOCK_REPORT CLOCK_LIMITS DESIGN_NAME} {
   if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } {
     error "clock report: $name is not set"
   }
@@ -7,6 +7,18 @@ set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set report_file $::env(CLOCK_REPORT)
 file delete -force $report_file
+
+# limits of the level
+source $::env(CLOCK_LIMITS)
+if { ![info exists clock_limits] || ![dict exists $clock_limits $::env(DESIGN_NAME)] } {
+  error "clock report: $::env(CLOCK_LIMITS) gives no limits for $::env(DESIGN_NAME)"
+}
+set level_limits [dict get $clock_limits $::env(DESIGN_NAME)]
+foreach key {insertion skew} {
+  if { ![dict exists $level_limits $key] } {
+    error "clock report: no $key limit for $::env(DESIGN_NAME) in $::env(CLOCK_LIMITS)"
+  }
+}
 
 # one corner a session
 set library_list "[string toupper $corner]_LIB_FILES"
@@ -119,7 +131,13 @@ proc trace_clock { clock } {
         dict set seen $name 1
         set instance [get_cells -of_objects $load]
         if { [get_property $load is_register_clock] } {
-          set kind [expr { [get_property $instance is_memory] ? "macro" : "register" }]
+          if { [get_property $instance is_memory] } {
+            set kind macro
+          } elseif { [[[sta::sta_to_db_inst $instance] getMaster] isBlock] } {
+            set kind partition
+          } else {
+            set kind register
+          }
           lappend sinks [list $load $kind [join $branch " > "]]
           lappend tree_pins $load
           continue
@@ -143,6 +161,26 @@ proc trace_clock { clock } {
     }
   }
   return [list $sinks $tree_pins]
+}
+
+# the insertion delay of a hardened block, as the mean of the shortest and
+# the longest clock tree path that its view of this corner gives
+proc block_insertion { cell_name } {
+  set view [lsearch -inline -glob $::env([string toupper $::env(CLOCK_CORNER)]_LIB_FILES) "*/${cell_name}_*.lib"]
+  if { $view eq "" } {
+    error "clock report: no view of $cell_name at the $::env(CLOCK_CORNER) corner"
+  }
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  set path {}
+  foreach side {min max} {
+    if { ![regexp "timing_type : ${side}_clock_tree_path;.*?values\\(\"(\[0-9.\]+)\"" $text -> value] } {
+      error "clock report: no $side clock tree path in $view"
+    }
+    lappend path $value
+  }
+  return [expr { ([lindex $path 0] + [lindex $path 1]) / 2.0 }]
 }
 
 proc statistics { values } {
@@ -214,6 +252,7 @@ foreach clock [all_clocks] {
   set branches {}
   set registers {}
   set macros {}
+  set partitions {}
   foreach sink $sinks {
     lassign $sink pin kind branch
     if { $branch eq "" } {
@@ -222,6 +261,10 @@ foreach clock [all_clocks] {
     set value [latency $pin]
     if { $kind eq "macro" } {
       lappend macros [list [get_full_name $pin] $branch $value]
+      continue
+    }
+    if { $kind eq "partition" } {
+      lappend partitions [list [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name] $value]
       continue
     }
     dict lappend branches $branch $value
@@ -254,9 +297,28 @@ foreach clock [all_clocks] {
     }
   }
 
+  if { [llength $partitions] } {
+    puts $report ""
+    puts $report [format "%-44s %8s %10s %8s" "partition clock pin" "latency" "insertion" "lead"]
+    foreach entry $partitions {
+      lassign $entry name cell value
+      set insertion [block_insertion $cell]
+      set lead [expr { $mean - $value }]
+      puts $report [format "%-44s %8.3f %10.3f %8.3f" $name $value $insertion $lead]
+      if { ![dict exists $level_limits lead] } {
+        lappend failures "$clock_name: no lead tolerance for the partition clock pins in $::env(CLOCK_LIMITS)"
+      } elseif { abs($lead - $insertion) > [dict get $level_limits lead] } {
+        lappend failures [format "%s leads the register mean by %.3f ns, against the partition's %.3f ns and %.3f ns allowed" \
+          $name $lead $insertion [dict get $level_limits lead]]
+      }
+    }
+  }
+
   set sink_names {}
   foreach sink $sinks {
-    dict set sink_names [get_full_name [lindex $sink 0]] 1
+    if { [lindex $sink 1] eq "register" } {
+      dict set sink_names [get_full_name [lindex $sink 0]] 1
+    }
   }
   set port_latencies {}
   foreach { name pin } $port_registers {
@@ -265,8 +327,17 @@ foreach clock [all_clocks] {
     }
   }
   puts $report ""
-  puts $report [format "insertion delay, registers: mean %.3f ns, min %.3f, max %.3f" $mean $low $high]
-  puts $report [format "register skew (max - min): %.3f ns" $register_skew]
+  puts $report [format "insertion delay, registers: mean %.3f ns, min %.3f, max %.3f, limit %.3f" $mean $low $high \
+    [dict get $level_limits insertion]]
+  puts $report [format "register skew (max - min): %.3f ns, limit %.3f" $register_skew [dict get $level_limits skew]]
+  if { $mean > [dict get $level_limits insertion] } {
+    lappend failures [format "%s: register insertion delay %.3f ns over the %.3f ns limit" $clock_name $mean \
+      [dict get $level_limits insertion]]
+  }
+  if { $register_skew > [dict get $level_limits skew] } {
+    lappend failures [format "%s: register skew %.3f ns over the %.3f ns limit" $clock_name $register_skew \
+      [dict get $level_limits skew]]
+  }
   puts $report [format "spread of branch means: %.3f ns" $branch_spread]
   if { $ungated_mean ne "" } {
     foreach branch [lsort [dict keys $branches]] {
@@ -338,6 +409,7 @@ foreach clock [all_clocks] {
   puts $report [format "clock-pin slew: worst %.3f ns at %s" $pin_worst $pin_worst_name]
   if { $slew_limit eq "" } {
     puts $report [format "clock-path slew: no limit in the SDC, worst %.3f ns at %s" $worst $worst_pin]
+    lappend failures "$clock_name has no clock-path slew limit in the SDC"
   } else {
     puts $report [format "clock-path slew: limit %.3f ns, %d pins read, worst %.3f ns at %s, %d over" \
       $slew_limit [llength $tree_pins] $worst $worst_pin [llength $over]]

@@ -85,7 +85,7 @@ sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 | `make final-dpe_channel` | the partition from RTL to GDS, ECO included, in `build/dpe_channel/` |
 | `make final-elkins_dpe` | the top from RTL to GDS, ECO included, in `build/elkins_dpe/` |
 | `make handoff-LEVEL` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC for each mode in `build/LEVEL/handoff/` |
-| `make clock-report-LEVEL` | clock skew, insertion delay and clock-pin slew in every mode and corner |
+| `make clock-report-LEVEL` | clock skew, insertion delay and clock-path slew in every mode and corner, against the limits in the specification |
 | `make signoff` | every level to GDS with its hand-off views, then `signoff` at each level and the own checks (`scripts/signoff.sh`) |
 | `signoff run signoff/elkins_dpe.toml --only design,bench` | the testbench on the RTL |
 
