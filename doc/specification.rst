@@ -437,6 +437,132 @@ at the north edge) must be clocked within 2% of the period or 300 ps of the mean
 sign-off clock check counts it, although the ADC and stream registers sit about 2.6 mm on either side
 of the clock entry.
 
+Clock-path slew
+^^^^^^^^^^^^^^^
+
+Every pin of a clock tree (buffers, gates, muxes and clock pins) is held to a slew of 0.4 ns at every
+corner, at both levels, and each SDC states it with ``set_max_transition -clock_path``. The figure is
+about 5% of the 8.333 ns period. At the slow corner a ``sg13g2_buf_16`` stage driving 0.37 pF takes
+0.24 ns with a 0.1 ns input edge and 0.35 ns with a 0.4 ns one, while its output edge barely changes.
+One node at the limit therefore costs at most 0.11 ns of skew, a sixth of the skew budget below, and
+the slow edge does not spread down the tree. The clock pins of registers are held more tightly by the
+sign-off clock check (150 ps at the typical corner).
+
+Top clock tree
+^^^^^^^^^^^^^^
+
+``clk`` enters at x = 2,534 um on the north edge of the 5,068.8 by 1,122.7 um die. The root is a
+``sg13g2_buf_16`` beside the port, which drives two branches. The partition branch reaches the four
+partition clock pins, and the register branch reaches every top register, clock gate and record
+macro. The partition clock pins lie on the north edges of the partitions, 39 um from their west
+ends, at x = 49, 1,319, 2,589 and 3,858 um and y = 793 um. The strip above the partitions runs from
+y = 794 um to the core edge at y = 1,111 um.
+
+The partition branch is a tree of equal branches. It runs from the root to a buffer above the middle
+of the four pins (x = 1,954 um), then to one above the middle of each pair, and then to a buffer beside
+each pin, with repeaters no more than 300 um apart. Every pin is 2,805 um of wire and twelve
+``sg13g2_buf_16`` stages from the root. The register branch runs down from the root to the middle of
+the strip and then through a trunk of equal branches, halving at each level, to 16 taps 315.5 um
+apart along the whole core width. The trunk lies at the mean height of its sinks, and a branch with no
+sink is left out. Every tap is 2,590 um of wire and thirteen stages from the root, with the same 300
+um spacing. Longer hops raise the slew toward the limit, and shorter ones only add stages.
+
+Below each tap, the tree builder builds one tree for the tap's own sinks and one for the output of
+every clock gate. Each gate is first moved to the centre of the pins that it clocks, so its tree stays
+local. The estimator gate, the only root gate at the top, therefore sits among the estimator's
+registers on the tap above them. Its own branch is the deepest of the design, since the inferred
+gates below it add a second gate and a second tree. The builder balances each of these trees but not
+the trees against each other. Every branch head (a clock gate, or the first buffer of a tap's ungated
+registers) is therefore delayed at its input until the mean arrival of its registers meets the latest
+branch of its clock. Heads nearer the root are delayed first, by ``sg13g2_dlygate4sd3_1`` stages of up
+to 0.75 ns each at the slow corner and then by ``sg13g2_buf_4`` stages of about 0.1 ns. The record macros are clocked from the register
+tree 0.5 ns ahead of the registers that take their read data, which gains that time for the read path.
+``ring_clk`` has its own tree from its port, built and balanced in the same way.
+
+Each partition's port registers are clocked the partition's own insertion delay after its clock pin.
+The pins must therefore lead the top registers by that delay, so that the registers on both sides of
+every partition port are clocked together. The partition's views give it as the mean of their
+shortest and longest clock tree path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - partition insertion delay
+     - shortest and longest path in the view
+   * - slow
+     - 2.23 ns
+     - 1.91 and 2.56 ns
+   * - typical
+     - 1.46 ns
+     - 1.26 and 1.65 ns
+   * - fast
+     - 1.03 ns
+     - 0.90 and 1.17 ns
+
+The branch targets follow from the route lengths. A ``sg13g2_buf_16`` stage with up to 300 um of
+Metal4 takes about 0.14 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - reaches
+     - target insertion delay, slow corner
+     - derivation
+   * - partition
+     - the four partition clock pins
+     - 1.8 ns
+     - 12 stages of 0.14 ns with 2,805 um of wire, as estimated after placement
+   * - register trunk
+     - the 16 taps
+     - 1.7 ns
+     - 13 stages with 2,590 um of wire
+   * - register
+     - every top register
+     - 4.0 ns
+     - partition branch plus the partition's 2.23 ns
+
+The deepest register branch (root to tap, estimator gate, inferred gate and their trees) reaches
+about 3.8 ns, close to the 4.0 ns target, so every other branch is delayed to it and no buffer is
+needed at the root. If the partition pins were to lead by more than the partition's insertion delay,
+``sg13g2_buf_4`` stages would be added at the root of the register branch, and if they led by less,
+at the root of the partition branch, each only while it brings the lead closer.
+
+The skew budget of one clock at one level is 0.6 ns, counted between the earliest and the latest
+register. The sign-off clock check holds every register on a port path within 300 ps of the mean
+arrival. Any register can come to lie on a port path, so all registers are held to that window,
+which is 0.6 ns wide. The same figure holds each partition clock pin's lead within 0.3 ns of the
+partition's insertion delay, which keeps the partition's port registers within the top's window. The
+insertion delay, as the mean arrival of the registers with the late derate, is limited to 4.5 ns at
+the top, which is the 4.0 ns target with 5% derate (4.2 ns) and the 0.3 ns tolerance. In the
+partition it is limited to 3.0 ns, its built 2.7 ns with the same tolerance. The 5% derate on every
+stage of launch and capture costs a path up to 10% of the part of the tree that the two clocks do
+not share, so each limit also bounds that cost to under 0.45 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit, every corner and mode
+     - ``dpe_channel``
+     - ``elkins_dpe``
+   * - clock-path slew
+     - 0.4 ns
+     - 0.4 ns
+   * - register skew, latest less earliest
+     - 0.6 ns
+     - 0.6 ns
+   * - register insertion delay, mean
+     - 3.0 ns
+     - 4.5 ns
+   * - partition clock pin lead, error against the partition's insertion delay
+     -
+     - 0.3 ns
+
+The limits are stated for the slow corner and applied unchanged at the faster corners. The project's
+clock report checks them on the final layout of each level in both modes at the slow, typical and
+fast corners.
+
 Resets
 ------
 
