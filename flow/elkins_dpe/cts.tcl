@@ -223,8 +223,8 @@ detailed_placement
 # of a tap's or the ring clock's ungated registers) is padded at its input
 # until the mean arrival of the registers it clocks directly comes within half
 # a fine stage of the latest branch of its clock: CLOCK_PAD_CELL stages for
-# whole multiples of CLOCK_PAD_DELAY, then CLOCK_DELAY_BUFFER stages of about
-# 0.1 ns at the slow corner. Outer heads are padded before the heads below
+# whole multiples of CLOCK_PAD_DELAY, then CLOCK_DELAY_BUFFER stages of 0.13 ns,
+# as one takes at the slow corner with the next stage beside it. Outer heads are padded before the heads below
 # them, and each level is measured again for a second, fine pass.
 set_propagated_clock [all_clocks]
 set root_names [concat [lmap net $::taps { $net getName }] [[[$block findBTerm ring_clk] getNet] getName]]
@@ -303,7 +303,7 @@ proc pad_head { block master head count } {
 
 set coarse_master [[ord::get_db] findMaster $::env(CLOCK_PAD_CELL)]
 set fine_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
-set fine_delay 0.1
+set fine_delay 0.13
 foreach clock [all_clocks] {
   lassign [branch_figures $clock $root_names] means latest levels
   set target [tcl::mathfunc::max {*}[dict values $means]]
