@@ -206,7 +206,10 @@ detailed_placement
 # own branch whose arrival comes nearest SRAM_CLOCK_LEAD ahead of the
 # registers that take its read data. The read path gains that lead, and the
 # address and write data paths, which have several ns to spare, lose it. The
-# buffer and its input wire are counted as SRAM_CLOCK_BUFFER_DELAY.
+# buffer and its input wire are counted as SRAM_CLOCK_BUFFER_DELAY, which holds
+# only for a tree buffer within PARTITION_CLOCK_BUF_DISTANCE of the pin. A pad
+# stage is never taken: a buf_4 pad that drove the 800 um to a macro read 0.34
+# ns of slew and made its gate branch 0.45 ns late.
 estimate_parasitics -placement
 set partition_nets [branch_nets $partition_net]
 set register_nets {}
@@ -235,11 +238,19 @@ foreach inst [instances_of $block $::env(RECORD_SRAM)] {
   }
   set target [expr { [tcl::mathfunc::max {*}$arrivals] - $::env(SRAM_CLOCK_LEAD) }]
 
+  lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_error 1e9
   foreach net $register_nets {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" || [llength [$net getITerms]] > $::env(CTS_CLUSTER_SIZE) } {
+      continue
+    }
+    if { [[[$driver getInst] getMaster] getName] in [list $::env(CLOCK_DELAY_BUFFER) $::env(CLOCK_PAD_CELL)] } {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if { abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $tree_step } {
       continue
     }
     set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
