@@ -111,7 +111,7 @@ proc trunk_node { block master input from_x from_y low high } {
   trunk_node $block $master $net $x $trunk_y $middle $high
 }
 
-set root [odb::dbInst_create $block $trunk_master clock_root]
+set root [odb::dbInst_create $block $trunk_master clock_root_buffer]
 set root_net [odb::dbNet_create $block clock_root]
 $root_net setSigType CLOCK
 [$root findITerm A] connect $clock_net
