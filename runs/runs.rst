@@ -138,3 +138,13 @@ detailed router's markers, area the placed standard cells.
      - 0
      -
      - top_signoff_final.rst
+   * - designed top clock tree, padded gate branches
+     - elkins_dpe
+     - GDS, timing checks of sign-off
+     - +0.289
+     - 0.000
+     - +0.073
+     - 0
+     - 0
+     -
+     - top_clock_tree.rst
