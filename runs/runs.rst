@@ -148,3 +148,13 @@ detailed router's markers, area the placed standard cells.
      - 0
      -
      - top_clock_tree.rst
+   * - record macros off pad stages, root buffer renamed
+     - elkins_dpe
+     - GDS, timing checks of sign-off
+     - +0.419
+     - 0.000
+     - +0.071
+     - 0
+     - 0
+     -
+     - top_clock_tree.rst

@@ -95,7 +95,23 @@ present limits, on the earlier ``final.odb`` and on the new one. The partition's
 unchanged build passes in both modes at every corner (insertion 2.708 ns, skew 0.425 ns, clock-path
 slew 0.305 ns at slow).
 
-Commits ``7319c82`` and ``7c8a7d1`` were not taken through routing when this record was written, so the
-skew miss and the parasitics failure stand for the build that was judged. DRC, LVS, IR drop and the
-checks outside timing were not run on the new build. The bad inputs in tests/cases make the clock
-report fail on the partition, and the stock build above fails it at the top.
+The third build (commit ``7c8a7d1``) reached GDS with no router violation. Its sign-off run
+(``--out build/signoff/clock_2``, same checks) passed all eight checks, parasitics included, with
+setup +0.419 ns in ``func`` and +4.587 ns in ``shift`` at the slow corner, hold +0.071 ns at the fast
+corner and +0.278 ns at the slow one in both modes, port skew 0.101 ns and clock-pin slew 108 ps. The
+worst setup path runs from ``u_power_unit.bus2_data[36]`` into the second power multiplier. The
+worst clock-path slew fell to 0.290 ns, and every partition pin led by 2.27 to 2.33 ns. The clock
+report still fails on skew at the slow corner in both modes:
+
+::
+
+   insertion delay, registers: mean 4.010 ns, min 3.767, max 4.402, limit 4.500
+   register skew (max - min): 0.635 ns, limit 0.600
+
+One register sets it. ``u_power_unit.input_data[48]`` hangs on the clock-leaf buffer that the net
+ECO adds for a sink left 900 um from its leaf driver, and it is clocked at 4.40 ns. The next latest
+register is at 4.20 ns, which would give 0.44 ns. The miss is left standing, since the tree builder's
+far sink and the ECO's repair of it are not yet designed away. Skew reads 0.443 ns at the typical
+corner and 0.351 ns at the fast one. DRC, LVS, IR drop and the checks outside timing were not run on
+the new builds. The bad inputs in tests/cases make the clock report fail on the partition, and the
+stock build above fails it at the top.
