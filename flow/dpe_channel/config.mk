@@ -72,7 +72,10 @@ export PIN_GROUPS = {clk rst_n} {in_valid in_data*} {acq_run cap_start est_busy}
 # power grid
 export PDN_METAL5_WIDTH = 1.4
 export PDN_METAL5_PITCH = 75.6
-export PDN_TOPMETAL1_WIDTH = 2.2
+# The TopMetal1 straps are also the partition's supply pins, which carry the
+# current down the partition at the top, where they are the only upright metal.
+export PDN_TOPMETAL1_WIDTH = 8.8
+export PDN_RAIL_VIA_COLUMNS = 5
 export PDN_TOPMETAL1_PITCH = 75.6
 export PDN_MACRO_METAL5_WIDTH = 1.6
 export PDN_MACRO_METAL5_PITCH = 15.12

@@ -23,7 +23,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The offset gives the strap's centre line, halfway between two rails. A strap
 # 0.49 um off a rail left 0.18 um of Metal5 to the via stack of that rail,
 # which breaks M5.b (0.21 um) in the kit's deck.
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with GROUND
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_TOPMETAL1_WIDTH) \
   -pitch $::env(PDN_TOPMETAL1_PITCH) -offset [expr { $::env(PDN_TOPMETAL1_PITCH) / 4.0 }]
@@ -31,7 +31,54 @@ set row_height 3.78
 set metal5_offset [expr { (round($::env(PDN_METAL5_PITCH) / 4.0 / $row_height) + 0.5) * $row_height }]
 add_pdn_stripe -grid core -layer Metal5 -width $::env(PDN_METAL5_WIDTH) \
   -pitch $::env(PDN_METAL5_PITCH) -offset $metal5_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# end straps
+# The regular pattern leaves one rail far from each end of the core, where
+# the SRAM stacks and their channels lie (VDD 57 um from the west end, VSS
+# 73 um from the east end). That rail gets one more strap at each end of
+# the strip, near the core edge. pdngen refuses a strap whose offset and
+# width together exceed the core width, so the east one stands a strap width
+# from the edge. It also silently drops a strap that lies within 3 um of its
+# neighbour, so each is looked for afterwards.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_west [ord::dbu_to_microns [$core xMin]]
+set core_east [ord::dbu_to_microns [$core xMax]]
+set strip_west $core_east
+set strip_east $core_west
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "BLOCK" } {
+    set strip_west [expr { min($strip_west, [ord::dbu_to_microns [[$inst getBBox] xMin]]) }]
+    set strip_east [expr { max($strip_east, [ord::dbu_to_microns [[$inst getBBox] xMax]]) }]
+  }
+}
+set topmetal1_width $::env(PDN_TOPMETAL1_WIDTH)
+set topmetal1_pitch $::env(PDN_TOPMETAL1_PITCH)
+set regular {}
+set centre [expr { $core_west + $topmetal1_pitch / 4.0 }]
+set net VSS
+while { $centre + $topmetal1_width / 2.0 < $core_east } {
+  lappend regular [list $net $centre]
+  set centre [expr { $centre + $topmetal1_pitch / 2.0 }]
+  set net [expr { $net eq "VSS" ? "VDD" : "VSS" }]
+}
+set end_straps {}
+if { $strip_west - $core_west < $topmetal1_pitch / 2.0 } {
+  lappend end_straps [list [lindex $regular 1 0] [expr { $core_west + 1.0 + $topmetal1_width / 2.0 }]]
+}
+if { $core_east - $strip_east < $topmetal1_pitch / 2.0 } {
+  lappend end_straps [list [lindex $regular end-1 0] [expr { $core_east - $topmetal1_width }]]
+}
+foreach strap $end_straps {
+  lassign $strap net centre
+  puts [format "end strap %s on TopMetal1 at x %.2f" $net $centre]
+  add_pdn_stripe -grid core -layer TopMetal1 -nets $net -width $topmetal1_width \
+    -pitch $topmetal1_pitch -offset [expr { $centre - $core_west }] -number_of_straps 1
+}
+
+# The rail stacks keep the five cuts a row that they had under 2.2 um straps,
+# since wider stacks would take Metal2 to Metal4 tracks from the router.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(PDN_RAIL_VIA_COLUMNS)
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # sram grid
@@ -47,5 +94,21 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+foreach strap $end_straps {
+  lassign $strap net centre
+  set found 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"
+           && abs([ord::dbu_to_microns [expr { [$box xMin] + [$box xMax] }]] / 2.0 - $centre) < 0.01 } {
+        set found 1
+      }
+    }
+  }
+  if { !$found } {
+    error "end strap of $net at x $centre is missing"
+  }
+}
 
 save_stage 2_5_pdn
