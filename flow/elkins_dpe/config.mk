@@ -68,11 +68,14 @@ export NORTH_PINS = scan_in* rst_n clk ring_rst_n ring_clk ring_in_valid ring_in
 # power grid
 # The outermost TopMetal2 straps stand PDN_TOPMETAL2_EDGE from the core edge,
 # far enough in that the southern pair crosses the partitions' supply pins.
-export PDN_TOPMETAL1_WIDTH = 4.0
+# Width plus spacing of the TopMetal2 straps stays 18 um, which keeps the
+# outermost straps centred on the taps' y.
+export PDN_TOPMETAL1_WIDTH = 8.0
 export PDN_TOPMETAL1_SPACING = 4.0
 export PDN_TOPMETAL1_PER_PARTITION = 16
-export PDN_TOPMETAL2_WIDTH = 8.0
-export PDN_TOPMETAL2_SPACING = 10.0
+export PDN_TOPMETAL2_WIDTH = 12.0
+export PDN_TOPMETAL2_SPACING = 6.0
+export PDN_RAIL_VIA_COLUMNS = 10
 export PDN_TOPMETAL2_PITCH = 40
 export PDN_TOPMETAL2_EDGE = 12.0
 export PDN_MACRO_METAL5_WIDTH = 1.6

@@ -20,7 +20,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal1 inside a partition is the partition's own, so an obstruction
 # over each partition stops the vertical TopMetal1 straps there, and they
 # feed only the strip and the channels. Their pitch divides the partition
-# pitch, which puts one VDD and VSS pair in the middle of every channel.
+# pitch, which puts one VDD and VSS pair in the middle of every channel. The
+# offset is the VDD strap's centre line. A pair that reaches within the
+# spacing of a partition loses its VDD strap in the channel, and pdngen
+# leaves a 1.64 um sliver in its place.
 set partitions {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq $::env(PARTITION) } {
@@ -40,7 +43,7 @@ set channel_middle [ord::dbu_to_microns [expr { ([$west_box xMax] + [$next_box x
 set topmetal1_width $::env(PDN_TOPMETAL1_WIDTH)
 set topmetal1_spacing $::env(PDN_TOPMETAL1_SPACING)
 set topmetal1_pitch [expr { round($partition_pitch / $::env(PDN_TOPMETAL1_PER_PARTITION) * 200) / 200.0 }]
-set topmetal1_offset [expr { $channel_middle - $core_x - $topmetal1_width - $topmetal1_spacing / 2.0 }]
+set topmetal1_offset [expr { $channel_middle - $core_x - ($topmetal1_width + $topmetal1_spacing) / 2.0 }]
 set topmetal1_offset [expr { $topmetal1_offset - floor($topmetal1_offset / $topmetal1_pitch) * $topmetal1_pitch }]
 
 # TopMetal2 straps in two sets
@@ -96,7 +99,9 @@ foreach set $topmetal2_sets {
   add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -spacing $topmetal2_spacing \
     -pitch $pitch -offset $first -number_of_straps $count
 }
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The rail stacks keep the ten cuts a row that they had under 4 um straps,
+# so the wider straps take no Metal2 to Metal4 tracks from the strip.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(PDN_RAIL_VIA_COLUMNS)
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # partitions
