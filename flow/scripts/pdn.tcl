@@ -86,8 +86,12 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # Metal5 straps cross every Metal4 supply pin and rise to TopMetal1. The
 # array supply pins cover only 19 um of the macro height, which the pitch
 # must leave a VDD strap on.
+# The grid's halo is 1 um short of the placement halo in y. pdngen puts no
+# rail stack inside it, and at the full 5 um the first VSS rail above the
+# lower capture macro, which just touches the halo, had none over its whole
+# length and fed the channel's cells from the west end only.
 define_pdn_grid -name sram -macro -cells [list $::env(COEF_SRAM) $::env(RECORD_SRAM)] \
-  -voltage_domains CORE -halo [list $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)]
+  -voltage_domains CORE -halo [list $::env(MACRO_HALO_X) [expr { $::env(MACRO_HALO_Y) - 1.0 }]]
 add_pdn_stripe -grid sram -layer Metal5 -width $::env(PDN_MACRO_METAL5_WIDTH) \
   -pitch $::env(PDN_MACRO_METAL5_PITCH) -offset [expr { $::env(PDN_MACRO_METAL5_PITCH) / 2.0 }]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
