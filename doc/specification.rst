@@ -730,7 +730,39 @@ straps only in the strip and in the channels between partitions. Each rail has s
 on the north edge and three on the south edge, near one sixth, one half and five sixths of the die
 width. On the first-cut row these are near x = 868, 2,605 and 4,342 um, and the middle pair lines up
 with the channel between ``u_channel1`` and ``u_channel2``. These twelve points are the only supply
-sources of the top's sign-off. Strap widths and pitches will be set by the power-grid runs.
+sources of the top's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - straps
+     - width
+     - pitch of a VDD and VSS pair
+   * - ``dpe_channel``
+     - Metal5, horizontal, between rails
+     - 1.4 um
+     - 75.6 um
+   * - ``dpe_channel``
+     - Metal5 over the SRAMs
+     - 1.6 um
+     - 15.12 um
+   * - ``dpe_channel``
+     - TopMetal1, vertical, which are the supply pins
+     - 8.8 um
+     - 75.6 um, with one more VDD strap at the west end and VSS strap at the east end
+   * - ``elkins_dpe``
+     - TopMetal1, vertical, in the strip and the channels
+     - 8 um, 4 um apart
+     - 79.35 um, a sixteenth of the partition pitch, one pair centred in each channel
+   * - ``elkins_dpe``
+     - TopMetal2, horizontal
+     - 12 um, 6 um apart
+     - about 40 um, 19 pairs over the partitions and 8 over the strip
+
+The rail stacks from Metal1 to TopMetal1 are held at five cuts a row in the partition and ten at the
+top, so the wide straps take no more routing tracks than the narrow ones did. Over the partition row
+the partitions' TopMetal1 pins are the top's only upright metal, which is why they are wide.
 
 Static drop scales with current. The limit of 2% per rail at 1.25 times the power-virus power is
 therefore 1.6% at the workload's power, and the drops of the two levels add.

@@ -138,3 +138,33 @@ detailed router's markers, area the placed standard cells.
      - 0
      -
      - top_signoff_final.rst
+   * - wider partition pins and end straps (build A)
+     - dpe_channel
+     - GDS, ir, grid and timing
+     - +0.821
+     - 0.000
+     - +0.043
+     -
+     -
+     -
+     - ir_hot_spots.rst
+   * - SRAM grid halo 4 um (build B)
+     - dpe_channel
+     - GDS, ir, grid and timing
+     - +0.779
+     - 0.000
+     - +0.042
+     -
+     -
+     -
+     - ir_hot_spots.rst
+   * - wider TopMetal1 and TopMetal2 straps, on build A
+     - elkins_dpe
+     - GDS, ir, grid and timing
+     - +0.008
+     - 0.000
+     - +0.060
+     -
+     -
+     -
+     - ir_hot_spots.rst

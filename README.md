@@ -41,8 +41,9 @@ flat timing and the own checks from [runs/flat_timing.rst](runs/flat_timing.rst)
 | top hold, fast corner | as the partition | +0.055 ns | top sign-off, fifth run |
 | flat timing across the hierarchy | setup and hold met | +0.069 ns setup, +0.048 ns hold | runs/flat_timing.rst |
 | top port-register skew and clock-pin slew | 0.5 ns, 150 ps | met | top sign-off, fifth run |
-| partition static IR drop | 0.8% | 0.10% VDD, 0.13% VSS (27.6 mW) | partition sign-off |
-| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.71% VDD, 0.68% VSS | top sign-off, fifth run |
+| partition static IR drop | 0.8% | 0.08% VDD, 0.09% VSS (0.10% and 0.13% before the grid changes) | runs/ir_hot_spots.rst |
+| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.30% VDD, 0.27% VSS (0.71% and 0.68% before the grid changes) | runs/ir_hot_spots.rst |
+| total drop of both levels at 1.25 times the workload power | 2% | 0.48% VDD, 0.45% VSS (1.01% and 1.02% before) | runs/ir_hot_spots.rst |
 | idle standard-cell power | at most 15% of full load | 4.9% (partition, 1.60 of 32.6 mW) | runs/own_checks.rst |
 | scan shift through every chain | chains flush | passes at both levels | runs/own_checks.rst |
 | partition cells | about 19,000 | 18,722 logic cells, 23,212 placed | partition sign-off |
