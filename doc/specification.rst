@@ -401,7 +401,8 @@ Clocks and clock gates
      - north edge
      - the ring node and the ring side of the bridge
 
-Each partition has two root clock gates beside its clock pin, and the estimator has one. The port
+Each partition has two root clock gates, and the estimator has one. Where each sits in the built
+trees is given under Idle power. The port
 registers of the partition and the logic that forms the gate enables run on the ungated clock, so a
 request at a port opens its gate before the logic behind it needs an edge.
 
@@ -931,7 +932,7 @@ TopMetal1 inside a partition belongs to the partition, so over the partitions th
 TopMetal2. The top joins each partition from TopMetal2 to its TopMetal1 pins and runs its TopMetal1
 straps only in the strip and in the channels between partitions. Each rail has six TopMetal2 taps, three
 on the north edge and three on the south edge, near one sixth, one half and five sixths of the die
-width. On the first-cut row these are near x = 868, 2,605 and 4,342 um, and the middle pair lines up
+width. On the built die these are at x = 844.8, 2,534.4 and 4,224.0 um, and the middle pair lines up
 with the channel between ``u_channel1`` and ``u_channel2``. These twelve points are the only supply
 sources of the top's sign-off.
 
@@ -1042,9 +1043,10 @@ gates that hang below it.
 
 The clock pin of the partition is at 39.3, 781.5 um and that of the top at 2,534.3, 1,121.7 um. The
 partition's flow leaves its two gates where placement puts them, near the middle of the core. The
-top's flow places the estimator gate beside the clock pin before the tree is built, and in the final
-layout it lies about 370 um from the pin, 19 levels down the tree. None of the three gates therefore
-sits at the root, and every buffer above a gate runs at idle.
+fifth top build (sources of ``75d40c8``) had the estimator gate about 370 um from the clock pin, 19
+levels down the tree, and the designed top tree moves it to the centre of the estimator's registers
+below a tap of the trunk. None of the three gates therefore sits at the root, and every buffer above a
+gate runs at idle.
 
 The following stays clocked at idle:
 
