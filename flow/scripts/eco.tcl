@@ -38,6 +38,49 @@ set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# buffers driving slew misses on the extracted wires
+# The repair above sees the extracted wires only through the timer, not in
+# its own estimates, and left a buf_2 on a 0.13 pF run to an SRAM pin at 0.61
+# ns against 0.595 at sign-off. The wires are read again with the slow
+# corner's capacitance scaled as sign-off scales it, and each buffer that
+# drives a pin over 90% of the SRAMs' limit becomes a buf_8.
+set spef $::env(RESULTS_DIR)/5_3_eco_slow.spef
+set input [open $::env(RESULTS_DIR)/5_2_route.spef]
+set text [read $input]
+close $input
+if { ![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $text line unit name] } {
+  error "no *C_UNIT line in 5_2_route.spef"
+}
+set output [open $spef w]
+puts -nonewline $output [string map [list $line "*C_UNIT [expr { $unit * 1.12 }] $name"] $text]
+close $output
+unset text
+read_spef -corner [lindex $::env(CORNERS) 0] $spef
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^sg13g2_buf_[124]$} $master] } {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set worst 0
+  foreach load [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr { max($worst, [get_property $load slew_max]) }]
+  }
+  if { $worst > 0.9 * 0.5952 } {
+    puts [format "%s (%s) drives %.3f ns, now sg13g2_buf_8" [$inst getName] $master $worst]
+    $inst swapMaster $strong
+    incr upsized
+  }
+}
+puts "$upsized buffers upsized for slew"
+
+# timing after the upsizing
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin $hold_margin
 
