@@ -35,11 +35,11 @@ run_group() {
 }
 
 partition() {
-    step signoff.dpe_channel signoff run signoff/dpe_channel.toml -j 8
+    step signoff.dpe_channel signoff run signoff/dpe_channel.toml --record -j 8
 }
 
 top() {
-    step signoff.elkins_dpe signoff run signoff/elkins_dpe.toml -j 8
+    step signoff.elkins_dpe signoff run signoff/elkins_dpe.toml --record -j 8
 }
 
 own() {
