@@ -1,21 +1,21 @@
 name,figure,value
 dpe_channel,bench_channel_samples_per_cycle,1
-dpe_channel,bench_cycles,24837
+dpe_channel,bench_cycles,24877
 dpe_channel,bench_idle_end_ns,248648
 dpe_channel,bench_idle_start_ns,48656.4
 dpe_channel,bench_update_latency_cycles,21
-dpe_channel,bench_workload_end_ns,185193
+dpe_channel,bench_workload_end_ns,187526
 dpe_channel,bench_workload_start_ns,51031.3
-dpe_channel,cell_area_um2,337478
+dpe_channel,cell_area_um2,338983
 dpe_channel,core_area_um2,941066
 dpe_channel,die_area_um2,970125
 dpe_channel,excepted_endpoints,6
 dpe_channel,exceptions,8
-dpe_channel,hold_slack_ns,0.043106
+dpe_channel,hold_slack_ns,0.045454
 dpe_channel,max_delays_ns,48.333
 dpe_channel,period_ns,8.333
-dpe_channel,power_mw,27.5959
-dpe_channel,setup_slack_ns,0.687653
+dpe_channel,power_mw,36.1158
+dpe_channel,setup_slack_ns,0.955332
 dpe_channel,synth_cells,19716
 dpe_channel,timed_endpoints,8624
-dpe_channel,wire_length_um,1.02917e+06
+dpe_channel,wire_length_um,1.02812e+06
