@@ -58,3 +58,49 @@ committed files at its fixed thread counts.
    * - final
      - 17
      - 28
+
+Second run
+----------
+
+``make signoff`` ran again from a fresh clone of commit ``be846c2`` with an empty build folder,
+with the top's two open rows taken out of signoff/pending so that a pass would show. The run started
+at 23:16 and took 107 minutes. It built the partition in 16 minutes and the top 40 minutes later,
+with the partition's sign-off running beside the top build. The top's sign-off and the own checks then ran side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - partition sign-off
+     - SIGNOFF FAIL: ``electrical`` (one SRAM data pin at 0.612 ns against 0.595) and ``record`` (power
+       over the power-virus window, 36.08 mW, against the recorded 27.6 mW of the whole run)
+   * - top sign-off
+     - SIGNOFF FAIL on ``levels`` (the partition's report of this run says FAIL) and ``record`` (no
+       ``elkins_dpe`` row, since make signoff then ran without ``--record``). The other 29 checks
+       pass, DRC with the extra rules included (the run took 50 min): setup +0.203 ns, hold +0.054 ns, IR drop
+       0.39% VDD and 0.34% VSS at 195.9 mW
+   * - clock reports, both levels, every mode and corner
+     - pass (top ``clk`` at slow: insertion 4.111 ns, skew 0.368 ns, tree slew 0.280 ns)
+   * - scan shift
+     - pass (partition 466/467/467/467, top 2,393/2,397/2,397/2,398/117)
+   * - four-state reset, RTL and both netlists
+     - pass
+   * - idle power
+     - pass (partition 4.9%, top's own logic 13.3%, whole block 7.0% of 172.0 mW)
+   * - flat timing, both modes, both corners
+     - pass (setup +0.203 ns at slow, hold +0.048 ns at fast)
+
+The partition's slew miss is on a net that a placement buffer (``sg13g2_buf_2``) drives over 0.13 pF
+to an SRAM pin and a channel buffer. The ECO stage repaired slew 15% inside the limit, but its
+repair estimates wires without parasitics, so it never saw this net. The ECO now reads the routed
+wires with the slow corner's capacitance scaled by 1.12, as sign-off does, and turns each buffer that
+drives a pin over 90% of the SRAMs' limit into a ``sg13g2_buf_8`` before timing repair (83 buffers
+on this partition). Done after the hold repair, the upsized port buffers left a 4 ps hold miss from
+``scan_in[0]``, so the step comes first. A whole partition run on the
+result (sources of commit ``397f809``, the ECO stage and final rebuilt on this run's routed
+partition) gave SIGNOFF PASS with setup +0.955 ns, hold +0.045 ns and 36.1 mW, recorded in
+runs/signoff.csv.
+
+The top of this run was built on the partition before that ECO change. The partition's views change
+with it, so the top is to be built again on them, and make signoff now records both levels.

@@ -218,3 +218,43 @@ detailed router's markers, area the placed standard cells.
      -
      -
      - ir_hot_spots.rst
+   * - make signoff from a clean checkout, first run
+     - both
+     - top GDS merge, stopped
+     - +0.311 (top, 6_final)
+     - 0.00
+     - +0.066
+     - 0
+     - 0
+     -
+     - make_signoff.rst
+   * - make signoff, second run: strip rows broken, designed top tree, grid changes, chain ends
+     - elkins_dpe
+     - GDS, whole sign-off (levels and record fail)
+     - +0.203
+     - 0.000
+     - +0.054
+     - 0
+     - 0
+     - 364,907
+     - make_signoff.rst, top_drc.rst
+   * - make signoff, second run
+     - dpe_channel
+     - GDS, whole sign-off (electrical and record fail)
+     - +0.715
+     - 0.000
+     - +0.041
+     - 0
+     - 0
+     - 337,611
+     - make_signoff.rst
+   * - slew ECO on the extracted wires at the slow corner
+     - dpe_channel
+     - GDS, whole sign-off PASS, recorded
+     - +0.955
+     - 0.000
+     - +0.045
+     - 0
+     - 0
+     - 338,983
+     - make_signoff.rst

@@ -12,64 +12,66 @@ four times beside the top's own logic in `elkins_dpe`, with 18 SRAMs in all.
 
 ![elkins_dpe, routed](doc/images/elkins_dpe.png)
 
-The routed top, 5,068.8 x 1,122.7 um: the four partitions along the south edge, the top's strip along
+The routed top of the second `make signoff` run (`be846c2`), 5,068.8 x 1,122.7 um: the four partitions along the south edge, the top's strip along
 the north edge with the ADC registers at the west end and the power-record SRAMs at the east end. The
 routed partition is in [doc/images/dpe_channel.png](doc/images/dpe_channel.png).
 
-**Status: not signed off.** The partition `dpe_channel` passed its fifth whole sign-off run on the
-sources of commit `d92f1a3` (SIGNOFF PASS, recorded in [runs/signoff.csv](runs/signoff.csv)). The top
-`elkins_dpe` is routed to GDS with its hand-off views, and its fifth whole run, on the sources of
-commit `75d40c8`, passed every check that finished, timing, clocks, electrical, IR drop, LVS and
-routing included, but the DRC of the flattened top takes over two hours and had no verdict when
-these figures were written. That item and the top's record row stand in
-[signoff/pending](signoff/pending). The RTL is frozen at commit `1d53dc6`.
+**Status: not signed off.** The partition `dpe_channel` passed a whole sign-off run on the sources
+of commit `397f809` (SIGNOFF PASS, recorded in [runs/signoff.csv](runs/signoff.csv)). The top
+`elkins_dpe` was built to GDS and judged by `make signoff` from a clean checkout of commit `be846c2`:
+29 of its 31 checks passed, DRC with the kit's extra rules included, and the two that failed follow
+the partition of that run, whose own sign-off failed one SRAM pin's slew. The partition's ECO stage
+was changed for that pin in `397f809`, and the top has not yet been built on the new partition.
+Both rows stand in [signoff/pending](signoff/pending). The RTL is frozen at commit `1d53dc6`.
 
 ## Targets and results
 
-Partition figures come from its fifth whole sign-off run on the sources of commit `d92f1a3`
-([runs/partition_signoff.rst](runs/partition_signoff.rst)). Top figures come from its fifth whole
-run on the sources of commit `75d40c8` ([runs/top_signoff_final.rst](runs/top_signoff_final.rst)),
-flat timing and the own checks from [runs/flat_timing.rst](runs/flat_timing.rst) and
-[runs/own_checks.rst](runs/own_checks.rst), on the same builds.
+Partition figures come from its whole run on the sources of `397f809`. Top figures, flat timing and
+the own checks come from the second `make signoff` run, from a clean checkout of `be846c2`
+([runs/make_signoff.rst](runs/make_signoff.rst)), whose partition differs from that of `397f809`
+only by the buffers of the slew ECO.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| throughput | 1 sample per channel per cycle | 1.000 | testbench `test=workload` in the partition's fifth sign-off run, `d92f1a3` |
-| deskew update latency | at most 27 cycles | 21 | testbench `test=deskew` in the partition's fifth sign-off run, `d92f1a3` |
-| partition setup, slow corner, func | 8.333 ns, 250 ps uncertainty, 5% OCV | +0.688 ns | partition sign-off, fifth run, `d92f1a3` |
-| partition hold, fast corner | 50 ps uncertainty | +0.043 ns | partition sign-off, fifth run, `d92f1a3` |
-| top setup, slow corner, func | as the partition | +0.069 ns | top sign-off, fifth run, `75d40c8` |
-| top hold, fast corner | as the partition | +0.055 ns | top sign-off, fifth run, `75d40c8` |
-| flat timing across the hierarchy | setup and hold met | +0.069 ns setup, +0.048 ns hold | runs/flat_timing.rst, top `75d40c8` with partition `d92f1a3` |
-| top port-register skew and clock-pin slew | 0.5 ns, 150 ps | met | top sign-off, fifth run, `75d40c8` |
-| partition static IR drop | 0.8% | 0.10% VDD, 0.13% VSS (27.6 mW), estimate | partition sign-off, fifth run, `d92f1a3` |
-| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.71% VDD, 0.68% VSS, estimate | top sign-off, fifth run, `75d40c8` |
-| idle standard-cell power | at most 15% of full load | 8.4% whole block (14.7 of 174.7 mW), 4.9% partition, top's own logic 18.3% (over) | runs/own_checks.rst, top netlist of `75d40c8` with partition netlists of `d92f1a3` |
-| scan shift through every chain | chains flush | passes at both levels | runs/own_checks.rst, netlists of `d92f1a3` and `75d40c8` |
-| partition cells | about 19,000 | 18,722 logic cells, 23,212 placed | partition sign-off, fifth run, `d92f1a3` |
-| top DRC | no marker | no verdict yet (finished rule groups clean) | top sign-off, fifth run, `75d40c8`, signoff/pending |
-| top cells | about 14,000 | 17,509 logic cells, 23,670 placed | synthesis report and final database of the top's fifth build, `75d40c8` |
-| mutants | 85% general, 70% control | 29 of 30, 18 of 20 at both levels | runs/mutants.rst, sign-off runs of `d92f1a3` and `75d40c8` |
-| coverage | 90% lines and branches | passes at both levels | sign-off runs of `d92f1a3` and `75d40c8` |
+| throughput | 1 sample per channel per cycle | 1.000 | testbench `test=workload`, partition run, `397f809` |
+| deskew update latency | at most 27 cycles | 21 | testbench `test=deskew`, partition run, `397f809` |
+| partition setup, slow corner, func | 8.333 ns, 250 ps uncertainty, 5% OCV | +0.955 ns | partition run, `397f809` |
+| partition hold, fast corner | 50 ps uncertainty | +0.045 ns | partition run, `397f809` |
+| top setup, slow corner, func | as the partition | +0.203 ns | make signoff, `be846c2` |
+| top hold, fast corner | as the partition | +0.054 ns | make signoff, `be846c2` |
+| flat timing across the hierarchy | setup and hold met | +0.203 ns setup, +0.048 ns hold | make signoff, `be846c2` |
+| top port-register skew, clock-pin slew | 0.5 ns, 150 ps | 0.170 ns, 49 ps | make signoff, `be846c2` |
+| top clock tree, slow corner | skew 0.6 ns, insertion 4.5 ns, tree slew 0.4 ns | 0.368, 4.111, 0.280 ns | clock report in make signoff, `be846c2` |
+| partition static IR drop, power-virus window | 0.8% | 0.101% VDD, 0.097% VSS at 36.1 mW, estimate | partition run, `397f809` |
+| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.39% VDD, 0.34% VSS at 195.9 mW, estimate | make signoff, `be846c2` |
+| drop of both levels at 1.25 times the power-virus power | 2% per rail | 0.61% VDD, 0.54% VSS, estimate | partition and top of make signoff, `be846c2` |
+| idle standard-cell power | at most 15% of full load | 7.0% whole block, 13.3% top's own logic, 4.9% partition | make signoff, `be846c2` |
+| scan shift and four-state reset | chains flush, no unknown output | pass at both levels | make signoff, `be846c2` |
+| partition cells | about 19,000 | 18,722 logic cells, 23,232 placed | partition run, `397f809` |
+| top cells | about 14,000 | 17,509 logic cells, 23,411 placed | make signoff, `be846c2` |
+| top DRC, main and extra rules | no marker | none (50 min run) | make signoff, `be846c2`, [runs/top_drc.rst](runs/top_drc.rst) |
+| mutants | 85% general, 70% control | 29 of 30, 18 of 20 at both levels | partition run `397f809`, make signoff `be846c2` |
+| coverage | 90% lines and branches | 99.8% and 99.6% at the top | make signoff, `be846c2` |
+| record SRAM access in the workload | every cycle | 0.96 of cycles | [runs/workload_activity.rst](runs/workload_activity.rst), signoff/pending |
 
-`EQ_TAPS` is 2, the smallest allowed, which comes nearest the cell estimates.
+IR figures are estimates, since the SRAMs have abstract views and typical-only power. `EQ_TAPS` is 2,
+the smallest allowed, which comes nearest the cell estimates. IR maps before and after the grid
+changes are in [runs/ir_hot_spots.rst](runs/ir_hot_spots.rst).
 
 ## Closed and open
 
 Closed: the specification and interface, the review table, the reference model and the
-self-checking testbench with all twelve runs passing, mutants and coverage at both levels, the
-partition from RTL to GDS with its whole sign-off passed, the top routed to GDS with every sign-off
-check but DRC passed, flat timing across the hierarchy in both modes at both corners, hand-off
-views of both levels, the own checks of scan shift and four-state reset, and the idle power of the
-partition and of the whole block.
+self-checking testbench with the power-virus checks of its workload, mutants and coverage at both
+levels, the partition from RTL to GDS with its whole sign-off passed and recorded, the top to GDS with
+every check but `levels` and `record` passed in a `make signoff` run from a clean checkout, the
+top's DRC with the kit's extra rules (made to finish by breaking the strip's rows), a top clock tree
+built as designed and held to its limits by the clock report, chains that end on flops with a
+reset, the IR hot spots of both levels, idle power of the partition, the top and the whole block,
+flat timing, and hand-off views of both levels.
 
-Open: the top's DRC verdict and its record row, the idle power of the top's own logic (18.3% against
-15%), and the access duty of the record SRAMs in the workload (0.96 against every cycle), all listed
-in signoff/pending. `make signoff` has not yet been run end to end from a clean checkout as one
-command; its stages, the sign-off of each level and each own check were run one by one on the builds
-named above. The top's clock fixes after the
-tree (register groups, driver copies, leaf buffers and the removal of exclusive delay buffers) are
-scripted repairs of the tree builder's result, not a tree that is balanced by construction.
+Open, in signoff/pending: the top built and judged on the partition of `397f809` with `--record`
+(next `make signoff` run), and the access duty of the record SRAMs in the workload (0.96 of cycles,
+set by the frozen RTL's capture and estimator sequence). No release run has been made.
 
 ## RTL freeze
 
