@@ -899,6 +899,11 @@ there by about 22,000, with the rest spilled over the partitions. At 84 rows the
 fifth build has no overflow on any layer. The low utilization also leaves room for the bus buffers
 and the pipeline stages of the long buses.
 
+The strip's rows break over the middle of each partition and of each channel, seven places with a
+gap of six sites (2.88 um), so no row is longer than 632 um. Tie diffusion and n-wells merge along a
+row, and the kit's latch-up and well rules slow down steeply with the length of the merged shapes
+(run record *Top DRC run time and row breaks*). The gap keeps the n-wells 2.4 um apart.
+
 The first cut assumed partitions of 1,280 x 800 um, which gave a row of 5,210 um and a core of 5,210 x
 1,040 um with a strip of about 240 um. The built partition is 40 um narrower, so the row is 161 um
 shorter, and the strip is 78 um taller.
