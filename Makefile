@@ -242,6 +242,11 @@ signoff: final-dpe_channel handoff-dpe_channel
 	wait $$top || status=1; \
 	exit $$status
 
+# the release bars of both levels, on the databases that make signoff built
+.PHONY: release
+release:
+	scripts/signoff.sh release
+
 .PHONY: clean-dpe_channel clean-elkins_dpe
 clean-dpe_channel:
 	rm -rf $(BUILD_DIR_dpe_channel)

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # sign-off of every level from its final database, and the project's own checks
-# Groups: partition, top, own, or all of them in turn. Every step of a group
+# Groups: partition, top, own, or all of them in turn; release runs the
+# release bars of both levels, each into a folder of its own. Every step of a group
 # runs, also after a failure, and the last line gives the totals.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -30,6 +31,7 @@ run_group() {
     partition) partition ;;
     top) top ;;
     own) own ;;
+    release) release ;;
     *) echo "unknown group $1"; failed+=("$1") ;;
     esac
 }
@@ -40,6 +42,11 @@ partition() {
 
 top() {
     step signoff.elkins_dpe signoff run signoff/elkins_dpe.toml --record -j 8
+}
+
+release() {
+    step release.dpe_channel signoff run signoff/dpe_channel.toml --release -j 8 --out build/signoff/release_dpe_channel
+    step release.elkins_dpe signoff run signoff/elkins_dpe.toml --release -j 8 --out build/signoff/release_elkins_dpe
 }
 
 own() {

@@ -93,6 +93,7 @@ sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 | `make handoff-LEVEL` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC for each mode in `build/LEVEL/handoff/` |
 | `make clock-report-LEVEL` | clock skew, insertion delay and clock-path slew in every mode and corner, against the limits in the specification |
 | `make signoff` | every level to GDS with its hand-off views, then `signoff` at each level and the own checks (`scripts/signoff.sh`) |
+| `make release` | `signoff run --release` at both levels on the databases of `make signoff`, into `build/signoff/release_LEVEL/` |
 | `signoff run signoff/elkins_dpe.toml --only design,bench` | the testbench on the RTL |
 
 `build/` may be a link to a folder elsewhere. A stage is redone when the content of its inputs
