@@ -38,6 +38,9 @@ step lock signoff lock
 signoff_step elkins_dpe.function signoff/elkins_dpe.toml --only lock,design,bench,mutants,coverage --out "$out/elkins_dpe.function" -j 6
 signoff_step dpe_channel.function signoff/dpe_channel.toml --only lock,design,bench,mutants,coverage --out "$out/dpe_channel.function" -j 6
 
+# the strict antenna check on a gate whose diode joins only on Metal2
+step antenna.case tests/cases/antenna_plate.sh
+
 step dpe_channel.place wait "$flow"
 cat "$out/flow.log" >>"$out/dpe_channel.place.log"
 signoff_step dpe_channel.early signoff/dpe_channel.toml --early build/dpe_channel/place.odb --out "$out/dpe_channel.early"

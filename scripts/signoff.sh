@@ -65,6 +65,10 @@ own() {
     step idle_power python3 scripts/idle_power.py
     step idle_power.block python3 scripts/idle_power_block.py
 
+    # antenna ratios in each level's GDS, a diode counted only from the layer that joins it
+    step antenna.dpe_channel python3 scripts/antenna_strict.py dpe_channel --threads 2
+    step antenna.elkins_dpe python3 scripts/antenna_strict.py elkins_dpe --threads 2
+
     # flat timing across the hierarchy
     for mode in func shift; do
         for corner in slow fast; do
