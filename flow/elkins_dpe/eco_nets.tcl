@@ -1,5 +1,14 @@
+# One pass of net repairs on a routed stage, with that stage's extracted
+# parasitics. It runs twice: 5_4_eco_nets on 5_3_eco, and 5_5_eco_nets on
+# 5_4_eco_nets. The second pass judges the routes that the first pass left:
+# in a build with one pass, the output of u_power_unit.power_data[27] (a scan
+# neighbour and a load each about 0.6 mm away) read 0.279 pF of wire at
+# sign-off's slow scaling on the routes of 5_3_eco, and 0.299 pF on the final
+# routes, which with its pins made 304.6 fF against 300.
+set eco_from [expr { [info exists ::env(ECO_NETS_FROM)] ? $::env(ECO_NETS_FROM) : "5_3_eco" }]
+set eco_stage [expr { [info exists ::env(ECO_NETS_STAGE)] ? $::env(ECO_NETS_STAGE) : "5_4_eco_nets" }]
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
-load_stage 5_3_eco 1
+load_stage $eco_from 1
 
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -34,8 +43,8 @@ proc scale_spef { source target factor } {
 }
 
 foreach corner $::env(CORNERS) factor {1.12 0.88} {
-  set spef $::env(RESULTS_DIR)/5_3_eco_$corner.spef
-  scale_spef $::env(RESULTS_DIR)/5_3_eco.spef $spef $factor
+  set spef $::env(RESULTS_DIR)/${eco_from}_$corner.spef
+  scale_spef $::env(RESULTS_DIR)/$eco_from.spef $spef $factor
   read_spef -corner $corner $spef
 }
 
@@ -193,7 +202,7 @@ puts "[dict size $touched] nets routed again"
 global_route -end_incremental
 
 source $::env(PLATFORM_DIR)/fastroute.tcl
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_nets_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/${eco_stage}_drc.rpt -droute_end_iter 64 -verbose 1
 set rounds 0
 while { [check_antennas] } {
   if { [incr rounds] > $::env(ANTENNA_ROUNDS) } {
@@ -202,10 +211,10 @@ while { [check_antennas] } {
   repair_antennas
   detailed_placement
   global_connect
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_nets_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/${eco_stage}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-save_stage 5_4_eco_nets
+save_stage $eco_stage

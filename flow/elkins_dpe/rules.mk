@@ -66,7 +66,7 @@ top_stage_inputs = $(call hashed,flow/elkins_dpe/config.mk flow/scripts/load.tcl
 define top_stage
 	@echo "== elkins_dpe: $(2)"
 	@start=$$(date +%s); \
-	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2); \
+	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/$(1) RUN_LOG_NAME_STEM=$(2) $(3); \
 	test -s $(TOP_RESULTS)/$(2).odb; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR_elkins_dpe)/stage_times.txt
 endef
@@ -135,7 +135,14 @@ $(TOP_RESULTS)/5_3_eco.spef: $(TOP_RESULTS)/5_3_eco.odb $(call hashed,flow/scrip
 $(TOP_RESULTS)/5_4_eco_nets.odb: $(TOP_RESULTS)/5_3_eco.odb $(TOP_RESULTS)/5_3_eco.spef \
     $(call hashed,flow/elkins_dpe/eco_nets.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/eco_nets.tcl,5_4_eco_nets)
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_4_eco_nets.odb $(call hashed,flow/elkins_dpe/final.tcl) $(top_stage_inputs)
+# A second pass of the net repairs judges the routes that the first left.
+$(TOP_RESULTS)/5_4_eco_nets.spef: $(TOP_RESULTS)/5_4_eco_nets.odb $(call hashed,flow/scripts/extract.tcl)
+	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/extract.tcl \
+	  RUN_LOG_NAME_STEM=5_4_extract EXTRACT_STAGE=5_4_eco_nets
+$(TOP_RESULTS)/5_5_eco_nets.odb: $(TOP_RESULTS)/5_4_eco_nets.odb $(TOP_RESULTS)/5_4_eco_nets.spef \
+    $(call hashed,flow/elkins_dpe/eco_nets.tcl) $(top_stage_inputs)
+	$(call top_stage,flow/elkins_dpe/eco_nets.tcl,5_5_eco_nets,ECO_NETS_FROM=5_4_eco_nets ECO_NETS_STAGE=5_5_eco_nets)
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_5_eco_nets.odb $(call hashed,flow/elkins_dpe/final.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/final.tcl,6_final)
 
 # final database and GDS, with the partition's GDS and the record macros'
