@@ -7,6 +7,8 @@
 # routes, which with its pins made 304.6 fF against 300.
 set eco_from [expr { [info exists ::env(ECO_NETS_FROM)] ? $::env(ECO_NETS_FROM) : "5_3_eco" }]
 set eco_stage [expr { [info exists ::env(ECO_NETS_STAGE)] ? $::env(ECO_NETS_STAGE) : "5_4_eco_nets" }]
+# the second pass names its cells apart from the first's
+set eco_prefix [expr { [info exists ::env(ECO_NETS_PREFIX)] ? $::env(ECO_NETS_PREFIX) : "" }]
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 load_stage $eco_from 1
 
@@ -89,8 +91,11 @@ dict for { name unused } $drivers {
     continue
   }
   set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block $master "net_driver_$index"]
-  set output [odb::dbNet_create $block "net_driver_${index}_out"]
+  set buffer [odb::dbInst_create $block $master "${eco_prefix}net_driver_$index"]
+  set output [odb::dbNet_create $block "${eco_prefix}net_driver_${index}_out"]
+  if { $buffer eq "NULL" || $output eq "NULL" } {
+    error "${eco_prefix}net_driver_$index exists already"
+  }
   foreach load [$net getITerms] {
     if { $load ne $iterm } {
       $load disconnect
@@ -138,8 +143,11 @@ dict for { name net } $slow_leaves {
   if { ![llength $far] } {
     continue
   }
-  set buffer [odb::dbInst_create $block $clock_master "clock_leaf_$leaves"]
-  set output [odb::dbNet_create $block "clock_leaf_${leaves}_out"]
+  set buffer [odb::dbInst_create $block $clock_master "${eco_prefix}clock_leaf_$leaves"]
+  set output [odb::dbNet_create $block "${eco_prefix}clock_leaf_${leaves}_out"]
+  if { $buffer eq "NULL" || $output eq "NULL" } {
+    error "${eco_prefix}clock_leaf_$leaves exists already"
+  }
   $output setSigType CLOCK
   foreach entry $far {
     [lindex $entry 0] disconnect

@@ -141,7 +141,7 @@ $(TOP_RESULTS)/5_4_eco_nets.spef: $(TOP_RESULTS)/5_4_eco_nets.odb $(call hashed,
 	  RUN_LOG_NAME_STEM=5_4_extract EXTRACT_STAGE=5_4_eco_nets
 $(TOP_RESULTS)/5_5_eco_nets.odb: $(TOP_RESULTS)/5_4_eco_nets.odb $(TOP_RESULTS)/5_4_eco_nets.spef \
     $(call hashed,flow/elkins_dpe/eco_nets.tcl) $(top_stage_inputs)
-	$(call top_stage,flow/elkins_dpe/eco_nets.tcl,5_5_eco_nets,ECO_NETS_FROM=5_4_eco_nets ECO_NETS_STAGE=5_5_eco_nets)
+	$(call top_stage,flow/elkins_dpe/eco_nets.tcl,5_5_eco_nets,ECO_NETS_FROM=5_4_eco_nets ECO_NETS_STAGE=5_5_eco_nets ECO_NETS_PREFIX=second_)
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_5_eco_nets.odb $(call hashed,flow/elkins_dpe/final.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/final.tcl,6_final)
 
