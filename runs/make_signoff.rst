@@ -104,3 +104,44 @@ runs/signoff.csv.
 
 The top of this run was built on the partition before that ECO change. The partition's views change
 with it, so the top is to be built again on them, and make signoff now records both levels.
+
+Third run
+---------
+
+``make signoff`` ran from a fresh clone of commit ``fe24dc5`` with an empty build folder, started
+at 01:29 on an otherwise quiet machine (a strict antenna run on an older GDS and a partition release
+run shared it for part of the time). The partition was final after 17 minutes and the top 48 minutes
+later; the top's sign-off ended at 03:28, 119 minutes after the start. The make process itself was
+stopped by mistake at about 03:01, while the top's sign-off and the own checks were running; both carried
+on to their end, so every verdict below is complete, but the run gave no exit status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - partition sign-off
+     - SIGNOFF PASS, recorded: setup +0.955 ns, hold +0.045 ns, 36.1 mW, the figures of the run on
+       ``397f809``
+   * - top sign-off
+     - SIGNOFF FAIL on ``electrical`` only: ``u_power_unit.power_data[27]$_DFFE_PP_/Q`` at 304.6 fF
+       against 300 at the slow corner, in both modes. The other 29 checks pass, ``levels`` and DRC with
+       the extra rules included (DRC 3,093 s): setup +0.450 ns, hold +0.022 ns (shift mode), 196.5 mW
+   * - own checks
+     - all pass: clock reports of both levels, scan shift, four-state reset on the RTL and both
+       netlists, idle power (partition 4.9%, top's own logic 13.0%, whole block 6.9%), flat timing
+       (setup +0.450 ns, hold +0.022 ns)
+
+The flop drives a scan neighbour and a NAND gate, each about 0.6 mm away. On the routes of
+``5_3_eco`` its wire read 0.2495 pF, 0.279 pF at sign-off's slow scaling, so the net-repair stage
+(``5_4_eco_nets``) passed it. In the final SPEF the same wire reads 0.2670 pF, or 0.299 pF scaled,
+which with 5.6 fF of pins is 304.6 fF. The routes changed after the stage's check. The net-repair
+stage now runs a second time (``5_5_eco_nets``) on the extracted routes of the first pass, with its
+cells named apart. On a copy of this run's build folder it buffered this one net and rerouted two,
+and ``--only electrical,slack,clocks`` then passed at setup +0.450 ns and hold +0.022 ns. A first
+try of the second pass stopped with ODB-0440, because it reused the first pass's cell names; it now
+stops on a taken name.
+
+The partition release run (``signoff run signoff/dpe_channel.toml --release``, on this run's
+databases) gave SIGNOFF PASS, 30 checks; a release leaves out the kit's extra DRC rules on a design of
+over 10,000 cells. The strict antenna check (runs/antenna_strict.rst) found no marker in either GDS.

@@ -258,3 +258,23 @@ detailed router's markers, area the placed standard cells.
      - 0
      - 338,983
      - make_signoff.rst
+   * - make signoff, third run (top on the slew-ECO partition)
+     - dpe_channel
+     - GDS, whole sign-off PASS, recorded; release PASS
+     - +0.955
+     - 0.000
+     - +0.045
+     - 0
+     - 0
+     - 338,983
+     - make_signoff.rst
+   * - make signoff, third run
+     - elkins_dpe
+     - GDS, whole sign-off (electrical fails: one flop output at 304.6 fF)
+     - +0.450
+     - 0.000
+     - +0.022
+     - 0
+     - 0
+     - 371,760
+     - make_signoff.rst, antenna_strict.rst
