@@ -9,10 +9,9 @@ timing are given in the *Elkins-DPE interface*, and its structure, floorplan and
 *Elkins-DPE specification*. These notes give what the chip needs in order to place, connect and time
 it.
 
-Unless a figure names another run, it comes from the top's fifth build (sources of commit ``75d40c8``,
-run record *Top, third to fifth sign-off runs*) and the partition's signed-off build (sources of commit
-``d92f1a3``, run record *Partition sign-off*). The DRC of the macro's flattened layout has no verdict
-yet, so the macro is not signed off.
+Unless a figure names another run, it comes from the release build: the fourth ``make signoff`` run,
+from a clean checkout of commit ``9bcada7`` (run record *make signoff from a clean checkout*), in
+which both levels and the project's own checks were judged on the same databases.
 
 Outline and pins
 ----------------
@@ -75,12 +74,12 @@ sign-off, so the chip must feed all of them.
      - y, south strap (um)
      - y, north strap (um)
    * - VDD
-     - TopMetal2, 8 um strap
+     - TopMetal2, 12 um strap
      - 844.8, 2,534.4, 4,224.0
      - 23.34
      - 1,081.32
    * - VSS
-     - TopMetal2, 8 um strap
+     - TopMetal2, 12 um strap
      - 844.8, 2,534.4, 4,224.0
      - 41.34
      - 1,099.32
@@ -89,12 +88,12 @@ The LEF's VDD and VSS pins hold the whole grid (Metal1 rails, the Metal5 straps 
 macros, and the TopMetal1 and TopMetal2 straps), not the taps alone. A chip connection elsewhere on the
 grid is outside what was analysed.
 
-The static drop of the fifth build at the twelve taps is 0.71% on VDD and 0.68% on VSS at the top, and
-the partition's own drop from its TopMetal1 pins is 0.10% on VDD and 0.13% on VSS. Each level stays
-within its 0.8%, so the block stays within 1.6% of the supply at the workload power, which is 2% at
-1.25 times that power. The chip's drop up to the taps comes on top. These drops are estimates,
-because the SRAMs enter the analysis through their abstracts (supply pins, no internal grid) and their
-power through the typical Liberty alone.
+The static drop of the release build at the twelve taps is 0.40% on VDD and 0.35% on VSS at the top, over the
+power-virus window of the workload (196.5 mW), and the partition's own drop from its TopMetal1 pins is
+0.101% on VDD and 0.097% on VSS. Each level stays within its 0.8%, and the sum of both levels at 1.25 times that power is
+0.63% on VDD and 0.56% on VSS, against 2% a rail (run record *Static IR drop, hot spots and grid changes*). The chip's drop
+up to the taps comes on top. These drops are estimates, because the SRAMs enter the analysis through
+their abstracts (supply pins, no internal grid) and their power through the typical Liberty alone.
 
 Clocks
 ------
@@ -111,8 +110,8 @@ Clocks
 
 Input and output delays are counted from the mean clock arrival at the macro's port registers, so the
 chip's clock should reach its own registers on these paths with about the same delay. The project's
-clock report of the fifth build (``make clock-report-elkins_dpe``) gives these late arrivals, with the
-5% derate, counted from the clock port.
+clock report of the release build (``make clock-report-elkins_dpe``) gives these late arrivals, with
+the 5% derate, counted from the clock port.
 
 .. list-table::
    :header-rows: 1
@@ -122,17 +121,17 @@ clock report of the fifth build (``make clock-report-elkins_dpe``) gives these l
      - typ
      - fast
    * - ``clk``, mean of the port registers
-     - 4.533
-     - 2.980
-     - 2.127
+     - 4.052
+     - 2.613
+     - 1.810
    * - ``clk``, every register and partition clock pin, earliest to latest
-     - 1.674 to 5.094
-     - 1.096 to 3.346
-     - 0.776 to 2.390
+     - 1.602 to 4.211
+     - 1.046 to 2.737
+     - 0.741 to 1.926
    * - ``ring_clk``, mean of the port registers
-     - 0.923
-     - 0.597
-     - 0.410
+     - 1.005
+     - 0.647
+     - 0.444
 
 The chip drives ``adc_*`` with at most 3.75 ns of delay, takes ``stream_*`` with at most 4.2 ns, and
 drives and takes ``ring_*`` with at most 13 ns, each counted that way. Each port is timed with an
@@ -141,48 +140,40 @@ drives and takes ``ring_*`` with at most 13 ns, each counted that way. Each port
 Partition clock pins
 ^^^^^^^^^^^^^^^^^^^^
 
-The partitions' clock pins are driven by a tree of their own, built by hand in the top's flow. A root
-buffer beside the clock port drives equal branches, with a buffer at the middle of the row, one at
-the middle of each pair of partition pins and one beside each pin, and repeaters at most 300 um
-apart on each branch. The four pins therefore see about the same delay. A partition clocks its port
-registers its own insertion delay after its pin, so the top's registers on the partition edge must
-be clocked that much later than the pins. That delay is taken as the middle of the shortest and the
-longest clock path of the partition's slow view. The tree stage adds delay buffers at the root of the
-register tree, or of the partition tree, as long as each one brings the edge registers closer to that
-delay after the pins. On the fifth build that stage printed::
-
-    partition clock pins at 1.864 ns, 552 edge registers at 3.635 ns, clock tree path 2.234 ns
-    5 delay buffers (...): edge registers 2.278 ns after the partition clock pins
+The partitions' clock pins are driven by a branch of their own from the clock root beside the port: a
+tree of equal branches with a buffer above the middle of the four pins, one above the middle of each
+pair and one beside each pin, and repeaters at most 300 um apart, so the four pins see about the same
+delay (specification, section *Top clock tree*). A partition clocks its port registers its own
+insertion delay after its pin, so the top's registers on the partition edge are clocked that much
+later than the pins: every branch head of the register tree is delayed until the mean arrival of its
+registers meets the latest branch. The clock report checks each pin's lead on the top's register mean
+against the partition's insertion delay, taken from the partition's views as the mean of their
+shortest and longest clock path, within 0.3 ns.
 
 .. list-table::
    :header-rows: 1
 
-   * - latency (ns)
+   * - late arrival (ns)
      - slow
      - typ
      - fast
-   * - arrival at ``u_channel0/clk`` to ``u_channel3/clk``, late
-     - 1.674 to 1.737
-     - 1.096 to 1.147
-     - 0.776 to 0.817
-   * - arrival at ``u_channel0/clk`` to ``u_channel3/clk``, early
-     - 1.515 to 1.572
-     - 0.992 to 1.037
-     - 0.702 to 0.740
-   * - partition, pin to its port registers, mean
-     - 2.639
-     - 1.662
-     - 1.110
-   * - partition view, clock tree path, shortest to longest
-     - 1.949 to 2.777
-     - 1.265 to 1.798
-     - 0.880 to 1.226
+   * - ``u_channel0/clk`` to ``u_channel3/clk``
+     - 1.602 to 1.708
+     - 1.046 to 1.122
+     - 0.741 to 0.798
+   * - partition insertion delay, from its views
+     - 2.278
+     - 1.462
+     - 1.019
+   * - lead of the top's register mean on each pin
+     - 2.352 to 2.458
+     - 1.505 to 1.581
+     - 1.031 to 1.087
 
-The pin arrivals were read with OpenSTA on the final top database, its extracted wires and the
-``func`` constraints, with the 5% derate. The partition's port-register mean comes from its sign-off
-run, and the view's paths from its hand-off Liberty (run record *Hand-off views*). The hold and setup
-of every path across a partition edge were checked flat, with the partition netlist in all four
-places (run record *Flat timing across the hierarchy*).
+The arrivals come from the clock report on the final top database with its extracted wires and the
+``func`` constraints, with the 5% derate. The hold and setup of every path across a partition edge were
+also checked flat, with the partition netlist in all four places (run record *Project checks outside
+sign-off*, flat timing).
 
 Resets
 ------
@@ -212,8 +203,8 @@ at ``scan_in[k]`` and leaves at ``scan_out[k]``. In shift, both clocks run at 25
 ``scan_en`` are high, and the scan ports are timed with 25% of the shift period (10 ns) outside the
 macro. ``scan_mode`` high holds all resets released and makes all clock gates follow ``scan_en``. In
 functional operation ``scan_en`` and ``scan_mode`` must be tied low. The scan shift simulation on the
-final netlists measured chains of 2,393, 2,397, 2,397 and 2,398 flops and 117 flops on chain 4 (run
-record *Project checks outside sign-off*). Only shift is timed, so scan capture should be clocked no
+final netlists of the release build measured chains of 2,393, 2,397, 2,397 and 2,398 flops on chains 0 to 3 and
+117 flops on chain 4 (run record *make signoff from a clean checkout*). Only shift is timed, so scan capture should be clocked no
 faster than the shift rate.
 
 Register ring
@@ -274,8 +265,8 @@ Hand-off views
 ``make handoff-dpe_channel`` and ``make handoff-elkins_dpe`` write the views of each level into
 ``build/LEVEL/handoff/`` from the level's final database. GDS, netlist and SPEF are copies of the final
 stage's files. LEF, each Liberty view and each SDC are written in an OpenROAD session of their own
-(``flow/scripts/handoff.tcl``). Both were last run on the builds named above (run record *Hand-off
-views*).
+(``flow/scripts/handoff.tcl``). ``make signoff`` writes them for both levels; those of the release
+build are the ones that these notes describe (run record *Hand-off views* gives the method).
 
 .. list-table::
    :header-rows: 1
@@ -317,15 +308,21 @@ line names the constraint file whose comments give the reason for each exception
 Not checked
 -----------
 
-- The DRC of the flattened top has no verdict. The rule groups that finished in the fifth run showed
-  no marker (signoff/pending). ``make signoff`` has not run end to end from a clean checkout.
-- The top's idle power was not measured. The partition's idle standard-cell power is 4.9% of its
-  workload power (run record *Project checks outside sign-off*).
+- The top's DRC reads the partition and the kit's SRAMs as black boxes; each partition's own DRC
+  passed in its sign-off, and the SRAM layouts are the kit's. A release run leaves the kit's extra DRC
+  rules out on designs of over 10,000 cells; the whole run of the release build checked them at both
+  levels with no marker.
+- Idle power is the standard cells' only: the SRAMs' idle power is not modelled in the figures of
+  *Project checks outside sign-off* (partition 4.9%, top's own logic and whole block in the run
+  record *make signoff from a clean checkout*).
 - The Liberty views were not compared against a chip-level or flat timing run of the views
-  themselves. Sign-off times the top through the partition views written on nominal wires, and the
+  themselves. Sign-off times the top through the partition views, written on the partition's extracted
+  wires at each corner's capacitance scaling, and the
   flat run of both netlists covers the paths across the partition edge.
 - The LEF abstracts carry no antenna values. Antenna diodes sit beside every partition input at the
-  top, but a chip net into a macro port is not checked against the ports' gates.
+  top, and a stricter copy of the kit's antenna deck found no marker in either level's GDS (run record
+  *Antenna ratios with a diode counted from its joining layer*), but a chip net into a macro port is
+  not checked against the ports' gates.
 - IR drop is static only, with the workload's activity. Power leaves out glitches, since the activity
   comes from a simulation without delays.
 - Equivalence was checked with ``scan_en`` and ``scan_mode`` low only, and the scan outputs were not

@@ -33,8 +33,14 @@ TopMetal2, seven markers at ratio 300.
    * - top GDS with the partitions, third ``make signoff`` run (sources of ``fe24dc5``)
      - none
      - 1,090 s on 2 threads, beside the top's sign-off
+   * - partition GDS, fourth ``make signoff`` run, the release build (sources of ``9bcada7``)
+     - none
+     - 288 s on 2 threads, in the own checks
+   * - top GDS with the partitions, release build
+     - none
+     - 887 s on 2 threads, in the own checks
 
 The partition's ECO stage changed between those builds (upsized buffers of ``397f809``), and the net
 at 200.47 is not in the later GDS. The runs of the third build were made by hand with
 ``python3 scripts/antenna_strict.py --gds GDS --top NAME --threads 2`` before the check joined the own
-checks; the figures of the release build are in runs/make_signoff.rst.
+checks; those of the release build ran in its own checks.

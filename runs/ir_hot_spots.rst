@@ -266,3 +266,53 @@ Only ir, grid and timing were run. DRC, LVS, routing, antennas, power and the ot
 run on these builds. The top was not rebuilt on build B's views, and flat timing across the levels
 was not run. The electrical and clocks misses of the top stand open. The clock buffer clusters were
 not spread, since placement and the clock tree were not changed here.
+
+Release build
+-------------
+
+The fourth ``make signoff`` run (clean checkout of commit ``9bcada7``, run record *make signoff from a
+clean checkout*) judged both levels with the whole sign-off, ``ir`` included, on the grid of these
+changes. Its maps, at the scales of the maps above, are doc/images/dpe_channel_ir_release.png (0 to
+1.6 mV) and doc/images/elkins_dpe_ir_release.png (0 to 9 mV), drawn with ``scripts/ir_map.py`` from
+that run's ir folders. The places are sign-off's, at the worst cell; the map marks the worst point of
+its own grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and rail
+     - worst drop (mV)
+     - place (um)
+     - what lies there
+   * - ``dpe_channel`` VDD
+     - 1.21 (0.10%)
+     - 789, 601
+     - the clock root buffer ``clkbuf_0_data_clk``, between the SRAM stacks
+   * - ``dpe_channel`` VSS
+     - 1.17 (0.10%)
+     - 677, 605
+     - the clock delay buffer ``delaybuf_74_clk``, beside the same root
+   * - ``elkins_dpe`` VDD
+     - 4.83 (0.40%)
+     - 5,053, 946
+     - east core edge, at the leaf clock buffer ``clkbuf_5_12__f__15988_`` among the stream output
+       registers
+   * - ``elkins_dpe`` VSS
+     - 4.25 (0.35%)
+     - 4,437, 896
+     - the placement buffer ``place8493`` beside ``u_power_record0``
+
+At 1.25 times the workload power the sum of both levels is (1.21 + 4.83) x 1.25 = 7.6 mV (0.63%) on
+VDD and (1.17 + 4.25) x 1.25 = 6.8 mV (0.56%) on VSS, against 24 mV (2%). The top's drop rose from
+3.59 and 3.29 mV in the build of the table above, because the power is now taken over the
+power-virus window (196.5 mW against the whole run's average) and the top was rebuilt on the
+partition with the slew ECO.
+
+.. image:: ../doc/images/elkins_dpe_ir_release.png
+
+.. image:: ../doc/images/dpe_channel_ir_release.png
+
+Three of the four worst points sit on clock buffers: the partition's clock root and its delay buffers,
+and a leaf buffer at the top's east edge. The clock buffers were not spread, since the drops are an
+eighth (partition) and a half (top) of each level's 0.8% limit; this stands as a known weakness of the
+grid and the tree together.
