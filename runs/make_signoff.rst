@@ -126,7 +126,7 @@ on to their end, so every verdict below is complete, but the run gave no exit st
    * - top sign-off
      - SIGNOFF FAIL on ``electrical`` only: ``u_power_unit.power_data[27]$_DFFE_PP_/Q`` at 304.6 fF
        against 300 at the slow corner, in both modes. The other 29 checks pass, ``levels`` and DRC with
-       the extra rules included (DRC 3,093 s): setup +0.450 ns, hold +0.022 ns (shift mode), 196.5 mW
+       the extra rules included (DRC 3,093 s): setup +0.450 ns, hold +0.022 ns (both modes), 196.5 mW
    * - own checks
      - all pass: clock reports of both levels, scan shift, four-state reset on the RTL and both
        netlists, idle power (partition 4.9%, top's own logic 13.0%, whole block 6.9%), flat timing
@@ -145,3 +145,57 @@ stops on a taken name.
 The partition release run (``signoff run signoff/dpe_channel.toml --release``, on this run's
 databases) gave SIGNOFF PASS, 30 checks; a release leaves out the kit's extra DRC rules on a design of
 over 10,000 cells. The strict antenna check (runs/antenna_strict.rst) found no marker in either GDS.
+
+Fourth run: the release build
+-----------------------------
+
+``make signoff`` ran from a fresh clone of commit ``9bcada7`` with an empty build folder, started at
+03:04 beside the tail of the third run's top sign-off and a test build of the second net-repair
+pass. The partition was final at 03:22 (18 minutes) and the top at 04:20 (58 minutes later, of which
+the two net-repair passes took 465 and 252 s). The top's sign-off and the own checks then ran side by
+side with a release run of the top, and make ended at 05:08 with exit 0, 124 minutes after the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - partition sign-off
+     - SIGNOFF PASS, 29 checks, recorded: setup +0.955 ns, hold +0.045 ns, 36.1 mW, IR 0.101% VDD and
+       0.097% VSS; the figures of the third run, whose partition netlist this one equals
+   * - top sign-off
+     - SIGNOFF PASS, 30 checks, recorded: setup +0.450 ns, hold +0.022 ns (both modes, into
+       ``u_power_record1``), 196.5 mW, IR 0.40% VDD and 0.35% VSS, port-register skew 0.135 ns,
+       clock-pin slew 70 ps, DRC with the extra rules in 2,592 s with no marker, LVS clean
+   * - clock reports, both levels, every mode and corner
+     - pass (top ``clk`` at slow: insertion 4.060 ns, skew 0.324 ns, tree slew 0.296 ns)
+   * - scan shift
+     - pass (partition 466/467/467/467, top 2,393/2,397/2,397/2,398/117)
+   * - four-state reset, RTL and both netlists
+     - pass
+   * - idle power
+     - pass (partition 4.9%, top's own logic 13.0%, whole block 6.9% of 172.6 mW of standard cells)
+   * - strict antenna ratios, both GDS
+     - pass, no marker (partition 288 s, top 887 s on 2 threads)
+   * - flat timing, both modes, both corners
+     - pass (setup +0.450 ns at slow, hold +0.022 ns at fast)
+
+The second net-repair pass buffered one net, the flop output of the third run, and rerouted two. The
+top's final netlist equals that of the test build on the third run's folder, and the partition's
+that of the third run, so the flow repeated exactly at its fixed thread counts.
+
+Release runs, on this run's databases (``signoff run signoff/NAME.toml --release``, each into
+``build/signoff/release_NAME``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result
+   * - ``dpe_channel``
+     - SIGNOFF PASS, 30 checks, the recorded figures compared (``record``)
+   * - ``elkins_dpe``
+     - SIGNOFF PASS, 31 checks, DRC without the extra rules in 882 s (a release leaves them out over
+       10,000 cells; the whole run above checked them), the recorded figures compared. A first release
+       run, started at 04:21 beside the whole run and before that run had written the top's row to
+       runs/signoff.csv, passed 30 checks and failed ``record`` for want of that row

@@ -278,3 +278,23 @@ detailed router's markers, area the placed standard cells.
      - 0
      - 371,760
      - make_signoff.rst, antenna_strict.rst
+   * - make signoff, fourth run: release build, second net-repair pass
+     - dpe_channel
+     - GDS, whole sign-off PASS, recorded; release PASS
+     - +0.955
+     - 0.000
+     - +0.045
+     - 0
+     - 0
+     - 338,983
+     - make_signoff.rst
+   * - make signoff, fourth run: release build
+     - elkins_dpe
+     - GDS, whole sign-off PASS, recorded; release PASS
+     - +0.450
+     - 0.000
+     - +0.022
+     - 0
+     - 0
+     - 371,803
+     - make_signoff.rst, ir_hot_spots.rst, antenna_strict.rst

@@ -12,66 +12,82 @@ four times beside the top's own logic in `elkins_dpe`, with 18 SRAMs in all.
 
 ![elkins_dpe, routed](doc/images/elkins_dpe.png)
 
-The routed top of the second `make signoff` run (`be846c2`), 5,068.8 x 1,122.7 um: the four partitions along the south edge, the top's strip along
-the north edge with the ADC registers at the west end and the power-record SRAMs at the east end. The
-routed partition is in [doc/images/dpe_channel.png](doc/images/dpe_channel.png).
+The routed top of the release build, 5,068.8 x 1,122.7 um: the four partitions along the south edge,
+the top's strip along the north edge with the ADC registers at the west end and the power-record SRAMs
+at the east end. The routed partition is in [doc/images/dpe_channel.png](doc/images/dpe_channel.png).
 
-**Status: not signed off.** The partition `dpe_channel` passed a whole sign-off run on the sources
-of commit `397f809` (SIGNOFF PASS, recorded in [runs/signoff.csv](runs/signoff.csv)). The top
-`elkins_dpe` was built to GDS and judged by `make signoff` from a clean checkout of commit `be846c2`:
-29 of its 31 checks passed, DRC with the kit's extra rules included, and the two that failed follow
-the partition of that run, whose own sign-off failed one SRAM pin's slew. The partition's ECO stage
-was changed for that pin in `397f809`, and the top has not yet been built on the new partition.
-Both rows stand in [signoff/pending](signoff/pending). The RTL is frozen at commit `1d53dc6`.
+**Status: release 1.0, signed off at both levels, one requirement open.** The release build is the fourth `make signoff`
+run, from a clean checkout of commit `9bcada7` with an empty build folder
+([runs/make_signoff.rst](runs/make_signoff.rst)). On its databases `signoff run` gave SIGNOFF PASS at
+both levels, `dpe_channel` and `elkins_dpe`, each recorded in [runs/signoff.csv](runs/signoff.csv),
+and every own check passed. `signoff run --release` then gave SIGNOFF PASS at both levels (30 checks for the partition, 31 for the top, the recorded figures compared). The design
+sources of the release commit (tag `v1.0`) are those of `9bcada7`; later commits change records and
+documents only. The RTL is frozen at commit `1d53dc6`. One requirement stands open in
+[signoff/pending](signoff/pending): the record SRAMs are accessed in 0.96 of the workload's cycles,
+not in every cycle (see below).
 
 ## Targets and results
 
-Partition figures come from its whole run on the sources of `397f809`. Top figures, flat timing and
-the own checks come from the second `make signoff` run, from a clean checkout of `be846c2`
-([runs/make_signoff.rst](runs/make_signoff.rst)), whose partition differs from that of `397f809`
-only by the buffers of the slew ECO.
+Every figure comes from the release build (fourth `make signoff`, sources of `9bcada7`): the whole
+sign-off of each level, its release run, and the own checks of the same run.
 
-| target | limit | measured | run and commit |
+| target | limit | measured | check |
 |---|---|---|---|
-| throughput | 1 sample per channel per cycle | 1.000 | testbench `test=workload`, partition run, `397f809` |
-| deskew update latency | at most 27 cycles | 21 | testbench `test=deskew`, partition run, `397f809` |
-| partition setup, slow corner, func | 8.333 ns, 250 ps uncertainty, 5% OCV | +0.955 ns | partition run, `397f809` |
-| partition hold, fast corner | 50 ps uncertainty | +0.045 ns | partition run, `397f809` |
-| top setup, slow corner, func | as the partition | +0.203 ns | make signoff, `be846c2` |
-| top hold, fast corner | as the partition | +0.054 ns | make signoff, `be846c2` |
-| flat timing across the hierarchy | setup and hold met | +0.203 ns setup, +0.048 ns hold | make signoff, `be846c2` |
-| top port-register skew, clock-pin slew | 0.5 ns, 150 ps | 0.170 ns, 49 ps | make signoff, `be846c2` |
-| top clock tree, slow corner | skew 0.6 ns, insertion 4.5 ns, tree slew 0.4 ns | 0.368, 4.111, 0.280 ns | clock report in make signoff, `be846c2` |
-| partition static IR drop, power-virus window | 0.8% | 0.101% VDD, 0.097% VSS at 36.1 mW, estimate | partition run, `397f809` |
-| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.39% VDD, 0.34% VSS at 195.9 mW, estimate | make signoff, `be846c2` |
-| drop of both levels at 1.25 times the power-virus power | 2% per rail | 0.61% VDD, 0.54% VSS, estimate | partition and top of make signoff, `be846c2` |
-| idle standard-cell power | at most 15% of full load | 7.0% whole block, 13.3% top's own logic, 4.9% partition | make signoff, `be846c2` |
-| scan shift and four-state reset | chains flush, no unknown output | pass at both levels | make signoff, `be846c2` |
-| partition cells | about 19,000 | 18,722 logic cells, 23,232 placed | partition run, `397f809` |
-| top cells | about 14,000 | 17,509 logic cells, 23,411 placed | make signoff, `be846c2` |
-| top DRC, main and extra rules | no marker | none (50 min run) | make signoff, `be846c2`, [runs/top_drc.rst](runs/top_drc.rst) |
-| mutants | 85% general, 70% control | 29 of 30, 18 of 20 at both levels | partition run `397f809`, make signoff `be846c2` |
-| coverage | 90% lines and branches | 99.8% and 99.6% at the top | make signoff, `be846c2` |
+| throughput | 1 sample per channel per cycle | 1.000 | testbench `test=workload` |
+| deskew update latency | at most 27 cycles | 21 | testbench `test=deskew` |
+| partition setup, slow corner, func | 8.333 ns, 250 ps uncertainty, 5% OCV | +0.955 ns | `signoff` slack, `dpe_channel` |
+| partition hold, fast corner | 50 ps uncertainty | +0.045 ns | `signoff` slack, `dpe_channel` |
+| top setup, slow corner | as the partition | +0.450 ns | `signoff` slack, `elkins_dpe` |
+| top hold, fast corner | as the partition | +0.022 ns | `signoff` slack, `elkins_dpe` |
+| flat timing across the hierarchy | setup and hold met | +0.450 ns setup, +0.022 ns hold | own check, `scripts/flat_timing.tcl` |
+| top port-register skew, clock-pin slew | 0.5 ns, 150 ps | 0.135 ns, 70 ps | `signoff` clocks |
+| top clock tree, slow corner | skew 0.6 ns, insertion 4.5 ns, tree slew 0.4 ns | 0.324, 4.060, 0.296 ns | own clock report |
+| partition static IR drop, power-virus window | 0.8% | 0.101% VDD, 0.097% VSS at 36.1 mW, estimate | `signoff` ir |
+| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.40% VDD, 0.35% VSS at 196.5 mW, estimate | `signoff` ir |
+| drop of both levels at 1.25 times the power-virus power | 2% per rail | 0.63% VDD, 0.56% VSS, estimate | [runs/ir_hot_spots.rst](runs/ir_hot_spots.rst) |
+| idle standard-cell power | at most 15% of full load | 6.9% whole block, 13.0% top's own logic, 4.9% partition | own checks |
+| scan shift and four-state reset | chains flush, no unknown output | pass at both levels | own checks |
+| partition cells | about 19,000 | 18,722 logic cells, 23,232 placed | `signoff` size |
+| top cells | about 14,000 | 17,509 logic cells, 23,479 placed | `signoff` size |
+| DRC, main and extra rules | no marker | none at both levels (top: 43 min with the extra rules) | `signoff` drc, whole runs |
+| LVS | clean | clean at both levels | `signoff` lvs |
+| antenna ratios, diode counted from its joining layer | ratio 200 (220 allowed by the check) | no marker at both levels | own check, [runs/antenna_strict.rst](runs/antenna_strict.rst) |
+| mutants | 85% general, 70% control | 29 of 30, 18 of 20 at both levels | `signoff` mutants |
+| coverage | 90% lines and branches | 99.8% and 99.6% at the top, 100% in the partition | `signoff` coverage |
 | record SRAM access in the workload | every cycle | 0.96 of cycles | [runs/workload_activity.rst](runs/workload_activity.rst), signoff/pending |
 
 IR figures are estimates, since the SRAMs have abstract views and typical-only power. `EQ_TAPS` is 2,
 the smallest allowed, which comes nearest the cell estimates. IR maps before and after the grid
-changes are in [runs/ir_hot_spots.rst](runs/ir_hot_spots.rst).
+changes, and of the release build, are in [runs/ir_hot_spots.rst](runs/ir_hot_spots.rst).
 
 ## Closed and open
 
 Closed: the specification and interface, the review table, the reference model and the
 self-checking testbench with the power-virus checks of its workload, mutants and coverage at both
-levels, the partition from RTL to GDS with its whole sign-off passed and recorded, the top to GDS with
-every check but `levels` and `record` passed in a `make signoff` run from a clean checkout, the
-top's DRC with the kit's extra rules (made to finish by breaking the strip's rows), a top clock tree
-built as designed and held to its limits by the clock report, chains that end on flops with a
-reset, the IR hot spots of both levels, idle power of the partition, the top and the whole block,
-flat timing, and hand-off views of both levels.
+levels, both levels from RTL to GDS with their whole sign-off passed and recorded from one
+`make signoff` in a clean checkout, the release bars of both levels, the top's DRC with the kit's
+extra rules (made to finish by breaking the strip's rows), a top clock tree built as designed and
+held to its limits by the clock report, chains that end on flops with a reset, the IR hot spots of
+both levels, idle power of the partition, the top and the whole block, flat timing, strict antenna
+ratios, and hand-off views and integration notes ([doc/integration.rst](doc/integration.rst)) of
+both levels.
 
-Open, in signoff/pending: the top built and judged on the partition of `397f809` with `--record`
-(next `make signoff` run), and the access duty of the record SRAMs in the workload (0.96 of cycles,
-set by the frozen RTL's capture and estimator sequence). No release run has been made.
+Open, in signoff/pending: `record_access_duty`. `test=workload` reads and writes each record SRAM in
+0.9606 of its cycles, not in every cycle as the power virus asks: the frozen capture and estimator
+sequence leaves about 21 cycles of each 533-cycle record period without an access. The sign-off
+commands do not judge this row, so both levels pass with it open.
+
+Known weaknesses, not checked or not met:
+- Three of the four worst IR points sit on clock buffers (the partition's clock root, a leaf buffer
+  at the top's east edge); the clock buffers were not spread, the drops being within each level's
+  limit.
+- The four-state reset check cannot see a flop without reset that loads a known value on every edge.
+- The top's hold margin is +0.022 ns in both modes (`u_power_unit.u_multiplier1.product` into the
+  second power-record SRAM), against +0.054 ns before the ECO change of `397f809`, whose script
+  the top's ECO stage shares.
+- The top's LEF power pins hold the whole grid, and neither LEF carries antenna values.
+- The hand-off SDCs keep the sign-off's reference pins inside the block.
+- The top's DRC times were measured on a machine shared with other runs.
 
 ## RTL freeze
 
