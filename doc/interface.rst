@@ -425,27 +425,36 @@ Capture and records
 A capture writes 512 consecutive channel outputs into the write bank of every channel, and the power
 of the same 512 sample instants into the two power-record macros. Word k of each of the six records
 belongs to the same sample instant, which is also one beat of the stream. A capture starts on
-``CMD.cap_once`` or, with ``CTRL.cap_auto`` set, as soon as the previous capture has ended, in both cases
-only while ``acq_run`` is set and ``rec_hold`` is clear.
+``CMD.cap_once`` or, with ``CTRL.cap_auto`` set, continuously, in both cases only while ``acq_run`` is set
+and ``rec_hold`` is clear. A capture that starts while another is running is queued behind it, and its
+word 0 is the first sample after the running capture's word 511. With a sample accepted in every cycle
+and ``cap_auto`` set, the records therefore follow each other without a gap.
 
 When the 512th word is written, the banks of each channel swap, so the new record is in the read bank.
-If the estimator is reading the read banks at that moment, the swap waits until its pass has read its
-last word, and no capture starts until the swap has happened. ``STATUS.capture active`` is set from the
-start of a capture until its swap.
+The estimator holds the read banks from the first to the last word of a pass, and the swap may happen
+only in a cycle in which no pass holds them or in the cycle in which a pass reads its word 511 (the
+record boundary). A capture that ends while a pass is still reading waits for the boundary, and no
+further sample is written until the swap. The queued capture starts at the swap. ``STATUS.capture
+active`` is set from the start of a capture until the swap of the last capture queued behind it.
 
 ``CTRL.rec_hold`` defers every capture start while it is set. A capture that is already running goes on
-to its swap. ``STATUS.hold effective`` is set only while ``rec_hold`` is set and no capture is active, so a
-host that sees it can read a whole set of records, which then stay unchanged until ``rec_hold`` is
-cleared.
+to its swap, and so does a capture that was already queued behind it, which is queued at most 8 words
+before the running capture ends. ``STATUS.hold effective`` is set only while ``rec_hold`` is set and no
+capture is active, so a host that sees it can read a whole set of records, which then stay unchanged
+until ``rec_hold`` is cleared.
 
 When ``acq_run`` is cleared while a capture has written fewer than 512 words, the capture is aborted
-once the last accepted sample has left the pipeline: no bank swaps, the macros are released, and ``STATUS.last capture incomplete`` and
-``CH_STATUS.last capture incomplete`` are set. They are cleared when the next capture starts, and that
-capture begins at word 0.
+once the last accepted sample has left the pipeline: no bank swaps, a queued capture is dropped, the
+macros are released, and ``STATUS.last capture incomplete`` and ``CH_STATUS.last capture incomplete`` are
+set. They are cleared when the next capture starts, and that capture begins at word 0. A capture that
+has written all 512 words still swaps after ``acq_run`` is cleared, and a capture queued behind it is
+dropped.
 
-A ring read of ``RECORD`` returns BUSY while the estimator is reading the read banks. A ring read of a
-power record returns BUSY while a capture is writing it. Neither waits. Without ``hold effective``, a
-read of ``RECORD`` close to a swap may return a word of either record.
+A ring read of ``RECORD`` returns BUSY while a pass holds the read banks. A ring read of a power record
+returns BUSY while a capture is writing it. Neither waits. While estimator passes or captures run
+back to back, these reads therefore return BUSY in every cycle, and the host sets ``rec_hold`` and waits
+for ``hold effective`` before it reads records. Without ``hold effective``, a read of ``RECORD`` close to a
+swap may return a word of either record.
 
 Skew estimator
 --------------
@@ -458,7 +467,9 @@ word per cycle, and forms, with r and t the two records,
 - L = sum over i = 1..511 of r[i] * t[i - 1].
 
 A pass starts when a record is ready that no pass has used and either ``est_auto`` is set or ``est_once``
-has been written since the last pass. The pass then sets the delay of T by these rules, with the
+has been written since the last pass. A pass can start in the cycle after the previous pass has read
+its word 511, so with ``est_auto`` set and the records following each other, the passes read without a
+gap, each during the capture of the next record. The pass then sets the delay of T by these rules, with the
 current delay d = 64 * integer + phase of T:
 
 1. If E > P and E >= L, the offset is +64 (off-peak). If L > P and L > E, the offset is -64
@@ -474,8 +485,11 @@ channel, or if a delay update happened after its capture started and before the 
 has decided. A record captured during a pass therefore never repeats that pass's correction, and back
 to back passes apply a correction at most every third pass. A delay update is counted in the cycle in
 which the top drives ``dly_load``, or in which it sends a ring write request to a partition (whatever
-the status of that write), and the capture start in the cycle in which the top drives ``cap_start``. A pass on a stale record completes, sets ``stale record`` and leaves every delay
-unchanged.
+the status of that write). The capture start is counted two cycles before the first cycle in which
+word 0 can be written at the partition: in the cycle in which the top drives ``cap_start`` for a
+capture that starts at once, and in the cycle before the swap for a capture queued behind another. A
+pass on a stale record completes, sets ``stale record`` and leaves every delay unchanged. Each pass
+decides on its own record, target and stale state even while the next pass is already reading.
 
 Update latency
 ^^^^^^^^^^^^^^
@@ -573,12 +587,10 @@ sees the partition only through flops.
    * - ``cap_start``
      - in
      - 1
-     - one-cycle pulse in cycle c: word 0 of the capture is the first ``out_valid`` sample at the port
-       from cycle c + 2 on; ignored while a capture is active
-   * - ``est_busy``
-     - in
-     - 1
-     - the estimator is reading the read bank: defers the swap, makes ring record reads BUSY
+     - one-cycle pulse in cycle c: with no capture active, word 0 of the capture is the first
+       ``out_valid`` sample at the port from cycle c + 2 on; with a capture active, the capture is
+       queued and starts at that capture's swap, and its word 0 is the first ``out_valid`` sample after
+       the swap cycle; ignored while a capture is already queued
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 1, 1, 12, 16
@@ -590,7 +602,9 @@ sees the partition only through flops.
    * - ``rec_read``, ``rec_addr``
      - in
      - 1, 9
-     - the estimator's read of the read bank
+     - the estimator's read of the read bank; a pass holds the read bank while ``rec_read`` is set,
+       which defers the swap and makes ring record reads BUSY, and the read of address 511 is the
+       record boundary, one cycle after the port, at which the swap may happen
    * - ``rec_data``
      - out
      - 16

@@ -60,7 +60,9 @@ drained stage cannot repeat or drop a sample.
    * - ``channel_equalizer``
      - ``EQ_TAPS`` taps of 16 by 16 bits, symmetric saturation to plus or minus 32767
    * - ``channel_capture``
-     - ping-pong record on two ``sram_512x16``, swap, swap deferral, abort, record reads
+     - ping-pong record on two ``sram_512x16``, record reads
+   * - ``capture_sequence``
+     - capture start and queue, word count, swap at the record boundary, swap deferral, abort
    * - ``channel_regs``
      - configuration decoder and the channel registers
    * - ``sram_64x64``, ``sram_512x16``, ``clock_gate``, ``reset_sync``
@@ -128,9 +130,11 @@ design are at the top. The top-level logic was estimated at 14,000 cells and is 
    * - ``power_record``
      - power record of one pair on one ``sram_512x32``
    * - ``capture_control``
-     - ``cap_start``, record hold, abort, record ready and stale marking
+     - ``cap_start``, record hold, a copy of the partitions' ``capture_sequence`` one cycle ahead of
+       them, the power-record writer, record ready and stale marking
    * - ``skew_estimator``
-     - record read sequencer, three multipliers, three 40-bit accumulators, root clock gate
+     - record read sequencer, three multipliers, three 40-bit accumulators, the reading and the
+       deciding pass contexts, root clock gate
    * - ``peak_interpolator``
      - sequential parabolic interpolation, clamp and status
    * - ``ring_node``
@@ -332,6 +336,83 @@ and the testbench prints the measured figure as ``FIGURE update_latency_cycles``
 The plan takes 21 cycles. The 6 spare cycles are kept for stages that the long buses of the strip may
 need.
 
+Record sequence
+---------------
+
+The power virus of the workload needs every record macro accessed in every cycle, so captures and
+passes follow each other without idle cycles. Each partition's ``capture_sequence`` takes a capture
+start while a capture runs as a queued start, and swaps the banks at the record boundary, which is
+the read of word 511 of a pass, or in any cycle in which no pass reads. With ``cap_auto`` and
+``est_auto`` set and a sample in every cycle, the capture of record n+1 and the pass over record n then
+start in the same cycle, right after the swap, and both end 512 cycles later at the next swap. The
+table counts from the partition cycle W in which record n is completed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - W - 1
+     - the top's copy of the sequence shows the swap in W, so the top starts pass n and drives
+       ``rec_read`` with ``rec_addr`` 0
+   * - W
+     - the partitions write word 511 of record n, read word 511 of record n - 1 for pass n - 1, and
+       swap
+   * - W + 1
+     - the partitions write word 0 of record n + 1 and read word 0 of record n for pass n
+   * - W + 5, W + 6
+     - the power records take word 511 of record n, then word 0 of record n + 1
+   * - W + 5, W + 6
+     - last accumulate of pass n - 1, then the first of pass n, which loads its product instead of
+       adding it
+   * - W + 6
+     - E, P and L of pass n - 1 go to the interpolator and the ``CORR_*`` registers
+   * - W + 17
+     - pass n - 1 decides and drives ``dly_load``
+   * - W + 511
+     - the top starts pass n + 1
+   * - W + 512
+     - next swap
+
+The top must decide a pass one cycle before the swap that it reads behind, but it sees the partitions
+only through their registered ports. ``capture_control`` therefore holds its own ``capture_sequence``,
+fed with the partitions' inputs one cycle before the partitions register them, so its state in cycle
+x is the partitions' state in cycle x + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input of the partition's sequence in cycle x + 1
+     - input of the top's copy in cycle x
+   * - ``cap_start``, ``acq_run``, ``rec_read``, ``rec_addr`` port registers
+     - the top's ``cap_start``, partition ``acq_run``, ``rec_read`` and ``rec_addr`` as driven
+   * - channel output valid
+     - accepted-sample valid of the top's ADC pipeline 13 cycles earlier
+   * - pipeline empty
+     - no accepted-sample valid in the last 14 cycles
+
+Every partition stage carries its valid bit with a fixed latency of 14 cycles, so the copy is exact.
+The top starts a pass in cycle x when its copy shows a swap in the next partition cycle, or a record
+is ready, and no pass is reading except one at its word 511. From x + 2 the partitions see the pass
+holding the read bank, so no swap can come between the choice of the record and its first read. A
+capture that ends while a pass reads is deferred to that pass's word 511, and the records then follow
+the passes without a gap from the next swap on.
+
+The power-record writer takes the copy's word writes 6 cycles later, so word k of a power record is
+written 5 cycles after word k of the channel records, with the power of that beat. Its address
+counter wraps after word 511 and restarts at 0 for a capture that does not follow another. The top
+sends ``cap_start`` for a queued capture once the running capture has at most 8 words to write.
+
+Passes overlap by 17 cycles, from the first read of a pass to the decision of the one before. The
+estimator therefore keeps two pass contexts. The reading context holds the reference, the target and
+the stale state of the pass that reads, and the channel choice travels with every read to the record
+input registers. At the read of word 511 the target and the stale state move to the deciding context,
+which the interpolator, ``dly_load`` and ``EST_STATUS`` use, and which delay updates still mark stale
+until the decision. The previous-sample registers are cleared after word 511, and the first
+accumulate of a pass loads its product, so a pass needs no clear cycle. Each 40-bit accumulator
+still adds in one cycle, with one gate on its feedback. The update latency of the deskew loop is
+unchanged at 21 cycles.
+
 Design rules
 ------------
 
@@ -344,12 +425,14 @@ Acquisition start and stop (section *Acquisition*)
    before the datapath gate closes. Samples that stay in the delay line are not valid stages and
    do not hold the gate open.
 
-Capture and swap deferral (section *Capture and records*)
-   A capture writes 512 consecutive outputs of each channel and the power of the same instants.
-   After word 511 the banks swap. While ``est_busy`` is set the swap waits until the pass has read its
-   last word, and no capture starts before the swap. ``rec_hold`` defers all capture starts, and
-   hold is shown as effective only once a running capture has swapped, so a pass or a host read
-   does not see a bank change under it.
+Capture sequence and swap deferral (section *Capture and records*)
+   A capture writes 512 consecutive outputs of each channel and the power of the same instants. A
+   capture started during another is queued and follows it without a gap. After word 511 the banks
+   swap, but a pass holds the read banks from its first read to its last, so the swap happens only
+   when no pass reads or at the read of word 511. A capture that ends during a pass waits for that
+   read, and the queued capture starts at the swap. ``rec_hold`` defers all capture starts not yet
+   queued, and hold is shown as effective only once the running and queued captures have swapped, so
+   a pass or a host read does not see a bank change under it.
 
 Capture abort (section *Capture and records*)
    When ``acq_run`` falls during a capture, the capture is aborted once the last accepted sample has
@@ -362,11 +445,14 @@ Stale records (section *Skew estimator*)
    pass on a stale record completes and changes no delay, so one correction is not applied twice. The
    record captured during a pass ends before that pass's ``dly_load``, so the rule must reach past the
    end of the capture to the reading pass. The top counts the 32 cycles from the cycle in which it
-   drives ``dly_load``, or sends a ring write request to a partition, to the cycle in which it drives
-   ``cap_start``. A capture started 26 cycles after an update already holds only
-   outputs of the new state. The new taps reach the first multiply stage within 6 cycles, that
-   sample leaves 10 cycles later, the 7 resampler and at most 5 equalizer history samples take 12
-   more, and word 0 is taken 2 cycles after ``cap_start``. The window of 32 cycles leaves 6 to spare.
+   drives ``dly_load``, or sends a ring write request to a partition, to the capture start, which is
+   two cycles before word 0 can first be written: the cycle in which the top drives ``cap_start`` for a
+   capture that starts at once, and the cycle before the swap for a queued capture. A capture started
+   26 cycles after an update already holds only outputs of the new state. The new taps reach the first
+   multiply stage within 6 cycles, that sample leaves 10 cycles later, the 7 resampler and at most 5
+   equalizer history samples take 12 more, and word 0 is taken 2 cycles after the capture start. The
+   window of 32 cycles leaves 6 to spare. Passes that follow each other overlap, so the stale state,
+   target and result of one pass are carried apart from those of the next.
 
 Ring frames (section *Register ring*)
    Frames have six bytes. A request to this block is not forwarded, and its response takes its place.
@@ -420,7 +506,7 @@ request at a port opens its gate before the logic behind it needs an edge.
      - delay line, resampler, equalizer, output register, capture writes
    * - register gate
      - each partition
-     - a configuration access is in progress, ``est_busy`` is set, or a tap reload is in progress
+     - a configuration access is in progress, a pass reads the records, or a tap reload is in progress
      - configuration registers, coefficient bank, record reads
    * - estimator gate
      - top, beside the estimator
