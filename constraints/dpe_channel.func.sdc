@@ -18,7 +18,7 @@ set main [at_mean_arrival clk]
 # partition inputs and outputs
 # Both ends of every partition port are registers. The top's buses run up to
 # about 5 mm, so 5.0 ns of the cycle is left to the top on each port.
-set partition_inputs [get_ports {in_valid in_data[*] acq_run cap_start est_busy cfg_req cfg_write cfg_addr[*]
+set partition_inputs [get_ports {in_valid in_data[*] acq_run cap_start cfg_req cfg_write cfg_addr[*]
   cfg_wdata[*] rec_read rec_addr[*] dly_load dly_int[*] dly_frac[*]}]
 set partition_outputs [get_ports {out_valid out_data[*] cfg_ack cfg_rdata[*] cfg_status[*] rec_data[*]}]
 set_input_delay {*}$main -max 5.0 $partition_inputs

@@ -16,7 +16,7 @@ source constraints/common.sdc
 set main [at_mean_arrival clk]
 
 # every port at a quarter of the shift period
-set timed_inputs [get_ports {in_valid in_data[*] acq_run cap_start est_busy cfg_req cfg_write cfg_addr[*]
+set timed_inputs [get_ports {in_valid in_data[*] acq_run cap_start cfg_req cfg_write cfg_addr[*]
   cfg_wdata[*] rec_read rec_addr[*] dly_load dly_int[*] dly_frac[*] scan_en scan_mode scan_in[*]}]
 set timed_outputs [get_ports {out_valid out_data[*] cfg_ack cfg_rdata[*] cfg_status[*] rec_data[*] scan_out[*]}]
 set_input_delay {*}$main -max 10.0 $timed_inputs

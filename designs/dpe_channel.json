@@ -1,6 +1,7 @@
 {
   "top": "dpe_channel",
   "files": [
+    "rtl/capture_sequence.sv",
     "rtl/channel_capture.sv",
     "rtl/channel_coef_bank.sv",
     "rtl/channel_delay_line.sv",

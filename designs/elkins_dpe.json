@@ -3,6 +3,7 @@
   "files": [
     "rtl/adc_pipeline.sv",
     "rtl/capture_control.sv",
+    "rtl/capture_sequence.sv",
     "rtl/cdc_sync.sv",
     "rtl/channel_capture.sv",
     "rtl/channel_coef_bank.sv",

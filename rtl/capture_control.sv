@@ -1,51 +1,86 @@
 module capture_control (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       acq_run,
-  input  logic       cap_auto,
-  input  logic       rec_hold,
-  input  logic       cap_once,
-  input  logic       est_auto,
-  input  logic       est_once,
-  input  logic       channel_acq_run,
-  input  logic       power_valid,
-  input  logic       est_busy,
-  input  logic       est_active,
-  input  logic       delay_update,
-  output logic       cap_start,
-  output logic       record_write,
-  output logic [8:0] record_address,
-  output logic       capture_active,
-  output logic       capture_writing,
-  output logic       capture_incomplete,
-  output logic       record_ready,
-  output logic       record_stale,
-  output logic       est_start
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        acq_run,
+  input  logic        cap_auto,
+  input  logic        rec_hold,
+  input  logic        cap_once,
+  input  logic        est_auto,
+  input  logic        est_once,
+  input  logic        channel_acq_run,
+  input  logic        channel_valid,
+  input  logic        rec_read,
+  input  logic [8:0]  rec_addr,
+  input  logic        delay_update,
+  input  logic [1:0]  power_access,
+  output logic        cap_start,
+  output logic        record_write,
+  output logic [8:0]  record_address,
+  output logic        capture_active,
+  output logic        capture_incomplete,
+  output logic        record_ready,
+  output logic        record_stale,
+  output logic        est_start,
+  output logic [15:0] power_idle
 );
 
-  typedef enum logic [1:0] {
-    CAPTURE_IDLE,
-    CAPTURE_WRITING,
-    CAPTURE_WAIT_SWAP
-  } capture_state_t;
+  logic        accepted;
+  logic [13:1] accepted_history;
+  logic        output_valid;
+  logic        pipeline_empty;
+  logic        begin_capture;
+  logic        write_now;
+  logic [8:0]  word_count;
+  logic        swap;
+  logic        capture_running;
+  logic        capture_full;
+  logic        capture_queued;
+  logic        near_end;
+  logic        cap_once_pending;
+  logic        est_once_pending;
+  logic        issue;
+  logic [6:1]  write_pipe;
+  logic [6:1]  restart_pipe;
+  logic [4:0]  update_age;
+  logic        capture_stale;
+  logic        record_stale_held;
 
-  capture_state_t state;
-  logic [2:0]     arm_wait;
-  logic           armed;
-  logic           cap_once_pending;
-  logic           est_once_pending;
-  logic           issue;
-  logic [4:0]     drain_count;
-  logic           drained;
-  logic [1:0]     est_busy_history;
-  logic           swap;
-  logic [4:0]     update_age;
-  logic           capture_stale;
-  logic           swap_guard;
+  // every partition stage carries its valid bit, so a sample accepted here leaves each partition 14 cycles later
+  assign accepted = channel_valid & channel_acq_run;
 
-  // capture requests
-  assign issue = (state == CAPTURE_IDLE) & acq_run & ~rec_hold & (cap_auto | cap_once_pending);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accepted_history <= '0;
+    end else begin
+      accepted_history <= {accepted_history[12:1], accepted};
+    end
+  end
 
+  assign output_valid = accepted_history[13];
+  assign pipeline_empty = ~(accepted | (|accepted_history));
+
+  // the partitions' capture sequence one cycle ahead, from the inputs before their port registers
+  capture_sequence u_sequence (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .cap_start          (cap_start),
+    .acq_run            (channel_acq_run),
+    .pipeline_empty     (pipeline_empty),
+    .sample_valid       (output_valid),
+    .rec_read           (rec_read),
+    .rec_addr           (rec_addr),
+    .begin_capture      (begin_capture),
+    .write_now          (write_now),
+    .word_count         (word_count),
+    .swap               (swap),
+    .read_bank          (),
+    .capture_active     (capture_running),
+    .capture_full       (capture_full),
+    .capture_queued     (capture_queued),
+    .capture_incomplete (capture_incomplete)
+  );
+
+  // capture requests, queued behind a running capture once it has at most 8 words left
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_once_pending <= 1'b0;
@@ -56,6 +91,10 @@ module capture_control (
     end
   end
 
+  assign near_end = capture_full | (&word_count[8:3]);
+  assign issue = acq_run & ~rec_hold & (cap_auto | cap_once_pending) & ~cap_start &
+                 (~capture_running | (near_end & ~capture_queued));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_start <= 1'b0;
@@ -64,83 +103,42 @@ module capture_control (
     end
   end
 
-  // word 0 is the first beat that leaves a partition two cycles after cap_start, which reaches the power records seven cycles after it
+  // power-record writer, 5 cycles behind the partitions' record writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arm_wait <= '0;
-    end else if (issue) begin
-      arm_wait <= 3'd7;
-    end else if (arm_wait != 3'd0) begin
-      arm_wait <= arm_wait - 3'd1;
-    end
-  end
-
-  assign armed = (arm_wait == 3'd0);
-  assign record_write = (state == CAPTURE_WRITING) & armed & power_valid;
-
-  // a stopped acquisition has left every partition twenty cycles after acq_run fell there
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_count <= '0;
-    end else if (channel_acq_run) begin
-      drain_count <= '0;
-    end else if (drain_count != 5'd20) begin
-      drain_count <= drain_count + 5'd1;
-    end
-  end
-
-  assign drained = ~channel_acq_run & (drain_count == 5'd20);
-
-  // the partitions swap once est_busy is low, so the swap is taken as done after three quiet cycles
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      est_busy_history <= '0;
+      write_pipe <= '0;
+      restart_pipe <= '0;
     end else begin
-      est_busy_history <= {est_busy_history[0], est_busy};
+      write_pipe <= {write_pipe[5:1], write_now};
+      restart_pipe <= {restart_pipe[5:1], begin_capture & ~capture_running};
     end
   end
 
-  assign swap = (state == CAPTURE_WAIT_SWAP) & ~est_busy & ~(|est_busy_history);
+  assign record_write = write_pipe[6];
 
-  // capture state, mirroring every partition
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= CAPTURE_IDLE;
       record_address <= '0;
-      capture_incomplete <= 1'b0;
-    end else begin
-      case (state)
-        CAPTURE_IDLE: begin
-          if (issue) begin
-            state <= CAPTURE_WRITING;
-            record_address <= '0;
-            capture_incomplete <= 1'b0;
-          end
-        end
-        CAPTURE_WRITING: begin
-          if (record_write) begin
-            record_address <= record_address + 9'd1;
-            if (record_address == 9'd511) begin
-              state <= CAPTURE_WAIT_SWAP;
-            end
-          end else if (drained) begin
-            state <= CAPTURE_IDLE;
-            capture_incomplete <= 1'b1;
-          end
-        end
-        default: begin
-          if (swap) begin
-            state <= CAPTURE_IDLE;
-          end
-        end
-      endcase
+    end else if (restart_pipe[6]) begin
+      record_address <= '0;
+    end else if (record_write) begin
+      record_address <= record_address + 9'd1;
     end
   end
 
-  assign capture_active = (state != CAPTURE_IDLE);
-  assign capture_writing = (state == CAPTURE_WRITING);
+  // a capture stays active until its last power-record word is written, so ring reads and hold effective wait for it
+  assign capture_active = capture_running | (|write_pipe);
 
-  // stale record tracking
+  // cycles of a running acquisition in which a power-record macro was not accessed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_idle <= 16'd0;
+    end else if (channel_acq_run & ~(&power_access)) begin
+      power_idle <= power_idle + 16'd1;
+    end
+  end
+
+  // stale record tracking, with the capture start two cycles before word 0 can be written
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_age <= 5'd31;
@@ -154,9 +152,9 @@ module capture_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_stale <= 1'b0;
-    end else if (cap_start) begin
+    end else if (begin_capture) begin
       capture_stale <= delay_update | (update_age != 5'd31);
-    end else if (capture_active & delay_update) begin
+    end else if (capture_running & delay_update) begin
       capture_stale <= 1'b1;
     end
   end
@@ -166,18 +164,20 @@ module capture_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_ready <= 1'b0;
-      record_stale <= 1'b0;
+      record_stale_held <= 1'b0;
     end else if (swap) begin
-      record_ready <= 1'b1;
-      record_stale <= capture_stale | delay_update;
+      record_ready <= ~est_start;
+      record_stale_held <= capture_stale | delay_update;
     end else if (est_start) begin
       record_ready <= 1'b0;
     end else if (delay_update) begin
-      record_stale <= 1'b1;
+      record_stale_held <= 1'b1;
     end
   end
 
-  // estimator passes, kept clear of the cycles around a swap
+  assign record_stale = swap ? capture_stale : record_stale_held;
+
+  // estimator passes, one right after another at the record boundary
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       est_once_pending <= 1'b0;
@@ -188,7 +188,6 @@ module capture_control (
     end
   end
 
-  assign swap_guard = (state == CAPTURE_WAIT_SWAP) | (capture_writing & (record_address >= 9'd496));
-  assign est_start = record_ready & (est_auto | est_once_pending) & ~est_active & ~swap_guard;
+  assign est_start = (record_ready | swap) & (est_auto | est_once_pending) & (~rec_read | (&rec_addr));
 
 endmodule

@@ -5,7 +5,6 @@ module channel_capture (
   input  logic        cap_start,
   input  logic        acq_run,
   input  logic        pipeline_empty,
-  input  logic        est_busy,
   input  logic        sample_valid,
   input  logic [15:0] sample_data,
   input  logic        rec_read,
@@ -16,16 +15,12 @@ module channel_capture (
   output logic        read_bank,
   output logic        capture_active,
   output logic        capture_incomplete,
-  output logic        read_active
+  output logic        read_active,
+  output logic [15:0] idle_count
 );
 
-  logic        capture_full;
-  logic [8:0]  word_count;
-  logic        start;
   logic        write_now;
-  logic        last_word;
-  logic        swap;
-  logic        abort;
+  logic [8:0]  word_count;
   logic        read_now;
   logic [8:0]  read_address;
   logic        read_select;
@@ -34,46 +29,26 @@ module channel_capture (
   logic [8:0]  bank_address [2];
   logic [15:0] bank_read_data [2];
 
-  // capture sequence
-  assign start = cap_start & ~capture_active;
-  assign write_now = capture_active & ~capture_full & sample_valid;
-  assign last_word = write_now & (&word_count);
-  assign swap = (last_word | capture_full) & ~est_busy;
-  assign abort = capture_active & ~capture_full & ~acq_run & pipeline_empty;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_active <= 1'b0;
-      capture_full <= 1'b0;
-      capture_incomplete <= 1'b0;
-      word_count <= 9'd0;
-      read_bank <= 1'b0;
-    end else begin
-      if (start) begin
-        capture_active <= 1'b1;
-      end else if (swap | abort) begin
-        capture_active <= 1'b0;
-      end
-      if (swap) begin
-        capture_full <= 1'b0;
-      end else if (last_word) begin
-        capture_full <= 1'b1;
-      end
-      if (start) begin
-        capture_incomplete <= 1'b0;
-      end else if (abort) begin
-        capture_incomplete <= 1'b1;
-      end
-      if (start) begin
-        word_count <= 9'd0;
-      end else if (write_now) begin
-        word_count <= word_count + 9'd1;
-      end
-      if (swap) begin
-        read_bank <= ~read_bank;
-      end
-    end
-  end
+  // capture sequence, of which the top keeps a copy one cycle ahead
+  capture_sequence u_sequence (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .cap_start          (cap_start),
+    .acq_run            (acq_run),
+    .pipeline_empty     (pipeline_empty),
+    .sample_valid       (sample_valid),
+    .rec_read           (rec_read),
+    .rec_addr           (rec_addr),
+    .begin_capture      (),
+    .write_now          (write_now),
+    .word_count         (word_count),
+    .swap               (),
+    .read_bank          (read_bank),
+    .capture_active     (capture_active),
+    .capture_full       (),
+    .capture_queued     (),
+    .capture_incomplete (capture_incomplete)
+  );
 
   // record reads, the estimator first
   assign read_now = rec_read | ring_read;
@@ -106,6 +81,15 @@ module channel_capture (
       .bit_mask   (16'hffff),
       .read_data  (bank_read_data[b])
     );
+  end
+
+  // cycles of a running acquisition in which a bank was not accessed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count <= 16'd0;
+    end else if (acq_run & ~(&bank_enable)) begin
+      idle_count <= idle_count + 16'd1;
+    end
   end
 
   // the record read register also drives the rec_data port, so its only logic is the bank select

@@ -13,11 +13,11 @@ module channel_regs #(
   input  logic                    dly_load,
   input  logic [3:0]              dly_int,
   input  logic [5:0]              dly_frac,
-  input  logic                    est_busy,
   input  logic                    rec_read,
   input  logic                    read_bank,
   input  logic                    capture_active,
   input  logic                    capture_incomplete,
+  input  logic [15:0]             record_idle,
   input  logic                    reload_busy,
   output logic                    coef_request,
   input  logic                    coef_done,
@@ -42,6 +42,7 @@ module channel_regs #(
   logic        hit_control;
   logic        hit_delay;
   logic        hit_status;
+  logic        hit_idle;
   logic        hit_eq;
   logic        hit_coef;
   logic        hit_record;
@@ -58,11 +59,13 @@ module channel_regs #(
   assign hit_control = (address == 12'h000);
   assign hit_delay = (address == 12'h001);
   assign hit_status = (address == 12'h002);
+  assign hit_idle = (address == 12'h003);
   assign hit_eq = (address[11:3] == 9'h001) & (32'(address[2:0]) < EQ_TAPS);
   assign hit_coef = (address[11:9] == 3'b001);
   assign hit_record = (address[11:9] == 3'b010);
-  assign decode_error = ~(hit_control | hit_delay | hit_status | hit_eq | hit_coef | hit_record) | (write & (hit_status | hit_record));
-  assign record_busy = est_busy | rec_read;
+  assign decode_error = ~(hit_control | hit_delay | hit_status | hit_idle | hit_eq | hit_coef | hit_record) |
+                        (write & (hit_status | hit_idle | hit_record));
+  assign record_busy = rec_read;
 
   // access one cycle after the port register, so the acknowledge leaves 3 cycles after cfg_req
   always_ff @(posedge clk or negedge rst_n) begin
@@ -92,6 +95,8 @@ module channel_regs #(
       register_data = {6'd0, delay_phase, delay_int};
     end else if (hit_status) begin
       register_data = {12'd0, reload_busy, capture_incomplete, capture_active, read_bank};
+    end else if (hit_idle) begin
+      register_data = record_idle;
     end else if (hit_eq) begin
       register_data = eq_taps[address[2:0]];
     end

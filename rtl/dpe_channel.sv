@@ -9,7 +9,6 @@ module dpe_channel #(
   output logic [15:0] out_data,
   input  logic        acq_run,
   input  logic        cap_start,
-  input  logic        est_busy,
   input  logic        cfg_req,
   input  logic        cfg_write,
   input  logic [11:0] cfg_addr,
@@ -41,7 +40,6 @@ module dpe_channel #(
   logic        acq_run_last;
   logic        acq_start;
   logic        cap_start_q;
-  logic        est_busy_q;
   logic        dly_load_q;
   logic [3:0]  dly_int_q;
   logic [5:0]  dly_frac_q;
@@ -85,6 +83,7 @@ module dpe_channel #(
   logic                    capture_active;
   logic                    capture_incomplete;
   logic                    record_read_active;
+  logic [15:0]             record_idle;
   logic                    regs_active;
   logic [EQ_TAPS-1:0][15:0] eq_taps;
 
@@ -100,7 +99,7 @@ module dpe_channel #(
   // root clock gates, open during reset because a reset held from time zero gives no edge in simulation
   assign pipeline_empty = ~(sample_valid | delay_valid | resampler_active | equalizer_active);
   assign data_clock_enable = ~reset_n | acq_run_q | switch_pending | ~pipeline_empty;
-  assign register_clock_enable = ~reset_n | cfg_req_q | regs_active | est_busy_q | record_read_active | coef_active;
+  assign register_clock_enable = ~reset_n | cfg_req_q | regs_active | rec_read_q | record_read_active | coef_active;
 
   clock_gate u_data_gate (
     .clk         (clk),
@@ -123,7 +122,6 @@ module dpe_channel #(
       acq_run_q <= 1'b0;
       acq_run_last <= 1'b0;
       cap_start_q <= 1'b0;
-      est_busy_q <= 1'b0;
       dly_load_q <= 1'b0;
       rec_read_q <= 1'b0;
       cfg_req_q <= 1'b0;
@@ -132,7 +130,6 @@ module dpe_channel #(
       acq_run_q <= acq_run;
       acq_run_last <= acq_run_q;
       cap_start_q <= cap_start;
-      est_busy_q <= est_busy;
       dly_load_q <= dly_load;
       rec_read_q <= rec_read;
       cfg_req_q <= cfg_req;
@@ -260,7 +257,6 @@ module dpe_channel #(
     .cap_start          (cap_start_q),
     .acq_run            (acq_run_q),
     .pipeline_empty     (pipeline_empty),
-    .est_busy           (est_busy_q),
     .sample_valid       (out_valid),
     .sample_data        (out_data),
     .rec_read           (rec_read_q),
@@ -271,7 +267,8 @@ module dpe_channel #(
     .read_bank          (read_bank),
     .capture_active     (capture_active),
     .capture_incomplete (capture_incomplete),
-    .read_active        (record_read_active)
+    .read_active        (record_read_active),
+    .idle_count         (record_idle)
   );
 
   channel_regs #(
@@ -289,11 +286,11 @@ module dpe_channel #(
     .dly_load           (dly_load_q),
     .dly_int            (dly_int_q),
     .dly_frac           (dly_frac_q),
-    .est_busy           (est_busy_q),
     .rec_read           (rec_read_q),
     .read_bank          (read_bank),
     .capture_active     (capture_active),
     .capture_incomplete (capture_incomplete),
+    .record_idle        (record_idle),
     .reload_busy        (reload_busy),
     .coef_request       (coef_request),
     .coef_done          (coef_done),

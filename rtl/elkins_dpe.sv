@@ -53,7 +53,6 @@ module elkins_dpe (
   logic             record_write;
   logic [8:0]       record_write_address;
   logic             capture_active;
-  logic             capture_writing;
   logic             capture_incomplete;
   logic             record_ready;
   logic             record_stale;
@@ -61,7 +60,6 @@ module elkins_dpe (
   logic             delay_update;
 
   logic             est_active;
-  logic             est_busy;
   logic             rec_read;
   logic [8:0]       rec_addr;
   logic [3:0][15:0] rec_data;
@@ -107,6 +105,8 @@ module elkins_dpe (
   logic [8:0]       record_read_address;
   logic             record_high;
   logic [1:0]       record_valid;
+  logic [1:0]       power_access;
+  logic [15:0]      power_idle;
   logic [1:0][15:0] record_data;
 
   logic [3:0]       scan_chain0;
@@ -154,7 +154,6 @@ module elkins_dpe (
     .out_data   (channel_out_data[0]),
     .acq_run    (channel_acq_run),
     .cap_start  (cap_start),
-    .est_busy   (est_busy),
     .cfg_req    (cfg_req[0]),
     .cfg_write  (access_write),
     .cfg_addr   (access_offset),
@@ -183,7 +182,6 @@ module elkins_dpe (
     .out_data   (channel_out_data[1]),
     .acq_run    (channel_acq_run),
     .cap_start  (cap_start),
-    .est_busy   (est_busy),
     .cfg_req    (cfg_req[1]),
     .cfg_write  (access_write),
     .cfg_addr   (access_offset),
@@ -212,7 +210,6 @@ module elkins_dpe (
     .out_data   (channel_out_data[2]),
     .acq_run    (channel_acq_run),
     .cap_start  (cap_start),
-    .est_busy   (est_busy),
     .cfg_req    (cfg_req[2]),
     .cfg_write  (access_write),
     .cfg_addr   (access_offset),
@@ -241,7 +238,6 @@ module elkins_dpe (
     .out_data   (channel_out_data[3]),
     .acq_run    (channel_acq_run),
     .cap_start  (cap_start),
-    .est_busy   (est_busy),
     .cfg_req    (cfg_req[3]),
     .cfg_write  (access_write),
     .cfg_addr   (access_offset),
@@ -307,7 +303,8 @@ module elkins_dpe (
     .read_address  (record_read_address),
     .read_high     (record_high),
     .read_valid    (record_valid[0]),
-    .read_data     (record_data[0])
+    .read_data     (record_data[0]),
+    .access        (power_access[0])
   );
 
   power_record u_power_record1 (
@@ -320,7 +317,8 @@ module elkins_dpe (
     .read_address  (record_read_address),
     .read_high     (record_high),
     .read_valid    (record_valid[1]),
-    .read_data     (record_data[1])
+    .read_data     (record_data[1]),
+    .access        (power_access[1])
   );
 
   // captures and estimator passes
@@ -336,19 +334,20 @@ module elkins_dpe (
     .est_auto           (est_auto),
     .est_once           (est_once),
     .channel_acq_run    (channel_acq_run),
-    .power_valid        (power_valid),
-    .est_busy           (est_busy),
-    .est_active         (est_active),
+    .channel_valid      (channel_in_valid),
+    .rec_read           (rec_read),
+    .rec_addr           (rec_addr),
     .delay_update       (delay_update),
+    .power_access       (power_access),
     .cap_start          (cap_start),
     .record_write       (record_write),
     .record_address     (record_write_address),
     .capture_active     (capture_active),
-    .capture_writing    (capture_writing),
     .capture_incomplete (capture_incomplete),
     .record_ready       (record_ready),
     .record_stale       (record_stale),
-    .est_start          (est_start)
+    .est_start          (est_start),
+    .power_idle         (power_idle)
   );
 
   skew_estimator u_skew_estimator (
@@ -365,7 +364,6 @@ module elkins_dpe (
     .cycle_count      (cycle_count),
     .rec_data         (rec_data),
     .active           (est_active),
-    .est_busy         (est_busy),
     .rec_read         (rec_read),
     .rec_addr         (rec_addr),
     .dly_load         (dly_load),
@@ -440,7 +438,7 @@ module elkins_dpe (
     .cfg_ack         (cfg_ack),
     .cfg_rdata       (cfg_rdata),
     .cfg_status      (cfg_status),
-    .capture_writing (capture_writing),
+    .capture_writing (capture_active),
     .record_read     (record_read),
     .record_address  (record_read_address),
     .record_high     (record_high),
@@ -460,6 +458,7 @@ module elkins_dpe (
     .capture_active     (capture_active),
     .capture_incomplete (capture_incomplete),
     .record_ready       (record_ready),
+    .power_idle         (power_idle),
     .est_active         (est_active),
     .est_status         (est_status),
     .est_offset         (est_offset),

@@ -8,7 +8,8 @@ module power_record (
   input  logic [8:0]  read_address,
   input  logic        read_high,
   output logic        read_valid,
-  output logic [15:0] read_data
+  output logic [15:0] read_data,
+  output logic        access
 );
 
   logic        read_access;
@@ -43,6 +44,7 @@ module power_record (
   // capture writes have the macro to themselves, because reads are refused while a capture runs
   assign sram_enable = write_enable | read_access;
   assign sram_address = write_enable ? write_address : read_address_q;
+  assign access = sram_enable;
 
   sram_512x32 u_sram (
     .clk        (clk),

@@ -12,7 +12,6 @@ module skew_estimator (
   input  logic [15:0]      cycle_count,
   input  logic [3:0][15:0] rec_data,
   output logic             active,
-  output logic             est_busy,
   output logic             rec_read,
   output logic [8:0]       rec_addr,
   output logic [3:0]       dly_load,
@@ -27,22 +26,19 @@ module skew_estimator (
   output logic [39:0]      corr_late
 );
 
-  typedef enum logic [2:0] {
-    EST_IDLE,
-    EST_LEAD,
-    EST_READ,
-    EST_TAIL,
-    EST_FINISH,
-    EST_RELEASE
-  } est_state_t;
-
   logic               est_clk;
-  est_state_t         state;
-  logic               lead_done;
-  logic [1:0]         reference_channel;
-  logic [1:0]         target_channel;
-  logic               pass_stale;
+  logic               last_read;
+  logic               deciding;
+  logic               release_pass;
+  logic [1:0]         read_reference;
+  logic [1:0]         read_target;
+  logic               read_stale;
+  logic [1:0]         decide_target;
+  logic               decide_stale;
+  logic [3:1][1:0]    reference_pipe;
+  logic [3:1][1:0]    target_pipe;
   logic [6:1]         read_pipe;
+  logic [6:1]         first_pipe;
   logic [7:1]         last_pipe;
   logic signed [15:0] reference;
   logic signed [15:0] target;
@@ -61,6 +57,7 @@ module skew_estimator (
   logic               off_peak;
   logic               flat;
   logic               clamped;
+  logic               pass_stale;
   logic               apply;
   logic [7:0]         pass_count;
 
@@ -72,102 +69,110 @@ module skew_estimator (
     .gated_clk   (est_clk)
   );
 
-  // read sequencer, with est_busy two cycles ahead of the first read and one cycle after the last
+  // read sequencer, with the next pass's first address right after the last one
   always_ff @(posedge est_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= EST_IDLE;
-      lead_done <= 1'b0;
-      est_busy <= 1'b0;
       rec_read <= 1'b0;
       rec_addr <= '0;
-    end else begin
-      case (state)
-        EST_IDLE: begin
-          if (start) begin
-            state <= EST_LEAD;
-            lead_done <= 1'b0;
-            est_busy <= 1'b1;
-          end
-        end
-        EST_LEAD: begin
-          lead_done <= 1'b1;
-          if (lead_done) begin
-            state <= EST_READ;
-            rec_read <= 1'b1;
-            rec_addr <= '0;
-          end
-        end
-        EST_READ: begin
-          if (rec_addr == 9'd511) begin
-            state <= EST_TAIL;
-            rec_read <= 1'b0;
-          end else begin
-            rec_addr <= rec_addr + 9'd1;
-          end
-        end
-        EST_TAIL: begin
-          state <= EST_FINISH;
-          est_busy <= 1'b0;
-        end
-        EST_FINISH: begin
-          if (interpolation_done) begin
-            state <= EST_RELEASE;
-          end
-        end
-        default: begin
-          state <= EST_IDLE;
-        end
-      endcase
+    end else if (start) begin
+      rec_read <= 1'b1;
+      rec_addr <= '0;
+    end else if (rec_read) begin
+      rec_addr <= rec_addr + 9'd1;
+      if (last_read) begin
+        rec_read <= 1'b0;
+      end
     end
   end
 
-  assign active = (state != EST_IDLE);
+  assign last_read = rec_read & (&rec_addr);
 
+  // the pass that reads and the pass that decides overlap, so each keeps its own context
   always_ff @(posedge est_clk) begin
     if (start) begin
-      reference_channel <= reference_select;
-      target_channel <= target_select;
+      read_reference <= reference_select;
+      read_target <= target_select;
+    end
+  end
+
+  always_ff @(posedge est_clk) begin
+    if (last_read) begin
+      decide_target <= read_target;
     end
   end
 
   // any delay update before the decision makes the pass stale, its own dly_load comes after
   always_ff @(posedge est_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_stale <= 1'b0;
+      read_stale <= 1'b0;
     end else if (start) begin
-      pass_stale <= record_stale | delay_update;
+      read_stale <= record_stale | delay_update;
     end else if (delay_update) begin
-      pass_stale <= 1'b1;
+      read_stale <= 1'b1;
     end
   end
+
+  always_ff @(posedge est_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_stale <= 1'b0;
+    end else if (last_read) begin
+      decide_stale <= read_stale | delay_update;
+    end else if (delay_update) begin
+      decide_stale <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge est_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deciding <= 1'b0;
+      release_pass <= 1'b0;
+    end else begin
+      release_pass <= interpolation_done;
+      if (last_read) begin
+        deciding <= 1'b1;
+      end else if (release_pass) begin
+        deciding <= 1'b0;
+      end
+    end
+  end
+
+  assign active = rec_read | deciding;
 
   // read pipeline markers, stage k is k cycles after rec_read at the partition port
   always_ff @(posedge est_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pipe <= '0;
+      first_pipe <= '0;
       last_pipe <= '0;
     end else begin
       read_pipe <= {read_pipe[5:1], rec_read};
-      last_pipe <= {last_pipe[6:1], rec_read & (rec_addr == 9'd511)};
+      first_pipe <= {first_pipe[5:1], rec_read & (rec_addr == 9'd0)};
+      last_pipe <= {last_pipe[6:1], last_read};
     end
+  end
+
+  // the channel choice travels with each read
+  always_ff @(posedge est_clk) begin
+    reference_pipe <= {reference_pipe[2:1], read_reference};
+    target_pipe <= {target_pipe[2:1], read_target};
   end
 
   // record input registers, with the channels chosen ahead of them to keep the select out of the multiply stage
   always_ff @(posedge est_clk) begin
     if (read_pipe[3]) begin
-      reference <= rec_data[reference_channel];
-      target <= rec_data[target_channel];
+      reference <= rec_data[reference_pipe[3]];
+      target <= rec_data[target_pipe[3]];
     end
   end
 
-  // previous samples, cleared so that word 0 adds nothing to E and L
-  always_ff @(posedge est_clk) begin
-    if (start) begin
+  // previous samples, cleared after word 511 so that word 0 adds nothing to E and L
+  always_ff @(posedge est_clk or negedge rst_n) begin
+    if (!rst_n) begin
       reference_prev <= '0;
       target_prev <= '0;
     end else if (read_pipe[4]) begin
-      reference_prev <= reference;
-      target_prev <= target;
+      reference_prev <= last_pipe[4] ? 16'sd0 : reference;
+      target_prev <= last_pipe[4] ? 16'sd0 : target;
     end
   end
 
@@ -200,15 +205,12 @@ module skew_estimator (
   );
 
   // correlation accumulators
+  // the first word of a pass loads its product, so passes need no clear cycle between them
   always_ff @(posedge est_clk) begin
-    if (start) begin
-      sum_early <= '0;
-      sum_prompt <= '0;
-      sum_late <= '0;
-    end else if (read_pipe[6]) begin
-      sum_early <= sum_early + 40'(product_early);
-      sum_prompt <= sum_prompt + 40'(product_prompt);
-      sum_late <= sum_late + 40'(product_late);
+    if (read_pipe[6]) begin
+      sum_early <= (first_pipe[6] ? 40'sd0 : sum_early) + 40'(product_early);
+      sum_prompt <= (first_pipe[6] ? 40'sd0 : sum_prompt) + 40'(product_prompt);
+      sum_late <= (first_pipe[6] ? 40'sd0 : sum_late) + 40'(product_late);
     end
   end
 
@@ -238,7 +240,7 @@ module skew_estimator (
     .early         (sum_early),
     .prompt        (sum_prompt),
     .late          (sum_late),
-    .current_delay (channel_delay[target_channel]),
+    .current_delay (channel_delay[decide_target]),
     .done          (interpolation_done),
     .offset        (offset),
     .new_delay     (new_delay),
@@ -247,7 +249,8 @@ module skew_estimator (
     .clamped       (clamped)
   );
 
-  // results and the delay update to the target
+  // results and the delay update to the target, with an update in the deciding cycle still counted
+  assign pass_stale = decide_stale | delay_update;
   assign apply = est_apply & ~pass_stale;
 
   always_ff @(posedge est_clk or negedge rst_n) begin
@@ -261,7 +264,7 @@ module skew_estimator (
       est_delay <= '0;
       est_time <= '0;
     end else if (interpolation_done) begin
-      dly_load <= apply ? (4'b0001 << target_channel) : 4'b0000;
+      dly_load <= apply ? (4'b0001 << decide_target) : 4'b0000;
       dly_int <= new_delay[9:6];
       dly_frac <= new_delay[5:0];
       pass_count <= pass_count + 8'd1;

@@ -10,6 +10,7 @@ module top_regs (
   input  logic            capture_active,
   input  logic            capture_incomplete,
   input  logic            record_ready,
+  input  logic [15:0]     power_idle,
   input  logic            est_active,
   input  logic [15:0]     est_status,
   input  logic [15:0]     est_offset,
@@ -52,6 +53,7 @@ module top_regs (
   localparam logic [11:0] OFFSET_EST_DELAY = 12'h007;
   localparam logic [11:0] OFFSET_EST_TIME = 12'h008;
   localparam logic [11:0] OFFSET_CYCLE = 12'h009;
+  localparam logic [11:0] OFFSET_POWER_IDLE = 12'h00A;
   localparam logic [11:0] OFFSET_ENERGY0 = 12'h010;
   localparam logic [11:0] OFFSET_ENERGY1 = 12'h014;
   localparam logic [11:0] OFFSET_DELAY = 12'h001;
@@ -83,6 +85,7 @@ module top_regs (
       OFFSET_EST_DELAY: read_value = {6'd0, est_delay};
       OFFSET_EST_TIME: read_value = est_time;
       OFFSET_CYCLE: read_value = cycle_count;
+      OFFSET_POWER_IDLE: read_value = power_idle;
       12'h010: read_value = energy0[15:0];
       12'h011: read_value = energy0[31:16];
       12'h012: read_value = energy0[47:32];

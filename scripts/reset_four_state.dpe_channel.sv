@@ -14,7 +14,6 @@ module reset_four_state_bench;
   logic [11:0] in_data = 'x;
   logic acq_run = 1'bx;
   logic cap_start = 1'bx;
-  logic est_busy = 1'bx;
   logic cfg_req = 1'bx;
   logic cfg_write = 1'bx;
   logic [11:0] cfg_addr = 'x;
@@ -44,7 +43,6 @@ module reset_four_state_bench;
     .out_data   (out_data),
     .acq_run    (acq_run),
     .cap_start  (cap_start),
-    .est_busy   (est_busy),
     .cfg_req    (cfg_req),
     .cfg_write  (cfg_write),
     .cfg_addr   (cfg_addr),
@@ -136,7 +134,6 @@ module reset_four_state_bench;
     #1;
     acq_run = 1'b0;
     cap_start = 1'b0;
-    est_busy = 1'b0;
     cfg_req = 1'b0;
     cfg_write = 1'b0;
     cfg_addr = '0;

@@ -64,7 +64,7 @@ export MACRO_ORIENTATION = MX
 
 # pins
 export PIN_LAYER = Metal4
-export PIN_GROUPS = {clk rst_n} {in_valid in_data*} {acq_run cap_start est_busy} \
+export PIN_GROUPS = {clk rst_n} {in_valid in_data*} {acq_run cap_start} \
   {cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata* cfg_status*} \
   {rec_read rec_addr* rec_data*} {dly_load dly_int* dly_frac*} {out_valid out_data*} \
   {scan_en scan_mode scan_in* scan_out*}
