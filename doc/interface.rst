@@ -301,6 +301,12 @@ Top registers
      - RO
      - 0
      - cycles since the main domain left reset, bits 15:0
+   * - 0x00A
+     - ``POWER_RECORD_IDLE``
+     - RO
+     - 0
+     - cycles with the partitions' ``acq_run`` set in which either power-record macro was not
+       accessed, bits 15:0 (wraps)
    * - 0x010 to 0x013
      - ``ENERGY0``
      - RO
@@ -356,6 +362,12 @@ Channel registers
      - RO
      - 0
      - 0 read bank, 1 capture active, 2 last capture incomplete, 3 reload in progress
+   * - 0x003
+     - ``RECORD_IDLE``
+     - RO
+     - 0
+     - cycles with the partition's registered ``acq_run`` set in which either record macro of the
+       channel was not accessed, bits 15:0 (wraps)
    * - 0x008 + k
      - ``EQ_TAP`` k, k = 0 to EQ_TAPS-1
      - RW
@@ -435,11 +447,14 @@ The estimator holds the read banks from the first to the last word of a pass, an
 only in a cycle in which no pass holds them or in the cycle in which a pass reads its word 511 (the
 record boundary). A capture that ends while a pass is still reading waits for the boundary, and no
 further sample is written until the swap. The queued capture starts at the swap. ``STATUS.capture
-active`` is set from the start of a capture until the swap of the last capture queued behind it.
+active`` is set from the start of a capture until its last power-record word is written, 6 cycles
+after the partitions' last record write of the last capture queued behind it, and ``CH_STATUS.capture
+active`` until that capture's swap.
 
 ``CTRL.rec_hold`` defers every capture start while it is set. A capture that is already running goes on
 to its swap, and so does a capture that was already queued behind it, which is queued at most 8 words
-before the running capture ends. ``STATUS.hold effective`` is set only while ``rec_hold`` is set and no
+before the running capture ends. ``CMD.cap_once`` written while a start is already waiting to be sent
+is merged with it. ``STATUS.hold effective`` is set only while ``rec_hold`` is set and no
 capture is active, so a host that sees it can read a whole set of records, which then stay unchanged
 until ``rec_hold`` is cleared.
 
@@ -447,8 +462,9 @@ When ``acq_run`` is cleared while a capture has written fewer than 512 words, th
 once the last accepted sample has left the pipeline: no bank swaps, a queued capture is dropped, the
 macros are released, and ``STATUS.last capture incomplete`` and ``CH_STATUS.last capture incomplete`` are
 set. They are cleared when the next capture starts, and that capture begins at word 0. A capture that
-has written all 512 words still swaps after ``acq_run`` is cleared, and a capture queued behind it is
-dropped.
+has written all 512 words still swaps after ``acq_run`` is cleared. A capture queued behind it is
+dropped if the partition's registered ``acq_run`` is low in the swap cycle, and otherwise starts and is
+aborted once the pipeline has drained.
 
 A ring read of ``RECORD`` returns BUSY while a pass holds the read banks. A ring read of a power record
 returns BUSY while a capture is writing it. Neither waits. While estimator passes or captures run
@@ -467,9 +483,11 @@ word per cycle, and forms, with r and t the two records,
 - L = sum over i = 1..511 of r[i] * t[i - 1].
 
 A pass starts when a record is ready that no pass has used and either ``est_auto`` is set or ``est_once``
-has been written since the last pass. A pass can start in the cycle after the previous pass has read
-its word 511, so with ``est_auto`` set and the records following each other, the passes read without a
-gap, each during the capture of the next record. The pass then sets the delay of T by these rules, with the
+has been written since the last pass. ``rec_addr`` 0 of a pass can be on the partition ports in the
+cycle after ``rec_addr`` 511 of the previous pass, so with ``est_auto`` set and the records following
+each other, the passes read without a gap, each during the capture of the next record. A pass that
+starts one cycle before a swap reads the newer record, with that record's stale state. The pass then
+sets the delay of T by these rules, with the
 current delay d = 64 * integer + phase of T:
 
 1. If E > P and E >= L, the offset is +64 (off-peak). If L > P and L > E, the offset is -64
@@ -489,7 +507,13 @@ the status of that write). The capture start is counted two cycles before the fi
 word 0 can be written at the partition: in the cycle in which the top drives ``cap_start`` for a
 capture that starts at once, and in the cycle before the swap for a capture queued behind another. A
 pass on a stale record completes, sets ``stale record`` and leaves every delay unchanged. Each pass
-decides on its own record, target and stale state even while the next pass is already reading.
+decides on its own record, target and stale state even while the next pass is already reading. A
+pass decides in the cycle before its ``dly_load`` is on the partition ports, and a delay update in that
+cycle or before it still makes the pass stale. The top moves the target and stale state of a pass to
+the deciding context in the cycle in which it drives ``rec_addr`` 511, and a delay update in that
+cycle counts for the deciding pass, for the next pass and for a capture that starts in it. When a
+``dly_load`` and a ring write of ``DELAY`` reach a partition in the same cycle, the ``dly_load`` value is
+kept.
 
 Update latency
 ^^^^^^^^^^^^^^
@@ -602,9 +626,9 @@ sees the partition only through flops.
    * - ``rec_read``, ``rec_addr``
      - in
      - 1, 9
-     - the estimator's read of the read bank; a pass holds the read bank while ``rec_read`` is set,
-       which defers the swap and makes ring record reads BUSY, and the read of address 511 is the
-       record boundary, one cycle after the port, at which the swap may happen
+     - the estimator's read of the read bank, performed one cycle after the port; a pass holds the
+       read bank in the cycles of its reads, which defers the swap and makes ring record reads BUSY,
+       and the swap may happen in the cycle of the read of address 511 (the record boundary)
    * - ``rec_data``
      - out
      - 16

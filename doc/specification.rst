@@ -353,26 +353,31 @@ table counts from the partition cycle W in which record n is completed.
    * - cycle
      - step
    * - W - 1
-     - the top's copy of the sequence shows the swap in W, so the top starts pass n and drives
-       ``rec_read`` with ``rec_addr`` 0
+     - ``rec_addr`` 511 of pass n - 1 is on the ports, the top's copy of the sequence shows the swap in
+       W, and the top starts pass n, moving pass n - 1 to the deciding context
    * - W
-     - the partitions write word 511 of record n, read word 511 of record n - 1 for pass n - 1, and
-       swap
+     - ``rec_addr`` 0 of pass n is on the ports; the partitions write word 511 of record n, read word
+       511 of record n - 1 and swap
    * - W + 1
-     - the partitions write word 0 of record n + 1 and read word 0 of record n for pass n
+     - the partitions write word 0 of record n + 1 and read word 0 of record n
    * - W + 5, W + 6
-     - the power records take word 511 of record n, then word 0 of record n + 1
-   * - W + 5, W + 6
-     - last accumulate of pass n - 1, then the first of pass n, which loads its product instead of
-       adding it
+     - the power-record macros are written with word 511 of record n, then word 0 of record n + 1
    * - W + 6
-     - E, P and L of pass n - 1 go to the interpolator and the ``CORR_*`` registers
+     - the sums hold E, P and L of pass n - 1 (S + 5 of the update-latency table), which go to the
+       interpolator and the ``CORR_*`` registers
+   * - W + 7
+     - the sums hold the first products of pass n, loaded instead of added
+   * - W + 16
+     - pass n - 1 decides
    * - W + 17
-     - pass n - 1 decides and drives ``dly_load``
+     - ``dly_load`` of pass n - 1 is on the ports
    * - W + 511
-     - the top starts pass n + 1
+     - ``rec_addr`` 511 of pass n is on the ports, and the top starts pass n + 1
    * - W + 512
      - next swap
+
+Memory accesses are given in the cycle in which the macro is enabled, and registers in the cycle in
+which they hold the value, as in the update-latency table, whose start event S is W + 1 here.
 
 The top must decide a pass one cycle before the swap that it reads behind, but it sees the partitions
 only through their registered ports. ``capture_control`` therefore holds its own ``capture_sequence``,
@@ -387,11 +392,14 @@ x is the partitions' state in cycle x + 1.
    * - ``cap_start``, ``acq_run``, ``rec_read``, ``rec_addr`` port registers
      - the top's ``cap_start``, partition ``acq_run``, ``rec_read`` and ``rec_addr`` as driven
    * - channel output valid
-     - accepted-sample valid of the top's ADC pipeline 13 cycles earlier
+     - ``in_valid`` and ``acq_run`` as the top drives them to the partitions, both set, 13 cycles
+       earlier (in x - 13)
    * - pipeline empty
-     - no accepted-sample valid in the last 14 cycles
+     - ``in_valid`` and ``acq_run`` not both set in any cycle from x - 13 to x
 
 Every partition stage carries its valid bit with a fixed latency of 14 cycles, so the copy is exact.
+Both sequences run on the ungated ``clk``, because a deferred swap can come after the datapath gate has
+closed.
 The top starts a pass in cycle x when its copy shows a swap in the next partition cycle, or a record
 is ready, and no pass is reading except one at its word 511. From x + 2 the partitions see the pass
 holding the read bank, so no swap can come between the choice of the record and its first read. A
@@ -451,7 +459,8 @@ Stale records (section *Skew estimator*)
    26 cycles after an update already holds only outputs of the new state. The new taps reach the first
    multiply stage within 6 cycles, that sample leaves 10 cycles later, the 7 resampler and at most 5
    equalizer history samples take 12 more, and word 0 is taken 2 cycles after the capture start. The
-   window of 32 cycles leaves 6 to spare. Passes that follow each other overlap, so the stale state,
+   window of 32 cycles leaves 6 to spare after a ``dly_load`` and 4 after a ring write, whose reload
+   starts two cycles later. Passes that follow each other overlap, so the stale state,
    target and result of one pass are carried apart from those of the next.
 
 Ring frames (section *Register ring*)
