@@ -439,8 +439,10 @@ of the same 512 sample instants into the two power-record macros. Word k of each
 belongs to the same sample instant, which is also one beat of the stream. A capture starts on
 ``CMD.cap_once`` or, with ``CTRL.cap_auto`` set, continuously, in both cases only while ``acq_run`` is set
 and ``rec_hold`` is clear. A capture that starts while another is running is queued behind it, and its
-word 0 is the first sample after the running capture's word 511. With a sample accepted in every cycle
-and ``cap_auto`` set, the records therefore follow each other without a gap.
+word 0 is the first sample after the running capture's swap. From the cycle in which the partitions
+write word 503 of the running capture until its swap, the top sends the queued start one cycle after
+the first cycle in which ``CTRL`` and ``CMD`` ask for a capture. With a sample
+accepted in every cycle and ``cap_auto`` set, the records follow each other without a gap.
 
 When the 512th word is written, the banks of each channel swap, so the new record is in the read bank.
 The estimator holds the read banks from the first to the last word of a pass, and the swap may happen
@@ -463,13 +465,15 @@ once the last accepted sample has left the pipeline: no bank swaps, a queued cap
 macros are released, and ``STATUS.last capture incomplete`` and ``CH_STATUS.last capture incomplete`` are
 set. They are cleared when the next capture starts, and that capture begins at word 0. A capture that
 has written all 512 words still swaps after ``acq_run`` is cleared. A capture queued behind it is
-dropped if the partition's registered ``acq_run`` is low in the swap cycle, and otherwise starts and is
-aborted once the pipeline has drained.
+dropped, without setting ``last capture incomplete``, if the partition's registered ``acq_run`` is low
+in the swap cycle, and otherwise starts and is aborted once the pipeline has drained.
 
 A ring read of ``RECORD`` returns BUSY while a pass holds the read banks. A ring read of a power record
 returns BUSY while a capture is writing it. Neither waits. While estimator passes or captures run
 back to back, these reads therefore return BUSY in every cycle, and the host sets ``rec_hold`` and waits
-for ``hold effective`` before it reads records. Without ``hold effective``, a read of ``RECORD`` close to a
+for ``hold effective`` before it reads records. With ``est_auto`` set, a pass may still read the last
+record for up to 512 cycles after hold becomes effective, and ``RECORD`` reads return BUSY until
+``STATUS.estimator busy`` falls. Without ``hold effective``, a read of ``RECORD`` close to a
 swap may return a word of either record.
 
 Skew estimator
