@@ -18,6 +18,15 @@ handoff_libs_elkins_dpe_fast = $(TOP_PLATFORM_LIBS)/sg13g2_stdcell_fast_1p32V_m4
 handoff_clocks_dpe_channel = clk 8.333
 handoff_clocks_elkins_dpe = clk 8.333 ring_clk 33.333
 
+# The LEF's antenna figures come from the kit's cell and SRAM LEFs, and at
+# the top from the partition's own hand-off LEF. The top's supply pins are its
+# taps.
+HANDOFF_KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef)
+HANDOFF_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+handoff_lef_inputs_elkins_dpe = $(call handoff_dir,dpe_channel)/dpe_channel.lef $(call results,elkins_dpe)/supply_taps.txt
+handoff_lef_options_elkins_dpe = --lef $(call handoff_dir,dpe_channel)/dpe_channel.lef --taps $(call results,elkins_dpe)/supply_taps.txt
+
 # session: level, view, corner, output, extra variables
 define handoff_session
 	@mkdir -p $(call handoff_dir,$(1))
@@ -40,8 +49,16 @@ $(call handoff_dir,$(1))/$(1).gds $(call handoff_dir,$(1))/$(1).v $(call handoff
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(call handoff_dir,$(1))/$(1).lef: $(BUILD_DIR_$(1))/final.odb $(BUILD_DIR_$(1))/final.spef $(call hashed,flow/scripts/handoff.tcl)
-	$$(call handoff_session,$(1),lef,typ,$$@)
+$(call handoff_dir,$(1))/$(1).lef: $(BUILD_DIR_$(1))/final.odb $(BUILD_DIR_$(1))/final.spef \
+    $(call hashed,flow/scripts/handoff.tcl flow/scripts/handoff_lef.py scripts/handoff_lef_check.py) $(handoff_lef_inputs_$(1))
+	$$(call handoff_session,$(1),lef,typ,$$@.abstract)
+	openroad -python -no_splash -threads 1 flow/scripts/handoff_lef.py --odb $(BUILD_DIR_$(1))/final.odb \
+	  --abstract $$@.abstract --out $$@ --report $$@.antenna --lef $(HANDOFF_KIT_LEFS) $(handoff_lef_options_$(1)) > $$@.log 2>&1 || \
+	  { tail -n 5 $$@.log; exit 1; }
+	openroad -python -no_splash -threads 1 scripts/handoff_lef_check.py --tech $(HANDOFF_TECH_LEF) --lef $$@ > $$@.check 2>&1 || \
+	  { grep -m 20 FAIL $$@.check; exit 1; }
+	grep -h "signal pins" $$@.log $$@.check
+	rm $$@.abstract
 
 $(call handoff_dir,$(1))/$(1)_%.lib: $(BUILD_DIR_$(1))/final.odb $(BUILD_DIR_$(1))/final.spef $(call hashed,flow/scripts/handoff.tcl)
 	$$(call handoff_session,$(1),lib,$$*,$$@)

@@ -41,6 +41,9 @@ signoff_step dpe_channel.function signoff/dpe_channel.toml --only lock,design,be
 # the strict antenna check on a gate whose diode joins only on Metal2
 step antenna.case tests/cases/antenna_plate.sh
 
+# the hand-off LEF check on a signal pin without a gate or diffusion area
+step handoff_lef.case tests/cases/handoff_lef_no_antenna.sh
+
 step dpe_channel.place wait "$flow"
 cat "$out/flow.log" >>"$out/dpe_channel.place.log"
 signoff_step dpe_channel.early signoff/dpe_channel.toml --early build/dpe_channel/place.odb --out "$out/dpe_channel.early"
