@@ -84,8 +84,9 @@ sign-off, so the chip must feed all of them.
      - 41.34
      - 1,099.32
 
-The LEF's VDD and VSS pins hold the whole grid (Metal1 rails, the Metal5 straps over the record
-macros, and the TopMetal1 and TopMetal2 straps), not the taps alone. A chip connection elsewhere on the
+The LEF's VDD and VSS pins are these twelve taps, each a 12 um square of its strap centred on the
+tap point. The rest of the grid is obstruction: the TopMetal2 straps outside the taps as their own
+shapes, and the lower layers under the cover of the whole macro. A chip connection elsewhere on the
 grid is outside what was analysed.
 
 The static drop of the release build at the twelve taps is 0.40% on VDD and 0.35% on VSS at the top, over the
@@ -300,10 +301,72 @@ propagated, so the clock insertion delay is in its arcs. Its only constraints ar
 a port driving cell would be counted into every arc. The views model ``func`` timing, with ``clk`` at
 8.333 ns and ``ring_clk`` at 33.333 ns.
 
-The SDC files are the level's sign-off constraints as OpenSTA writes them after reading them on the
-final database, so port delays that count from the mean clock arrival appear as plain numbers against
-a reference pin inside the level. They serve to time the level from its netlist and SPEF. Their first
-line names the constraint file whose comments give the reason for each exception.
+The LEF is written in two steps. OpenROAD's ``write_abstract_lef -bloat_occupied_layers`` gives the
+outline, the signal pins and a cover obstruction on every layer that the level uses.
+``flow/scripts/handoff_lef.py`` then adds the antenna figures of each signal pin and replaces the supply
+pins, and ``scripts/handoff_lef_check.py`` reads the result back with OpenROAD's LEF reader and fails
+on a signal pin without a gate or diffusion area. The figures are taken from the final database and
+the kit's cell and SRAM LEFs, and at the top from the partition's hand-off LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LEF entry
+     - value on each signal pin
+   * - ``ANTENNAGATEAREA``
+     - sum of the gate areas of the cell and macro inputs on the pin's net, each the largest per-layer
+       value of its LEF pin, written when the net reaches a gate
+   * - ``ANTENNADIFFAREA``
+     - sum of the diffusion areas of the drivers and diodes on the net, written when there is one
+   * - ``ANTENNAPARTIALMETALAREA``
+     - area of the metal on the pin's own layer that joins the pin without a layer change (the pin
+       shape, the wire and the via landings on that layer), so metal reached through a via is not
+       included
+
+At both levels, every input reaches only buffer or delay-cell inputs (each clock input two, every
+other input one), and every output is driven by an ``sg13g2_buf_1``. No port reaches a
+partition pin or an SRAM pin directly, and none has a diode inside the level, since the top's diodes
+sit on its partition inputs.
+
+The supply pins are the shapes that the next level connects to. The partition's are its 17 VDD and
+17 VSS TopMetal1 straps, 8.8 um wide, which the top reaches by vias from its TopMetal2 straps, and
+the top's are its twelve taps on TopMetal2 (section *Supply taps*). On that pin layer, the
+obstruction holds only the level's own shapes outside the pins, so the pins are not covered. The
+partition has no TopMetal1 shape other than its pins and therefore no TopMetal1 obstruction. The
+other layers keep the cover of the whole outline. The LEF defines no via and needs only the kit's
+technology LEF. Beside it, ``LEVEL.lef.antenna`` gives each signal pin's figures on one line, with
+the cell pins that its net reaches.
+
+Two SDC sets serve two uses. In both, the port delays count from the mean clock arrival at the
+port registers, given as ``-reference_pin`` on the clock pin of the register nearest that mean at
+every corner, and both need the built clock tree of the level's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC
+     - content
+     - use
+   * - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
+     - sign-off constraints, which choose the reference pin when they are read and give the reason
+       for each exception
+     - sign-off, and flat timing with ``LEVEL.v`` and ``LEVEL.spef`` in the project
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc`` in the hand-off folder
+     - the same constraints as ``write_sdc`` writes them on the final database, as plain numbers with
+       the reference pin named (``u_equalizer.product[0][3]$_DFFE_PP_/CLK`` for the partition's
+       ``clk`` ports in ``func``)
+     - flat timing with ``LEVEL.v`` and ``LEVEL.spef`` outside the project
+
+Neither set applies to the level timed as a macro, because its reference pins are inside the
+level. For that, the chip reads ``LEVEL_slow.lib``, ``LEVEL_typ.lib`` or ``LEVEL_fast.lib`` and times
+the macro's ports in its own SDC, with its clocks reaching ``clk`` and ``ring_clk``. The arcs of each
+view count from the macro's clock ports and contain its clock tree, so the chip must add no latency
+for the macro's tree. The views were written with clocks only, so the chip must also apply what the
+block's SDC states for its ports: ``scan_mode`` and ``scan_en`` tied low in functional timing, and
+``rst_n`` and ``ring_rst_n``, whose views carry setup and hold arcs, bounded to one period of their
+clock with no hold check. The budgets of section *Clocks* (``adc_*`` 3.75 ns, ``stream_*`` 4.2 ns,
+``ring_*`` 13 ns) count from the mean clock arrival of the macro's port registers, which the table
+there gives from the clock port, and the chip's paths to and from the macro must meet them.
 
 Not checked
 -----------
@@ -319,10 +382,11 @@ Not checked
   themselves. Sign-off times the top through the partition views, written on the partition's extracted
   wires at each corner's capacitance scaling, and the
   flat run of both netlists covers the paths across the partition edge.
-- The LEF abstracts carry no antenna values. Antenna diodes sit beside every partition input at the
-  top, and a stricter copy of the kit's antenna deck found no marker in either level's GDS (run record
-  *Antenna ratios with a diode counted from its joining layer*), but a chip net into a macro port is
-  not checked against the ports' gates.
+- The LEF antenna figures were read back and counted (run record *Hand-off LEF antenna figures and
+  supply pins*) but not used in a chip-level antenna check. The partial metal area counts only the pin's
+  own layer. Antenna diodes sit beside every partition input at the top, and a stricter copy of the
+  kit's antenna deck found no marker in either level's GDS (run record *Antenna ratios with a diode
+  counted from its joining layer*).
 - IR drop is static only, with the workload's activity. Power leaves out glitches, since the activity
   comes from a simulation without delays.
 - Equivalence was checked with ``scan_en`` and ``scan_mode`` low only, and the scan outputs were not

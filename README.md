@@ -85,7 +85,8 @@ Known weaknesses, not checked or not met:
 - The top's hold margin is +0.022 ns in both modes (`u_power_unit.u_multiplier1.product` into the
   second power-record SRAM), against +0.054 ns before the ECO change of `397f809`, whose script
   the top's ECO stage shares.
-- The top's LEF power pins hold the whole grid, and neither LEF carries antenna values.
+- The hand-off LEFs' antenna figures were not used in a chip-level antenna check, and their partial
+  metal areas count only each pin's own layer.
 - The hand-off SDCs keep the sign-off's reference pins inside the block.
 - The top's DRC times were measured on a machine shared with other runs.
 
