@@ -137,3 +137,129 @@ was again fixed as stated.
 
 The resets are also tested at their minimum length, alone and together, by ``test=reset_main``,
 ``test=reset_ring`` and ``test=reset_both``, and the idle power target is measured with ``test=idle``.
+
+Review of the gapless record sequence
+-------------------------------------
+
+Release 1.1 changes the record sequence so that every record macro is accessed in every cycle of the
+power virus (specification, section *Record sequence*). Being a change of the architecture, the new
+sequence was reviewed in the same way as the plan before its RTL was written, twice and independently,
+each review working the cases cycle by cycle against the pipeline latencies of the release 1.0 RTL.
+Findings that both reviews gave are listed once. The sequence was fixed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - While passes and captures run back to back, every ring read of a record or power record returns
+       BUSY, and the correlation results depend on the reference and target channels alone. A netlist
+       in which two partitions never enable their read bank, or a power-record writer that skips one
+       cycle per record, passes every check.
+     - high
+     - ``RECORD_IDLE`` in each channel and ``POWER_RECORD_IDLE`` at the top count the cycles of a running
+       acquisition in which a record macro was not accessed, and must not change across the power-virus
+       window. A variant with one idle cycle per record must fail that check. Record contents are
+       checked in a ``rec_hold`` phase.
+     - ``test=workload``, the record-gap case in tests/cases
+   * - T2
+     - The first text let the top drive ``rec_addr`` 0 of the next pass in the cycle in which ``rec_addr``
+       511 of the last pass is on the same ports. Read as a start after the partition's read of word
+       511, the read banks idle for two cycles at every boundary and each capture is deferred.
+     - medium
+     - ``rec_addr`` 0 of a pass is on the ports in the cycle after ``rec_addr`` 511 of the previous pass.
+     - ``test=workload``
+   * - T3
+     - The power-record writer trails the partitions by 5 cycles. With ``STATUS.capture active`` and
+       power-record BUSY ending at the swap, a ring read reaching a power-record macro in the next five
+       cycles meets a write, gets the write's address and returns wrong data as OK, and hold becomes
+       effective while power words 507 to 511 are still written.
+     - medium
+     - A capture stays active until its last power-record word is written.
+     - ``test=capture``, ``test=workload``
+   * - T4
+     - Passes overlap, and the cycle in which a pass hands its target and stale state to the deciding
+       context was not fixed. Read as the partition's read of word 511, the reading context already
+       belongs to the next pass, so the last pass writes ``dly_load`` to the next pass's target and
+       decides on its stale state.
+     - medium
+     - The hand-over is in the top cycle in which ``rec_addr`` 511 is driven, and a delay update in that
+       cycle counts for the deciding pass, the next pass and a capture that starts in it.
+     - ``test=deskew``
+   * - T5
+     - The decision cycle was not defined. A delay update in the cycle of the decision was not counted,
+       and a ring write of ``DELAY`` that meets ``dly_load`` at the partition was lost with no stated
+       outcome.
+     - medium
+     - A pass decides in the cycle before its ``dly_load`` is on the ports, an update in that cycle still
+       makes it stale, and ``dly_load`` wins over a ring write of ``DELAY`` in the same cycle.
+     - ``test=deskew``
+   * - T6
+     - Without the clear at a pass start, the previous-sample registers hold unknown values for the
+       first pass after reset or scan, so word 0 adds an arbitrary product to E and L.
+     - medium
+     - The registers are reset to 0 and cleared after word 511.
+     - ``test=deskew``, four-state check
+   * - T7
+     - The inputs of the top's copy were named loosely. Taking the west-edge valid gives a copy three
+       cycles ahead, and a pipeline-empty window of x - 14 to x - 1 aborts one cycle off, so the top and
+       the partitions disagree on a swap and a pass can read a record already used.
+     - medium
+     - The copy takes ``in_valid`` and ``acq_run`` as driven to the partitions, 13 cycles earlier for the
+       output valid, and the window x - 13 to x for pipeline empty.
+     - every run through the idle counts and record checks
+   * - T8
+     - A capture that fills after ``acq_run`` is cleared swaps, and the fate of the capture queued
+       behind it was not stated.
+     - low
+     - It is dropped, without the incomplete status, if the partition's registered ``acq_run`` is low in
+       the swap cycle, and otherwise starts and is aborted once the pipeline has drained.
+     - ``test=capture``, ``test=stop_start``
+   * - T9
+     - A deferred swap can come after the datapath gate has closed.
+     - low
+     - Both sequences run on the ungated ``clk``.
+     - ``test=deskew_edges``
+   * - T10
+     - The record-sequence and update-latency tables counted the accumulate in different cycles.
+     - low
+     - Memory accesses in the cycle of the enable and registers in the cycle in which they hold the
+       value, in both tables.
+     - none, a text fault
+   * - T11
+     - A pass started one cycle before a swap reads the newer record, which the text did not say.
+     - low
+     - Stated, with the newer record's stale state.
+     - ``test=deskew_edges``
+   * - T12
+     - A ring write of ``DELAY`` starts its reload two cycles after a ``dly_load`` would, so the 32-cycle
+       stale window leaves 4 cycles to spare for it, not 6.
+     - low
+     - Stated.
+     - ``test=deskew``
+   * - T13
+     - The queued start was given only as at most 8 words before the end, so a ``rec_hold`` or
+       ``cap_once`` written near the end had no stated outcome, and two ``cap_once`` writes could merge.
+     - low
+     - The queued start is sent one cycle after the first cycle, from the write of word 503 on, in which
+       ``CTRL`` and ``CMD`` ask for a capture, and a ``cap_once`` written while a start waits is merged.
+     - ``test=capture``
+   * - T14
+     - The interface gave word 0 of a queued capture as the sample after word 511, which is wrong when
+       the swap was deferred.
+     - low
+     - Word 0 is the first sample after the swap.
+     - ``test=capture``
+
+The reviews also worked through, without a further fault, the steady state around a swap (all ten
+macros accessed in every cycle from W - 3 to W + 8), the start-up (gapless from the cycle after the
+first swap), sample gaps during a capture and during a pass, aborts with and without a queued capture
+and a reading pass, ``rec_hold`` early, near the end and during deferral, reset of the copy, the
+update latency (still 21 cycles), the one-cycle accumulate, and the word alignment of the six
+records. ``est_busy``, which rows R2 and 2 above name, was removed with this change, and a pass now
+holds the read banks through its reads.
