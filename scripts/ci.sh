@@ -40,6 +40,8 @@ signoff_step dpe_channel.function signoff/dpe_channel.toml --only lock,design,be
 
 # the strict antenna check on a gate whose diode joins only on Metal2
 step antenna.case tests/cases/antenna_plate.sh
+step sequence_copy python3 scripts/sequence_copy.py
+step sequence_copy.case tests/cases/sequence_copy_tap.sh
 
 # the hand-off LEF check on a signal pin without a gate or diffusion area
 step handoff_lef.case tests/cases/handoff_lef_no_antenna.sh

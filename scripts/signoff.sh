@@ -57,6 +57,7 @@ own() {
     # scan chains, reset and idle power on the final netlists
     step scan.dpe_channel python3 scripts/scan_shift_sim.py dpe_channel --threads 2
     step scan.elkins_dpe python3 scripts/scan_shift_sim.py elkins_dpe --threads 2
+    step sequence_copy python3 scripts/sequence_copy.py
     step reset.rtl python3 scripts/reset_four_state.py
     step reset.dpe_channel python3 scripts/reset_four_state.py dpe_channel --netlist build/dpe_channel/final.v \
         --build build/own/reset_netlist
