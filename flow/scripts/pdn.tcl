@@ -66,8 +66,18 @@ set end_straps {}
 if { $strip_west - $core_west < $topmetal1_pitch / 2.0 } {
   lappend end_straps [list [lindex $regular 1 0] [expr { $core_west + 1.0 + $topmetal1_width / 2.0 }]]
 }
+set edge_straps {}
 if { $core_east - $strip_east < $topmetal1_pitch / 2.0 } {
-  lappend end_straps [list [lindex $regular end-1 0] [expr { $core_east - $topmetal1_width }]]
+  set net [lindex $regular end-1 0]
+  set centre [expr { $core_east - $topmetal1_width }]
+  set next [expr { [lindex $regular end 1] + $topmetal1_pitch / 2.0 }]
+  # pdngen also places the next strap of the pattern when its west side lies in the core, and an
+  # end strap that overlaps it is dropped; that strap then serves as the end strap
+  if { $next - $topmetal1_width / 2.0 < $core_east && $next - $centre < $topmetal1_width } {
+    lappend edge_straps [list $net $next]
+  } else {
+    lappend end_straps [list $net $centre]
+  }
 }
 foreach strap $end_straps {
   lassign $strap net centre
@@ -99,7 +109,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-foreach strap $end_straps {
+foreach strap [concat $end_straps $edge_straps] {
   lassign $strap net centre
   set found 0
   foreach swire [[$block findNet $net] getSWires] {
