@@ -96,6 +96,16 @@ The RTL was frozen at commit `1d53dc6`, the last change to `rtl/`, once the firs
 levels called for no RTL change. CI runs coverage at both levels from then on, and any later RTL
 change needs a reason from a report, a review or a failing test.
 
+Release 1.1 changes the RTL after the freeze, at commit `7623efe`, because release 1.0 left the
+power-virus requirement open: the record macros were accessed in 0.9588 to 0.9606 of the cycles of
+`test=workload` (pending row `record_access_duty`). The change gives a gapless record sequence
+(specification, section *Record sequence*): capture starts queue behind a running capture, the banks
+swap at the read of word 511, the top keeps a copy of the partitions' capture sequence one cycle
+ahead to start each pass right after the one before, and the estimator carries two pass contexts.
+It removes the partition port `est_busy` and adds the `RECORD_IDLE` and `POWER_RECORD_IDLE`
+registers. The new sequence was specified and reviewed before the RTL (design review, section
+*Review of the gapless record sequence*).
+
 ## Use
 
 The project needs the installed OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator,
