@@ -60,7 +60,7 @@ drained stage cannot repeat or drop a sample.
    * - ``channel_equalizer``
      - ``EQ_TAPS`` taps of 16 by 16 bits, symmetric saturation to plus or minus 32767
    * - ``channel_capture``
-     - ping-pong record on two ``sram_512x16``, record reads
+     - ping-pong record on two ``sram_512x16``, record reads, the count behind ``RECORD_IDLE``
    * - ``capture_sequence``
      - capture start and queue, word count, swap at the record boundary, swap deferral, abort
    * - ``channel_regs``
@@ -131,7 +131,8 @@ design are at the top. The top-level logic was estimated at 14,000 cells and is 
      - power record of one pair on one ``sram_512x32``
    * - ``capture_control``
      - ``cap_start``, record hold, a copy of the partitions' ``capture_sequence`` one cycle ahead of
-       them, the power-record writer, record ready and stale marking
+       them, the power-record writer, record ready and stale marking, the count behind
+       ``POWER_RECORD_IDLE``
    * - ``skew_estimator``
      - record read sequencer, three multipliers, three 40-bit accumulators, the reading and the
        deciding pass contexts, root clock gate
