@@ -2536,6 +2536,7 @@ module elkins_dpe_tb;
     reg_expect(TARGET_TOP, REG_EST_OFFSET, 0);
     reg_expect(TARGET_TOP, REG_EST_DELAY, 0);
     reg_expect(TARGET_TOP, REG_EST_TIME, 0);
+    reg_expect(TARGET_TOP, REG_POWER_RECORD_IDLE, 0);
     reg_read(TARGET_TOP, REG_CYCLE, value);
     check(cycle_from_counter(value) >= access_request_cycle && cycle_from_counter(value) <= access_response_cycle,
           $sformatf("CYCLE reads %0d, which is cycle %0d, outside the access (%0d..%0d)", value, cycle_from_counter(value),
@@ -2548,6 +2549,7 @@ module elkins_dpe_tb;
       reg_expect(TARGET_CHANNEL0 + c, REG_CH_CTRL, 0);
       reg_expect(TARGET_CHANNEL0 + c, REG_DELAY, 0);
       reg_expect(TARGET_CHANNEL0 + c, REG_CH_STATUS, 0);
+      reg_expect(TARGET_CHANNEL0 + c, REG_RECORD_IDLE, 0);
       for (int k = 0; k < eq_taps; k++)
         reg_expect(TARGET_CHANNEL0 + c, REG_EQ_TAP + k, k == 0 ? EQ_TAP0_RESET : 0);
     end
@@ -2819,6 +2821,7 @@ module elkins_dpe_tb;
     reg_status(1, TARGET_TOP, REG_EST_DELAY, 16'h0200, STATUS_DECODE);
     reg_status(1, TARGET_TOP, REG_EST_TIME, 16'h1111, STATUS_DECODE);
     reg_status(1, TARGET_TOP, REG_CYCLE, 16'h0000, STATUS_DECODE);
+    reg_status(1, TARGET_TOP, REG_POWER_RECORD_IDLE, 16'hFFFF, STATUS_DECODE);
     for (int i = 0; i < 8; i++)
       reg_status(1, TARGET_TOP, REG_ENERGY0 + i, 16'hFFFF, STATUS_DECODE);
     for (int i = 0; i < 9; i++)
@@ -2830,15 +2833,18 @@ module elkins_dpe_tb;
       reg_expect(TARGET_TOP, REG_ENERGY0 + i, 0);
     for (int c = 0; c < 4; c++) begin
       reg_status(1, TARGET_CHANNEL0 + c, REG_CH_STATUS, 16'h000F, STATUS_DECODE);
+      reg_status(1, TARGET_CHANNEL0 + c, REG_RECORD_IDLE, 16'h8001, STATUS_DECODE);
       reg_status(1, TARGET_CHANNEL0 + c, REG_RECORD, 16'h0001, STATUS_DECODE);
       reg_status(1, TARGET_CHANNEL0 + c, REG_RECORD + 511, 16'h0001, STATUS_DECODE);
       reg_expect(TARGET_CHANNEL0 + c, REG_CH_STATUS, 0);
+      reg_expect(TARGET_CHANNEL0 + c, REG_RECORD_IDLE, 0);
     end
+    reg_expect(TARGET_TOP, REG_POWER_RECORD_IDLE, 0);
     reg_status(1, TARGET_POWER0, 0, 16'h0001, STATUS_DECODE);
     reg_status(1, TARGET_POWER1, 16'h3FF, 16'h0001, STATUS_DECODE);
 
     // addresses without a register
-    check_decode(TARGET_TOP, 12'h00A);
+    check_decode(TARGET_TOP, 12'h00B);
     check_decode(TARGET_TOP, 12'h00F);
     check_decode(TARGET_TOP, 12'h018);
     check_decode(TARGET_TOP, 12'h01F);
@@ -2847,7 +2853,7 @@ module elkins_dpe_tb;
     check_decode(TARGET_TOP, 12'h100);
     check_decode(TARGET_TOP, 12'hFFF);
     for (int c = 0; c < 4; c++) begin
-      check_decode(TARGET_CHANNEL0 + c, 12'h003);
+      check_decode(TARGET_CHANNEL0 + c, 12'h004);
       check_decode(TARGET_CHANNEL0 + c, 12'h007);
       check_decode(TARGET_CHANNEL0 + c, REG_EQ_TAP + eq_taps);
       check_decode(TARGET_CHANNEL0 + c, 12'h00F);
