@@ -1743,10 +1743,9 @@ module elkins_dpe_tb;
   endfunction
 
   // power-virus window
-  // the capture and estimator sequence leaves about 21 of every 533 cycles without a record access (capture
-  // arming, the swap after est_busy falls, the pass's lead cycles); a bound of 32 still catches a pass or
-  // capture that no longer follows back to back
-  localparam int RECORD_PERIOD_LIMIT = RECORD_WORDS + 32;
+  localparam int IDLE_SOURCES = 5;
+  localparam int PARTITION_LATENCY = 14;
+  localparam int HOLD_WORDS = 16;
   localparam real NOISE_CORRELATION_LIMIT = 0.05;
   localparam int NOISE_LAGS = 15;
   localparam int FULL_SCALE_MARGIN = 8;
@@ -1912,29 +1911,70 @@ module elkins_dpe_tb;
   function automatic void check_virus_passes(input int first_cycle, input int last_cycle);
     int passes;
     int span;
-    int period;
-    real duty;
     if (pass_seen_count.size() < 2) begin
       fail($sformatf("only %0d estimator passes were seen in the workload window", pass_seen_count.size()));
       return;
     end
-    for (int i = 1; i < pass_seen_count.size(); i++) begin
-      period = (pass_seen_time[i] - pass_seen_time[i - 1]) / (pass_seen_count[i] - pass_seen_count[i - 1]);
-      check(period <= RECORD_PERIOD_LIMIT,
-            $sformatf("estimator passes %0d to %0d ended %0d cycles apart on average, more than %0d",
-                      pass_seen_count[i - 1], pass_seen_count[i], period, RECORD_PERIOD_LIMIT));
-    end
-    check(pass_seen_time[0] - first_cycle <= 2 * RECORD_PERIOD_LIMIT && last_cycle - pass_seen_time[$] <= 2 * RECORD_PERIOD_LIMIT,
-          $sformatf("the passes seen (cycle %0d to %0d) do not cover the workload window (cycle %0d to %0d)",
-                    pass_seen_time[0], pass_seen_time[$], first_cycle, last_cycle));
     passes = pass_seen_count[$] - pass_seen_count[0];
     span = pass_seen_time[$] - pass_seen_time[0];
-    duty = real'(RECORD_WORDS * passes) / span;
     $display("NOTE workload record access duty %0.4f: %0d passes of %0d reads in %0d cycles, %0d observed",
-             duty, passes, RECORD_WORDS, span, pass_seen_count.size());
-    check(duty >= real'(RECORD_WORDS) / RECORD_PERIOD_LIMIT,
-          $sformatf("record access duty %0.4f is below %0.4f", duty, real'(RECORD_WORDS) / RECORD_PERIOD_LIMIT));
+             real'(RECORD_WORDS * passes) / span, passes, RECORD_WORDS, span, pass_seen_count.size());
   endfunction
+
+  // RECORD_IDLE of channels 0 to 3, then POWER_RECORD_IDLE
+  function automatic string idle_name(input int source);
+    if (source < 4)
+      return $sformatf("RECORD_IDLE of channel %0d", source);
+    return "POWER_RECORD_IDLE";
+  endfunction
+
+  task automatic read_idle_counts(output int counts[IDLE_SOURCES], output int first_request, output int last_response);
+    for (int source = 0; source < IDLE_SOURCES; source++) begin
+      if (source < 4)
+        reg_read(TARGET_CHANNEL0 + source, REG_RECORD_IDLE, counts[source]);
+      else
+        reg_read(TARGET_TOP, REG_POWER_RECORD_IDLE, counts[source]);
+      if (source == 0)
+        first_request = access_request_cycle;
+    end
+    last_response = access_response_cycle;
+  endtask
+
+  // the records under rec_hold against the stream, every channel and power record on the same 512 beats
+  task automatic check_held_records(input int hold_request, input int hold_seen);
+    int words[$];
+    int values[$];
+    int found[$];
+    int common[$];
+    int seen;
+    int last;
+    words = '{0, 511};
+    while (words.size() < HOLD_WORDS)
+      words.push_back(rnd(1, RECORD_WORDS - 2));
+    for (int source = 0; source < 6; source++) begin
+      read_record_words(source, words, values, STATUS_OK);
+      record_alignments(source, words, values, 0, found);
+      if (source == 0)
+        common = found;
+      else if (!alignment_common(common, found, seen))
+        fail($sformatf("held record %0d does not hold the same 512 beats as channel 0's record (%0d windows of its own; %s)",
+                       source, found.size(), best_alignment(source, words, values, 0)));
+      else
+        common = '{seen};
+    end
+    if (common.size() != 1) begin
+      fail($sformatf("the held record of channel 0 matches %0d windows of the stream", common.size()));
+      return;
+    end
+
+    // the running capture at the rec_hold write, or the one queued behind it, is the last to swap
+    last = beat_cycle[common[0] + RECORD_WORDS - 1];
+    check(last >= hold_request - STREAM_LATENCY && last <= hold_seen,
+          $sformatf("the held records end with the beat of cycle %0d, not in the capture running at rec_hold (cycle %0d to %0d)",
+                    last, hold_request, hold_seen));
+    $display("NOTE held records: %0d words of each of 6 records match the 512 beats from cycle %0d", words.size(),
+             beat_cycle[common[0]]);
+  endtask
 
   // workload: the power-virus run
   task automatic test_workload();
@@ -1951,21 +1991,25 @@ module elkins_dpe_tb;
     int word;
     int source;
     int half;
-    int n;
-    bit ok;
     int busy_records;
-    int ok_records;
     int busy_power;
-    int ok_power;
     int seen;
+    int run_cycle;
+    int idle_before[IDLE_SOURCES];
+    int idle_after[IDLE_SOURCES];
+    int idle_held[IDLE_SOURCES];
+    int request;
+    int response;
+    int window_request;
+    int window_response;
+    int hold_request;
+    int hold_seen;
     estimate_t est;
     bit applied;
     window_cycles = 16000;
     void'($value$plusargs("cycles=%d", window_cycles));
     busy_records = 0;
-    ok_records = 0;
     busy_power = 0;
-    ok_power = 0;
     void'($value$plusargs("workload_fault=%s", workload_fault));
     common_setup();
     for (int c = 0; c < 4; c++) begin
@@ -1982,13 +2026,27 @@ module elkins_dpe_tb;
     if (workload_fault == "correlated")
       stimulus_noise(1, 0, 5, 2048);
     valid_percent = workload_fault == "gaps" ? 99 : 100;
+    read_idle_counts(idle_before, request, response);
+    foreach (idle_before[i])
+      check(idle_before[i] == 0, $sformatf("%s reads %0d before acq_run is set", idle_name(i), idle_before[i]));
     if (workload_fault == "no_est_auto")
       set_ctrl(CTRL_ACQ_RUN | CTRL_CAP_AUTO);
     else
       set_ctrl(CTRL_ACQ_RUN | CTRL_CAP_AUTO | CTRL_EST_AUTO);
+    run_cycle = access_request_cycle;
     if (workload_fault != "")
       $display("NOTE workload fault %s", workload_fault);
     wait_cycles(1500);
+
+    // the idle counts before the window: the read banks idle until the first swap, the power records
+    // until the first sample has passed the pipeline
+    read_idle_counts(idle_before, window_request, window_response);
+    for (int i = 0; i < IDLE_SOURCES; i++)
+      check(idle_before[i] >= (i < 4 ? RECORD_WORDS : PARTITION_LATENCY) && idle_before[i] <= window_response - run_cycle,
+            $sformatf("%s reads %0d after acq_run rose in cycle %0d, expected %0d to %0d", idle_name(i), idle_before[i],
+                      run_cycle, i < 4 ? RECORD_WORDS : PARTITION_LATENCY, window_response - run_cycle));
+    $display("NOTE idle counts before the workload window: %0d, %0d, %0d, %0d and %0d", idle_before[0], idle_before[1],
+             idle_before[2], idle_before[3], idle_before[4]);
 
     first_beat = beat_cycle.size();
     first_cycle = cyc;
@@ -2006,39 +2064,20 @@ module elkins_dpe_tb;
           source = rnd(0, 3);
           word = rnd(0, RECORD_WORDS - 1);
           ring_access(0, TARGET_CHANNEL0 + source, REG_RECORD + word, 0, status, value);
-          if (status == STATUS_BUSY) begin
+          if (status == STATUS_BUSY)
             busy_records++;
-          end else if (status == STATUS_OK) begin
-            ok_records++;
-            n = beat_cycle.size();
-            ok = 0;
-            for (int b = imax(0, n - 4000); b + RECORD_WORDS <= n && !ok; b++)
-              if (record_value(source, b + word) == value)
-                ok = 1;
-            check(ok, $sformatf("record word %0d of channel %0d is 0x%04x, which no recent record holds", word, source, value));
-          end else begin
-            fail($sformatf("record read during the workload returned status %0d", status));
-          end
+          else
+            fail($sformatf("record read of channel %0d word %0d during the workload returned status %0d", source, word, status));
         end
         1: begin
           source = rnd(0, 1);
           word = rnd(0, RECORD_WORDS - 1);
           half = rnd(0, 1);
           ring_access(0, TARGET_POWER0 + source, word * 2 + half, 0, status, value);
-          if (status == STATUS_BUSY) begin
+          if (status == STATUS_BUSY)
             busy_power++;
-          end else if (status == STATUS_OK) begin
-            ok_power++;
-            n = beat_cycle.size();
-            ok = 0;
-            for (int b = imax(0, n - 4000); b + RECORD_WORDS <= n && !ok; b++)
-              if (((record_value(4 + source, b + word) >> (16 * half)) & 16'hFFFF) == value)
-                ok = 1;
-            check(ok, $sformatf("power record %0d word %0d half %0d is 0x%04x, which no recent record holds",
-                                source, word, half, value));
-          end else begin
-            fail($sformatf("power record read during the workload returned status %0d", status));
-          end
+          else
+            fail($sformatf("power record %0d read of word %0d during the workload returned status %0d", source, word, status));
         end
         2: begin
           reg_read(TARGET_TOP, REG_STATUS, value);
@@ -2052,21 +2091,39 @@ module elkins_dpe_tb;
     last_beat = beat_cycle.size();
     last_cycle = cyc;
     end_ns = $realtime;
+
+    // every record macro was accessed in every cycle from the first read to the last
+    read_idle_counts(idle_after, request, response);
+    for (int i = 0; i < IDLE_SOURCES; i++)
+      check(idle_after[i] == idle_before[i],
+            $sformatf("%s went from %0d to %0d across the workload window (cycle %0d to %0d), so its macros were idle in %0d cycles",
+                      idle_name(i), idle_before[i], idle_after[i], window_request, response,
+                      (idle_after[i] - idle_before[i]) & 16'hFFFF));
     check_virus_noise();
     check_virus_stream();
     check_virus_passes(first_cycle, last_cycle);
-    $display("NOTE record reads during the workload: %0d BUSY, %0d OK; power record reads: %0d BUSY, %0d OK",
-             busy_records, ok_records, busy_power, ok_power);
-    check(busy_records > 0, "no record read returned BUSY while the estimator ran back to back");
-    check(busy_power > 0, "no power record read returned BUSY while captures ran back to back");
+    $display("NOTE record reads during the workload: %0d BUSY; power record reads: %0d BUSY", busy_records, busy_power);
+    check(busy_records > 0 && busy_power > 0,
+          $sformatf("the workload window made %0d record and %0d power record reads", busy_records, busy_power));
     $display("FIGURE channel_samples_per_cycle %0.3f", real'(last_beat - first_beat) / real'(last_cycle - first_cycle));
     $display("FIGURE workload_start_ns %0.1f", start_ns);
     $display("FIGURE workload_end_ns %0.1f", end_ns);
 
+    // records and power records under rec_hold, once the last pass has released the read banks
+    set_ctrl(sh_ctrl | CTRL_REC_HOLD);
+    hold_request = access_request_cycle;
+    poll_register(TARGET_TOP, REG_STATUS, STATUS_HOLD_EFFECTIVE | STATUS_CAPTURE_ACTIVE, STATUS_HOLD_EFFECTIVE, 3000, seen);
+    hold_seen = access_response_cycle;
+    poll_register(TARGET_TOP, REG_STATUS, STATUS_HOLD_EFFECTIVE | STATUS_EST_BUSY, STATUS_HOLD_EFFECTIVE, 1000, seen);
+    check_held_records(hold_request, hold_seen);
+    read_idle_counts(idle_held, request, response);
+    for (int i = 0; i < IDLE_SOURCES; i++)
+      check(((idle_held[i] - idle_after[i]) & 16'hFFFF) > 0,
+            $sformatf("%s stayed at %0d under rec_hold with the banks idle", idle_name(i), idle_held[i]));
+
     // the last pass of the workload against the stream
-    set_ctrl(CTRL_ACQ_RUN);
-    poll_register(TARGET_TOP, REG_STATUS, STATUS_EST_BUSY | STATUS_CAPTURE_ACTIVE, 0, 3000, seen);
     check_pass(0, 1, sh_delay[1], 0, STALE_NO, first_cycle, est, applied);
+    set_ctrl(CTRL_ACQ_RUN);
     set_ctrl(0);
     wait_drain();
     energy_snapshot_check(0);

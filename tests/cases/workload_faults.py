@@ -18,7 +18,7 @@ FAULTS = {
     "gaps": r"adc_valid was low in \d+ of \d+ workload cycles",
     "zero_equalizer": r"the channel 2 field changed in 0 of",
     "no_est_auto": r"estimator passes were seen in the workload window",
-    "estimator_pauses": r"record access duty 0\.\d+ is below",
+    "estimator_pauses": r"RECORD_IDLE of channel \d went from \d+ to \d+ across the workload window",
 }
 
 
