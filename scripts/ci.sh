@@ -44,6 +44,9 @@ step antenna.case tests/cases/antenna_plate.sh
 # the hand-off LEF check on a signal pin without a gate or diffusion area
 step handoff_lef.case tests/cases/handoff_lef_no_antenna.sh
 
+# the workload's idle counts on an RTL copy whose passes leave a read cycle idle per record
+step record_gap.case tests/cases/record_gap.sh
+
 step dpe_channel.place wait "$flow"
 cat "$out/flow.log" >>"$out/dpe_channel.place.log"
 signoff_step dpe_channel.early signoff/dpe_channel.toml --early build/dpe_channel/place.odb --out "$out/dpe_channel.early"

@@ -22,16 +22,21 @@ FAULTS = {
 }
 
 
-def main():
-    BUILD.mkdir(parents=True, exist_ok=True)
+def build_bench(folder, rtl=ROOT / "rtl"):
+    folder.mkdir(parents=True, exist_ok=True)
     design = json.loads((ROOT / "designs/elkins_dpe.json").read_text())
     macros = [m for m in design["macros"] if m.startswith("RM_")]
     sources = write_cell_models(ROOT / "build/own/cells")
     sources += [SRAM_VERILOG / f"{m}.v" for m in macros] + [SRAM_VERILOG / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-    sources += [ROOT / f for f in design["files"] + design["bench"]["files"]]
+    sources += [rtl / Path(f).relative_to("rtl") for f in design["files"]]
+    sources += [ROOT / f for f in design["bench"]["files"]]
     run(["verilator", "--binary", "--timing", "-j", "3", "--top-module", design["bench"]["top"], "-Wno-fatal",
-         "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "--timescale", "1ns/1ps", "--Mdir", str(BUILD / "obj"),
-         "-o", "bench"] + [str(f) for f in sources], BUILD / "build.log")
+         "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "--timescale", "1ns/1ps", "--Mdir", str(folder / "obj"),
+         "-o", "bench"] + [str(f) for f in sources], folder / "build.log")
+
+
+def main():
+    build_bench(BUILD)
 
     failures = 0
     for fault, message in [("", None)] + list(FAULTS.items()):
