@@ -8,6 +8,7 @@ module elkins_dpe_tb;
   localparam int NEVER = 32'h3FFF_FFFF;
   localparam int MAX_ERRORS = 25;
   localparam int MAX_CANDIDATES = 64;
+  localparam int SNAPSHOTS = 8;
   localparam int STIM_ZERO = 0;
   localparam int STIM_NOISE = 1;
   localparam int STIM_FIXTURE = 2;
@@ -346,10 +347,12 @@ module elkins_dpe_tb;
   int event_base[4];
   bit channel_lost[4];
   bit infer_allowed[4];
-  candidate_t snap_state[4][4];
-  int snap_sample[4][4];
-  int snap_observed[4][4];
-  int snap_beat[4][4];
+  // the old and new delay can give equal outputs for several beats after a switch, so the inference
+  // looks back over eight beats to find every switch beat that explains them
+  candidate_t snap_state[4][SNAPSHOTS];
+  int snap_sample[4][SNAPSHOTS];
+  int snap_observed[4][SNAPSHOTS];
+  int snap_beat[4][SNAPSHOTS];
   int snap_count[4];
   switch_t switch_log[$];
   int max_candidates_seen = 0;
@@ -434,14 +437,14 @@ module elkins_dpe_tb;
   endfunction
 
   function automatic void push_snapshot(input int c, input candidate_t cand, input int sample, input int observed, input int beat);
-    if (snap_count[c] == 4) begin
-      for (int i = 0; i < 3; i++) begin
+    if (snap_count[c] == SNAPSHOTS) begin
+      for (int i = 0; i < SNAPSHOTS - 1; i++) begin
         snap_state[c][i] = snap_state[c][i + 1];
         snap_sample[c][i] = snap_sample[c][i + 1];
         snap_observed[c][i] = snap_observed[c][i + 1];
         snap_beat[c][i] = snap_beat[c][i + 1];
       end
-      snap_count[c] = 3;
+      snap_count[c] = SNAPSHOTS - 1;
     end
     snap_state[c][snap_count[c]] = cand;
     snap_sample[c][snap_count[c]] = sample;
