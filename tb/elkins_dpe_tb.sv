@@ -9,6 +9,7 @@ module elkins_dpe_tb;
   localparam int MAX_ERRORS = 25;
   localparam int MAX_CANDIDATES = 64;
   localparam int SNAPSHOTS = 8;
+  localparam int PORT_TO_STREAM = 6;
   localparam int STIM_ZERO = 0;
   localparam int STIM_NOISE = 1;
   localparam int STIM_FIXTURE = 2;
@@ -1428,8 +1429,17 @@ module elkins_dpe_tb;
 
   // the decision follows word 511 of the pass and comes before its dly_load, which the update latency bounds
   function automatic int stale_expectation(input int b, input int start_event, input int exclude);
-    // word 0 leaves the stream 2 to 12 cycles after cap_start
-    return stale_outcome(beat_cycle[b] - 12, beat_cycle[b] - 2, start_event + 1, start_event + UPDATE_LATENCY_LIMIT - 1, exclude);
+    int start_low;
+    int start_high;
+
+    // the capture start is two cycles before word 0 can first be written, and word 0 is the first sample
+    // at the partition port after the beat before it
+    start_high = beat_cycle[b] - PORT_TO_STREAM - 2;
+    if (b > 0 && beat_acq[b - 1] == beat_acq[b])
+      start_low = beat_cycle[b - 1] - PORT_TO_STREAM - 1;
+    else
+      start_low = beat_cycle[b] - STREAM_LATENCY - ACQ_SWITCH_LIMIT - 32;
+    return stale_outcome(start_low, start_high, start_event + 1, start_event + UPDATE_LATENCY_LIMIT - 1, exclude);
   endfunction
 
   // sliding E, P, L over every window of the stream history
