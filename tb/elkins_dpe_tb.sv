@@ -357,6 +357,8 @@ module elkins_dpe_tb;
   int snap_count[4];
   switch_t switch_log[$];
   int max_candidates_seen = 0;
+  int watch_event[4] = '{-1, -1, -1, -1};
+  int watch_unapplied[4];
 
   // acquisition tracking
   bit judge_main = 0;
@@ -557,6 +559,8 @@ module elkins_dpe_tb;
     lowest = next[0].applied;
     foreach (next[i])
       lowest = imin(lowest, next[i].applied);
+    if (watch_event[c] >= 0 && lowest <= watch_event[c])
+      watch_unapplied[c] = beat;
     while (event_base[c] < lowest) begin
       void'(events[c].pop_front());
       event_base[c]++;
@@ -2231,6 +2235,207 @@ module elkins_dpe_tb;
     end while (cyc < until_cycle);
   endtask
 
+  // passes of the ring-write burst by their unwrapped count, with the start event where a read showed it
+  int ring_status[int];
+  int ring_start[int];
+  int ring_count = 0;
+
+  task automatic poll_ring_burst();
+    int value;
+    int again;
+    int time_value;
+    int count;
+    reg_read(TARGET_TOP, REG_EST_STATUS, value);
+    count = ring_count + ((((value >> 8) & 255) - ring_count) & 255);
+    if (count == ring_count)
+      return;
+    check(count == ring_count + 1, $sformatf("ring-write burst: pass count went from %0d to %0d between two reads", ring_count, count));
+    ring_count = count;
+    ring_status[count] = value;
+    reg_read(TARGET_TOP, REG_EST_TIME, time_value);
+    reg_read(TARGET_TOP, REG_EST_STATUS, again);
+    if (again == value)
+      ring_start[count] = cycle_from_counter(time_value);
+  endtask
+
+  // back-to-back passes with a ring write of the target's DELAY at each phase of a pass
+  task automatic ring_write_burst(input int expected);
+    string names[6] = '{"before its start", "in its first reads", "mid-pass", "at its word 511", "in the overlap with the next pass",
+                        "right after its decision"};
+    int offsets[2][6] = '{'{-620, -495, -256, -6, 4, 36}, '{-628, -500, -261, -11, -1, 41}};
+    // what the write alone means for passes k - 1 to k + 3: 0 not stale, 1 stale, 2 either as the write
+    // lands
+    string effects[6] = '{"11000", "21100", "01100", "01110", "02110", "00110"};
+    int last_applied;
+    string seen_effect;
+    bit phase_hit;
+    bit counts;
+    bit misses;
+    int write_low[$];
+    int write_high[$];
+    int write_pass[$];
+    int write_phase[$];
+    int write_update[$];
+    int first_count;
+    int first_switch;
+    int reference;
+    int ahead;
+    int aim;
+    int lead;
+    int value;
+    int start;
+    int capture_start;
+    int decision;
+    int stale;
+    bit sure;
+    bit maybe;
+    int applied_count;
+    int latency;
+    bit mapped;
+
+    reg_read(TARGET_TOP, REG_EST_STATUS, value);
+    ring_count = (value >> 8) & 255;
+    first_count = ring_count + 1;
+    first_switch = switch_log.size();
+    set_ctrl(CTRL_ACQ_RUN | CTRL_CAP_AUTO | CTRL_EST_AUTO | CTRL_EST_APPLY);
+    lead = 40;
+    for (int trial = 0; trial < 12; trial++) begin
+      // the target pass is at least two passes after one whose start event is known, and would be applied
+      // without the write, so that the write alone decides which passes around it are stale
+      do
+        poll_ring_burst();
+      while (!ring_start.exists(ring_count));
+      reference = ring_count;
+      last_applied = -1;
+      foreach (ring_status[k])
+        if (ring_status[k][4])
+          last_applied = k;
+      ahead = 2;
+      while (ring_start[reference] + ahead * RECORD_WORDS + offsets[trial / 6][trial % 6] - lead < cyc + 300
+             || (last_applied >= 0 && (reference + ahead - last_applied) % 3 != 0))
+        ahead++;
+      aim = ring_start[reference] + ahead * RECORD_WORDS + offsets[trial / 6][trial % 6];
+      while (cyc + 250 < aim - lead)
+        poll_ring_burst();
+      while (cyc < aim - lead)
+        @(negedge clk);
+      value = imax(0, imin(MAX_DELAY, sh_delay[3] + (trial % 2 ? -20 : 20)));
+      watch_event[3] = event_base[3] + events[3].size();
+      watch_unapplied[3] = beat_cycle.size();
+      reg_write(TARGET_CHANNEL0 + 3, REG_DELAY, delay_register(value));
+      write_low.push_back(access_last_cycle);
+      write_high.push_back(access_response_cycle);
+      write_update.push_back(update_low.size() - 1);
+      write_pass.push_back(reference + ahead);
+      write_phase.push_back(trial % 6);
+      lead += (access_last_cycle + access_response_cycle) / 2 - aim;
+
+      // the first fresh pass after the write corrects it before the next trial
+      while (cyc < aim + 5 * RECORD_WORDS)
+        poll_ring_burst();
+
+      // the write reached the partition before the first multiply stage of the first beat that all
+      // candidates take with the new delay
+      if (watch_unapplied[3] + 1 < beat_cycle.size()) begin
+        write_high[$] = imin(write_high[$], beat_cycle[watch_unapplied[3] + 1] - MULTIPLY_TO_STREAM - 1);
+        update_high[write_update[$]] = write_high[$];
+      end
+      watch_event[3] = -1;
+    end
+    set_ctrl(CTRL_ACQ_RUN | CTRL_EST_APPLY);
+    while (cyc < aim + 7 * RECORD_WORDS)
+      poll_ring_burst();
+
+    // every pass after the first is 512 cycles after the one before
+    start = -1;
+    foreach (ring_start[k]) begin
+      if (k == first_count)
+        continue;
+      if (start < 0)
+        start = ring_start[k] - RECORD_WORDS * k;
+      check(ring_start[k] == start + RECORD_WORDS * k,
+            $sformatf("ring-write burst pass %0d: start event in cycle %0d, not %0d cycles after the passes before",
+                      k, ring_start[k], RECORD_WORDS));
+    end
+    if (ring_start.exists(first_count) && ring_start.exists(first_count + 1))
+      $display("NOTE ring-write burst: first pass %0d cycles before the second", ring_start[first_count + 1] - ring_start[first_count]);
+    for (int k = first_count; k <= ring_count; k++) begin
+      if (!ring_status.exists(k))
+        fail($sformatf("ring-write burst pass %0d was not seen", k));
+      else if (ring_status[k][4])
+        void'(note_update(start + RECORD_WORDS * k + 1, start + RECORD_WORDS * k + UPDATE_LATENCY_LIMIT - 1));
+    end
+
+    // the record of pass k starts its capture at the cycle before the swap of the record before, and pass k
+    // decides 15 cycles after its start event; an update in that span or 31 cycles before it makes the pass stale
+    applied_count = 0;
+    for (int k = first_count + 2; k <= ring_count; k++) begin
+      if (!ring_status.exists(k))
+        continue;
+      capture_start = start + RECORD_WORDS * k - 2 * RECORD_WORDS - 2;
+      decision = start + RECORD_WORDS * k + 15;
+      sure = 0;
+      maybe = 0;
+      foreach (update_low[i]) begin
+        if (update_makes_stale(update_low[i], capture_start, decision + 1) && update_makes_stale(update_high[i], capture_start, decision + 1))
+          sure = 1;
+        else if (update_high[i] > capture_start - STALE_WINDOW_CYCLES && update_low[i] <= decision)
+          maybe = 1;
+      end
+      stale = sure ? STALE_YES : (maybe ? STALE_ANY : STALE_NO);
+      if (stale != STALE_ANY)
+        check(ring_status[k][3] == stale, $sformatf("ring-write burst pass %0d (start event %0d): EST_STATUS 0x%04x, stale expected %0d",
+                                                 k, start + RECORD_WORDS * k, ring_status[k], stale));
+      check(ring_status[k][4] == !ring_status[k][3],
+            $sformatf("ring-write burst pass %0d: EST_STATUS 0x%04x, applied must be the opposite of stale", k, ring_status[k]));
+      applied_count += ring_status[k][4];
+    end
+
+    // each write against the stale span of the passes around its target pass
+    foreach (write_pass[w]) begin
+      seen_effect = "";
+      for (int k = write_pass[w] - 1; k <= write_pass[w] + 3; k++) begin
+        capture_start = start + RECORD_WORDS * k - 2 * RECORD_WORDS - 2;
+        decision = start + RECORD_WORDS * k + 15;
+        counts = write_low[w] > capture_start - STALE_WINDOW_CYCLES && write_high[w] <= decision;
+        misses = write_high[w] <= capture_start - STALE_WINDOW_CYCLES || write_low[w] > decision;
+        seen_effect = {seen_effect, counts ? "1" : (misses ? "0" : "2")};
+      end
+      $display("NOTE ring write %s of pass %0d in cycles %0d to %0d of its start event: passes k - 1 to k + 3 %s, stale bits %0d%0d%0d%0d%0d",
+               names[write_phase[w]], write_pass[w], write_low[w] - (start + RECORD_WORDS * write_pass[w]),
+               write_high[w] - (start + RECORD_WORDS * write_pass[w]), seen_effect, ring_status[write_pass[w] - 1][3],
+               ring_status[write_pass[w]][3], ring_status[write_pass[w] + 1][3], ring_status[write_pass[w] + 2][3],
+               ring_status[write_pass[w] + 3][3]);
+      phase_hit = 1;
+      for (int i = 0; i < 5; i++)
+        if (effects[write_phase[w]][i] != "2" && effects[write_phase[w]][i] != seen_effect[i])
+          phase_hit = 0;
+      check(phase_hit,
+            $sformatf("bench: the ring write meant %s of pass %0d missed its phase (%s against %s)", names[write_phase[w]],
+                      write_pass[w], seen_effect, effects[write_phase[w]]));
+    end
+
+    // a switch of the target comes only from an applied pass, counts the update latency
+    for (int i = first_switch; i < switch_log.size(); i++) begin
+      if (switch_log[i].channel != 3)
+        continue;
+      mapped = 0;
+      for (int k = first_count; k <= ring_count && !mapped; k++) begin
+        latency = beat_cycle[switch_log[i].beat] - MULTIPLY_TO_STREAM - (start + RECORD_WORDS * k);
+        if (ring_status.exists(k) && ring_status[k][4] && latency > 0 && latency <= UPDATE_LATENCY_LIMIT) begin
+          mapped = 1;
+          max_update_latency = imax(max_update_latency, latency);
+        end
+      end
+      check(mapped, $sformatf("channel 3 switched to delay %0d at cycle %0d, which no applied pass of the ring-write burst explains",
+                              switch_log[i].delay, beat_cycle[switch_log[i].beat]));
+    end
+    $display("NOTE ring-write burst: %0d passes, %0d applied, %0d switches of channel 3", ring_count - first_count + 1, applied_count,
+             switch_log.size() - first_switch);
+    check(iabs(sh_delay[3] - expected) <= 3, $sformatf("channel 3 ended the ring-write burst at delay %0d, not near %0d", sh_delay[3], expected));
+    reg_expect(TARGET_CHANNEL0 + 3, REG_DELAY, delay_register(sh_delay[3]));
+  endtask
+
   // deskew with the fixture
   task automatic test_deskew();
     estimate_t est;
@@ -2291,7 +2496,7 @@ module elkins_dpe_tb;
       if (!est.off_peak && iabs(est.offset) <= 1)
         break;
     end
-    check(iterations < 10, "channel 1 did not converge within 10 passes");
+    check(iterations < 10, "channel 1 did not converge counts 10 passes");
     check(iabs(sh_delay[1] - expected1) <= 3,
           $sformatf("channel 1 settled at delay %0d, the fixture skew gives %0d", sh_delay[1], expected1));
 
@@ -2386,7 +2591,7 @@ module elkins_dpe_tb;
       end
     end
 
-    // every switch follows an applied pass within the update latency and from some record
+    // every switch follows an applied pass counts the update latency and from some record
     previous = prior;
     last_switch = -1;
     late_switches = 0;
@@ -2447,7 +2652,7 @@ module elkins_dpe_tb;
           applied_after_settle++;
     $display("NOTE back-to-back passes: %0d passes, %0d applied; channel 3 moved from %0d to %0d, settled after pass %0d, then %0d applied passes, %0d small moves late in the burst",
              burst_status.size(), applied_count, prior, sh_delay[3], settle_pass, applied_after_settle, late_switches);
-    check(settle_switch >= 0, $sformatf("channel 3 never settled within 3 of delay %0d", expected3));
+    check(settle_switch >= 0, $sformatf("channel 3 never settled counts 3 of delay %0d", expected3));
     check(settle_switch >= 0 && beat_cycle[switch_log[settle_switch].beat] < late_cycle,
           "channel 3 settled only in the last third of the burst");
     check(applied_after_settle >= 4, $sformatf("only %0d applied passes after channel 3 settled", applied_after_settle));
@@ -2470,6 +2675,7 @@ module elkins_dpe_tb;
     end
     check_pass(0, 3, prior, 1, STALE_ANY, burst_begin, est, applied);
     check(last_stale_expected != STALE_ANY, "the stale bit of the last pass of the burst was not judged");
+    ring_write_burst(expected3);
     set_ctrl(0);
     wait_drain();
     check(latency_samples > 0, "no update latency was measured");
@@ -2591,7 +2797,7 @@ module elkins_dpe_tb;
       if (last_stale_expected == STALE_NO)
         far_hits++;
     end
-    check(near_hits > 0, "no capture started within 32 cycles after a dly_load");
+    check(near_hits > 0, "no capture started counts 32 cycles after a dly_load");
     check(far_hits > 0, "no capture started clearly more than 32 cycles after a dly_load");
   endtask
 
