@@ -3405,6 +3405,78 @@ module elkins_dpe_tb;
     wait_drain();
   endtask
 
+  // the beat index of word 0 of the read bank's record of channel 0, -1 when no window matches
+  task automatic record_start_beat(input int first, output int beat);
+    int words[$];
+    int values[$];
+    int found[$];
+    words = '{0, 1, 100, 255, 256, 400, 510, 511};
+    read_record_words(0, words, values, STATUS_OK);
+    record_alignments(0, words, values, first, found);
+    beat = found.size() == 1 ? found[0] : -1;
+  endtask
+
+  // a capture whose last words are written after acq_run falls still swaps; the stop is aimed from a first
+  // capture and stop whose ring timing the bench measures
+  task automatic capture_ends_in_drain();
+    int first;
+    int request;
+    int stop;
+    int beat;
+    int last;
+    int to_word0;
+    int to_last;
+    int value;
+    int bank_before[4];
+    int words[$];
+    int values[$];
+    int found[$];
+    for (int trial = 0; trial < 2; trial++) begin
+      set_ctrl(CTRL_ACQ_RUN);
+      wait_cycles(200);
+      for (int c = 0; c < 4; c++)
+        reg_read(TARGET_CHANNEL0 + c, REG_CH_STATUS, bank_before[c]);
+      first = beat_cycle.size();
+      command(CMD_CAP_ONCE);
+      request = access_request_cycle;
+      if (trial == 1) begin
+        while (cyc + 4 < request + to_word0 + RECORD_WORDS - 1 + 6 - to_last)
+          @(negedge ring_clk);
+      end else begin
+        wait_record_ready();
+      end
+      set_ctrl(0);
+      stop = access_request_cycle;
+      wait_drain();
+      last = beat_cycle.size() - 1;
+      record_start_beat(first, beat);
+      if (beat < 0) begin
+        fail($sformatf("trial %0d: the record after a stop at the end of a capture matches no window of the stream", trial));
+        return;
+      end
+      if (trial == 0) begin
+        to_word0 = beat_cycle[beat] - request;
+        to_last = beat_cycle[last] - stop;
+      end else begin
+        check(last - (beat + RECORD_WORDS - 1) >= 0 && last - (beat + RECORD_WORDS - 1) <= PARTITION_LATENCY - 2,
+              $sformatf("bench: the stop left %0d beats after word 511, not the last words of the capture in the drain",
+                        last - (beat + RECORD_WORDS - 1)));
+        $display("NOTE stop at the end of a capture: %0d beats accepted after word 511", last - (beat + RECORD_WORDS - 1));
+        reg_read(TARGET_TOP, REG_STATUS, value);
+        check((value & (STATUS_INCOMPLETE | STATUS_RECORD_READY | STATUS_CAPTURE_ACTIVE)) == STATUS_RECORD_READY,
+              $sformatf("STATUS reads 0x%04x after a capture whose word 511 was accepted %0d samples before the stop", value,
+                        last - (beat + RECORD_WORDS - 1)));
+        for (int c = 0; c < 4; c++)
+          reg_expect(TARGET_CHANNEL0 + c, REG_CH_STATUS, (bank_before[c] & CH_STATUS_READ_BANK) ^ CH_STATUS_READ_BANK);
+        words = '{0, 1, 505, 510, 511};
+        read_record_words(4, words, values, STATUS_OK);
+        record_alignments(4, words, values, first, found);
+        check(found.size() == 1 && found[0] == beat,
+              $sformatf("power record 0 after the stop in the drain holds %0d windows, none at the channel record's", found.size()));
+      end
+    end
+  endtask
+
   task automatic test_stop_start();
     int shared_taps[8];
     int taps[8];
@@ -3442,8 +3514,10 @@ module elkins_dpe_tb;
       end
     end
 
-    // a deskew pass with acquisition stopped
     valid_percent = 100;
+    capture_ends_in_drain();
+
+    // a deskew pass with acquisition stopped
     reg_write(TARGET_TOP, REG_EST_CFG, (2 << 2) | 0);
     set_ctrl(CTRL_ACQ_RUN | CTRL_EST_APPLY);
     wait_cycles(300);
