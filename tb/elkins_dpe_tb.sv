@@ -1945,16 +1945,16 @@ module elkins_dpe_tb;
     return "POWER_RECORD_IDLE";
   endfunction
 
-  task automatic read_idle_counts(output int counts[IDLE_SOURCES], output int first_request, output int last_response);
+  task automatic read_idle_counts(output int counts[IDLE_SOURCES], output int requests[IDLE_SOURCES],
+                                  output int responses[IDLE_SOURCES]);
     for (int source = 0; source < IDLE_SOURCES; source++) begin
       if (source < 4)
         reg_read(TARGET_CHANNEL0 + source, REG_RECORD_IDLE, counts[source]);
       else
         reg_read(TARGET_TOP, REG_POWER_RECORD_IDLE, counts[source]);
-      if (source == 0)
-        first_request = access_request_cycle;
+      requests[source] = access_request_cycle;
+      responses[source] = access_response_cycle;
     end
-    last_response = access_response_cycle;
   endtask
 
   // the records under rec_hold against the stream, every channel and power record on the same 512 beats
@@ -2015,10 +2015,14 @@ module elkins_dpe_tb;
     int idle_before[IDLE_SOURCES];
     int idle_after[IDLE_SOURCES];
     int idle_held[IDLE_SOURCES];
-    int request;
-    int response;
-    int window_request;
-    int window_response;
+    int request[IDLE_SOURCES];
+    int response[IDLE_SOURCES];
+    int window_request[IDLE_SOURCES];
+    int window_response[IDLE_SOURCES];
+    int idle_again[IDLE_SOURCES];
+    int again_request[IDLE_SOURCES];
+    int again_response[IDLE_SOURCES];
+    int delta;
     int hold_request;
     int hold_seen;
     estimate_t est;
@@ -2059,9 +2063,9 @@ module elkins_dpe_tb;
     // until the first sample has passed the pipeline
     read_idle_counts(idle_before, window_request, window_response);
     for (int i = 0; i < IDLE_SOURCES; i++)
-      check(idle_before[i] >= (i < 4 ? RECORD_WORDS : PARTITION_LATENCY) && idle_before[i] <= window_response - run_cycle,
+      check(idle_before[i] >= (i < 4 ? RECORD_WORDS : PARTITION_LATENCY) && idle_before[i] <= window_response[i] - run_cycle,
             $sformatf("%s reads %0d after acq_run rose in cycle %0d, expected %0d to %0d", idle_name(i), idle_before[i],
-                      run_cycle, i < 4 ? RECORD_WORDS : PARTITION_LATENCY, window_response - run_cycle));
+                      run_cycle, i < 4 ? RECORD_WORDS : PARTITION_LATENCY, window_response[i] - run_cycle));
     $display("NOTE idle counts before the workload window: %0d, %0d, %0d, %0d and %0d", idle_before[0], idle_before[1],
              idle_before[2], idle_before[3], idle_before[4]);
 
@@ -2114,7 +2118,7 @@ module elkins_dpe_tb;
     for (int i = 0; i < IDLE_SOURCES; i++)
       check(idle_after[i] == idle_before[i],
             $sformatf("%s went from %0d to %0d across the workload window (cycle %0d to %0d), so its macros were idle in %0d cycles",
-                      idle_name(i), idle_before[i], idle_after[i], window_request, response,
+                      idle_name(i), idle_before[i], idle_after[i], window_request[0], response[IDLE_SOURCES - 1],
                       (idle_after[i] - idle_before[i]) & 16'hFFFF));
     check_virus_noise();
     check_virus_stream();
@@ -2133,10 +2137,15 @@ module elkins_dpe_tb;
     hold_seen = access_response_cycle;
     poll_register(TARGET_TOP, REG_STATUS, STATUS_HOLD_EFFECTIVE | STATUS_EST_BUSY, STATUS_HOLD_EFFECTIVE, 1000, seen);
     check_held_records(hold_request, hold_seen);
+    // with the banks idle under rec_hold, every count goes up by one in every cycle
     read_idle_counts(idle_held, request, response);
-    for (int i = 0; i < IDLE_SOURCES; i++)
-      check(((idle_held[i] - idle_after[i]) & 16'hFFFF) > 0,
-            $sformatf("%s stayed at %0d under rec_hold with the banks idle", idle_name(i), idle_held[i]));
+    read_idle_counts(idle_again, again_request, again_response);
+    for (int i = 0; i < IDLE_SOURCES; i++) begin
+      delta = (idle_again[i] - idle_held[i]) & 16'hFFFF;
+      check(delta >= again_request[i] - response[i] && delta <= again_response[i] - request[i],
+            $sformatf("%s went from %0d to %0d under rec_hold, %0d to %0d cycles apart", idle_name(i), idle_held[i],
+                      idle_again[i], again_request[i] - response[i], again_response[i] - request[i]));
+    end
 
     // the last pass of the workload against the stream
     check_pass(0, 1, sh_delay[1], 0, STALE_NO, first_cycle, est, applied);
