@@ -8,6 +8,8 @@ module elkins_dpe_tb;
   localparam int NEVER = 32'h3FFF_FFFF;
   localparam int MAX_ERRORS = 25;
   localparam int MAX_CANDIDATES = 64;
+  localparam int SNAPSHOTS = 8;
+  localparam int PORT_TO_STREAM = 6;
   localparam int STIM_ZERO = 0;
   localparam int STIM_NOISE = 1;
   localparam int STIM_FIXTURE = 2;
@@ -346,13 +348,17 @@ module elkins_dpe_tb;
   int event_base[4];
   bit channel_lost[4];
   bit infer_allowed[4];
-  candidate_t snap_state[4][4];
-  int snap_sample[4][4];
-  int snap_observed[4][4];
-  int snap_beat[4][4];
+  // the old and new delay can give equal outputs for several beats after a switch, so the inference
+  // looks back over eight beats to find every switch beat that explains them
+  candidate_t snap_state[4][SNAPSHOTS];
+  int snap_sample[4][SNAPSHOTS];
+  int snap_observed[4][SNAPSHOTS];
+  int snap_beat[4][SNAPSHOTS];
   int snap_count[4];
   switch_t switch_log[$];
   int max_candidates_seen = 0;
+  int watch_event[4] = '{-1, -1, -1, -1};
+  int watch_unapplied[4];
 
   // acquisition tracking
   bit judge_main = 0;
@@ -434,14 +440,14 @@ module elkins_dpe_tb;
   endfunction
 
   function automatic void push_snapshot(input int c, input candidate_t cand, input int sample, input int observed, input int beat);
-    if (snap_count[c] == 4) begin
-      for (int i = 0; i < 3; i++) begin
+    if (snap_count[c] == SNAPSHOTS) begin
+      for (int i = 0; i < SNAPSHOTS - 1; i++) begin
         snap_state[c][i] = snap_state[c][i + 1];
         snap_sample[c][i] = snap_sample[c][i + 1];
         snap_observed[c][i] = snap_observed[c][i + 1];
         snap_beat[c][i] = snap_beat[c][i + 1];
       end
-      snap_count[c] = 3;
+      snap_count[c] = SNAPSHOTS - 1;
     end
     snap_state[c][snap_count[c]] = cand;
     snap_sample[c][snap_count[c]] = sample;
@@ -553,6 +559,8 @@ module elkins_dpe_tb;
     lowest = next[0].applied;
     foreach (next[i])
       lowest = imin(lowest, next[i].applied);
+    if (watch_event[c] >= 0 && lowest <= watch_event[c])
+      watch_unapplied[c] = beat;
     while (event_base[c] < lowest) begin
       void'(events[c].pop_front());
       event_base[c]++;
@@ -1425,8 +1433,17 @@ module elkins_dpe_tb;
 
   // the decision follows word 511 of the pass and comes before its dly_load, which the update latency bounds
   function automatic int stale_expectation(input int b, input int start_event, input int exclude);
-    // word 0 leaves the stream 2 to 12 cycles after cap_start
-    return stale_outcome(beat_cycle[b] - 12, beat_cycle[b] - 2, start_event + 1, start_event + UPDATE_LATENCY_LIMIT - 1, exclude);
+    int start_low;
+    int start_high;
+
+    // the capture start is two cycles before word 0 can first be written, and word 0 is the first sample
+    // at the partition port after the beat before it
+    start_high = beat_cycle[b] - PORT_TO_STREAM - 2;
+    if (b > 0 && beat_acq[b - 1] == beat_acq[b])
+      start_low = beat_cycle[b - 1] - PORT_TO_STREAM - 1;
+    else
+      start_low = beat_cycle[b] - STREAM_LATENCY - ACQ_SWITCH_LIMIT - 32;
+    return stale_outcome(start_low, start_high, start_event + 1, start_event + UPDATE_LATENCY_LIMIT - 1, exclude);
   endfunction
 
   // sliding E, P, L over every window of the stream history
@@ -1743,10 +1760,9 @@ module elkins_dpe_tb;
   endfunction
 
   // power-virus window
-  // the capture and estimator sequence leaves about 21 of every 533 cycles without a record access (capture
-  // arming, the swap after est_busy falls, the pass's lead cycles); a bound of 32 still catches a pass or
-  // capture that no longer follows back to back
-  localparam int RECORD_PERIOD_LIMIT = RECORD_WORDS + 32;
+  localparam int IDLE_SOURCES = 5;
+  localparam int PARTITION_LATENCY = 14;
+  localparam int HOLD_WORDS = 16;
   localparam real NOISE_CORRELATION_LIMIT = 0.05;
   localparam int NOISE_LAGS = 15;
   localparam int FULL_SCALE_MARGIN = 8;
@@ -1912,29 +1928,70 @@ module elkins_dpe_tb;
   function automatic void check_virus_passes(input int first_cycle, input int last_cycle);
     int passes;
     int span;
-    int period;
-    real duty;
     if (pass_seen_count.size() < 2) begin
       fail($sformatf("only %0d estimator passes were seen in the workload window", pass_seen_count.size()));
       return;
     end
-    for (int i = 1; i < pass_seen_count.size(); i++) begin
-      period = (pass_seen_time[i] - pass_seen_time[i - 1]) / (pass_seen_count[i] - pass_seen_count[i - 1]);
-      check(period <= RECORD_PERIOD_LIMIT,
-            $sformatf("estimator passes %0d to %0d ended %0d cycles apart on average, more than %0d",
-                      pass_seen_count[i - 1], pass_seen_count[i], period, RECORD_PERIOD_LIMIT));
-    end
-    check(pass_seen_time[0] - first_cycle <= 2 * RECORD_PERIOD_LIMIT && last_cycle - pass_seen_time[$] <= 2 * RECORD_PERIOD_LIMIT,
-          $sformatf("the passes seen (cycle %0d to %0d) do not cover the workload window (cycle %0d to %0d)",
-                    pass_seen_time[0], pass_seen_time[$], first_cycle, last_cycle));
     passes = pass_seen_count[$] - pass_seen_count[0];
     span = pass_seen_time[$] - pass_seen_time[0];
-    duty = real'(RECORD_WORDS * passes) / span;
     $display("NOTE workload record access duty %0.4f: %0d passes of %0d reads in %0d cycles, %0d observed",
-             duty, passes, RECORD_WORDS, span, pass_seen_count.size());
-    check(duty >= real'(RECORD_WORDS) / RECORD_PERIOD_LIMIT,
-          $sformatf("record access duty %0.4f is below %0.4f", duty, real'(RECORD_WORDS) / RECORD_PERIOD_LIMIT));
+             real'(RECORD_WORDS * passes) / span, passes, RECORD_WORDS, span, pass_seen_count.size());
   endfunction
+
+  // RECORD_IDLE of channels 0 to 3, then POWER_RECORD_IDLE
+  function automatic string idle_name(input int source);
+    if (source < 4)
+      return $sformatf("RECORD_IDLE of channel %0d", source);
+    return "POWER_RECORD_IDLE";
+  endfunction
+
+  task automatic read_idle_counts(output int counts[IDLE_SOURCES], output int requests[IDLE_SOURCES],
+                                  output int responses[IDLE_SOURCES]);
+    for (int source = 0; source < IDLE_SOURCES; source++) begin
+      if (source < 4)
+        reg_read(TARGET_CHANNEL0 + source, REG_RECORD_IDLE, counts[source]);
+      else
+        reg_read(TARGET_TOP, REG_POWER_RECORD_IDLE, counts[source]);
+      requests[source] = access_request_cycle;
+      responses[source] = access_response_cycle;
+    end
+  endtask
+
+  // the records under rec_hold against the stream, every channel and power record on the same 512 beats
+  task automatic check_held_records(input int hold_request, input int hold_seen);
+    int words[$];
+    int values[$];
+    int found[$];
+    int common[$];
+    int seen;
+    int last;
+    words = '{0, 511};
+    while (words.size() < HOLD_WORDS)
+      words.push_back(rnd(1, RECORD_WORDS - 2));
+    for (int source = 0; source < 6; source++) begin
+      read_record_words(source, words, values, STATUS_OK);
+      record_alignments(source, words, values, 0, found);
+      if (source == 0)
+        common = found;
+      else if (!alignment_common(common, found, seen))
+        fail($sformatf("held record %0d does not hold the same 512 beats as channel 0's record (%0d windows of its own; %s)",
+                       source, found.size(), best_alignment(source, words, values, 0)));
+      else
+        common = '{seen};
+    end
+    if (common.size() != 1) begin
+      fail($sformatf("the held record of channel 0 matches %0d windows of the stream", common.size()));
+      return;
+    end
+
+    // the running capture at the rec_hold write, or the one queued behind it, is the last to swap
+    last = beat_cycle[common[0] + RECORD_WORDS - 1];
+    check(last >= hold_request - STREAM_LATENCY && last <= hold_seen,
+          $sformatf("the held records end with the beat of cycle %0d, not in the capture running at rec_hold (cycle %0d to %0d)",
+                    last, hold_request, hold_seen));
+    $display("NOTE held records: %0d words of each of 6 records match the 512 beats from cycle %0d", words.size(),
+             beat_cycle[common[0]]);
+  endtask
 
   // workload: the power-virus run
   task automatic test_workload();
@@ -1951,21 +2008,29 @@ module elkins_dpe_tb;
     int word;
     int source;
     int half;
-    int n;
-    bit ok;
     int busy_records;
-    int ok_records;
     int busy_power;
-    int ok_power;
     int seen;
+    int run_cycle;
+    int idle_before[IDLE_SOURCES];
+    int idle_after[IDLE_SOURCES];
+    int idle_held[IDLE_SOURCES];
+    int request[IDLE_SOURCES];
+    int response[IDLE_SOURCES];
+    int window_request[IDLE_SOURCES];
+    int window_response[IDLE_SOURCES];
+    int idle_again[IDLE_SOURCES];
+    int again_request[IDLE_SOURCES];
+    int again_response[IDLE_SOURCES];
+    int delta;
+    int hold_request;
+    int hold_seen;
     estimate_t est;
     bit applied;
     window_cycles = 16000;
     void'($value$plusargs("cycles=%d", window_cycles));
     busy_records = 0;
-    ok_records = 0;
     busy_power = 0;
-    ok_power = 0;
     void'($value$plusargs("workload_fault=%s", workload_fault));
     common_setup();
     for (int c = 0; c < 4; c++) begin
@@ -1982,13 +2047,27 @@ module elkins_dpe_tb;
     if (workload_fault == "correlated")
       stimulus_noise(1, 0, 5, 2048);
     valid_percent = workload_fault == "gaps" ? 99 : 100;
+    read_idle_counts(idle_before, request, response);
+    foreach (idle_before[i])
+      check(idle_before[i] == 0, $sformatf("%s reads %0d before acq_run is set", idle_name(i), idle_before[i]));
     if (workload_fault == "no_est_auto")
       set_ctrl(CTRL_ACQ_RUN | CTRL_CAP_AUTO);
     else
       set_ctrl(CTRL_ACQ_RUN | CTRL_CAP_AUTO | CTRL_EST_AUTO);
+    run_cycle = access_request_cycle;
     if (workload_fault != "")
       $display("NOTE workload fault %s", workload_fault);
     wait_cycles(1500);
+
+    // the idle counts before the window: the read banks idle until the first swap, the power records
+    // until the first sample has passed the pipeline
+    read_idle_counts(idle_before, window_request, window_response);
+    for (int i = 0; i < IDLE_SOURCES; i++)
+      check(idle_before[i] >= (i < 4 ? RECORD_WORDS : PARTITION_LATENCY) && idle_before[i] <= window_response[i] - run_cycle,
+            $sformatf("%s reads %0d after acq_run rose in cycle %0d, expected %0d to %0d", idle_name(i), idle_before[i],
+                      run_cycle, i < 4 ? RECORD_WORDS : PARTITION_LATENCY, window_response[i] - run_cycle));
+    $display("NOTE idle counts before the workload window: %0d, %0d, %0d, %0d and %0d", idle_before[0], idle_before[1],
+             idle_before[2], idle_before[3], idle_before[4]);
 
     first_beat = beat_cycle.size();
     first_cycle = cyc;
@@ -2006,39 +2085,20 @@ module elkins_dpe_tb;
           source = rnd(0, 3);
           word = rnd(0, RECORD_WORDS - 1);
           ring_access(0, TARGET_CHANNEL0 + source, REG_RECORD + word, 0, status, value);
-          if (status == STATUS_BUSY) begin
+          if (status == STATUS_BUSY)
             busy_records++;
-          end else if (status == STATUS_OK) begin
-            ok_records++;
-            n = beat_cycle.size();
-            ok = 0;
-            for (int b = imax(0, n - 4000); b + RECORD_WORDS <= n && !ok; b++)
-              if (record_value(source, b + word) == value)
-                ok = 1;
-            check(ok, $sformatf("record word %0d of channel %0d is 0x%04x, which no recent record holds", word, source, value));
-          end else begin
-            fail($sformatf("record read during the workload returned status %0d", status));
-          end
+          else
+            fail($sformatf("record read of channel %0d word %0d during the workload returned status %0d", source, word, status));
         end
         1: begin
           source = rnd(0, 1);
           word = rnd(0, RECORD_WORDS - 1);
           half = rnd(0, 1);
           ring_access(0, TARGET_POWER0 + source, word * 2 + half, 0, status, value);
-          if (status == STATUS_BUSY) begin
+          if (status == STATUS_BUSY)
             busy_power++;
-          end else if (status == STATUS_OK) begin
-            ok_power++;
-            n = beat_cycle.size();
-            ok = 0;
-            for (int b = imax(0, n - 4000); b + RECORD_WORDS <= n && !ok; b++)
-              if (((record_value(4 + source, b + word) >> (16 * half)) & 16'hFFFF) == value)
-                ok = 1;
-            check(ok, $sformatf("power record %0d word %0d half %0d is 0x%04x, which no recent record holds",
-                                source, word, half, value));
-          end else begin
-            fail($sformatf("power record read during the workload returned status %0d", status));
-          end
+          else
+            fail($sformatf("power record %0d read of word %0d during the workload returned status %0d", source, word, status));
         end
         2: begin
           reg_read(TARGET_TOP, REG_STATUS, value);
@@ -2052,21 +2112,44 @@ module elkins_dpe_tb;
     last_beat = beat_cycle.size();
     last_cycle = cyc;
     end_ns = $realtime;
+
+    // every record macro was accessed in every cycle from the first read to the last
+    read_idle_counts(idle_after, request, response);
+    for (int i = 0; i < IDLE_SOURCES; i++)
+      check(idle_after[i] == idle_before[i],
+            $sformatf("%s went from %0d to %0d across the workload window (cycle %0d to %0d), so its macros were idle in %0d cycles",
+                      idle_name(i), idle_before[i], idle_after[i], window_request[0], response[IDLE_SOURCES - 1],
+                      (idle_after[i] - idle_before[i]) & 16'hFFFF));
     check_virus_noise();
     check_virus_stream();
     check_virus_passes(first_cycle, last_cycle);
-    $display("NOTE record reads during the workload: %0d BUSY, %0d OK; power record reads: %0d BUSY, %0d OK",
-             busy_records, ok_records, busy_power, ok_power);
-    check(busy_records > 0, "no record read returned BUSY while the estimator ran back to back");
-    check(busy_power > 0, "no power record read returned BUSY while captures ran back to back");
+    $display("NOTE record reads during the workload: %0d BUSY; power record reads: %0d BUSY", busy_records, busy_power);
+    check(busy_records > 0 && busy_power > 0,
+          $sformatf("the workload window made %0d record and %0d power record reads", busy_records, busy_power));
     $display("FIGURE channel_samples_per_cycle %0.3f", real'(last_beat - first_beat) / real'(last_cycle - first_cycle));
     $display("FIGURE workload_start_ns %0.1f", start_ns);
     $display("FIGURE workload_end_ns %0.1f", end_ns);
 
+    // records and power records under rec_hold, once the last pass has released the read banks
+    set_ctrl(sh_ctrl | CTRL_REC_HOLD);
+    hold_request = access_request_cycle;
+    poll_register(TARGET_TOP, REG_STATUS, STATUS_HOLD_EFFECTIVE | STATUS_CAPTURE_ACTIVE, STATUS_HOLD_EFFECTIVE, 3000, seen);
+    hold_seen = access_response_cycle;
+    poll_register(TARGET_TOP, REG_STATUS, STATUS_HOLD_EFFECTIVE | STATUS_EST_BUSY, STATUS_HOLD_EFFECTIVE, 1000, seen);
+    check_held_records(hold_request, hold_seen);
+    // with the banks idle under rec_hold, every count goes up by one in every cycle
+    read_idle_counts(idle_held, request, response);
+    read_idle_counts(idle_again, again_request, again_response);
+    for (int i = 0; i < IDLE_SOURCES; i++) begin
+      delta = (idle_again[i] - idle_held[i]) & 16'hFFFF;
+      check(delta >= again_request[i] - response[i] && delta <= again_response[i] - request[i],
+            $sformatf("%s went from %0d to %0d under rec_hold, %0d to %0d cycles apart", idle_name(i), idle_held[i],
+                      idle_again[i], again_request[i] - response[i], again_response[i] - request[i]));
+    end
+
     // the last pass of the workload against the stream
-    set_ctrl(CTRL_ACQ_RUN);
-    poll_register(TARGET_TOP, REG_STATUS, STATUS_EST_BUSY | STATUS_CAPTURE_ACTIVE, 0, 3000, seen);
     check_pass(0, 1, sh_delay[1], 0, STALE_NO, first_cycle, est, applied);
+    set_ctrl(CTRL_ACQ_RUN);
     set_ctrl(0);
     wait_drain();
     energy_snapshot_check(0);
@@ -2161,6 +2244,207 @@ module elkins_dpe_tb;
     end while (cyc < until_cycle);
   endtask
 
+  // passes of the ring-write burst by their unwrapped count, with the start event where a read showed it
+  int ring_status[int];
+  int ring_start[int];
+  int ring_count = 0;
+
+  task automatic poll_ring_burst();
+    int value;
+    int again;
+    int time_value;
+    int count;
+    reg_read(TARGET_TOP, REG_EST_STATUS, value);
+    count = ring_count + ((((value >> 8) & 255) - ring_count) & 255);
+    if (count == ring_count)
+      return;
+    check(count == ring_count + 1, $sformatf("ring-write burst: pass count went from %0d to %0d between two reads", ring_count, count));
+    ring_count = count;
+    ring_status[count] = value;
+    reg_read(TARGET_TOP, REG_EST_TIME, time_value);
+    reg_read(TARGET_TOP, REG_EST_STATUS, again);
+    if (again == value)
+      ring_start[count] = cycle_from_counter(time_value);
+  endtask
+
+  // back-to-back passes with a ring write of the target's DELAY at each phase of a pass
+  task automatic ring_write_burst(input int expected);
+    string names[6] = '{"before its start", "in its first reads", "mid-pass", "at its word 511", "in the overlap with the next pass",
+                        "right after its decision"};
+    int offsets[2][6] = '{'{-620, -495, -256, -6, 4, 36}, '{-628, -500, -261, -11, -1, 41}};
+    // what the write alone means for passes k - 1 to k + 3: 0 not stale, 1 stale, 2 either as the write
+    // lands
+    string effects[6] = '{"11000", "21100", "01100", "01110", "02110", "00110"};
+    int last_applied;
+    string seen_effect;
+    bit phase_hit;
+    bit counts;
+    bit misses;
+    int write_low[$];
+    int write_high[$];
+    int write_pass[$];
+    int write_phase[$];
+    int write_update[$];
+    int first_count;
+    int first_switch;
+    int reference;
+    int ahead;
+    int aim;
+    int lead;
+    int value;
+    int start;
+    int capture_start;
+    int decision;
+    int stale;
+    bit sure;
+    bit maybe;
+    int applied_count;
+    int latency;
+    bit mapped;
+
+    reg_read(TARGET_TOP, REG_EST_STATUS, value);
+    ring_count = (value >> 8) & 255;
+    first_count = ring_count + 1;
+    first_switch = switch_log.size();
+    set_ctrl(CTRL_ACQ_RUN | CTRL_CAP_AUTO | CTRL_EST_AUTO | CTRL_EST_APPLY);
+    lead = 40;
+    for (int trial = 0; trial < 12; trial++) begin
+      // the target pass is at least two passes after one whose start event is known, and would be applied
+      // without the write, so that the write alone decides which passes around it are stale
+      do
+        poll_ring_burst();
+      while (!ring_start.exists(ring_count));
+      reference = ring_count;
+      last_applied = -1;
+      foreach (ring_status[k])
+        if (ring_status[k][4])
+          last_applied = k;
+      ahead = 2;
+      while (ring_start[reference] + ahead * RECORD_WORDS + offsets[trial / 6][trial % 6] - lead < cyc + 300
+             || (last_applied >= 0 && (reference + ahead - last_applied) % 3 != 0))
+        ahead++;
+      aim = ring_start[reference] + ahead * RECORD_WORDS + offsets[trial / 6][trial % 6];
+      while (cyc + 250 < aim - lead)
+        poll_ring_burst();
+      while (cyc < aim - lead)
+        @(negedge clk);
+      value = imax(0, imin(MAX_DELAY, sh_delay[3] + (trial % 2 ? -20 : 20)));
+      watch_event[3] = event_base[3] + events[3].size();
+      watch_unapplied[3] = beat_cycle.size();
+      reg_write(TARGET_CHANNEL0 + 3, REG_DELAY, delay_register(value));
+      write_low.push_back(access_last_cycle);
+      write_high.push_back(access_response_cycle);
+      write_update.push_back(update_low.size() - 1);
+      write_pass.push_back(reference + ahead);
+      write_phase.push_back(trial % 6);
+      lead += (access_last_cycle + access_response_cycle) / 2 - aim;
+
+      // the first fresh pass after the write corrects it before the next trial
+      while (cyc < aim + 5 * RECORD_WORDS)
+        poll_ring_burst();
+
+      // the write reached the partition before the first multiply stage of the first beat that all
+      // candidates take with the new delay
+      if (watch_unapplied[3] + 1 < beat_cycle.size()) begin
+        write_high[$] = imin(write_high[$], beat_cycle[watch_unapplied[3] + 1] - MULTIPLY_TO_STREAM - 1);
+        update_high[write_update[$]] = write_high[$];
+      end
+      watch_event[3] = -1;
+    end
+    set_ctrl(CTRL_ACQ_RUN | CTRL_EST_APPLY);
+    while (cyc < aim + 7 * RECORD_WORDS)
+      poll_ring_burst();
+
+    // every pass after the first is 512 cycles after the one before
+    start = -1;
+    foreach (ring_start[k]) begin
+      if (k == first_count)
+        continue;
+      if (start < 0)
+        start = ring_start[k] - RECORD_WORDS * k;
+      check(ring_start[k] == start + RECORD_WORDS * k,
+            $sformatf("ring-write burst pass %0d: start event in cycle %0d, not %0d cycles after the passes before",
+                      k, ring_start[k], RECORD_WORDS));
+    end
+    if (ring_start.exists(first_count) && ring_start.exists(first_count + 1))
+      $display("NOTE ring-write burst: first pass %0d cycles before the second", ring_start[first_count + 1] - ring_start[first_count]);
+    for (int k = first_count; k <= ring_count; k++) begin
+      if (!ring_status.exists(k))
+        fail($sformatf("ring-write burst pass %0d was not seen", k));
+      else if (ring_status[k][4])
+        void'(note_update(start + RECORD_WORDS * k + 1, start + RECORD_WORDS * k + UPDATE_LATENCY_LIMIT - 1));
+    end
+
+    // the record of pass k starts its capture at the cycle before the swap of the record before, and pass k
+    // decides 15 cycles after its start event; an update in that span or 31 cycles before it makes the pass stale
+    applied_count = 0;
+    for (int k = first_count + 2; k <= ring_count; k++) begin
+      if (!ring_status.exists(k))
+        continue;
+      capture_start = start + RECORD_WORDS * k - 2 * RECORD_WORDS - 2;
+      decision = start + RECORD_WORDS * k + 15;
+      sure = 0;
+      maybe = 0;
+      foreach (update_low[i]) begin
+        if (update_makes_stale(update_low[i], capture_start, decision + 1) && update_makes_stale(update_high[i], capture_start, decision + 1))
+          sure = 1;
+        else if (update_high[i] > capture_start - STALE_WINDOW_CYCLES && update_low[i] <= decision)
+          maybe = 1;
+      end
+      stale = sure ? STALE_YES : (maybe ? STALE_ANY : STALE_NO);
+      if (stale != STALE_ANY)
+        check(ring_status[k][3] == stale, $sformatf("ring-write burst pass %0d (start event %0d): EST_STATUS 0x%04x, stale expected %0d",
+                                                 k, start + RECORD_WORDS * k, ring_status[k], stale));
+      check(ring_status[k][4] == !ring_status[k][3],
+            $sformatf("ring-write burst pass %0d: EST_STATUS 0x%04x, applied must be the opposite of stale", k, ring_status[k]));
+      applied_count += ring_status[k][4];
+    end
+
+    // each write against the stale span of the passes around its target pass
+    foreach (write_pass[w]) begin
+      seen_effect = "";
+      for (int k = write_pass[w] - 1; k <= write_pass[w] + 3; k++) begin
+        capture_start = start + RECORD_WORDS * k - 2 * RECORD_WORDS - 2;
+        decision = start + RECORD_WORDS * k + 15;
+        counts = write_low[w] > capture_start - STALE_WINDOW_CYCLES && write_high[w] <= decision;
+        misses = write_high[w] <= capture_start - STALE_WINDOW_CYCLES || write_low[w] > decision;
+        seen_effect = {seen_effect, counts ? "1" : (misses ? "0" : "2")};
+      end
+      $display("NOTE ring write %s of pass %0d in cycles %0d to %0d of its start event: passes k - 1 to k + 3 %s, stale bits %0d%0d%0d%0d%0d",
+               names[write_phase[w]], write_pass[w], write_low[w] - (start + RECORD_WORDS * write_pass[w]),
+               write_high[w] - (start + RECORD_WORDS * write_pass[w]), seen_effect, ring_status[write_pass[w] - 1][3],
+               ring_status[write_pass[w]][3], ring_status[write_pass[w] + 1][3], ring_status[write_pass[w] + 2][3],
+               ring_status[write_pass[w] + 3][3]);
+      phase_hit = 1;
+      for (int i = 0; i < 5; i++)
+        if (effects[write_phase[w]][i] != "2" && effects[write_phase[w]][i] != seen_effect[i])
+          phase_hit = 0;
+      check(phase_hit,
+            $sformatf("bench: the ring write meant %s of pass %0d missed its phase (%s against %s)", names[write_phase[w]],
+                      write_pass[w], seen_effect, effects[write_phase[w]]));
+    end
+
+    // a switch of the target comes only from an applied pass, counts the update latency
+    for (int i = first_switch; i < switch_log.size(); i++) begin
+      if (switch_log[i].channel != 3)
+        continue;
+      mapped = 0;
+      for (int k = first_count; k <= ring_count && !mapped; k++) begin
+        latency = beat_cycle[switch_log[i].beat] - MULTIPLY_TO_STREAM - (start + RECORD_WORDS * k);
+        if (ring_status.exists(k) && ring_status[k][4] && latency > 0 && latency <= UPDATE_LATENCY_LIMIT) begin
+          mapped = 1;
+          max_update_latency = imax(max_update_latency, latency);
+        end
+      end
+      check(mapped, $sformatf("channel 3 switched to delay %0d at cycle %0d, which no applied pass of the ring-write burst explains",
+                              switch_log[i].delay, beat_cycle[switch_log[i].beat]));
+    end
+    $display("NOTE ring-write burst: %0d passes, %0d applied, %0d switches of channel 3", ring_count - first_count + 1, applied_count,
+             switch_log.size() - first_switch);
+    check(iabs(sh_delay[3] - expected) <= 3, $sformatf("channel 3 ended the ring-write burst at delay %0d, not near %0d", sh_delay[3], expected));
+    reg_expect(TARGET_CHANNEL0 + 3, REG_DELAY, delay_register(sh_delay[3]));
+  endtask
+
   // deskew with the fixture
   task automatic test_deskew();
     estimate_t est;
@@ -2221,7 +2505,7 @@ module elkins_dpe_tb;
       if (!est.off_peak && iabs(est.offset) <= 1)
         break;
     end
-    check(iterations < 10, "channel 1 did not converge within 10 passes");
+    check(iterations < 10, "channel 1 did not converge counts 10 passes");
     check(iabs(sh_delay[1] - expected1) <= 3,
           $sformatf("channel 1 settled at delay %0d, the fixture skew gives %0d", sh_delay[1], expected1));
 
@@ -2316,7 +2600,7 @@ module elkins_dpe_tb;
       end
     end
 
-    // every switch follows an applied pass within the update latency and from some record
+    // every switch follows an applied pass counts the update latency and from some record
     previous = prior;
     last_switch = -1;
     late_switches = 0;
@@ -2377,7 +2661,7 @@ module elkins_dpe_tb;
           applied_after_settle++;
     $display("NOTE back-to-back passes: %0d passes, %0d applied; channel 3 moved from %0d to %0d, settled after pass %0d, then %0d applied passes, %0d small moves late in the burst",
              burst_status.size(), applied_count, prior, sh_delay[3], settle_pass, applied_after_settle, late_switches);
-    check(settle_switch >= 0, $sformatf("channel 3 never settled within 3 of delay %0d", expected3));
+    check(settle_switch >= 0, $sformatf("channel 3 never settled counts 3 of delay %0d", expected3));
     check(settle_switch >= 0 && beat_cycle[switch_log[settle_switch].beat] < late_cycle,
           "channel 3 settled only in the last third of the burst");
     check(applied_after_settle >= 4, $sformatf("only %0d applied passes after channel 3 settled", applied_after_settle));
@@ -2400,6 +2684,7 @@ module elkins_dpe_tb;
     end
     check_pass(0, 3, prior, 1, STALE_ANY, burst_begin, est, applied);
     check(last_stale_expected != STALE_ANY, "the stale bit of the last pass of the burst was not judged");
+    ring_write_burst(expected3);
     set_ctrl(0);
     wait_drain();
     check(latency_samples > 0, "no update latency was measured");
@@ -2521,7 +2806,7 @@ module elkins_dpe_tb;
       if (last_stale_expected == STALE_NO)
         far_hits++;
     end
-    check(near_hits > 0, "no capture started within 32 cycles after a dly_load");
+    check(near_hits > 0, "no capture started counts 32 cycles after a dly_load");
     check(far_hits > 0, "no capture started clearly more than 32 cycles after a dly_load");
   endtask
 
@@ -2536,6 +2821,7 @@ module elkins_dpe_tb;
     reg_expect(TARGET_TOP, REG_EST_OFFSET, 0);
     reg_expect(TARGET_TOP, REG_EST_DELAY, 0);
     reg_expect(TARGET_TOP, REG_EST_TIME, 0);
+    reg_expect(TARGET_TOP, REG_POWER_RECORD_IDLE, 0);
     reg_read(TARGET_TOP, REG_CYCLE, value);
     check(cycle_from_counter(value) >= access_request_cycle && cycle_from_counter(value) <= access_response_cycle,
           $sformatf("CYCLE reads %0d, which is cycle %0d, outside the access (%0d..%0d)", value, cycle_from_counter(value),
@@ -2548,6 +2834,7 @@ module elkins_dpe_tb;
       reg_expect(TARGET_CHANNEL0 + c, REG_CH_CTRL, 0);
       reg_expect(TARGET_CHANNEL0 + c, REG_DELAY, 0);
       reg_expect(TARGET_CHANNEL0 + c, REG_CH_STATUS, 0);
+      reg_expect(TARGET_CHANNEL0 + c, REG_RECORD_IDLE, 0);
       for (int k = 0; k < eq_taps; k++)
         reg_expect(TARGET_CHANNEL0 + c, REG_EQ_TAP + k, k == 0 ? EQ_TAP0_RESET : 0);
     end
@@ -2819,6 +3106,7 @@ module elkins_dpe_tb;
     reg_status(1, TARGET_TOP, REG_EST_DELAY, 16'h0200, STATUS_DECODE);
     reg_status(1, TARGET_TOP, REG_EST_TIME, 16'h1111, STATUS_DECODE);
     reg_status(1, TARGET_TOP, REG_CYCLE, 16'h0000, STATUS_DECODE);
+    reg_status(1, TARGET_TOP, REG_POWER_RECORD_IDLE, 16'hFFFF, STATUS_DECODE);
     for (int i = 0; i < 8; i++)
       reg_status(1, TARGET_TOP, REG_ENERGY0 + i, 16'hFFFF, STATUS_DECODE);
     for (int i = 0; i < 9; i++)
@@ -2830,15 +3118,18 @@ module elkins_dpe_tb;
       reg_expect(TARGET_TOP, REG_ENERGY0 + i, 0);
     for (int c = 0; c < 4; c++) begin
       reg_status(1, TARGET_CHANNEL0 + c, REG_CH_STATUS, 16'h000F, STATUS_DECODE);
+      reg_status(1, TARGET_CHANNEL0 + c, REG_RECORD_IDLE, 16'h8001, STATUS_DECODE);
       reg_status(1, TARGET_CHANNEL0 + c, REG_RECORD, 16'h0001, STATUS_DECODE);
       reg_status(1, TARGET_CHANNEL0 + c, REG_RECORD + 511, 16'h0001, STATUS_DECODE);
       reg_expect(TARGET_CHANNEL0 + c, REG_CH_STATUS, 0);
+      reg_expect(TARGET_CHANNEL0 + c, REG_RECORD_IDLE, 0);
     end
+    reg_expect(TARGET_TOP, REG_POWER_RECORD_IDLE, 0);
     reg_status(1, TARGET_POWER0, 0, 16'h0001, STATUS_DECODE);
     reg_status(1, TARGET_POWER1, 16'h3FF, 16'h0001, STATUS_DECODE);
 
     // addresses without a register
-    check_decode(TARGET_TOP, 12'h00A);
+    check_decode(TARGET_TOP, 12'h00B);
     check_decode(TARGET_TOP, 12'h00F);
     check_decode(TARGET_TOP, 12'h018);
     check_decode(TARGET_TOP, 12'h01F);
@@ -2847,7 +3138,7 @@ module elkins_dpe_tb;
     check_decode(TARGET_TOP, 12'h100);
     check_decode(TARGET_TOP, 12'hFFF);
     for (int c = 0; c < 4; c++) begin
-      check_decode(TARGET_CHANNEL0 + c, 12'h003);
+      check_decode(TARGET_CHANNEL0 + c, 12'h004);
       check_decode(TARGET_CHANNEL0 + c, 12'h007);
       check_decode(TARGET_CHANNEL0 + c, REG_EQ_TAP + eq_taps);
       check_decode(TARGET_CHANNEL0 + c, 12'h00F);
@@ -3123,6 +3414,78 @@ module elkins_dpe_tb;
     wait_drain();
   endtask
 
+  // the beat index of word 0 of the read bank's record of channel 0, -1 when no window matches
+  task automatic record_start_beat(input int first, output int beat);
+    int words[$];
+    int values[$];
+    int found[$];
+    words = '{0, 1, 100, 255, 256, 400, 510, 511};
+    read_record_words(0, words, values, STATUS_OK);
+    record_alignments(0, words, values, first, found);
+    beat = found.size() == 1 ? found[0] : -1;
+  endtask
+
+  // a capture whose last words are written after acq_run falls still swaps; the stop is aimed from a first
+  // capture and stop whose ring timing the bench measures
+  task automatic capture_ends_in_drain();
+    int first;
+    int request;
+    int stop;
+    int beat;
+    int last;
+    int to_word0;
+    int to_last;
+    int value;
+    int bank_before[4];
+    int words[$];
+    int values[$];
+    int found[$];
+    for (int trial = 0; trial < 2; trial++) begin
+      set_ctrl(CTRL_ACQ_RUN);
+      wait_cycles(200);
+      for (int c = 0; c < 4; c++)
+        reg_read(TARGET_CHANNEL0 + c, REG_CH_STATUS, bank_before[c]);
+      first = beat_cycle.size();
+      command(CMD_CAP_ONCE);
+      request = access_request_cycle;
+      if (trial == 1) begin
+        while (cyc + 4 < request + to_word0 + RECORD_WORDS - 1 + 6 - to_last)
+          @(negedge ring_clk);
+      end else begin
+        wait_record_ready();
+      end
+      set_ctrl(0);
+      stop = access_request_cycle;
+      wait_drain();
+      last = beat_cycle.size() - 1;
+      record_start_beat(first, beat);
+      if (beat < 0) begin
+        fail($sformatf("trial %0d: the record after a stop at the end of a capture matches no window of the stream", trial));
+        return;
+      end
+      if (trial == 0) begin
+        to_word0 = beat_cycle[beat] - request;
+        to_last = beat_cycle[last] - stop;
+      end else begin
+        check(last - (beat + RECORD_WORDS - 1) >= 0 && last - (beat + RECORD_WORDS - 1) <= PARTITION_LATENCY - 2,
+              $sformatf("bench: the stop left %0d beats after word 511, not the last words of the capture in the drain",
+                        last - (beat + RECORD_WORDS - 1)));
+        $display("NOTE stop at the end of a capture: %0d beats accepted after word 511", last - (beat + RECORD_WORDS - 1));
+        reg_read(TARGET_TOP, REG_STATUS, value);
+        check((value & (STATUS_INCOMPLETE | STATUS_RECORD_READY | STATUS_CAPTURE_ACTIVE)) == STATUS_RECORD_READY,
+              $sformatf("STATUS reads 0x%04x after a capture whose word 511 was accepted %0d samples before the stop", value,
+                        last - (beat + RECORD_WORDS - 1)));
+        for (int c = 0; c < 4; c++)
+          reg_expect(TARGET_CHANNEL0 + c, REG_CH_STATUS, (bank_before[c] & CH_STATUS_READ_BANK) ^ CH_STATUS_READ_BANK);
+        words = '{0, 1, 505, 510, 511};
+        read_record_words(4, words, values, STATUS_OK);
+        record_alignments(4, words, values, first, found);
+        check(found.size() == 1 && found[0] == beat,
+              $sformatf("power record 0 after the stop in the drain holds %0d windows, none at the channel record's", found.size()));
+      end
+    end
+  endtask
+
   task automatic test_stop_start();
     int shared_taps[8];
     int taps[8];
@@ -3160,8 +3523,10 @@ module elkins_dpe_tb;
       end
     end
 
-    // a deskew pass with acquisition stopped
     valid_percent = 100;
+    capture_ends_in_drain();
+
+    // a deskew pass with acquisition stopped
     reg_write(TARGET_TOP, REG_EST_CFG, (2 << 2) | 0);
     set_ctrl(CTRL_ACQ_RUN | CTRL_EST_APPLY);
     wait_cycles(300);
