@@ -99,6 +99,46 @@ run passes and every fault fails with its own error.
      - ``est_auto`` cleared for 200 cycles in every loop of the window
      - passes up to 676 cycles apart, duty 0.8835
 
+Every record macro in every cycle
+---------------------------------
+
+The tables above describe the release 1.0 sequence, in which each record period left about 21 cycles
+without a record access. Release 1.1 makes the sequence gapless (specification, section *Record
+sequence*), and the workload is now judged by the idle counts that the block itself keeps:
+``RECORD_IDLE`` of each channel and ``POWER_RECORD_IDLE`` count the cycles of a running acquisition in
+which one of their macros was not accessed. The bench reads all five over the ring before and after
+the power-virus window, and each must be unchanged across it. It also requires each to have counted
+before the first swap, where the read banks are idle, so a count that never moves cannot pass. Ring
+reads of records and power records must be BUSY in the window, and after it the bench sets
+``rec_hold``, waits for hold to become effective and the estimator to finish, and compares words of all
+six records with the stream. The duty of the passes is kept only as a note.
+
+Figures from ``signoff run signoff/elkins_dpe.toml --only lock,design,bench,mutants,coverage -j 4`` on
+the sources of commit ``dcd7e05`` (run folder main_fn_top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - idle counts before the window, channels 0 to 3 and power records
+     - 531, 531, 531, 531 and 25
+   * - idle counts across the window
+     - unchanged, all five
+   * - estimator passes
+     - 30 passes of 512 reads in 15,360 cycles, duty 1.0000 (27 read back)
+   * - ring reads in the window
+     - 9 record reads and 11 power-record reads, all BUSY
+   * - records under ``rec_hold``
+     - 16 words of each of the 6 records match the 512 beats of the last capture
+
+``tests/cases/record_gap.sh`` applies ``tests/cases/record_gap.patch`` to a copy of the RTL, in which a
+pass starts only when no pass reads, so each pass begins one cycle late. On that copy the workload ends
+in ``BENCH FAIL`` with ``RECORD_IDLE`` of a channel changed across the window, 64 idle cycles in each
+channel and 33 at the power records. The ``estimator_pauses`` fault of ``workload_faults.py`` now fails
+on ``RECORD_IDLE`` as well. The pending row ``record_access_duty`` is removed once the whole sign-off has
+run the workload on the final netlists of the 1.1 build.
+
 Activity by unit
 ----------------
 
