@@ -52,3 +52,30 @@ not on a proof:
 
 The bench was improved for top mutant 13 (a bit of the top's copy of ``DELAY`` ignored), which
 ``test=ring`` now catches.
+
+Release 1.1
+-----------
+
+The gapless record sequence changed the RTL, so the draw moved. ``signoff run signoff/elkins_dpe.toml
+--only lock,design,bench,mutants,coverage -j 4`` on the sources of commit ``dcd7e05`` (run folder
+main_fn_top) passed both bars with 4 survivors, and coverage reached 99.8% of lines and branches (the
+uncovered lines are ``rtl/ring_bridge.sv`` 85 and 86). The same check on the partition, on the bench of
+commit ``ec2db88``, caught 29 of 30 and 18 of 20 in control logic, with 100% of lines and branches.
+
+Two new survivors got better tests. Top survivor 111 inverted ``|accepted_history`` in the top copy's
+pipeline-empty term, and ``test=stop_start`` now stops an acquisition while the last words of a capture
+are still in the pipeline, so the record must be ready and every bank swapped. Partition survivor 101
+inverted a bit of the ``RECORD_IDLE`` adder, and ``test=workload`` now requires every idle count to rise
+by one in every cycle under ``rec_hold``. The survivors left are those read above or like them:
+
+- Top 22 (``scan_mode`` in the partition's reset synchronizer) and top 108 (``ring_read_ready`` of a
+  coefficient bank without reset) are top 21 and top 112 of the list above.
+- Top 109 (ring state check of the acknowledge stuck at 1) is top 114 above.
+- Top 110 drops ``~ring_in_valid`` from the ring node's response start. It changes the outcome only for a
+  byte that arrives in the ring cycle in which a response would start, which the interface does not
+  define, so no test can expect either outcome.
+- Partition 1 (a term of the register clock gate's enable) and partition 107 (``read_active`` stuck at
+  1) change only gating or ``rec_data`` outside passes, which no port shows. Partition 104 is
+  partition 102 above.
+
+These rest on reading the RTL, not on a proof.
