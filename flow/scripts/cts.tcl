@@ -189,6 +189,47 @@ foreach entry $sram_clocks {
   incr sram_buffers
   puts [format "%s clocked from %s, target %.3f ns" $name [$best getName] $target]
 }
+
+# clock buffer spread
+# The tree builder stacks the root buffers and their chains of buf_16 delay
+# buffers side by side, and in release 1.0 the worst drop of both rails lay
+# on such rows beside the roots, with six clock buffers on 50 um of one rail.
+# A buffer with at least three other clock buffers within half the TopMetal1
+# pitch on its own or the next row, which then share one rail span between
+# via stacks, is padded by its own width on each side, so that the legalizer
+# moves its neighbours and the next buffers of the cluster away from it.
+set spread_reach [ord::microns_to_dbu [expr { $::env(PDN_TOPMETAL1_PITCH) / 2.0 }]]
+set spread_rows [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set tree_buffers {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { [$net getSigType] ne "CLOCK" || $driver eq "NULL" } {
+    continue
+  }
+  set inst [$driver getInst]
+  if { ![get_property [get_lib_cells -of_objects [get_cells [$inst getName]]] is_buffer] } {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend tree_buffers [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] [$box yMin]]
+}
+set padded 0
+foreach entry $tree_buffers {
+  lassign $entry inst x y
+  set neighbours -1
+  foreach other $tree_buffers {
+    if { abs([lindex $other 1] - $x) <= $spread_reach && abs([lindex $other 2] - $y) <= $spread_rows } {
+      incr neighbours
+    }
+  }
+  if { $neighbours >= 3 } {
+    set sites [expr { [[$inst getMaster] getWidth] / $site_width }]
+    set_placement_padding -instances [get_cells [$inst getName]] -left $sites -right $sites
+    incr padded
+  }
+}
+puts "$padded of [llength $tree_buffers] clock buffers padded"
 detailed_placement
 
 estimate_parasitics -placement
