@@ -194,12 +194,13 @@ foreach entry $sram_clocks {
 # The tree builder stacks the root buffers and their chains of buf_16 delay
 # buffers side by side, and in release 1.0 the worst drop of both rails lay
 # on such rows beside the roots, with six clock buffers on 50 um of one rail.
-# A buffer with at least three other clock buffers within half the TopMetal1
-# pitch on its own or the next row, which then share one rail span between
-# via stacks, is padded by its own width on each side, so that the legalizer
+# The Metal5 strap under each TopMetal1 strap joins the via stacks of all
+# rows, so buffers on nearby rows share current too. A buffer counts the
+# other clock buffers within half the TopMetal1 pitch in both x and y, and
+# one with at least 12, about 1.7 times the mean count in release 1.0, is
+# padded by its own width on each side, so that the legalizer
 # moves its neighbours and the next buffers of the cluster away from it.
 set spread_reach [ord::microns_to_dbu [expr { $::env(PDN_TOPMETAL1_PITCH) / 2.0 }]]
-set spread_rows [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set tree_buffers {}
 foreach net [$block getNets] {
@@ -219,11 +220,11 @@ foreach entry $tree_buffers {
   lassign $entry inst x y
   set neighbours -1
   foreach other $tree_buffers {
-    if { abs([lindex $other 1] - $x) <= $spread_reach && abs([lindex $other 2] - $y) <= $spread_rows } {
+    if { abs([lindex $other 1] - $x) <= $spread_reach && abs([lindex $other 2] - $y) <= $spread_reach } {
       incr neighbours
     }
   }
-  if { $neighbours >= 3 } {
+  if { $neighbours >= 12 } {
     set sites [expr { [[$inst getMaster] getWidth] / $site_width }]
     set_placement_padding -instances [get_cells [$inst getName]] -left $sites -right $sites
     incr padded
