@@ -1,14 +1,14 @@
 Clock buffer spread at the IR worst points
 =========================================
 
-In the release build three of the four worst points of static drop lay on clock buffers (run record
-*Static IR drop, hot spots and grid changes*, section *Release build*). The clock buffers of both
-levels are now spread by placement alone. After the tree is built, a tree buffer that has many other
-clock buffers near it is padded by its own width on each side, and the tree stage's legalization
-then moves its neighbours away. The buffers keep their masters and their nets, so no clock stage and
-no cell is added. The partition's rule is in ``flow/scripts/cts.tcl``. The top's is
-``spread_clock_buffers`` in ``flow/elkins_dpe/clock_tree.tcl``, called from ``flow/elkins_dpe/cts.tcl``
-before the last legalization of the register tree, after the branch pads.
+In the release 1.0 build three of the four worst points of static drop lay on clock buffers (run
+record *Static IR drop, hot spots and grid changes*, section *Release build*). The partition's clock
+buffers are now spread by placement alone. After the tree is built, a tree buffer that has many other
+clock buffers near it is padded by its own width on each side, and the tree stage's legalization then
+moves its neighbours away. The buffers keep their masters and their nets, so no clock stage and no
+cell is added. The rule is in ``flow/scripts/cts.tcl``. A rule for the top was tried and left out, as
+the section *Top* gives. The runs below are trials on the release 1.0 RTL; the figures of release
+1.1 come from its own build.
 
 Cause
 -----
@@ -167,6 +167,13 @@ within 8 ps of release 1.0 in the clock report and within 10 ps in the views (fa
 Top
 ---
 
+The top's rule was tried on a side branch (commit ``a88475b``, ``spread_clock_buffers`` in
+``flow/elkins_dpe/clock_tree.tcl``, 493 of 1,075 buffers padded) and is not part of release 1.1. In
+that trial the top's setup slack fell from +0.450 to +0.045 ns and one macro output went over its
+capacitance limit, and the trial cannot tell how much of that the padding caused. Release 1.1 builds
+the top without its own spread, on the views of the partition with the second rule, and its worst
+points are those of the release 1.1 record. The rest of this section is the trial.
+
 The top was rebuilt on the first partition build's views, since the second finished while the top
 was being routed. The partition-pin lead was derived again by ``flow/elkins_dpe/partition_clock.tcl``
 from those views: a clock tree path of 2.274 ns at the slow corner, which the second build's views
@@ -261,8 +268,9 @@ Not run
 * The top's drop with the partitions counted, since no sign-off run of the new partition gave the top
   its power. The whole sign-off of either level, DRC, LVS, antennas, flat timing, the scan and reset
   checks and ``make release`` were not run on these builds.
-* The top's ``electrical`` miss (``u_power_record1`` ``A_DOUT[30]``, 67.81 fF against 64 fF) stands
-  open, as does the fall of the top's setup slack to +0.045 ns.
+* The cause of the trial top's ``electrical`` miss (``u_power_record1`` ``A_DOUT[30]``, 67.81 fF
+  against 64 fF) and of the fall of its setup slack to +0.045 ns was not found, so the top's rule
+  was left out.
 * The top without the padding on the same views and thread count, which would part the padding's
   effect from the rebuild's.
 * The partition rule that joins both counts (same or next row, and the square of half the pitch),
