@@ -55,8 +55,11 @@ buffer with at least 12 others, about 1.7 times the mean count of the release bu
 Runs
 ----
 
-Each build started from a copy of the release build and was rebuilt by make from the stage that
-changed.
+Each build started from a copy of the release 1.0 build and was rebuilt by make from the stage that
+changed. The sources were those of release 1.0 (commit ``88a84cc``) with the rules added on a side
+branch. The partition's rules are the changes of commits ``f08cbe3`` (first rule) and ``797663c``
+(second rule) on main.
+The top's rule was never added to main.
 
 .. list-table::
    :header-rows: 1
@@ -67,15 +70,15 @@ changed.
      - command
    * - partition, first rule
      - /var/cache/elkins_dpe/spread
-     - ``f593fdd``
+     - 1.0 with the first rule
      - ``make final-dpe_channel`` (from ``4_cts``, 8 threads)
    * - partition, second rule
      - /var/cache/elkins_dpe/spread/v2
-     - ``ec6ba6c``
+     - 1.0 with the second rule
      - ``make final-dpe_channel NUM_CORES=3`` (from ``4_cts``)
    * - top
      - /var/cache/elkins_dpe/spread
-     - ``a88475b``
+     - 1.0 with the first rule and the top's rule
      - ``make final-elkins_dpe TOP_THREADS=5`` (from synthesis, on the first partition build's views)
 
 The thread counts were lowered so that the checks could run beside the builds within eight threads.
@@ -167,8 +170,9 @@ within 8 ps of release 1.0 in the clock report and within 10 ps in the views (fa
 Top
 ---
 
-The top's rule was tried on a side branch (commit ``a88475b``, ``spread_clock_buffers`` in
-``flow/elkins_dpe/clock_tree.tcl``, 493 of 1,075 buffers padded) and is not part of release 1.1. In
+The top's rule was tried on a side branch (a procedure ``spread_clock_buffers`` in
+``flow/elkins_dpe/clock_tree.tcl`` with the partition's first rule and a reach of 40 um, called before
+the last legalization of the register tree, which padded 493 of 1,075 buffers) and is not part of release 1.1. In
 that trial the top's setup slack fell from +0.450 to +0.045 ns and one macro output went over its
 capacitance limit, and the trial cannot tell how much of that the padding caused. Release 1.1 builds
 the top without its own spread, on the views of the partition with the second rule, and its worst
