@@ -126,9 +126,9 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_global_route.odb $(call hashed,
 $(TOP_RESULTS)/5_2_route.spef: $(TOP_RESULTS)/5_2_route.odb $(call hashed,flow/scripts/extract.tcl)
 	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/extract.tcl \
 	  RUN_LOG_NAME_STEM=5_2_extract EXTRACT_STAGE=5_2_route
-$(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route.spef $(call hashed,flow/scripts/eco.tcl) \
+$(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route.spef $(call hashed,flow/elkins_dpe/eco.tcl) \
     $(top_stage_inputs)
-	$(call top_stage,flow/scripts/eco.tcl,5_3_eco)
+	$(call top_stage,flow/elkins_dpe/eco.tcl,5_3_eco)
 $(TOP_RESULTS)/5_3_eco.spef: $(TOP_RESULTS)/5_3_eco.odb $(call hashed,flow/scripts/extract.tcl)
 	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/extract.tcl \
 	  RUN_LOG_NAME_STEM=5_3_extract EXTRACT_STAGE=5_3_eco
