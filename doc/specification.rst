@@ -1172,7 +1172,8 @@ sign-off*.
 Figures still to come
 ---------------------
 
-Every figure that the plan left open has been measured, apart from the two marked as still to come.
+Every figure that the plan left open has been measured. The table gives each from the release 1.1
+build (``make signoff`` from a clean checkout of commit ``edf3fe7``) unless it names another run.
 
 .. list-table::
    :header-rows: 1
@@ -1184,41 +1185,41 @@ Every figure that the plan left open has been measured, apart from the two marke
      - 2
      - trial synthesis of the partition
    * - cell area after scan replacement
-     - partition 296,850 um\ :sup:`2`, top 282,506 um\ :sup:`2`
-     - partition first pass, top fifth build
+     - partition 299,122 um\ :sup:`2`, top 282,506 um\ :sup:`2`
+     - partition floorplan of the release 1.1 build, top fifth build
    * - partition outline and utilization
-     - 1,226.4 x 767.3 um core, 51.9% at the floorplan
-     - partition first pass
+     - 1,225.44 x 767.34 um core, 52.2% at the floorplan
+     - release 1.1 build
    * - congestion at the stack channels and exit
      - no overflow with an 80 um coefficient channel, 706 with 40 um
      - partition first pass
    * - top outline and tap coordinates
-     - 5,068.80 x 1,122.66 um die, taps at x = 844.8, 2,534.4 and 4,224.0 um
-     - top fifth build
+     - 5,064.96 x 1,122.66 um die, taps at x = 844.32, 2,532.48 and 4,220.64 um
+     - release 1.1 build
    * - scan chain lengths
-     - partition 466, 467, 467 and 467, top 2,393, 2,397, 2,397, 2,398 and 117
-     - scan shift simulation on the final netlists
+     - partition 470, 471, 471 and 471, top 2,424, 2,428, 2,428, 2,428 and 117
+     - scan shift simulation on the final netlists of the release 1.1 build
    * - ``FIGURE channel_samples_per_cycle``
      - 1.000
-     - ``test=workload``, partition sign-off
+     - ``test=workload``, partition sign-off of the release 1.1 build
    * - ``FIGURE update_latency_cycles``
      - 21
-     - ``test=deskew``, partition sign-off
+     - ``test=deskew``, partition sign-off of the release 1.1 build
    * - static IR drop
-     - partition 0.10% VDD and 0.13% VSS, top 0.71% VDD and 0.68% VSS, estimates
-     - partition sign-off (``d92f1a3``), top fifth sign-off run (``75d40c8``)
+     - partition 0.094% VDD and 0.094% VSS, top 0.352% VDD and 0.375% VSS, estimates
+     - whole sign-off of each level, release 1.1 build
    * - idle standard-cell power ratio, partition
      - 4.9%
-     - idle-power script on the partition's final netlist
-   * - skew between gated and ungated branches, top
-     - 0.588 ns between branch means at the slow corner
-     - clock report of the top's fifth build
-   * - idle standard-cell power ratio, top
-     - still to come
-     - the idle-power script measures the partition only
+     - idle-power script on the partition's final netlist, release 1.1 build
+   * - idle standard-cell power ratio, top's own logic
+     - 13.0%, and 7.0% for the whole block
+     - whole-block idle-power script, release 1.1 build
    * - skew between gated and ungated branches, partition
-     - still to come
-     - clock report on the signed-off partition build
+     - 0.194 ns between branch means at the slow corner
+     - clock report of the release 1.1 build
+   * - skew between gated and ungated branches, top
+     - 0.133 ns between branch means at the slow corner
+     - clock report of the release 1.1 build
 
 The IR drop figures are estimates, because the SRAMs enter the analysis only through their abstracts
 (supply pins on Metal4, no internal grid) and their power through the typical Liberty alone.
