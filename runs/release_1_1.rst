@@ -165,6 +165,6 @@ point of each rail.
 Records
 -------
 
-``runs/signoff.csv`` is the file that this run left: the partition's row was written by its whole
-sign-off and compared by its release run, and the top's row is still release 1.0's, since a failed
-run writes none.
+``runs/signoff.csv`` is the file that this run left. Both whole sign-off runs wrote their figures
+there (``--record``), the top's although its verdict was FAIL. The partition's row was then compared
+by its release run; the top's was not, since no release run was made on the top.
