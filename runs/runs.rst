@@ -298,3 +298,23 @@ detailed router's markers, area the placed standard cells.
      - 0
      - 371,803
      - make_signoff.rst, ir_hot_spots.rst, antenna_strict.rst
+   * - make signoff, release 1.1 build
+     - dpe_channel
+     - GDS, whole sign-off PASS, recorded; release PASS
+     - +0.921
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 342,016
+     - release_1_1.rst
+   * - make signoff, release 1.1 build
+     - elkins_dpe
+     - GDS, whole sign-off FAIL (``electrical``, one SRAM pin at 73.39 fF)
+     - +0.383
+     - 0.000
+     - +0.045
+     - 0
+     - 0
+     - 374,267
+     - release_1_1.rst
