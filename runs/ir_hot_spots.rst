@@ -334,7 +334,7 @@ doc/images/elkins_dpe_ir_1_1.png.
      - release 1.1
    * - ``dpe_channel`` VDD
      - 1.21 mV at the clock root buffer ``clkbuf_0_data_clk`` (789, 601)
-     - 1.13 mV at the root's delay buffer ``delaybuf_13_clk`` (781, 549)
+     - 1.13 mV at the clock delay buffer ``delaybuf_13_clk`` (781, 549)
    * - ``dpe_channel`` VSS
      - 1.17 mV at the clock delay buffer ``delaybuf_74_clk`` (677, 605)
      - 1.13 mV at the flop ``u_resampler.scaled[14]`` (660, 620)
@@ -347,7 +347,7 @@ doc/images/elkins_dpe_ir_1_1.png.
 
 The partition's power rose from 36.1 to 36.5 mW and the top's from 196.5 to 200.2 mW. Both partition
 rails dropped, and the partition's VSS worst point left the clock tree; the VDD worst point is still a
-delay buffer of the clock root, at 1.13 mV. The top's worst VDD point moved from the east-edge leaf
+clock delay buffer, at 1.13 mV. The top's worst VDD point moved from the east-edge leaf
 buffer to the grid under partition 3, and its VSS point to the strip. At 1.25 times the power-virus
 power both levels together give 6.69 mV (0.56%) on VDD and 7.03 mV (0.59%) on VSS against 24 mV (2%).
 
