@@ -9,14 +9,14 @@ timing are given in the *Elkins-DPE interface*, and its structure, floorplan and
 *Elkins-DPE specification*. These notes give what the chip needs in order to place, connect and time
 it.
 
-Unless a figure names another run, it comes from the release build: the fourth ``make signoff`` run,
-from a clean checkout of commit ``9bcada7`` (run record *make signoff from a clean checkout*), in
-which both levels and the project's own checks were judged on the same databases.
+Unless a figure names another run, it comes from the release 1.1 build: the ``make signoff`` run
+from a clean checkout of commit ``edf3fe7`` with an empty build folder, in which both levels and the
+project's own checks were judged on the same databases.
 
 Outline and pins
 ----------------
 
-The macro is 5,068.80 um wide and 1,122.66 um tall, with the origin at its south-west corner. The four
+The macro is 5,064.96 um wide and 1,122.66 um tall, with the origin at its south-west corner. The four
 partitions fill the south part from y = 11.34 to 793.80 um, and the top's logic a strip of 317.52 um
 along the north edge. Signal routing stays on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry the
 supply. The LEF gives every pin shape, and the table gives the pin centres as placed by the floorplan
@@ -44,13 +44,13 @@ stage.
    * - north
      - Metal4
      - ``scan_in[0]`` to ``scan_in[3]``, above the scan inputs of ``u_channel0``
-     - x = 1,166.40 to 1,172.16
+     - x = 1,163.04 to 1,168.80
    * - north
      - Metal4
      - ``scan_in[4]``, ``rst_n``, ``clk``, ``ring_rst_n``, ``ring_clk``, ``ring_in_valid``,
        ``ring_in_data[0]`` to ``[7]``, ``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``, ``scan_en``,
        ``scan_mode``, ``scan_out[4]``, from west to east
-     - x = 2,530.56 to 2,578.56, ``clk`` at 2,534.40
+     - x = 2,528.64 to 2,576.64, ``clk`` at 2,532.48
    * - south
      - 
      - none
@@ -75,12 +75,12 @@ sign-off, so the chip must feed all of them.
      - y, north strap (um)
    * - VDD
      - TopMetal2, 12 um strap
-     - 844.8, 2,534.4, 4,224.0
+     - 844.32, 2,532.48, 4,220.64
      - 23.34
      - 1,081.32
    * - VSS
      - TopMetal2, 12 um strap
-     - 844.8, 2,534.4, 4,224.0
+     - 844.32, 2,532.48, 4,220.64
      - 41.34
      - 1,099.32
 
@@ -89,12 +89,13 @@ tap point. The rest of the grid is obstruction: the TopMetal2 straps outside the
 shapes, and the lower layers under the cover of the whole macro. A chip connection elsewhere on the
 grid is outside what was analysed.
 
-The static drop of the release build at the twelve taps is 0.40% on VDD and 0.35% on VSS at the top, over the
-power-virus window of the workload (196.5 mW), and the partition's own drop from its TopMetal1 pins is
-0.101% on VDD and 0.097% on VSS. Each level stays within its 0.8%, and the sum of both levels at 1.25 times that power is
-0.63% on VDD and 0.56% on VSS, against 2% a rail (run record *Static IR drop, hot spots and grid changes*). The chip's drop
-up to the taps comes on top. These drops are estimates, because the SRAMs enter the analysis through
-their abstracts (supply pins, no internal grid) and their power through the typical Liberty alone.
+The static drop of the release build at the twelve taps is 0.35% on VDD and 0.37% on VSS at the top,
+over the power-virus window of the workload (200.2 mW), and the partition's own drop from its TopMetal1
+pins is 0.094% on VDD and 0.094% on VSS. Each level stays within its 0.8%. Static drop is linear in
+current, so the sum of both levels at 1.25 times that power is 0.56% on VDD and 0.59% on VSS, against
+2% a rail. The chip's drop up to the taps comes on top. These drops are estimates, because the SRAMs
+enter the analysis through their abstracts (supply pins, no internal grid) and their power through the
+typical Liberty alone.
 
 Clocks
 ------
@@ -122,17 +123,17 @@ the 5% derate, counted from the clock port.
      - typ
      - fast
    * - ``clk``, mean of the port registers
-     - 4.052
-     - 2.613
-     - 1.810
+     - 4.021
+     - 2.598
+     - 1.802
    * - ``clk``, every register and partition clock pin, earliest to latest
-     - 1.602 to 4.211
-     - 1.046 to 2.737
-     - 0.741 to 1.926
+     - 1.652 to 4.432
+     - 1.078 to 2.907
+     - 0.762 to 2.065
    * - ``ring_clk``, mean of the port registers
-     - 1.005
-     - 0.647
-     - 0.444
+     - 0.900
+     - 0.582
+     - 0.400
 
 The chip drives ``adc_*`` with at most 3.75 ns of delay, takes ``stream_*`` with at most 4.2 ns, and
 drives and takes ``ring_*`` with at most 13 ns, each counted that way. Each port is timed with an
@@ -159,17 +160,17 @@ shortest and longest clock path, within 0.3 ns.
      - typ
      - fast
    * - ``u_channel0/clk`` to ``u_channel3/clk``
-     - 1.602 to 1.708
-     - 1.046 to 1.122
-     - 0.741 to 0.798
+     - 1.652 to 1.775
+     - 1.078 to 1.172
+     - 0.762 to 0.837
    * - partition insertion delay, from its views
-     - 2.278
-     - 1.462
-     - 1.019
+     - 2.250
+     - 1.444
+     - 1.018
    * - lead of the top's register mean on each pin
-     - 2.352 to 2.458
-     - 1.505 to 1.581
-     - 1.031 to 1.087
+     - 2.320 to 2.443
+     - 1.483 to 1.578
+     - 1.016 to 1.091
 
 The arrivals come from the clock report on the final top database with its extracted wires and the
 ``func`` constraints, with the 5% derate. The hold and setup of every path across a partition edge were
@@ -204,9 +205,9 @@ at ``scan_in[k]`` and leaves at ``scan_out[k]``. In shift, both clocks run at 25
 ``scan_en`` are high, and the scan ports are timed with 25% of the shift period (10 ns) outside the
 macro. ``scan_mode`` high holds all resets released and makes all clock gates follow ``scan_en``. In
 functional operation ``scan_en`` and ``scan_mode`` must be tied low. The scan shift simulation on the
-final netlists of the release build measured chains of 2,393, 2,397, 2,397 and 2,398 flops on chains 0 to 3 and
-117 flops on chain 4 (run record *make signoff from a clean checkout*). Only shift is timed, so scan capture should be clocked no
-faster than the shift rate.
+final netlists of the release build measured chains of 2,424, 2,428, 2,428 and 2,428 flops on chains 0
+to 3 and 117 flops on chain 4. Only shift is timed, so scan capture should be clocked no faster than
+the shift rate.
 
 Register ring
 -------------
@@ -353,7 +354,7 @@ every corner, and both need the built clock tree of the level's netlist.
      - sign-off, and flat timing with ``LEVEL.v`` and ``LEVEL.spef`` in the project
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc`` in the hand-off folder
      - the same constraints as ``write_sdc`` writes them on the final database, as plain numbers with
-       the reference pin named (``u_equalizer.product[0][3]$_DFFE_PP_/CLK`` for the partition's
+       the reference pin named (``u_resampler.window[7][2]$_SDFFCE_PP0P_/CLK`` for the partition's
        ``clk`` ports in ``func``)
      - flat timing with ``LEVEL.v`` and ``LEVEL.spef`` outside the project
 
@@ -385,8 +386,8 @@ Not checked
 - The LEF antenna figures were read back and counted (run record *Hand-off LEF antenna figures and
   supply pins*) but not used in a chip-level antenna check. The partial metal area counts only the pin's
   own layer. Antenna diodes sit beside every partition input at the top, and a stricter copy of the
-  kit's antenna deck found no marker in either level's GDS (run record *Antenna ratios with a diode
-  counted from its joining layer*).
+  kit's antenna deck found no marker in either level's GDS of release 1.0 (run record *Antenna ratios
+  with a diode counted from its joining layer*).
 - IR drop is static only, with the workload's activity. Power leaves out glitches, since the activity
   comes from a simulation without delays.
 - Equivalence was checked with ``scan_en`` and ``scan_mode`` low only, and the scan outputs were not
