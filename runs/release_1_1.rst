@@ -145,8 +145,10 @@ The strict antenna check finds 16 markers on 4 gate shapes, 8 of them over its b
 260.16 on TopMetal2 at (2,956, 783) um and 213.22 at (3,451, 783), at the top edge of the
 partitions. The gates are partition input buffers, reached by the top's wiring through the partition
 pins. The partition views that the top's flow reads carry no antenna figures (the hand-off LEF now
-does), so the top's antenna repair cannot count those gates. The sign-off's ``antenna`` check, which
-runs the kit's deck, passed.
+does), so the top's antenna repair cannot count those gates. Eight inputs of ``u_channel2``
+(``dly_frac[0]``, ``dly_frac[1]``, ``dly_frac[3]``, ``dly_int[0]`` to ``dly_int[3]`` and ``dly_load``) have
+no diode beside them at the top; whether that is the cause was not checked. The sign-off's
+``antenna`` check, which runs the kit's deck, passed.
 
 ``signoff/pending`` holds the ``electrical`` item. The clock report and the strict antenna check are
 the project's own checks and stand as misses in the README. No ECO was run for them.

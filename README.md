@@ -12,7 +12,7 @@ four times beside the top's own logic in `elkins_dpe`, with 18 SRAMs in all.
 
 ![elkins_dpe, routed](doc/images/elkins_dpe.png)
 
-The routed top of the release 1.0 build, 5,068.8 x 1,122.7 um: the four partitions along the south
+The routed top of the release 1.1 build, 5,065.0 x 1,122.7 um: the four partitions along the south
 edge, the top's strip along the north edge with the ADC registers at the west end and the
 power-record SRAMs at the east end. The routed partition is in
 [doc/images/dpe_channel.png](doc/images/dpe_channel.png).
