@@ -385,9 +385,12 @@ Not checked
   flat run of both netlists covers the paths across the partition edge.
 - The LEF antenna figures were read back and counted (run record *Hand-off LEF antenna figures and
   supply pins*) but not used in a chip-level antenna check. The partial metal area counts only the pin's
-  own layer. Antenna diodes sit beside every partition input at the top, and a stricter copy of the
-  kit's antenna deck found no marker in either level's GDS of release 1.0 (run record *Antenna ratios
-  with a diode counted from its joining layer*).
+  own layer. The top places antenna diodes beside most partition inputs, not all: in the release 1.1
+  build eight inputs of ``u_channel2`` have none. A stricter copy of the kit's antenna deck found no
+  marker in either level's GDS of release 1.0 (run record *Antenna ratios with a diode counted from
+  its joining layer*), but 16 markers on four gate shapes of partition input buffers in the top's
+  GDS of release 1.1, worst ratio 260.16 against a bound of 220 (run record *Release 1.1 build*).
+  The kit's deck itself passes both levels.
 - IR drop is static only, with the workload's activity. Power leaves out glitches, since the activity
   comes from a simulation without delays.
 - Equivalence was checked with ``scan_en`` and ``scan_mode`` low only, and the scan outputs were not
