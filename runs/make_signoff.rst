@@ -199,3 +199,16 @@ Release runs, on this run's databases (``signoff run signoff/NAME.toml --release
        10,000 cells; the whole run above checked them), the recorded figures compared. A first release
        run, started at 04:21 beside the whole run and before that run had written the top's row to
        runs/signoff.csv, passed 30 checks and failed ``record`` for want of that row
+
+Release 1.1 runs
+----------------
+
+Release 1.1 was built three times from a clean clone with an empty build folder. The first start
+(``834b26e``) passed the partition's whole sign-off but its die area goal, and its top hung in the
+incremental global route of ``5_3_eco``; it was stopped. The second (``edf3fe7`` pulled into the same
+checkout) was stopped after a minute and started again as a fresh clone, so that the build would
+begin empty. The third, from a fresh clone of ``edf3fe7``, ran from 11:05 to 13:05 and is the build of
+record: partition SIGNOFF PASS and release PASS, top SIGNOFF FAIL on one capacitance item (run record
+*Release 1.1 build*). Stage times of the top: ``5_2_route`` 775 s, ``5_3_eco`` 1,101 s with the whole
+top routed again, ``5_4_eco_nets`` 381 s, ``5_5_eco_nets`` 215 s; the top's DRC with the extra rules
+took 2,385 s.

@@ -17,13 +17,13 @@ edge, the top's strip along the north edge with the ADC registers at the west en
 power-record SRAMs at the east end. The routed partition is in
 [doc/images/dpe_channel.png](doc/images/dpe_channel.png).
 
-**Status: release 1.1 is not signed off at the top; release 1.0 (commit `88a84cc`, design sources
-of `9bcada7`) remains the last signed-off release.** Release 1.1 makes every record SRAM accessed in
+**Status: the release 1.1 build is not signed off at the top, so release 1.0 (README at commit
+`88a84cc`, design sources of `9bcada7`) remains the last signed-off release.** Release 1.1 makes every record SRAM accessed in
 every cycle of the power virus, which closes the one requirement that 1.0 left open. Its build is
 one `make signoff` from a clean checkout of commit `edf3fe7` with an empty build folder
 ([runs/release_1_1.rst](runs/release_1_1.rst)). The partition passed its whole sign-off (SIGNOFF
 PASS, recorded in [runs/signoff.csv](runs/signoff.csv)) and its release run (SIGNOFF PASS, 30
-checks). The top passed every check but one: `electrical` found one SRAM output, `u_power_record1`
+checks). The top's whole sign-off passed every check but one: `electrical` found one SRAM output, `u_power_record1`
 `A_DOUT[30]`, at 73.39 fF against 64 fF, which stands in [signoff/pending](signoff/pending). The
 top's own clock report failed on the clock-tree slew at one buffer (0.500 ns against 0.400 ns), and
 its strict antenna check on four gates inside the partitions reached from TopMetal2 (worst ratio
