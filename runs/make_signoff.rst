@@ -207,7 +207,7 @@ Release 1.1 was built three times from a clean clone with an empty build folder.
 (``834b26e``) passed the partition's whole sign-off but its die area goal, and its top hung in the
 incremental global route of ``5_3_eco``; it was stopped. The second (``edf3fe7`` pulled into the same
 checkout) was stopped after a minute and started again as a fresh clone, so that the build would
-begin empty. The third, from a fresh clone of ``edf3fe7``, ran from 11:05 to 13:05 and is the build of
+begin empty. The third, from a fresh clone of ``edf3fe7``, ran from 11:05 to 12:55, where make stopped with an error, and is the build of
 record: partition SIGNOFF PASS and release PASS, top SIGNOFF FAIL on one capacitance item (run record
 *Release 1.1 build*). Stage times of the top: ``5_2_route`` 775 s, ``5_3_eco`` 1,101 s with the whole
 top routed again, ``5_4_eco_nets`` 381 s, ``5_5_eco_nets`` 215 s; the top's DRC with the extra rules

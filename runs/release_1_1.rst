@@ -4,7 +4,7 @@ Release 1.1 build
 Release 1.1 carries the gapless record sequence (specification, section *Record sequence*), the
 partition's clock-buffer spread (run record *Clock buffer spread at the IR worst points*), the top's
 own ECO script and hand-off LEFs with antenna figures and tap pins. Its build is one ``make signoff``
-from a fresh clone of commit ``edf3fe7`` with an empty build folder (/work/rel12, 11:05 to 13:05
+from a fresh clone of commit ``edf3fe7`` with an empty build folder (/work/rel12, 11:05 to 12:55
 on 2026-12-25, 8 threads pinned, the machine otherwise idle). The partition's release run
 (``signoff run signoff/dpe_channel.toml --release -j 8 --out build/signoff/release_dpe_channel``, the
 command of ``make release``) ran on that build beside the top's flow, once the partition's whole run
