@@ -184,6 +184,7 @@ proc group_centre { group } {
 }
 
 set copies 0
+set copied_inputs {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if { [$net getSigType] ne "CLOCK" || $driver eq "NULL" } {
@@ -212,8 +213,35 @@ foreach net [$block getNets] {
   }
   lassign [group_centre [lindex $groups 0]] x y
   $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] $y
+  lappend copied_inputs $input
 }
 puts "$copies copies of clock buffers over the fanout limit"
+
+# A clock gate drives the buffer and its copies. The gate is a one-drive cell,
+# and where it stood 280 um from them its output slew was 0.50 ns against the
+# tree's 0.4 ns limit, so a gate whose output was shared among copies moves to
+# the centre of its loads again, as before the tree was built.
+set gates_moved 0
+foreach input $copied_inputs {
+  set driver [$input getFirstOutput]
+  if { $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::env(CLOCK_GATE_CELL) } {
+    continue
+  }
+  set places {}
+  foreach load [$input getITerms] {
+    if { [$load isInputSignal] } {
+      lappend places [concat $load [lrange [$load getAvgXY] 1 2]]
+    }
+  }
+  lassign [group_centre $places] x y
+  set gate [$driver getInst]
+  lassign [$gate getLocation] old_x old_y
+  place_beside $gate [expr { $x - [[$gate getMaster] getWidth] / 2 }] $y
+  puts [format "clock gate %s moved %.1f um to the centre of its %d loads" [$gate getName] \
+    [ord::dbu_to_microns [expr { abs($x - [[$gate getMaster] getWidth] / 2 - $old_x) + abs($y - $old_y) }]] [llength $places]]
+  incr gates_moved
+}
+puts "$gates_moved clock gates moved to their copied buffers"
 detailed_placement
 
 # branch balance

@@ -83,6 +83,10 @@ puts "$upsized buffers upsized for slew"
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin $hold_margin
 
+# diodes for partition pins that the repair parted from theirs
+source $::env(PROJECT_ROOT)/flow/elkins_dpe/partition_diodes.tcl
+puts "[partition_diodes $block] antenna diodes added at the partition edge"
+
 # legalise new and resized cells only
 set kept {}
 foreach inst [$block getInsts] {

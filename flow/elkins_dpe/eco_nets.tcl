@@ -168,6 +168,10 @@ puts "$leaves clock leaves get a buffer among their far sinks"
 # it.
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 
+# diodes for partition pins that a new buffer parted from theirs
+source $::env(PROJECT_ROOT)/flow/elkins_dpe/partition_diodes.tcl
+puts "[partition_diodes $block] antenna diodes added at the partition edge"
+
 # legalise new and resized cells only
 set kept {}
 foreach inst [$block getInsts] {

@@ -125,6 +125,67 @@ foreach inst [$block getInsts] {
   }
 }
 
+# macro output registers beside their macros
+# A record macro output may drive 64 fF. The placer put the register of one
+# output 219 um from its pin (73.4 fF at sign-off's slow corner), since its
+# loads pull it west. Each cell that a record macro output drives, and each
+# register behind such a cell, moves next to the pin, in the first row outside the
+# macro's keep-out on the pin's edge, and is legalized with the rest.
+set row [ord::microns_to_dbu $row_height]
+set reach [ord::microns_to_dbu 20]
+set halo [ord::microns_to_dbu $::env(RECORD_HALO_SOUTH)]
+set moved 0
+set found 0
+proc is_register { inst } {
+  return [expr { [$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isCoreAutoPlaceable] }]
+}
+foreach macro [$block getInsts] {
+  if { [[$macro getMaster] getName] ne $::env(RECORD_SRAM) } {
+    continue
+  }
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net eq "NULL" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set outside [expr { $y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $halo - $row : [$box yMax] + $row }]
+    set cells {}
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if { $load eq $iterm || ![$load isInputSignal] || ![[$inst getMaster] isCoreAutoPlaceable] } {
+        continue
+      }
+      lappend cells $inst
+      if { ![is_register $inst] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            foreach next [[$output getNet] getITerms] {
+              if { [$next isInputSignal] && [is_register [$next getInst]] } {
+                lappend cells [$next getInst]
+              }
+            }
+          }
+        }
+      }
+    }
+    incr found [llength $cells]
+    foreach inst $cells {
+      lassign [$inst getLocation] cell_x cell_y
+      if { abs($cell_x - $x) + abs($cell_y - $outside) <= $reach } {
+        continue
+      }
+      $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] $outside
+      incr moved
+    }
+  }
+}
+if { !$found } {
+  error "no cell is driven by a record macro output"
+}
+puts "$moved of $found cells driven by record macro outputs moved beside their pins"
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
