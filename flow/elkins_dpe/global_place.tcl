@@ -135,7 +135,7 @@ set row [ord::microns_to_dbu $row_height]
 set reach [ord::microns_to_dbu 20]
 set halo [ord::microns_to_dbu $::env(RECORD_HALO_SOUTH)]
 set moved 0
-set found 0
+set loads_found 0
 proc is_register { inst } {
   return [expr { [$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isCoreAutoPlaceable] }]
 }
@@ -170,7 +170,7 @@ foreach macro [$block getInsts] {
         }
       }
     }
-    incr found [llength $cells]
+    incr loads_found [llength $cells]
     foreach inst $cells {
       lassign [$inst getLocation] cell_x cell_y
       if { abs($cell_x - $x) + abs($cell_y - $outside) <= $reach } {
@@ -181,10 +181,10 @@ foreach macro [$block getInsts] {
     }
   }
 }
-if { !$found } {
+if { !$loads_found } {
   error "no cell is driven by a record macro output"
 }
-puts "$moved of $found cells driven by record macro outputs moved beside their pins"
+puts "$moved of $loads_found cells driven by record macro outputs moved beside their pins"
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
