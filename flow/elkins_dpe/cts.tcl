@@ -160,6 +160,140 @@ foreach inst [$block getInsts] {
 puts "$moved tree buffers moved north of the partitions"
 detailed_placement
 
+# far registers of a leaf
+# The builder can hang a register 200 um and more from the buffer of its leaf
+# (u_power_unit.input_data[0] 909 um away). The net-repair stage then gave
+# such registers a buffer of their own, which made them the latest registers
+# of the tree, up to 0.45 ns after the mean, and the register skew 0.682 ns
+# against 0.6. Each register that far from its leaf buffer moves to the
+# nearest leaf of the same root that has room for it and stands within
+# 200 um; a leaf whose registers are all farther then moves to their centre.
+set far_limit [ord::microns_to_dbu 200]
+proc leaf_root { net roots } {
+  while { [$net getName] ni $roots } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::env(CTS_BUFFERS) } {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [$net getName]
+}
+proc is_register_clock { iterm } {
+  set master [[$iterm getInst] getMaster]
+  return [expr { [[$iterm getMTerm] getName] eq "CLK" && [$master getName] ne $::env(CLOCK_GATE_CELL) \
+    && [$master isCoreAutoPlaceable] }]
+}
+proc distance { a_x a_y b_x b_y } {
+  return [expr { abs($a_x - $b_x) + abs($a_y - $b_y) }]
+}
+set leaves [dict create]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { [$net getSigType] ne "CLOCK" || $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::env(CTS_BUFFERS) } {
+    continue
+  }
+  set registers [lsearch -all -inline [lmap iterm [$net getITerms] { expr { [is_register_clock $iterm] ? $iterm : "" } }] ?*]
+  if { ![llength $registers] } {
+    continue
+  }
+  set root [leaf_root $net $roots]
+  if { $root ne "" } {
+    dict lappend leaves $root $net
+  }
+}
+set rehung 0
+set leaves_moved 0
+dict for { root nets } $leaves {
+  foreach net $nets {
+    lassign [[$net getFirstOutput] getAvgXY] found leaf_x leaf_y
+    foreach iterm [$net getITerms] {
+      if { ![is_register_clock $iterm] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      set best_distance [distance $leaf_x $leaf_y $x $y]
+      if { $best_distance <= $far_limit } {
+        continue
+      }
+      foreach other $nets {
+        if { $other eq $net || [llength [$other getITerms]] - 1 >= $::env(CTS_CLUSTER_SIZE) } {
+          continue
+        }
+        lassign [[$other getFirstOutput] getAvgXY] found other_x other_y
+        set other_distance [distance $other_x $other_y $x $y]
+        if { $other_distance <= $far_limit && $other_distance < $best_distance } {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if { $best ne "" } {
+        $iterm disconnect
+        $iterm connect $best
+        incr rehung
+      }
+    }
+  }
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found leaf_x leaf_y
+    set places {}
+    set near 0
+    foreach iterm [$net getITerms] {
+      if { $iterm eq $driver } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend places [list $iterm $x $y]
+      if { ![is_register_clock $iterm] || [distance $leaf_x $leaf_y $x $y] <= $far_limit } {
+        set near 1
+      }
+    }
+    if { !$near && [llength $places] } {
+      set x [expr { round([tcl::mathop::+ 0.0 {*}[lmap place $places { lindex $place 1 }]] / [llength $places]) }]
+      set y [expr { round([tcl::mathop::+ 0.0 {*}[lmap place $places { lindex $place 2 }]] / [llength $places]) }]
+      set buffer [$driver getInst]
+      place_beside $buffer [expr { $x - [[$buffer getMaster] getWidth] / 2 }] $y
+      incr leaves_moved
+    }
+  }
+}
+# Registers still that far, where no near leaf has room, get a new leaf
+# buffer among them on the input net of their own leaf, beside it in the
+# tree, so that no level is added.
+set split 0
+dict for { root nets } $leaves {
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found leaf_x leaf_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if { [is_register_clock $iterm] } {
+        lassign [$iterm getAvgXY] found x y
+        if { [distance $leaf_x $leaf_y $x $y] > $far_limit } {
+          lappend far [list $iterm $x $y]
+        }
+      }
+    }
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    if { ![llength $far] || [llength [$input getITerms]] - 1 >= $::env(CTS_CLUSTER_SIZE) } {
+      continue
+    }
+    set x [expr { round([tcl::mathop::+ 0.0 {*}[lmap place $far { lindex $place 1 }]] / [llength $far]) }]
+    set y [expr { round([tcl::mathop::+ 0.0 {*}[lmap place $far { lindex $place 2 }]] / [llength $far]) }]
+    set leaf_net [clock_buffer $block [$buffer getMaster] leaf $input $x $y]
+    foreach place $far {
+      [lindex $place 0] disconnect
+      [lindex $place 0] connect $leaf_net
+    }
+    incr split
+  }
+}
+puts "$rehung far registers hung on a nearer leaf, $leaves_moved leaf buffers moved to their far registers, $split new leaves among far registers"
+detailed_placement
+
 # clock nets over the fanout limit
 # On a small gated tree the builder can drive all 16 leaf buffers from its
 # root buffer. That buffer is copied onto its own input net, and the loads are
