@@ -10,7 +10,7 @@ timing are given in the *Elkins-DPE interface*, and its structure, floorplan and
 it.
 
 Unless a figure names another run, it comes from the release 1.1 build: the ``make signoff`` run
-from a clean checkout of commit ``edf3fe7`` with an empty build folder, in which both levels and the
+from a clean checkout of commit ``259bdc7`` with an empty build folder, in which both levels and the
 project's own checks were judged on the same databases.
 
 Outline and pins
@@ -89,8 +89,8 @@ tap point. The rest of the grid is obstruction: the TopMetal2 straps outside the
 shapes, and the lower layers under the cover of the whole macro. A chip connection elsewhere on the
 grid is outside what was analysed.
 
-The static drop of the release build at the twelve taps is 0.35% on VDD and 0.37% on VSS at the top,
-over the power-virus window of the workload (200.2 mW), and the partition's own drop from its TopMetal1
+The static drop of the release build at the twelve taps is 0.35% on VDD and 0.38% on VSS at the top,
+over the power-virus window of the workload (200.1 mW), and the partition's own drop from its TopMetal1
 pins is 0.094% on VDD and 0.094% on VSS. Each level stays within its 0.8%. Static drop is linear in
 current, so the sum of both levels at 1.25 times that power is 0.56% on VDD and 0.59% on VSS, against
 2% a rail. The chip's drop up to the taps comes on top. These drops are estimates, because the SRAMs
@@ -124,16 +124,16 @@ the 5% derate, counted from the clock port.
      - fast
    * - ``clk``, mean of the port registers
      - 4.021
-     - 2.598
-     - 1.802
+     - 2.594
+     - 1.803
    * - ``clk``, every register and partition clock pin, earliest to latest
-     - 1.652 to 4.432
-     - 1.078 to 2.907
-     - 0.762 to 2.065
+     - 1.661 to 4.405
+     - 1.087 to 2.900
+     - 0.771 to 2.069
    * - ``ring_clk``, mean of the port registers
-     - 0.900
-     - 0.582
-     - 0.400
+     - 0.911
+     - 0.590
+     - 0.407
 
 The chip drives ``adc_*`` with at most 3.75 ns of delay, takes ``stream_*`` with at most 4.2 ns, and
 drives and takes ``ring_*`` with at most 13 ns, each counted that way. Each port is timed with an
@@ -160,17 +160,17 @@ shortest and longest clock path, within 0.3 ns.
      - typ
      - fast
    * - ``u_channel0/clk`` to ``u_channel3/clk``
-     - 1.652 to 1.775
-     - 1.078 to 1.172
-     - 0.762 to 0.837
+     - 1.661 to 1.751
+     - 1.087 to 1.156
+     - 0.771 to 0.825
    * - partition insertion delay, from its views
      - 2.250
      - 1.444
      - 1.018
    * - lead of the top's register mean on each pin
-     - 2.320 to 2.443
-     - 1.483 to 1.578
-     - 1.016 to 1.091
+     - 2.336 to 2.426
+     - 1.494 to 1.562
+     - 1.024 to 1.078
 
 The arrivals come from the clock report on the final top database with its extracted wires and the
 ``func`` constraints, with the 5% derate. The hold and setup of every path across a partition edge were
@@ -385,12 +385,14 @@ Not checked
   flat run of both netlists covers the paths across the partition edge.
 - The LEF antenna figures were read back and counted (run record *Hand-off LEF antenna figures and
   supply pins*) but not used in a chip-level antenna check. The partial metal area counts only the pin's
-  own layer. The top places antenna diodes beside most partition inputs, not all: in the release 1.1
-  build eight inputs of ``u_channel2`` have none. A stricter copy of the kit's antenna deck found no
+  own layer. The top places an antenna diode beside every partition input, and again after each
+  timing repair that parts a pin from its diode. A stricter copy of the kit's antenna deck found no
   marker in either level's GDS of release 1.0 (run record *Antenna ratios with a diode counted from
-  its joining layer*), but 16 markers on four gate shapes of partition input buffers in the top's
-  GDS of release 1.1, worst ratio 260.16 against a bound of 220 (run record *Release 1.1 build*).
-  The kit's deck itself passes both levels.
+  its joining layer*), and in the top's GDS of release 1.1 18 markers on four gate shapes between
+  the rule of 200 and the bound of 220, worst ratio 209.59 (run record *Release 1.1 build*). Some
+  partition inputs drive a hold buffer with a small gate inside the partition, so they depend on the
+  top's diode, which the router may join to the pin only on a higher metal; a chip-level route to
+  the block's own pins does not reach them. The kit's deck itself passes both levels.
 - IR drop is static only, with the workload's activity. Power leaves out glitches, since the activity
   comes from a simulation without delays.
 - Equivalence was checked with ``scan_en`` and ``scan_mode`` low only, and the scan outputs were not

@@ -1173,7 +1173,8 @@ Figures still to come
 ---------------------
 
 Every figure that the plan left open has been measured. The table gives each from the release 1.1
-build (``make signoff`` from a clean checkout of commit ``edf3fe7``) unless it names another run.
+build (its second build: ``make signoff`` from a clean checkout of commit ``259bdc7``) unless it
+names another run. The partition's figures repeat those of the first release 1.1 build (``edf3fe7``).
 
 .. list-table::
    :header-rows: 1
@@ -1206,19 +1207,19 @@ build (``make signoff`` from a clean checkout of commit ``edf3fe7``) unless it n
      - 21
      - ``test=deskew``, partition sign-off of the release 1.1 build
    * - static IR drop
-     - partition 0.094% VDD and 0.094% VSS, top 0.352% VDD and 0.375% VSS, estimates
+     - partition 0.094% VDD and 0.094% VSS, top 0.352% VDD and 0.377% VSS, estimates
      - whole sign-off of each level, release 1.1 build
    * - idle standard-cell power ratio, partition
      - 4.9%
      - idle-power script on the partition's final netlist, release 1.1 build
    * - idle standard-cell power ratio, top's own logic
-     - 13.0%, and 7.0% for the whole block
+     - 13.2%, and 7.0% for the whole block
      - whole-block idle-power script, release 1.1 build
    * - skew between gated and ungated branches, partition
      - 0.194 ns between branch means at the slow corner
      - clock report of the release 1.1 build
    * - skew between gated and ungated branches, top
-     - 0.133 ns between branch means at the slow corner
+     - 0.130 ns between branch means at the slow corner
      - clock report of the release 1.1 build
 
 The IR drop figures are estimates, because the SRAMs enter the analysis only through their abstracts
