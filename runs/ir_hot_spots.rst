@@ -320,36 +320,44 @@ grid and the tree together.
 Release 1.1 build
 -----------------
 
-The release 1.1 build (``make signoff`` on ``edf3fe7``, run record *Release 1.1 build*) carries the
-gapless record sequence, so its power-virus window accesses every record macro in every cycle, and
-the partition's clock buffers are spread (run record *Clock buffer spread at the IR worst points*).
-Its maps, at the fixed scales above, are doc/images/dpe_channel_ir_1_1.png and
-doc/images/elkins_dpe_ir_1_1.png.
+Release 1.1 was built twice (run record *Release 1.1 build*): first by ``make signoff`` on
+``edf3fe7``, then on ``259bdc7``, the build of record, whose top differs only in its placement and
+tree scripts. Both carry the gapless record sequence, so the power-virus window accesses every record
+macro in every cycle, and the partition's clock buffers are spread (run record *Clock buffer spread
+at the IR worst points*). The partition repeated exactly in the second build. The maps of the build
+of record, at the fixed scales above, are doc/images/dpe_channel_ir_1_1.png and
+doc/images/elkins_dpe_ir_1_1.png; the first build's top map is doc/images/elkins_dpe_ir_1_1_first.png.
 
 .. list-table::
    :header-rows: 1
 
    * - level and rail
      - release 1.0
-     - release 1.1
+     - release 1.1, first build
+     - release 1.1, build of record
    * - ``dpe_channel`` VDD
      - 1.21 mV at the clock root buffer ``clkbuf_0_data_clk`` (789, 601)
      - 1.13 mV at the clock delay buffer ``delaybuf_13_clk`` (781, 549)
+     - the same
    * - ``dpe_channel`` VSS
      - 1.17 mV at the clock delay buffer ``delaybuf_74_clk`` (677, 605)
      - 1.13 mV at the flop ``u_resampler.scaled[14]`` (660, 620)
+     - the same
    * - ``elkins_dpe`` VDD
      - 4.83 mV at the leaf clock buffer ``clkbuf_5_12__f__15988_`` (5,053, 946)
+     - 4.22 mV at the supply pins of ``u_channel3`` (4,410, 403)
      - 4.22 mV at the supply pins of ``u_channel3`` (4,410, 403)
    * - ``elkins_dpe`` VSS
      - 4.25 mV at ``place8493`` beside ``u_power_record0`` (4,437, 896)
      - 4.49 mV at ``_24467_`` (3,798, 941), in the strip
+     - 4.52 mV at (3,799, 941), in the strip, where ``scripts/ir_map.py`` names a filler cell
 
-The partition's power rose from 36.1 to 36.5 mW and the top's from 196.5 to 200.2 mW. Both partition
-rails dropped, and the partition's VSS worst point left the clock tree; the VDD worst point is still a
-clock delay buffer, at 1.13 mV. The top's worst VDD point moved from the east-edge leaf
-buffer to the grid under partition 3, and its VSS point to the strip. At 1.25 times the power-virus
-power both levels together give 6.69 mV (0.56%) on VDD and 7.03 mV (0.59%) on VSS against 24 mV (2%).
+The partition's power rose from 36.1 to 36.5 mW and the top's from 196.5 to 200.2 mW (first build)
+and 200.1 mW (build of record). Both partition rails dropped, and the partition's VSS worst point left
+the clock tree; the VDD worst point is still a clock delay buffer, at 1.13 mV. The top's worst VDD
+point moved from the east-edge leaf buffer to the grid under partition 3, and its VSS point to the
+strip. At 1.25 times the power-virus power both levels together give, in the build of record,
+6.69 mV (0.56%) on VDD and 7.06 mV (0.59%) on VSS against 24 mV (2%).
 
 .. image:: ../doc/images/elkins_dpe_ir_1_1.png
 
