@@ -203,12 +203,26 @@ Release runs, on this run's databases (``signoff run signoff/NAME.toml --release
 Release 1.1 runs
 ----------------
 
-Release 1.1 was built three times from a clean clone with an empty build folder. The first start
+Release 1.1 was started five times from a clean clone with an empty build folder, and built to the
+end twice. The first start
 (``834b26e``) passed the partition's whole sign-off but its die area goal, and its top hung in the
 incremental global route of ``5_3_eco``; it was stopped. The second (``edf3fe7`` pulled into the same
 checkout) was stopped after a minute and started again as a fresh clone, so that the build would
-begin empty. The third, from a fresh clone of ``edf3fe7``, ran from 11:05 to 12:55, where make stopped with an error, and is the build of
-record: partition SIGNOFF PASS and release PASS, top SIGNOFF FAIL on one capacitance item (run record
+begin empty. The third, from a fresh clone of ``edf3fe7``, ran from 11:05 to 12:55, where make stopped with an error, and is the first
+build: partition SIGNOFF PASS and release PASS, top SIGNOFF FAIL on one capacitance item (run record
 *Release 1.1 build*). Stage times of the top: ``5_2_route`` 775 s, ``5_3_eco`` 1,101 s with the whole
 top routed again, ``5_4_eco_nets`` 381 s, ``5_5_eco_nets`` 215 s; the top's DRC with the extra rules
 took 2,385 s.
+
+On the next day the build folders were gone with the machine, and every build began empty. A fourth
+start, a fresh clone of ``7665c32``, was stopped once its partition was built, to take the corrected
+count of ``d35665d``; the fifth, of ``d35665d``, was stopped in its top's routing stages once a
+scratch build of the same fixes showed the register skew at 0.682 ns against 0.6. The sixth, a fresh clone of ``259bdc7``, is the second build and the build of record:
+``make signoff`` ran from 14:43 to 17:29 and ended with exit 0, SIGNOFF PASS at both levels, both
+recorded, and all 16 own checks passed. Scratch builds of the top and the partition's release run
+shared the machine with it for part of the time, so its stage times are longer than the first
+build's: ``5_2_route`` 1,256 s, ``5_3_eco`` 1,081 s, ``5_4_eco_nets`` 560 s, and the top's DRC with the
+extra rules 4,518 s. Commit ``336a255`` (the pending list emptied) was pulled into its checkout while
+the top was routed, before the top's sign-off began. ``make release`` then ran on its databases
+from 17:29 to 17:58 and ended with exit 0: SIGNOFF PASS for the partition (30 checks) and the
+top (31 checks, its DRC without the extra rules in 1,258 s), the recorded figures compared.

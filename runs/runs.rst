@@ -298,7 +298,7 @@ detailed router's markers, area the placed standard cells.
      - 0
      - 371,803
      - make_signoff.rst, ir_hot_spots.rst, antenna_strict.rst
-   * - make signoff, release 1.1 build
+   * - make signoff, first release 1.1 build (edf3fe7)
      - dpe_channel
      - GDS, whole sign-off PASS, recorded; release PASS
      - +0.921
@@ -308,7 +308,7 @@ detailed router's markers, area the placed standard cells.
      - 0
      - 342,016
      - release_1_1.rst
-   * - make signoff, release 1.1 build
+   * - make signoff, first release 1.1 build (edf3fe7)
      - elkins_dpe
      - GDS, whole sign-off FAIL (``electrical``, one SRAM pin at 73.39 fF)
      - +0.383
@@ -317,4 +317,34 @@ detailed router's markers, area the placed standard cells.
      - 0
      - 0
      - 374,267
+     - release_1_1.rst
+   * - scratch top with the macro-output, diode and clock-gate rules (7665c32)
+     - elkins_dpe
+     - GDS; ``electrical`` passed, clock report FAIL (register skew 0.682 ns), strict antenna one marker over the bound
+     - +0.163
+     - 0.000
+     - +0.057
+     - 0
+     - 0
+     - 
+     - release_1_1.rst
+   * - make signoff, second release 1.1 build (259bdc7)
+     - dpe_channel
+     - GDS, whole sign-off PASS, recorded; release PASS
+     - +0.921
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 342,016
+     - release_1_1.rst
+   * - make signoff, second release 1.1 build (259bdc7)
+     - elkins_dpe
+     - GDS, whole sign-off PASS, recorded; release PASS
+     - +0.175
+     - 0.000
+     - +0.070
+     - 0
+     - 0
+     - 373,674
      - release_1_1.rst

@@ -12,29 +12,28 @@ four times beside the top's own logic in `elkins_dpe`, with 18 SRAMs in all.
 
 ![elkins_dpe, routed](doc/images/elkins_dpe.png)
 
-The routed top of the release 1.1 build, 5,065.0 x 1,122.7 um: the four partitions along the south
+The routed top of the release 1.1 build (`259bdc7`), 5,065.0 x 1,122.7 um: the four partitions along the south
 edge, the top's strip along the north edge with the ADC registers at the west end and the
 power-record SRAMs at the east end. The routed partition is in
 [doc/images/dpe_channel.png](doc/images/dpe_channel.png).
 
-**Status: the release 1.1 build is not signed off at the top, so release 1.0 (README at commit
-`88a84cc`, design sources of `9bcada7`) remains the last signed-off release.** Release 1.1 makes every record SRAM accessed in
-every cycle of the power virus, which closes the one requirement that 1.0 left open. Its build is
-one `make signoff` from a clean checkout of commit `edf3fe7` with an empty build folder
-([runs/release_1_1.rst](runs/release_1_1.rst)). The partition passed its whole sign-off (SIGNOFF
-PASS, recorded in [runs/signoff.csv](runs/signoff.csv)) and its release run (SIGNOFF PASS, 30
-checks). The top's whole sign-off passed every check but one: `electrical` found one SRAM output, `u_power_record1`
-`A_DOUT[30]`, at 73.39 fF against 64 fF, which stands in [signoff/pending](signoff/pending). The
-top's own clock report failed on the clock-tree slew at one buffer (0.500 ns against 0.400 ns), and
-its strict antenna check on four gates inside the partitions reached from TopMetal2 (worst ratio
-260.16 against 220). `make release` was therefore not run on the top. Every figure below names its
+**Status: release 1.1 is signed off at both levels.** Its build is one `make signoff` from a clean
+checkout of commit `259bdc7` with an empty build folder, followed by `make release`
+([runs/release_1_1.rst](runs/release_1_1.rst), section *Second build, the build of record*): SIGNOFF
+PASS at both levels (29 checks for the partition, 30 for the top), both rows recorded in
+[runs/signoff.csv](runs/signoff.csv), all 16 of the project's own checks passed, and `make release` on the same databases passed both
+levels (SIGNOFF PASS, 30 checks for the partition and 31 for the top, the recorded figures compared).
+Release 1.1 makes every record SRAM accessed in every cycle of the power virus, which closes the one
+requirement that release 1.0 (README at commit `88a84cc`, design sources of `9bcada7`) left open, and
+no row stands in [signoff/pending](signoff/pending). Commit `336a255`, which only empties the pending
+list, was pulled into that checkout before the top's sign-off began. Every figure below names its
 build.
 
 ## Targets and results
 
-Figures of release 1.1 come from the `make signoff` run on `edf3fe7`: the whole sign-off of each
-level, the partition's release run, and the own checks of the same run. Release 1.0's figures are
-those of its build (fourth `make signoff`, sources of `9bcada7`).
+Figures of release 1.1 come from the `make signoff` run on `259bdc7` and the `make release` run that
+followed on the same databases. Release 1.0's figures are those of its build (fourth `make signoff`,
+sources of `9bcada7`).
 
 | target | limit | release 1.1 | release 1.0 | check |
 |---|---|---|---|---|
@@ -43,22 +42,22 @@ those of its build (fourth `make signoff`, sources of `9bcada7`).
 | deskew update latency | at most 27 cycles | 21 | 21 | testbench `test=deskew` |
 | partition setup, slow corner, func | 8.333 ns, 250 ps uncertainty, 5% OCV | +0.921 ns | +0.955 ns | `signoff` slack, `dpe_channel` |
 | partition hold, fast corner | 50 ps uncertainty | +0.059 ns | +0.045 ns | `signoff` slack, `dpe_channel` |
-| top setup, slow corner | as the partition | +0.383 ns | +0.450 ns | `signoff` slack, `elkins_dpe` |
-| top hold, fast corner | as the partition | +0.045 ns | +0.022 ns | `signoff` slack, `elkins_dpe` |
-| flat timing across the hierarchy | setup and hold met | +0.383 ns setup (func slow), +0.045 ns hold (func fast) | +0.450 / +0.022 ns | own check, `scripts/flat_timing.tcl` |
-| top macro-pin capacitance | 64 fF | **73.39 fF at one pin, not met** | within | `signoff` electrical |
-| top clock tree, slow corner | skew 0.6 ns, insertion 4.5 ns, tree slew 0.4 ns | 0.576, 4.095, **0.500 ns, not met** | 0.324, 4.060, 0.296 ns | own clock report |
+| top setup, slow corner | as the partition | +0.175 ns | +0.450 ns | `signoff` slack, `elkins_dpe` |
+| top hold, fast corner | as the partition | +0.070 ns | +0.022 ns | `signoff` slack, `elkins_dpe` |
+| flat timing across the hierarchy | setup and hold met | +0.175 ns setup (func slow), +0.067 ns hold (func fast) | +0.450 / +0.022 ns | own check, `scripts/flat_timing.tcl` |
+| top macro-pin capacitance | 64 fF | within | within | `signoff` electrical |
+| top clock tree, slow corner | skew 0.6 ns, insertion 4.5 ns, tree slew 0.4 ns | 0.547, 4.087, 0.302 ns | 0.324, 4.060, 0.296 ns | own clock report |
 | partition clock tree, slow corner | as the top | 0.408, 2.671, 0.305 ns | 0.417, 2.721, 0.308 ns | own clock report |
 | partition static IR drop, power-virus window | 0.8% | 0.094% VDD, 0.094% VSS at 36.5 mW | 0.101%, 0.097% at 36.1 mW | `signoff` ir |
-| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.352% VDD, 0.375% VSS at 200.2 mW | 0.40%, 0.35% at 196.5 mW | `signoff` ir |
+| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.352% VDD, 0.377% VSS at 200.1 mW | 0.40%, 0.35% at 196.5 mW | `signoff` ir |
 | drop of both levels at 1.25 times the power-virus power | 2% per rail | 0.56% VDD, 0.59% VSS | 0.63%, 0.56% | [runs/release_1_1.rst](runs/release_1_1.rst) |
-| idle standard-cell power | at most 15% of full load | 7.0%, 13.0%, 4.9% | 6.9%, 13.0%, 4.9% | own checks (whole block, top's own logic, partition) |
+| idle standard-cell power | at most 15% of full load | 7.0%, 13.2%, 4.9% | 6.9%, 13.0%, 4.9% | own checks (whole block, top's own logic, partition) |
 | scan shift and four-state reset | chains flush, no unknown output | pass at both levels | pass | own checks |
 | partition cells | about 19,000 | 18,890 logic, 23,414 placed | 18,722, 23,232 | `signoff` size |
-| top cells | about 14,000 | 17,236 logic, 23,167 placed | 17,509, 23,479 | `signoff` size |
+| top cells | about 14,000 | 17,236 logic, 23,093 placed | 17,509, 23,479 | `signoff` size |
 | DRC, main and extra rules | no marker | none at both levels, main and extra rules | none | `signoff` drc, whole runs |
 | LVS | clean | clean at both levels | clean | `signoff` lvs |
-| antenna ratios, diode counted from its joining layer | ratio 200 (220 allowed by the check) | partition none; **top 8 markers over the bound, worst ratio 260.16 on TopMetal2, not met** | no marker | own check |
+| antenna ratios, diode counted from its joining layer | ratio 200 (220 allowed by the check) | partition none; top 18 markers on 4 gate shapes, worst 209.59 | no marker | own check |
 | mutants | 85% general, 70% control | 29 of 30 and 18 of 20 (partition), 29 of 30 and 17 of 20 (top) | 29 of 30, 18 of 20 | `signoff` mutants |
 | coverage | 90% lines and branches | 100% (partition), 99.8% and 99.8% (top) | 100%, 99.8% and 99.6% | `signoff` coverage |
 
@@ -88,29 +87,26 @@ and after the grid changes of release 1.0 in [runs/ir_hot_spots.rst](runs/ir_hot
   twelve TopMetal2 taps with the rest of the grid as obstruction
   ([runs/handoff_lef.rst](runs/handoff_lef.rst)). The integration notes say which SDC serves
   which use.
+- Three placement rules of the top, added after the first release 1.1 build failed on them
+  ([runs/release_1_1.rst](runs/release_1_1.rst), section *Fixes after the first build*): each cell
+  that a record macro output drives stands beside its pin (the first build had one pin at 73.39 fF
+  against 64 fF); a partition pin that timing repair parts from its antenna diode gets a new one;
+  and after the tree is built, a register that the tree builder hung over 200 um from its leaf
+  buffer moves to a near leaf, and a clock gate shared among copies of its buffer moves to their
+  centre (the first build had a tree slew of 0.500 ns against 0.4).
 
 ## Closed and open
 
 Closed in 1.1: every record SRAM accessed in every cycle of the power virus, on the RTL and on the
-final netlists of both levels (the former pending row `record_access_duty`); the partition's whole
-sign-off and release run; every check of the top's whole sign-off but `electrical`, DRC with the
-extra rules and LVS included; flat timing, scan, reset, idle-power and sequence-copy own checks at
-both levels and the partition's strict antenna check; hand-off LEFs with antenna figures and tap
-pins.
+final netlists of both levels (the former pending row `record_access_duty`); the whole sign-off and
+release run of both levels; the project's 16 own checks, among them the clock report of both levels
+at every corner and mode, flat timing, scan, reset, idle power, the capture-sequence copy and the
+strict antenna check; hand-off LEFs with antenna figures and tap pins.
 
-Open, in signoff/pending: `elkins_dpe:electrical:capacitance/*`. The register
-`u_power_record1.read_word[30]` was placed 219 um west and 43 um south of its SRAM pin, so the pin
-drives 73.39 fF (slow corner) against 64 fF. No placement rule keeps the macro output registers
-beside their macro; the spread trial of the top found the same pin at 67.81 fF on the 1.0 RTL.
-
-Also open, from the own checks: the top's clock report finds three clock-tree pins over the 0.4 ns
-slew limit, worst 0.500 ns at `copy_buffer_1/A`. The clock gate `_31470_` at (4,733, 896) um drives
-the two `sg13g2_buf_16` of its branch at the east edge, 280 um away. The top's register skew is
-0.576 ns against 0.6 ns. The top's strict antenna check finds 16 markers on 4 gate shapes, 8 of them
-over the bound of 220, worst 260.16 on TopMetal2 at (2,956, 783) um, gates of partition input
-buffers reached by the top's wiring. The views of the partition that the top's flow reads carry no
-antenna figures, so the top's antenna repair does not see those gates; the kit's deck, which the
-sign-off runs, passes them.
+Open: nothing in [signoff/pending](signoff/pending). The margins that stand closest to their limits
+are the top's register skew (0.547 ns against 0.6 ns at the slow corner), its setup slack (+0.175
+ns, down from +0.383 ns in the first release 1.1 build) and the idle power of its own logic (13.2%
+against 15%).
 
 Known weaknesses, not checked or not met:
 - The top's clock buffers are not spread; the trial rule cost setup margin in a trial build, and
@@ -122,8 +118,14 @@ Known weaknesses, not checked or not met:
 - The hand-off LEFs' antenna figures were not used in a chip-level antenna check, and their partial
   metal areas count only each pin's own layer.
 - The hand-off SDCs keep the sign-off's reference pins inside the block.
-- Release 1.1's build is the third start of its run: two earlier starts were stopped on the faults
-  that commits `80f4928` and `edf3fe7` fix ([runs/release_1_1.rst](runs/release_1_1.rst)).
+- Release 1.1's build of record is its second build; the first (`edf3fe7`) failed at the top, and
+  two starts before it were stopped on the faults that commits `80f4928` and `edf3fe7` fix
+  ([runs/release_1_1.rst](runs/release_1_1.rst)).
+- The top's strict antenna check passes with 18 markers between the rule of 200 and the bound of
+  220 (worst 209.59). A partition input whose load inside the partition is a hold buffer
+  (`sg13g2_dlygate4sd3_1`, a small gate) depends on the top's diode, and a scratch build had one
+  such input over the bound where the router joined its diode only through Metal5. The top's flow
+  reads partition views without antenna figures, so its own antenna repair cannot count those gates.
 
 ## RTL freeze
 
