@@ -19,11 +19,14 @@ handoff_clocks_dpe_channel = clk 8.333
 handoff_clocks_elkins_dpe = clk 8.333 ring_clk 33.333
 
 # The LEF's antenna figures come from the kit's cell and SRAM LEFs, and at
-# the top from the partition's own hand-off LEF. The top's supply pins are its
-# taps.
+# the top from the partition's own hand-off LEF. The partition's are copied
+# from the abstract that the top's flow reads, and the writer stops if its own
+# database gives other figures. The top's supply pins are its taps.
 HANDOFF_KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef)
 HANDOFF_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+handoff_lef_inputs_dpe_channel = $(VIEWS_DIR)/dpe_channel.lef
+handoff_lef_options_dpe_channel = --antenna $(VIEWS_DIR)/dpe_channel.lef
 handoff_lef_inputs_elkins_dpe = $(call handoff_dir,dpe_channel)/dpe_channel.lef $(call results,elkins_dpe)/supply_taps.txt
 handoff_lef_options_elkins_dpe = --lef $(call handoff_dir,dpe_channel)/dpe_channel.lef --taps $(call results,elkins_dpe)/supply_taps.txt
 
@@ -50,7 +53,8 @@ $(call handoff_dir,$(1))/$(1).gds $(call handoff_dir,$(1))/$(1).v $(call handoff
 	cp $$< $$@
 
 $(call handoff_dir,$(1))/$(1).lef: $(BUILD_DIR_$(1))/final.odb $(BUILD_DIR_$(1))/final.spef \
-    $(call hashed,flow/scripts/handoff.tcl flow/scripts/handoff_lef.py scripts/handoff_lef_check.py) $(handoff_lef_inputs_$(1))
+    $(call hashed,flow/scripts/handoff.tcl flow/scripts/handoff_lef.py flow/scripts/handoff_antenna.py scripts/handoff_lef_check.py) \
+    $(handoff_lef_inputs_$(1))
 	$$(call handoff_session,$(1),lef,typ,$$@.abstract)
 	openroad -python -no_splash -threads 1 flow/scripts/handoff_lef.py --odb $(BUILD_DIR_$(1))/final.odb \
 	  --abstract $$@.abstract --out $$@ --report $$@.antenna --lef $(HANDOFF_KIT_LEFS) $(handoff_lef_options_$(1)) > $$@.log 2>&1 || \

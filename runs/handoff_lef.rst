@@ -148,10 +148,88 @@ Not checked
 -----------
 
 - No chip-level antenna or routing run used the new LEFs. Nothing shows a router reaching the taps.
-- The partial metal area counts only the pin's own layer up to its first via. Metal on other layers
-  of the pin's net inside the level is not given.
+- The partial metal area counted only the pin's own layer up to its first via. Metal on other layers
+  of the pin's net inside the level was not given. The next section replaces it.
 - No top port reaches a partition or SRAM pin directly, so the partition's hand-off LEF and the
   SRAM LEFs supplied no figure to the top's LEF in this build, although the writer reads them.
 - ``make ci`` was not run as a whole, since its placement run needs eight threads. The new case was
   run alone.
 - Sign-off was not run again. Neither level's sign-off reads the hand-off LEF.
+
+Per-layer figures in the partition abstract
+-------------------------------------------
+
+The abstract that the top's flow reads (``views/dpe_channel.lef``) had no antenna values at all, and
+the hand-off LEF gave partial metal only on the pin's own layer. A gate behind a partition input is
+reached through the partition's Metal1 to Metal3 first, so on a delay-cell input of 0.1092 um2 each
+um2 of that metal adds 9.2 to the cumulative ratio that the top's router never saw.
+
+``flow/scripts/handoff_antenna.py`` now writes every signal pin's figures from the level's routed
+database: the gate area of the cells that the pin's net reaches, the diffusion area of its drivers,
+and one ``ANTENNAPARTIALMETALAREA`` and one ``ANTENNAPARTIALCUTAREA`` for each metal and via layer
+that the net uses inside the level (wires, via enclosures and the cells' own pin shapes, as a union
+per layer). A macro on the net adds the partial areas of its own LEF. The view rule in
+``flow/elkins_dpe/rules.mk`` runs it right after the view session, checks the result with
+``scripts/handoff_lef_check.py`` and only then puts the LEF in place. The hand-off LEF of the
+partition copies these lines from the view (``--antenna``), and ``flow/scripts/handoff_lef.py`` stops
+if its own database gives other figures, so both files carry the same numbers. The top's hand-off
+LEF uses the same writer.
+
+The check now also requires, on every pin with a gate or diffusion area, a partial metal area on
+every metal layer from Metal1 up to the pin's layer and a partial cut area on every via layer
+between them, each on a layer of the right type, given once and above zero.
+
+Both LEF targets were run with ``make`` in a copy of the sources outside the checkout, on the
+release 1.1 partition database (``-o`` on ``final.odb`` and ``final.spef``, three threads). The view
+took 15 s. Apart from the antenna lines both LEFs are byte for byte equal to the release files, and
+so is the top's hand-off LEF written from the release top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LEF
+     - signal pins
+     - metal layers a pin
+     - partition's own ratio below the pin (Metal1 to Metal3)
+     - own ratio on every layer
+   * - ``dpe_channel`` view, release
+     - 130
+     - none
+     - not given
+     - not given
+   * - ``dpe_channel`` view and hand-off, new
+     - 130
+     - 4 or 5 (``clk`` reaches Metal5)
+     - 0.9 to 44.3, median 8.5 (``rec_addr[5]`` highest)
+     - up to 59.4 (``rec_addr[3]``)
+   * - ``elkins_dpe`` hand-off, new
+     - 212
+     - 3 to 5
+     - 1.9 to 58.1, median 21.5
+     - up to 88.8
+
+The check's lines::
+
+    dpe_channel: 130 signal pins, 74 with gate area, 56 with diffusion area, up to 5 metal layers a pin
+    dpe_channel: 130 of 130 signal pins with antenna values, 130 with partial areas on every layer down to Metal1
+    elkins_dpe: 212 of 212 signal pins with antenna values, 212 with partial areas on every layer down to Metal1
+
+The release hand-off LEF of the partition now fails it, with 260 ``FAIL`` lines (Metal1 to Metal3 and
+Via1 to Via3 missing on each of the 130 pins). The new case ``tests/cases/handoff_lef_single_layer.lef``
+(run by ``handoff_lef_single_layer.sh``) gives ``data_in`` partial metal on its own layer only and
+puts a cut area of ``enable`` on Metal2. The check exits 1 with::
+
+    handoff_case: 3 of 3 signal pins with antenna values, 1 with partial areas on every layer down to Metal1
+    FAIL: handoff_case/data_in: no partial metal area on Metal1 Metal2
+    FAIL: handoff_case/data_in: no partial cut area on Via1 Via2
+    FAIL: handoff_case/enable: partial cut area on Metal2, which is not a cut layer
+    FAIL: handoff_case/enable: no partial metal area on Metal2
+    HANDOFF LEF FAIL: 2 pins
+
+``handoff_lef_no_antenna.lef`` got full per-layer figures on its two good pins, so it still fails on
+``enable`` alone. With one Metal1 figure of ``acq_run`` changed in a copy of the view, the hand-off
+writer stopped with ``error: 1 signal pins whose antenna lines in view_doctored.lef differ from this
+database's: acq_run`` and wrote nothing.
+
+What OpenROAD does with the figures is in the record of the strict antenna check. No top was built
+on the new view, and ``handoff_lef_single_layer.sh`` is not yet a step of ``make ci``.

@@ -5,16 +5,14 @@ from the layer that joins it.
 The kit's antenna deck credits a protection diode to a gate on every layer once
 any layer joins them, so a net that a higher metal joins to its driver's
 diffusion passes on the lower layers, where the charge builds up before that
-metal exists. Sign-off's antenna check reads the router's view, which has no
-antenna values for the partition abstract. This check writes a copy of the
-kit's deck at run time, in the build folder, in which the diode counts on a
-layer only if it is joined to the gate at or below that layer, and fails on a
-cumulative ratio over BOUND or on any marker that it cannot read.
+metal exists. This check writes a copy of the kit's deck at run time, in the
+build folder, in which the diode counts on a layer only if it is joined to the
+gate at or below that layer, and fails on a cumulative ratio over the rule of
+200 or on any marker that it cannot read.
 
-BOUND is 220 against the rule's 200: sign-off's own guide to this deck
-('signoff help closing', IHP) states that a ratio up to 220 may stand under the
-stricter reading, since the kit's rule itself is met by every such net. Every
-marker over 200 is printed with its ratio, so the margin is never hidden.
+The flow's antenna repair holds every net ANTENNA_MARGIN percent under the
+rule, since OpenROAD counts none of a macro pin's own metal and reads about one
+unit less than this deck, so no allowance over the rule is given here.
 """
 import argparse
 import os
@@ -29,7 +27,6 @@ ROOT = Path(__file__).resolve().parent.parent
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 DECKS = PDK_ROOT / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
 RULE = 200.0
-BOUND = 220.0
 TIME_LIMIT_S = 3600
 
 # the cumulative ratio that each metal rule of the deck judges
@@ -100,38 +97,46 @@ def main():
     parser.add_argument("--top", help="top cell (default: the level)")
     parser.add_argument("--build", default=None, help="folder for the deck and report")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--report", help="judge this KLayout report of the strict deck instead of running it")
     args = parser.parse_args()
-    if not args.level and not (args.gds and args.top):
-        parser.error("give a level, or --gds and --top")
+    if not args.level and not (args.top and (args.gds or args.report)):
+        parser.error("give a level, or --top with --gds or --report")
     gds = Path(args.gds) if args.gds else ROOT / f"build/{args.level}/final.gds"
     top = args.top or args.level
     build = Path(args.build) if args.build else ROOT / f"build/own/antenna/{top}"
-    build.mkdir(parents=True, exist_ok=True)
-    report = (build / f"{top}.lyrdb").resolve()
-    log = build / f"{top}.log"
-    if not gds.is_file():
-        print(f"ANTENNA STRICT FAIL: no GDS {gds}")
-        return 1
-    report.unlink(missing_ok=True)
-
-    deck = strict_deck(build)
-    start = time.time()
-    with open(log, "w") as output:
-        try:
-            run = subprocess.run(["klayout", "-b", "-r", str(deck), "-rd", f"input={gds.resolve()}",
-                                  "-rd", f"topcell={top}", "-rd", f"report={report}",
-                                  "-rd", f"threads={args.threads}"],
-                                 stdout=output, stderr=subprocess.STDOUT, timeout=TIME_LIMIT_S)
-        except subprocess.TimeoutExpired:
-            print(f"ANTENNA STRICT FAIL: KLayout ran past {TIME_LIMIT_S} s (log {log})")
+    elapsed = 0.0
+    if args.report:
+        report = Path(args.report)
+        if not report.is_file():
+            print(f"ANTENNA STRICT FAIL: no report {report}")
             return 1
-    elapsed = time.time() - start
-    if run.returncode != 0 or not report.is_file():
-        print(f"ANTENNA STRICT FAIL: KLayout exit {run.returncode}, report {'found' if report.is_file() else 'missing'} (log {log})")
-        return 1
-    if "Executing rule Ant.i" not in log.read_text():
-        print(f"ANTENNA STRICT FAIL: the deck did not reach its last rule (log {log})")
-        return 1
+    else:
+        build.mkdir(parents=True, exist_ok=True)
+        report = (build / f"{top}.lyrdb").resolve()
+        log = build / f"{top}.log"
+        if not gds.is_file():
+            print(f"ANTENNA STRICT FAIL: no GDS {gds}")
+            return 1
+        report.unlink(missing_ok=True)
+
+        deck = strict_deck(build)
+        start = time.time()
+        with open(log, "w") as output:
+            try:
+                run = subprocess.run(["klayout", "-b", "-r", str(deck), "-rd", f"input={gds.resolve()}",
+                                      "-rd", f"topcell={top}", "-rd", f"report={report}",
+                                      "-rd", f"threads={args.threads}"],
+                                     stdout=output, stderr=subprocess.STDOUT, timeout=TIME_LIMIT_S)
+            except subprocess.TimeoutExpired:
+                print(f"ANTENNA STRICT FAIL: KLayout ran past {TIME_LIMIT_S} s (log {log})")
+                return 1
+        elapsed = time.time() - start
+        if run.returncode != 0 or not report.is_file():
+            print(f"ANTENNA STRICT FAIL: KLayout exit {run.returncode}, report {'found' if report.is_file() else 'missing'} (log {log})")
+            return 1
+        if "Executing rule Ant.i" not in log.read_text():
+            print(f"ANTENNA STRICT FAIL: the deck did not reach its last rule (log {log})")
+            return 1
 
     failed = 0
     try:
@@ -140,15 +145,15 @@ def main():
         print(f"ANTENNA STRICT FAIL: {error}")
         return 1
     for category, cell, polygon, ratio in found:
-        over = ratio is None or ratio > BOUND
+        over = ratio is None or ratio > RULE
         failed += over
         shown = "no ratio" if ratio is None else f"ratio {ratio:.2f}"
-        print(f"{'FAIL' if over else 'over the rule'}: {category} in {cell} at {polygon}, {shown}")
+        print(f"{'FAIL' if over else 'at the rule'}: {category} in {cell} at {polygon}, {shown}")
     nets = {(cell, polygon) for _, cell, polygon, _ in found}
-    print(f"{top}: {len(found)} markers on {len(nets)} gate shapes, rule {RULE:.0f}, bound {BOUND:.0f}, "
+    print(f"{top}: {len(found)} markers on {len(nets)} gate shapes, rule {RULE:.0f}, "
           f"{elapsed:.0f} s on {args.threads} threads")
     if failed:
-        print(f"ANTENNA STRICT FAIL: {failed} markers over the bound or without a ratio")
+        print(f"ANTENNA STRICT FAIL: {failed} markers over the rule or without a ratio")
         return 1
     print("ANTENNA STRICT PASS")
     return 0

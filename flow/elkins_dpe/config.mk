@@ -114,4 +114,9 @@ export SRAM_CLOCK_BUFFER_DELAY = 0.2
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_DIODE_PIN = A
 export ANTENNA_ROUNDS = 3
+# OpenROAD counts a macro pin's gate area but none of its partial metal, and
+# reads about one unit less than the kit's deck on the same net. The record
+# macros' inputs hide up to 9 units in their own metal, so every repair holds
+# nets 10 percent (20 units) under the rule of 200.
+export ANTENNA_MARGIN = 10
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -143,14 +143,14 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set rounds 0
-while { [check_antennas] } {
-  if { [incr rounds] > $::env(ANTENNA_ROUNDS) } {
-    error "antenna violations are left after $::env(ANTENNA_ROUNDS) rounds of repair"
-  }
-  repair_antennas
+while { $rounds < $::env(ANTENNA_ROUNDS) && [repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)] } {
+  incr rounds
   detailed_placement
   global_connect
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+if { [check_antennas] } {
+  error "antenna violations are left after $rounds rounds of repair"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

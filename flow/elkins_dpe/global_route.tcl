@@ -27,7 +27,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
 # antennas
-repair_antennas -iterations 3
+repair_antennas -ratio_margin $::env(ANTENNA_MARGIN) -iterations 3
 check_antennas
 global_connect
 

@@ -49,10 +49,21 @@ $(VIEWS_DIR)/dpe_channel_%.lib: $(DPE_CHANNEL_ABSTRACT_SOURCE) $(call hashed,flo
 	$(call view_session,$*,VIEW_LIB=$(abspath $@),dpe_channel_$*)
 	test -s $@
 
-$(VIEWS_DIR)/dpe_channel.lef: $(DPE_CHANNEL_ABSTRACT_SOURCE) $(call hashed,flow/elkins_dpe/views.tcl) $(call hashed,flow/elkins_dpe/views.sdc)
+# The abstract takes each signal pin's gate, diffusion and per-layer partial
+# areas from the same database, and the hand-off LEF copies them from here.
+$(VIEWS_DIR)/dpe_channel.lef: $(DPE_CHANNEL_ABSTRACT_SOURCE) $(call hashed,flow/elkins_dpe/views.tcl) $(call hashed,flow/elkins_dpe/views.sdc) \
+    $(call hashed,flow/scripts/handoff_antenna.py scripts/handoff_lef_check.py)
 	@test -n "$(DPE_CHANNEL_ABSTRACT_SOURCE)" || { echo "no routed or placed dpe_channel database"; exit 1; }
-	$(call view_session,typ,VIEW_LEF=$(abspath $@),dpe_channel_lef)
-	test -s $@
+	$(call view_session,typ,VIEW_LEF=$(abspath $@.abstract),dpe_channel_lef)
+	test -s $@.abstract
+	openroad -python -no_splash -threads 1 flow/scripts/handoff_antenna.py --odb $(DPE_CHANNEL_ABSTRACT_SOURCE) \
+	  --abstract $@.abstract --out $@.antenna_lef --report $@.antenna --lef $(HANDOFF_KIT_LEFS) > $(VIEWS_DIR)/dpe_channel_antenna.log 2>&1 || \
+	  { tail -n 5 $(VIEWS_DIR)/dpe_channel_antenna.log; exit 1; }
+	openroad -python -no_splash -threads 1 scripts/handoff_lef_check.py --tech $(HANDOFF_TECH_LEF) --lef $@.antenna_lef > $@.check 2>&1 || \
+	  { grep -m 20 FAIL $@.check; exit 1; }
+	grep -h "signal pins" $(VIEWS_DIR)/dpe_channel_antenna.log $@.check
+	mv $@.antenna_lef $@
+	rm $@.abstract
 
 # synthesis
 # The partition is a black box whose views synthesis reads only for its

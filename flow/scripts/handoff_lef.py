@@ -6,154 +6,11 @@ reduced to the shapes that the integrator connects to.
 Run with OpenROAD's Python (openroad -python).
 """
 import argparse
-import os
-import sys
 from collections import defaultdict
 
 import odb
 
-POWER = ("POWER", "GROUND")
-
-
-def fail(message):
-    # OpenROAD's Python prints a traceback for SystemExit, so the exit is direct.
-    print(f"error: {message}")
-    sys.stdout.flush()
-    os._exit(1)
-
-
-def read_antenna(paths):
-    # A pin's gate and diffusion area are the largest of its per-layer values,
-    # since each layer's figure counts what that layer and those below it reach.
-    pins = {}
-    for path in paths:
-        macro = pin = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                elif words[0] == "PIN" and macro:
-                    pin = words[1]
-                    pins.setdefault((macro, pin), {"gate": 0.0, "diff": 0.0, "listed": False})
-                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                    macro = pin = None
-                elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and macro and pin:
-                    entry = pins[(macro, pin)]
-                    kind = "gate" if words[0] == "ANTENNAGATEAREA" else "diff"
-                    entry[kind] = max(entry[kind], float(words[1]))
-                    entry["listed"] = True
-    return pins
-
-
-def area(rects):
-    # union area of rectangles, by vertical slabs
-    xs = sorted({x for rect in rects for x in (rect[0], rect[2])})
-    total = 0
-    for left, right in zip(xs, xs[1:]):
-        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= left and rect[2] >= right)
-        covered = 0
-        top = None
-        for low, high in spans:
-            if top is None or low > top:
-                covered += high - low
-                top = high
-            elif high > top:
-                covered += high - top
-                top = high
-        total += covered * (right - left)
-    return total
-
-
-def touches(first, second):
-    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
-
-
-def island(seeds, shapes):
-    # shapes on one layer joined to the seeds on that layer alone
-    joined = list(seeds)
-    rest = list(shapes)
-    frontier = list(seeds)
-    while frontier:
-        current = frontier.pop()
-        keep = []
-        for shape in rest:
-            if touches(current, shape):
-                joined.append(shape)
-                frontier.append(shape)
-            else:
-                keep.append(shape)
-        rest = keep
-    return joined
-
-
-def via_boxes(via, x, y):
-    return [(box.getTechLayer().getName(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
-            for box in via.getBoxes() if box.getTechLayer() is not None]
-
-
-def wire_shapes(net):
-    shapes = defaultdict(list)
-    wire = net.getWire()
-    if wire is None:
-        return shapes
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    item = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(item):
-            shape = item.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                x, y = shape.getViaXY()
-                for layer, rect in via_boxes(via, x, y):
-                    shapes[layer].append(rect)
-            else:
-                shapes[shape.getTechLayer().getName()].append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    return shapes
-
-
-def pin_antenna(bterm, kit, micron):
-    net = bterm.getNet()
-    if net is None:
-        fail(f"pin {bterm.getName()} has no net")
-    gate = diff = 0.0
-    reached = []
-    for iterm in net.getITerms():
-        mterm = iterm.getMTerm()
-        if mterm.getSigType() in POWER:
-            continue
-        master = iterm.getInst().getMaster().getName()
-        entry = kit.get((master, mterm.getName()))
-        if entry is None:
-            fail(f"no LEF pin {master}/{mterm.getName()} for {iterm.getInst().getName()} on net {net.getName()}")
-        if not entry["listed"]:
-            fail(f"{master}/{mterm.getName()} on net {net.getName()} has no antenna value in its LEF")
-        gate += entry["gate"]
-        diff += entry["diff"]
-        reached.append(f"{iterm.getInst().getName()}/{mterm.getName()}")
-
-    boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
-    if not boxes:
-        fail(f"pin {bterm.getName()} has no shape")
-    layer = boxes[0].getTechLayer().getName()
-    seeds = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in boxes if box.getTechLayer().getName() == layer]
-    metal = area(island(seeds, wire_shapes(net)[layer])) / micron / micron
-    return {"layer": layer, "gate": gate, "diff": diff, "metal": metal, "reached": reached}
-
-
-def antenna_lines(figures):
-    layer = figures["layer"]
-    lines = [f"    ANTENNAPARTIALMETALAREA {figures['metal']:.4f} LAYER {layer} ;"]
-    if figures["diff"] > 0:
-        lines.append(f"    ANTENNADIFFAREA {figures['diff']:.4f} LAYER {layer} ;")
-    if figures["gate"] > 0:
-        lines.append("    ANTENNAMODEL OXIDE1 ;")
-        lines.append(f"      ANTENNAGATEAREA {figures['gate']:.4f} LAYER {layer} ;")
-    return lines
+from handoff_antenna import POWER, antenna_lines, fail, level_figures, lef_antenna_lines, via_boxes, wire_shapes, write_report
 
 
 def taps_on_straps(block, path, micron):
@@ -194,6 +51,23 @@ def block_pins(block):
     return pins
 
 
+def placed(inst, box):
+    # dbTransform.apply does not take a Rect in this OpenROAD's Python.
+    master = inst.getMaster()
+    width, height = master.getWidth(), master.getHeight()
+    left, bottom = inst.getBBox().xMin(), inst.getBBox().yMin()
+    xs = (box.xMin(), box.xMax())
+    ys = (box.yMin(), box.yMax())
+    orient = inst.getOrient()
+    if orient in ("MY", "R180"):
+        xs = (width - xs[1], width - xs[0])
+    if orient in ("MX", "R180"):
+        ys = (height - ys[1], height - ys[0])
+    if orient not in ("R0", "MX", "MY", "R180"):
+        fail(f"{inst.getName()} has orientation {orient}, which the obstruction copy does not handle")
+    return (left + xs[0], bottom + ys[0], left + xs[1], bottom + ys[1])
+
+
 def layer_shapes(block, layer):
     shapes = []
     for net in block.getNets():
@@ -208,17 +82,12 @@ def layer_shapes(block, layer):
         if net.getSigType() not in POWER:
             shapes += wire_shapes(net)[layer]
     for inst in block.getInsts():
-        transform = inst.getTransform()
-        master = inst.getMaster()
-        boxes = list(master.getObstructions())
-        for mterm in master.getMTerms():
-            for mpin in mterm.getMPins():
-                boxes += list(mpin.getGeometry())
-        for box in boxes:
-            if box.getTechLayer() is not None and box.getTechLayer().getName() == layer:
-                rect = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
-                transform.apply(rect)
-                shapes.append((rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+        for iterm in inst.getITerms():
+            shapes += [(rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+                       for shape_layer, rect in iterm.getGeometries() if shape_layer.getName() == layer]
+        for obstruction in inst.getMaster().getObstructions():
+            if obstruction.getTechLayer() is not None and obstruction.getTechLayer().getName() == layer:
+                shapes.append(placed(inst, obstruction))
     return shapes
 
 
@@ -273,22 +142,23 @@ def main():
     parser.add_argument("--lef", nargs="+", action="extend", required=True, help="LEF files with the antenna values of the cells and macros")
     parser.add_argument("--taps", help="supply taps (net, layer, x, y in um) that replace the grid as supply pins")
     parser.add_argument("--report", help="antenna figures of every pin, one line each")
+    parser.add_argument("--antenna", help="LEF of the same database whose antenna lines are copied, such as the abstract that the next level's flow reads")
     args = parser.parse_args()
 
-    kit = read_antenna(args.lef)
-    db = odb.dbDatabase.create()
-    odb.read_db(db, args.odb)
-    block = db.getChip().getBlock()
+    db, block, figures = level_figures(args.odb, args.lef)
     micron = block.getDbUnitsPerMicron()
-
-    figures = {}
-    for bterm in block.getBTerms():
-        if bterm.getSigType() in POWER:
-            continue
-        figures[bterm.getName()] = pin_antenna(bterm, kit, micron)
-    empty = [name for name, entry in figures.items() if entry["gate"] <= 0 and entry["diff"] <= 0]
-    if empty:
-        fail(f"{len(empty)} signal pins reach neither a gate nor a diffusion: {' '.join(sorted(empty)[:10])}")
+    if args.antenna:
+        antenna = lef_antenna_lines(args.antenna)
+        missing = sorted(name for name in figures if not antenna.get(name))
+        if missing:
+            fail(f"{len(missing)} signal pins without antenna lines in {args.antenna}: {' '.join(missing[:10])}")
+        differing = sorted(name for name, entry in figures.items()
+                           if [line.split() for line in antenna_lines(entry)] != [line.split() for line in antenna[name]])
+        if differing:
+            fail(f"{len(differing)} signal pins whose antenna lines in {args.antenna} differ from this database's: "
+                 f"{' '.join(differing[:10])}")
+    else:
+        antenna = {name: antenna_lines(entry) for name, entry in figures.items()}
 
     # supply pins
     supplies = taps_on_straps(block, args.taps, micron) if args.taps else block_pins(block)
@@ -347,7 +217,7 @@ def main():
             continue
         output.append(line)
         if pin in figures and words == ["USE", "SIGNAL", ";"]:
-            output += antenna_lines(figures[pin])
+            output += antenna[pin]
             written.add(pin)
     missing = set(figures) - written
     if missing:
@@ -371,11 +241,7 @@ def main():
         lef.write("\n".join(final) + "\n")
 
     if args.report:
-        with open(args.report, "w") as report:
-            for name in sorted(figures):
-                entry = figures[name]
-                report.write(f"{name} {entry['layer']} gate {entry['gate']:.4f} diff {entry['diff']:.4f} "
-                             f"metal {entry['metal']:.4f} {' '.join(entry['reached'])}\n")
+        write_report(args.report, figures)
     gates = sum(1 for entry in figures.values() if entry["gate"] > 0)
     diffs = sum(1 for entry in figures.values() if entry["diff"] > 0)
     print(f"{block.getName()}: {len(figures)} signal pins, {gates} with gate area, {diffs} with diffusion area")

@@ -12,7 +12,11 @@ MACRO handoff_case
   PIN data_in
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.4221 LAYER Metal1 ;
+    ANTENNAPARTIALMETALAREA 0.0609 LAYER Metal2 ;
     ANTENNAPARTIALMETALAREA 1.8530 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via1 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via2 ;
     ANTENNAMODEL OXIDE1 ;
       ANTENNAGATEAREA 0.1092 LAYER Metal3 ;
     PORT
@@ -32,7 +36,11 @@ MACRO handoff_case
   PIN data_out
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.7013 LAYER Metal1 ;
+    ANTENNAPARTIALMETALAREA 0.0609 LAYER Metal2 ;
     ANTENNAPARTIALMETALAREA 3.2930 LAYER Metal3 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via1 ;
+    ANTENNAPARTIALCUTAREA 0.0361 LAYER Via2 ;
     ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;

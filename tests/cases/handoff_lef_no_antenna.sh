@@ -9,7 +9,7 @@ result=$(openroad -python -no_splash -threads 1 scripts/handoff_lef_check.py --t
 status=$?
 echo "$result"
 [ "$status" -ne 0 ] &&
-    grep -qx "handoff_case: 2 of 3 signal pins with antenna values" <<<"$result" &&
+    grep -qx "handoff_case: 2 of 3 signal pins with antenna values, 2 with partial areas on every layer down to Metal1" <<<"$result" &&
     grep -qx "FAIL: handoff_case/enable: signal pin without gate or diffusion area" <<<"$result" &&
     [ "$(grep -c '^FAIL:' <<<"$result")" -eq 1 ] &&
     grep -qx "HANDOFF LEF FAIL: 1 pins" <<<"$result"
