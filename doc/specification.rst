@@ -1004,6 +1004,72 @@ The first cut assumed partitions of 1,280 x 800 um, which gave a row of 5,210 um
 1,040 um with a strip of about 240 um. The built partition is 40 um narrower, so the row is 161 um
 shorter, and the strip is 78 um taller.
 
+Record macro sites
+^^^^^^^^^^^^^^^^^^
+
+A record macro blocks Metal1 to Metal4, so every net with a pin under it must leave through the band
+between the macro's keep-out and the partition row, on Metal3 and Metal5, and every net that passes
+the macro's x range without a pin under it can cross over the macro on Metal5. At 64 rows the band is
+241.92 - 191.34 = 50.58 um high, which gives 120 tracks on each of Metal3 and Metal5, or 162 after
+the global router's adjustments of 0.5 and 0.15. Over a macro, Metal5 has 455 tracks, about 330 after
+the adjustment and the macro grid's straps. Each macro has 77 signal nets (9 address, 32 data in, 32
+data out and 4 control), all of them with pins on its south edge, and 111 tie nets, which end at a tie
+cell beside the pin. The partitions' 130 north pins lie between x = 42 and 1,197 um of each partition,
+with the output samples at 991 to 1,084 um, the scan ports at 1,141 to 1,197 um and the clock, reset and
+input samples at 42 to 180 um.
+
+The table counts each candidate site from the placed database of release 1.1, with a keep-out of
+10 um beside the macro. The crossing nets are those with pins on both sides of the site and none
+under it, taken at release 1.1's cell positions, so they are an estimate for the other sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - site (macro x range)
+     - partition pins under it
+     - nets in the band, against 162 tracks
+     - crossing nets, against about 330 Metal5 tracks
+     - other constraint
+   * - release 1.1 pair over ``u_channel3`` (4,051.68 to 4,905.12 um)
+     - 105
+     - 259
+     - 48
+     - none
+   * - over the channel between ``u_channel0`` and ``u_channel1`` (1,055.52 to 1,472.16 um)
+     - 33
+     - 110
+     - 100
+     - the chains' scan inputs above ``u_channel0``'s move west of it
+   * - over the channel between ``u_channel1`` and ``u_channel2`` (2,324.16 to 2,740.80 um)
+     - 33
+     - 110
+     - 104
+     - covers the clock, reset and ring pins at the middle of the north edge
+   * - over the channel between ``u_channel2`` and ``u_channel3`` (3,592.80 to 4,009.44 um)
+     - 33
+     - 110
+     - 104
+     - none
+   * - west end (10.08 to 426.72 um)
+     - 38
+     - 115
+     - 0
+     - covers the ADC pins on the west edge
+   * - east end (4,638.24 to 5,054.88 um)
+     - 38
+     - 115
+     - 0
+     - covers the stream pins on the east edge
+
+Pair 0's macro stands over the channel between ``u_channel0`` and ``u_channel1``, and pair 1's over the
+channel between ``u_channel2`` and ``u_channel3``. These are the two channel sites that collide with
+no pin group, and each lies between the two partitions whose samples its multiplier takes. Each
+multiplier and its energy accumulator stand east of their macro, between the output samples of the
+pair's two partitions, and the bus stages of each lane run from its partition's output pins to that
+point. The output registers stay beside their macro's data-out pins. The record reads go to the ring
+bridge at the middle of the north edge, about 1.1 and 1.3 mm from the two macros, and pair 0's power
+travels about 3.5 mm east to the stream registers.
+
 Power grid and IR drop
 ----------------------
 

@@ -122,18 +122,24 @@ if { [llength $records] != 2 } {
       fail "[$inst getName] and its keep-out reach below the strip"
       set record_ok 0
     }
-    if { [um [$box xMin]] < ($core_x0 + $core_x1) / 2.0 } {
-      fail "[$inst getName] is not in the east half of the strip"
+  }
+  foreach inst $records index $::env(RECORD_CHANNELS) {
+    set box [$inst getBBox]
+    set west [lindex $partitions $index]
+    set east [lindex $partitions [expr { $index + 1 }]]
+    if { $west eq "" || $east eq "" } {
+      fail "[$inst getName] is planned over channel $index, which does not exist"
+      set record_ok 0
+      continue
+    }
+    if { [$box xMin] > [[$west getBBox] xMax] || [$box xMax] < [[$east getBBox] xMin] } {
+      fail [format "%s at x %.2f to %.2f does not span the channel east of %s" [$inst getName] \
+        [um [$box xMin]] [um [$box xMax]] [$west getName]]
       set record_ok 0
     }
   }
-  set east_space [expr { $core_x1 - [um [[[lindex $records end] getBBox] xMax]] }]
-  if { $east_space < $::env(STREAM_SPACE) - 1.0 } {
-    fail [format "%.1f um east of the record macros, planned %s for the stream registers" $east_space $::env(STREAM_SPACE)]
-    set record_ok 0
-  }
   if { $record_ok } {
-    pass [format "record macros flush with the north core edge, R0, %.1f um west of the east core edge" $east_space]
+    pass "record macros flush with the north core edge, R0, over channels $::env(RECORD_CHANNELS)"
   }
 }
 pass [format "die %.2f x %.2f um, core %.2f x %.2f um, strip %.2f um above y %.2f" $die_width $die_height \
@@ -249,6 +255,25 @@ foreach bterm [$block getBTerms] {
 if { !$misplaced } {
   pass "adc pins on the west edge and stream pins on the east edge in the strip, all others on the north edge"
 }
+set covered {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    set x [um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    foreach inst $records {
+      set macro [$inst getBBox]
+      if { [um [$box yMin]] >= [um [$macro yMax]] && $x >= [um [$macro xMin]] - $::env(RECORD_HALO_X)
+           && $x <= [um [$macro xMax]] + $::env(RECORD_HALO_X) } {
+        lappend covered [$bterm getName]
+      }
+    }
+  }
+}
+if { [llength $covered] } {
+  fail "[llength $covered] north pins stand over a record macro ([lrange $covered 0 4])"
+} else {
+  pass "no north pin stands over a record macro"
+}
 
 # routing layers
 if { $::env(MIN_ROUTING_LAYER) ni {Metal1 Metal2} || $::env(MAX_ROUTING_LAYER) ne "Metal5" } {
@@ -345,6 +370,7 @@ if { ![file exists $taps_file] } {
     pass "12 supply taps on TopMetal2 straps of their rails at the north and south edges"
   }
 }
+
 
 # scan chains
 # Each chain is followed from its scan input through buffers, the partitions

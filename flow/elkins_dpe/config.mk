@@ -37,22 +37,22 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 export SCAN_ENABLE_PORT = scan_en
 
 # floorplan
-# STRIP_ROWS sets the height of the top's strip above the partition row, and
-# STREAM_SPACE the width left east of the record macros for the stream
-# registers. At 64 rows only 30 um of the strip stayed free under the record
-# macros, and global routing overflowed there by 22,000 with the rest
-# spilled over the partitions. At 84 rows it routed without overflow.
+# STRIP_ROWS sets the height of the top's strip above the partition row.
+# Each record macro stands over the channel east of the partition that
+# RECORD_CHANNELS names, pair 0's macro between u_channel0 and u_channel1 and
+# pair 1's between u_channel2 and u_channel3. Over a channel the band under a
+# macro carries 33 partition nets and the macro's 77 signal nets, against
+# 105 and 154 under the release 1.1 pair over u_channel3.
 export PARTITION = dpe_channel
 export PARTITION_CHANNEL = 30
-export STRIP_ROWS = 84
+export STRIP_ROWS = 64
 export ROW_BREAK_SITES = 6
 export CORE_MARGIN = 10
 export REMOVE_ABC_BUFFERS = 1
 export TIE_SEPARATION = 0
 export PARTITION_CHAINS = 4
 export RECORD_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
-export STREAM_SPACE = 150
-export RECORD_GAP = 20
+export RECORD_CHANNELS = 0 2
 export RECORD_HALO_X = 10
 export RECORD_HALO_SOUTH = 20
 
@@ -103,6 +103,7 @@ export CTS_WIRE_LAYER = Metal4
 export PARTITION_CLOCK_BUF_DISTANCE = 300
 export TRUNK_TAPS = 16
 export TRUNK_BUF_DISTANCE = 300
+export CLOCK_GATE_SPLIT_GAP = 400
 export CLOCK_DELAY_BUFFER = sg13g2_buf_4
 export CLOCK_PAD_CELL = sg13g2_dlygate4sd3_1
 export CLOCK_PAD_DELAY = 0.75

@@ -19,6 +19,55 @@ foreach inst [instances_of $block $::env(RECORD_SRAM)] {
   }
 }
 
+# clock gates split by pair
+# The power unit's stage gates clock the registers of both pairs, which now
+# stand about 2.6 mm apart. Left whole, such a gate is cloned by the tree
+# builder, which then builds no tree below some clones. Each gate whose
+# registers fall into groups more than CLOCK_GATE_SPLIT_GAP apart along x
+# gets a copy for every further group, on the same enable and clock.
+set split_gap [ord::microns_to_dbu $::env(CLOCK_GATE_SPLIT_GAP)]
+set gate_copies 0
+foreach gate [lmap gate [get_cells -filter "ref_name == $::env(CLOCK_GATE_CELL)" *] { sta::sta_to_db_inst $gate }] {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend sinks [list $iterm [lindex [$iterm getAvgXY] 1]]
+    }
+  }
+  set groups {}
+  set group {}
+  set last_x ""
+  foreach sink [lsort -integer -index 1 $sinks] {
+    if { $last_x ne "" && [lindex $sink 1] - $last_x > $split_gap } {
+      lappend groups $group
+      set group {}
+    }
+    lappend group [lindex $sink 0]
+    set last_x [lindex $sink 1]
+  }
+  lappend groups $group
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_pair_[incr gate_copies]"]
+    set copy_net [odb::dbNet_create $block "[$output getName]_pair_$gate_copies"]
+    $copy_net setSigType [$output getSigType]
+    foreach pin {GATE SCE CLK} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[$gate getLocation]
+    $copy setPlacementStatus PLACED
+    if { [$gate isDoNotTouch] } {
+      $copy setDoNotTouch 1
+    }
+  }
+}
+puts "$gate_copies copies of clock gates whose registers lie apart"
+
 # clock gates among their registers
 # A gate left where the placer put it can sit up to 1 mm from its registers,
 # and the builder then reaches them through a chain of wire buffers. Each gate
@@ -65,7 +114,14 @@ foreach iterm [$clock_net getITerms] {
 set trunk_y [expr { round([tcl::mathop::+ 0.0 {*}[lmap sink $sinks { lindex $sink 2 }]] / [llength $sinks]) }]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
-set trunk_y [expr { $trunk_y - ($trunk_y - [$core yMin]) % $row_height + [$core yMin] }]
+# The trunk runs along the band under the record macros, the one height
+# at which every tap of the strip has rows.
+set trunk_top [$core yMax]
+foreach inst [instances_of $block $::env(RECORD_SRAM)] {
+  set trunk_top [expr { min($trunk_top, [[$inst getBBox] yMin] - [ord::microns_to_dbu $::env(RECORD_HALO_SOUTH)] - $row_height) }]
+}
+set trunk_y [expr { min($trunk_y, $trunk_top) }]
+set trunk_y [expr { $trunk_y - ($trunk_y - [$core yMin]) % $row_height }]
 
 # register trunk
 # A binary tree of equal branches from the root over the strip's width ends
@@ -329,6 +385,9 @@ foreach net [$block getNets] {
     continue
   }
   set inst [$driver getInst]
+  if { [$inst findITerm A] eq "NULL" } {
+    error "[$net getName]: [llength $loads] loads on [$inst getName] ([[$inst getMaster] getName]), which is not a buffer"
+  }
   set input [[$inst findITerm A] getNet]
   set places [lmap load $loads { concat $load [lrange [$load getAvgXY] 1 2] }]
   set groups [location_groups $places $::env(CTS_CLUSTER_SIZE)]

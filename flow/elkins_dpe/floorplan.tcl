@@ -78,22 +78,39 @@ foreach inst $partitions {
 }
 
 # power-record macros
-# Both stand flush with the north core edge, unrotated so that their pins
-# face south into the strip, west of the stream registers at the east end.
+# Each stands flush with the north core edge, unrotated so that its pins face
+# south, over the channel east of the partition that RECORD_CHANNELS names.
+# Over a channel a macro covers only the partitions' end pins, so the band
+# under it carries far fewer nets than over a partition's middle.
 set record_macros [instances_of $block $::env(RECORD_SRAM) 2]
 set record_master [[lindex $record_macros 0] getMaster]
 set record_width [ord::dbu_to_microns [$record_master getWidth]]
 set record_height [ord::dbu_to_microns [$record_master getHeight]]
 set record_y [expr { $core_top - $record_height }]
-set x [snap [expr { $margin_x + $core_width - $::env(STREAM_SPACE) - 2 * $record_width - $::env(RECORD_GAP) }] $site_width]
+if { [llength $::env(RECORD_CHANNELS)] != [llength $record_macros] } {
+  error "RECORD_CHANNELS names [llength $::env(RECORD_CHANNELS)] channels for [llength $record_macros] record macros"
+}
 set keepouts {}
-foreach inst $record_macros {
+foreach inst $record_macros index $::env(RECORD_CHANNELS) {
+  set middle [expr { $margin_x + ($index + 1) * ($partition_width + $channel) - $channel / 2.0 }]
+  set x [snap [expr { $middle - $record_width / 2.0 }] $site_width]
+
+  # The west partition's output samples stay clear of the keep-out, so that
+  # their bus rises beside the macro rather than running along the band.
+  set west [lindex $partitions $index]
+  lassign [$west getLocation] west_x west_y
+  set out_east 0.0
+  foreach mterm [$partition_master getMTerms] {
+    if { [string match out_data* [$mterm getName]] } {
+      set out_east [expr { max($out_east, [ord::dbu_to_microns [expr { $west_x + [[$mterm getBBox] xMax] }]]) }]
+    }
+  }
+  set x [expr { max($x, [snap [expr { $out_east + $::env(RECORD_HALO_X) + 2 * $site_width }] $site_width]) }]
   place_macro -macro_name [$inst getName] -location [list $x $record_y] -orientation R0 -exact
   $inst setPlacementStatus LOCKED
-  puts [format "%s at %.2f %.2f" [$inst getName] $x $record_y]
+  puts [format "%s at %.2f %.2f, over the channel at x %.2f" [$inst getName] $x $record_y $middle]
   lappend keepouts [list [expr { $x - $::env(RECORD_HALO_X) }] [expr { $record_y - $::env(RECORD_HALO_SOUTH) }] \
     [expr { $x + $record_width + $::env(RECORD_HALO_X) }] $core_top]
-  set x [snap [expr { $x + $record_width + $::env(RECORD_GAP) }] $site_width]
 }
 
 # rows and keep-outs
@@ -227,6 +244,14 @@ foreach iterm [$first getITerms] {
 }
 set names [lsort -command { apply { { a b } { expr { [bus_index $a] - [bus_index $b] } } } } $names]
 set x [snap [tcl::mathfunc::min {*}$xs] $site_width]
+set span [expr { ([llength $names] - 1) * $pitch }]
+foreach keepout $keepouts {
+  lassign $keepout x0 y0 x1 y1
+  if { $x + $span >= $x0 && $x <= $x1 } {
+    set x [snap [expr { $x0 - $pitch - $span }] $site_width]
+    puts [format "scan inputs moved west of a record macro to x %.2f" $x]
+  }
+}
 foreach name $names {
   place_pin -pin_name $name -layer $::env(NORTH_PIN_LAYER) -location [list $x [expr { $die_height - 0.5 }]] \
     -pin_size {0.2 1.0} -force_to_die_boundary -placed_status
@@ -266,6 +291,19 @@ puts [format "%d pins on the north edge, clk at x %.2f" [llength $names] [expr {
 foreach bterm [$block getBTerms] {
   if { [[$bterm getNet] getSigType] ni {POWER GROUND} && [lsearch -exact $placed [$bterm getName]] < 0 } {
     error "port [$bterm getName] is in no pin group"
+  }
+}
+
+# Metal4 north pins cannot reach the strip through a record macro.
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set y [ord::dbu_to_microns [$box yMin]]
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if { $y >= $core_top && $x >= $x0 && $x <= $x1 } {
+      error [format "port %s at x %.2f stands over a record macro" [$bterm getName] $x]
+    }
   }
 }
 

@@ -53,6 +53,13 @@ foreach inst [$block getInsts] {
 }
 set stage_bottom [expr { $strip_bottom + 2 * $row_height }]
 
+# The bus stages stack down from the strip's top, so that a bus passes a
+# record macro on Metal5 over it rather than in the band under it.
+proc stage_top_bottom { width } {
+  upvar #0 core core row_height row_height
+  return [expr { [microns [$core yMax]] - (2 + $width) * $row_height }]
+}
+
 # Register names keep the bus and the bit, as in u_power_unit.bus1_data[17],
 # with the brackets escaped in the database.
 proc place_stage { block bus width sources targets fraction bottom } {
@@ -67,6 +74,12 @@ proc place_stage { block bus width sources targets fraction bottom } {
     lassign [lindex $targets $lane] x1 y1
     set x [expr { $x0 + $fraction * ($x1 - $x0) }]
     set y [expr { $bottom + ($bit % $width) * 3.78 }]
+    foreach keepout $::record_keepouts {
+      lassign $keepout keep_x0 keep_y0 keep_x1 keep_y1
+      if { $x > $keep_x0 && $x < $keep_x1 && $bottom + $width * 3.78 > $keep_y0 } {
+        set x [expr { $x - $keep_x0 < $keep_x1 - $x ? $keep_x0 - 2.0 : $keep_x1 + 2.0 }]
+      }
+    }
     $inst setLocation [ord::microns_to_dbu [expr { round($x / 0.48) * 0.48 }]] [ord::microns_to_dbu $y]
     $inst setPlacementStatus FIRM
     incr placed
@@ -84,26 +97,41 @@ foreach inst [$block getInsts] {
   }
 }
 set partitions [lmap entry [lsort -real -index 1 $partitions] { lindex $entry 0 }]
-set record_west [microns [$core xMax]]
+set records {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq $::env(RECORD_SRAM) } {
-    set record_west [expr { min($record_west, [microns [[$inst getBBox] xMin]]) }]
+    lappend records [list $inst [microns [[$inst getBBox] xMin]]]
   }
+}
+set records [lmap entry [lsort -real -index 1 $records] { lindex $entry 0 }]
+
+# A stage column that would stand in a record macro's keep-out moves to its
+# nearer side.
+set ::record_keepouts {}
+foreach inst $records {
+  set box [$inst getBBox]
+  lappend ::record_keepouts [list [expr { [microns [$box xMin]] - $::env(RECORD_HALO_X) }] \
+    [expr { [microns [$box yMin]] - $::env(RECORD_HALO_SOUTH) }] \
+    [expr { [microns [$box xMax]] + $::env(RECORD_HALO_X) }] [microns [$box yMax]]]
 }
 
 # ADC samples: west-edge registers, two bus stages, partition input register
 set adc [pin_centre $block "" adc_*]
 set sources [lrepeat 4 $adc]
 set targets [lmap inst $partitions { pin_centre $block $inst in_data* }]
-set count [place_stage $block u_adc_pipeline.bus_data 12 $sources $targets [expr { 1 / 3.0 }] $stage_bottom]
-incr count [place_stage $block u_adc_pipeline.channel_data 12 $sources $targets [expr { 2 / 3.0 }] $stage_bottom]
+set count [place_stage $block u_adc_pipeline.bus_data 12 $sources $targets [expr { 1 / 3.0 }] [stage_top_bottom 12]]
+incr count [place_stage $block u_adc_pipeline.channel_data 12 $sources $targets [expr { 2 / 3.0 }] [stage_top_bottom 12]]
 
 # Channel outputs: partition output register, top input register and two bus
-# stages to the power multipliers, which sit west of the record macros.
+# stages to each pair's power multiplier, which sits east of its record macro.
 set sources [lmap inst $partitions { pin_centre $block $inst out_data* }]
-set targets [lrepeat 4 [list $record_west $stage_bottom]]
-incr count [place_stage $block u_power_unit.input_data 16 $sources $targets [expr { 1 / 3.0 }] $stage_bottom]
-incr count [place_stage $block u_power_unit.bus1_data 16 $sources $targets [expr { 2 / 3.0 }] $stage_bottom]
+set targets {}
+foreach lane {0 1 2 3} {
+  set record_east [microns [[[lindex $records [expr { $lane / 2 }]] getBBox] xMax]]
+  lappend targets [list [expr { $record_east + $::env(RECORD_HALO_X) }] $stage_bottom]
+}
+incr count [place_stage $block u_power_unit.input_data 16 $sources $targets [expr { 1 / 3.0 }] [stage_top_bottom 16]]
+incr count [place_stage $block u_power_unit.bus1_data 16 $sources $targets [expr { 2 / 3.0 }] [stage_top_bottom 16]]
 
 # Record reads: the estimator's reference and target registers, behind the
 # channel select, stand side by side in the middle of the strip beside its
