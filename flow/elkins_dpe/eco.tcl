@@ -140,7 +140,10 @@ foreach net [$block getNets] {
 }
 puts "ECO: $changed cells new, resized or moved, $removed removed, every net routed again"
 source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+source $::env(PROJECT_ROOT)/flow/elkins_dpe/record_routing.tcl
+with_record_macros_open {
+  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set rounds 0
 while { $rounds < $::env(ANTENNA_ROUNDS) && [repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)] } {

@@ -58,7 +58,10 @@ foreach inst [$block getInsts] {
 # Every edit follows the start of incremental routing, so that the global
 # router routes the new and changed nets.
 remove_fillers
-global_route -start_incremental
+source $::env(PROJECT_ROOT)/flow/elkins_dpe/record_routing.tcl
+with_record_macros_open {
+  global_route -start_incremental
+}
 
 # drivers of long nets
 # The ECO's repair sizes new buffers without wire parasitics, so on a long

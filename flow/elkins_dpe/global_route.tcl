@@ -13,8 +13,11 @@ check_placement -verbose
 
 # global routes
 source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+source $::env(PROJECT_ROOT)/flow/elkins_dpe/record_routing.tcl
+with_record_macros_open {
+  global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+}
 
 # timing repair on the routed estimate
 estimate_parasitics -global_routing

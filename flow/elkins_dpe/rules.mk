@@ -130,28 +130,28 @@ $(TOP_RESULTS)/4_1_cts.odb: $(TOP_RESULTS)/3_3_place.odb $(call hashed,flow/elki
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/4_1_cts.odb $(call hashed,flow/elkins_dpe/partition_clock.tcl flow/elkins_dpe/clock_tree.tcl) \
     $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/partition_clock.tcl,4_cts)
-$(TOP_RESULTS)/5_1_global_route.odb: $(TOP_RESULTS)/4_cts.odb $(call hashed,flow/elkins_dpe/global_route.tcl flow/elkins_dpe/partition_diodes.tcl) $(top_stage_inputs)
+$(TOP_RESULTS)/5_1_global_route.odb: $(TOP_RESULTS)/4_cts.odb $(call hashed,flow/elkins_dpe/global_route.tcl flow/elkins_dpe/partition_diodes.tcl flow/elkins_dpe/record_routing.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/global_route.tcl,5_1_global_route)
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_global_route.odb $(call hashed,flow/elkins_dpe/detail_route.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/detail_route.tcl,5_2_route)
 $(TOP_RESULTS)/5_2_route.spef: $(TOP_RESULTS)/5_2_route.odb $(call hashed,flow/scripts/extract.tcl)
 	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/extract.tcl \
 	  RUN_LOG_NAME_STEM=5_2_extract EXTRACT_STAGE=5_2_route
-$(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route.spef $(call hashed,flow/elkins_dpe/eco.tcl flow/elkins_dpe/partition_diodes.tcl) \
+$(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route.spef $(call hashed,flow/elkins_dpe/eco.tcl flow/elkins_dpe/partition_diodes.tcl flow/elkins_dpe/record_routing.tcl) \
     $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/eco.tcl,5_3_eco)
 $(TOP_RESULTS)/5_3_eco.spef: $(TOP_RESULTS)/5_3_eco.odb $(call hashed,flow/scripts/extract.tcl)
 	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/extract.tcl \
 	  RUN_LOG_NAME_STEM=5_3_extract EXTRACT_STAGE=5_3_eco
 $(TOP_RESULTS)/5_4_eco_nets.odb: $(TOP_RESULTS)/5_3_eco.odb $(TOP_RESULTS)/5_3_eco.spef \
-    $(call hashed,flow/elkins_dpe/eco_nets.tcl flow/elkins_dpe/partition_diodes.tcl) $(top_stage_inputs)
+    $(call hashed,flow/elkins_dpe/eco_nets.tcl flow/elkins_dpe/partition_diodes.tcl flow/elkins_dpe/record_routing.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/eco_nets.tcl,5_4_eco_nets)
 # A second pass of the net repairs judges the routes that the first left.
 $(TOP_RESULTS)/5_4_eco_nets.spef: $(TOP_RESULTS)/5_4_eco_nets.odb $(call hashed,flow/scripts/extract.tcl)
 	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/extract.tcl \
 	  RUN_LOG_NAME_STEM=5_4_extract EXTRACT_STAGE=5_4_eco_nets
 $(TOP_RESULTS)/5_5_eco_nets.odb: $(TOP_RESULTS)/5_4_eco_nets.odb $(TOP_RESULTS)/5_4_eco_nets.spef \
-    $(call hashed,flow/elkins_dpe/eco_nets.tcl flow/elkins_dpe/partition_diodes.tcl) $(top_stage_inputs)
+    $(call hashed,flow/elkins_dpe/eco_nets.tcl flow/elkins_dpe/partition_diodes.tcl flow/elkins_dpe/record_routing.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/eco_nets.tcl,5_5_eco_nets,ECO_NETS_FROM=5_4_eco_nets ECO_NETS_STAGE=5_5_eco_nets ECO_NETS_PREFIX=second_)
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_5_eco_nets.odb $(call hashed,flow/elkins_dpe/final.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/final.tcl,6_final)
