@@ -43,8 +43,10 @@ step antenna.case tests/cases/antenna_plate.sh
 step sequence_copy python3 scripts/sequence_copy.py
 step sequence_copy.case tests/cases/sequence_copy_tap.sh
 
-# the hand-off LEF check on a signal pin without a gate or diffusion area
+# the hand-off LEF check on a signal pin without a gate or diffusion area, and on pins with partial
+# metal on their own layer only
 step handoff_lef.case tests/cases/handoff_lef_no_antenna.sh
+step handoff_lef_layers.case tests/cases/handoff_lef_single_layer.sh
 
 # the workload's idle counts on an RTL copy whose passes leave a read cycle idle per record
 step record_gap.case tests/cases/record_gap.sh
@@ -57,6 +59,12 @@ step dpe_channel.floorplan make check-floorplan-dpe_channel
 # the top's netlist needs the partition's views, written from the placed partition
 step elkins_dpe.synth make synth-elkins_dpe
 signoff_step elkins_dpe.early signoff/elkins_dpe.toml --early build/elkins_dpe/synth.v --out "$out/elkins_dpe.early"
+
+# the top's floorplan and grid, and the sign-off configuration's supply taps against them
+step elkins_dpe.pdn make pdn-elkins_dpe
+step supply_taps python3 scripts/supply_taps.py build/elkins_dpe/results/ihp-sg13g2/elkins_dpe/base/supply_taps.txt \
+    signoff/elkins_dpe.toml --check
+step supply_taps.case tests/cases/supply_taps_moved.sh
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -63,6 +63,8 @@ own() {
         --build build/own/reset_netlist
     step reset.elkins_dpe python3 scripts/reset_four_state.py elkins_dpe --netlist build/elkins_dpe/final.v \
         --partition-netlist build/dpe_channel/final.v --build build/own/reset_netlist
+    step supply_taps python3 scripts/supply_taps.py build/elkins_dpe/results/ihp-sg13g2/elkins_dpe/base/supply_taps.txt \
+        signoff/elkins_dpe.toml --check
     step idle_power python3 scripts/idle_power.py
     step idle_power.block python3 scripts/idle_power_block.py
 

@@ -58,9 +58,9 @@ from = ["u_ring_bridge.result_rdata", "u_ring_bridge.result_status", "u_ring_bri
 reason = "the main side holds the result and the returned tag from before it raises the acknowledge until the request falls, and the ring side takes them only once the synchronized acknowledge is seen"
 
 # Six TopMetal2 taps a rail, three on the south and three on the north core
-# edge, at one sixth, one half and five sixths of the 5,068.8 um die width,
-# on the outermost TopMetal2 strap of each rail (VDD centred 23.34 and
-# 1,081.32 um, VSS 41.34 and 1,099.32 um from the die's south edge).
+# edge, at one sixth, one half and five sixths of the die width, on the
+# outermost TopMetal2 strap of each rail. The sources lists are written by
+# scripts/supply_taps.py from the floorplan's supply_taps.txt.
 # Power and IR are taken over the workload's power-virus window alone: the
 # whole run also holds the configuration before it and draws about a quarter
 # less.
@@ -68,7 +68,7 @@ reason = "the main side holds the result and the returned tag from before it rai
 mode = "func"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["TopMetal2", 844.8, 23.34], ["TopMetal2", 2534.4, 23.34], ["TopMetal2", 4224.0, 23.34],
-  ["TopMetal2", 844.8, 1081.32], ["TopMetal2", 2534.4, 1081.32], ["TopMetal2", 4224.0, 1081.32]]
-sources.VSS = [["TopMetal2", 844.8, 41.34], ["TopMetal2", 2534.4, 41.34], ["TopMetal2", 4224.0, 41.34],
-  ["TopMetal2", 844.8, 1099.32], ["TopMetal2", 2534.4, 1099.32], ["TopMetal2", 4224.0, 1099.32]]
+sources.VDD = [["TopMetal2", 844.32, 23.34], ["TopMetal2", 2532.48, 23.34], ["TopMetal2", 4220.64, 23.34],
+  ["TopMetal2", 844.32, 1005.70], ["TopMetal2", 2532.48, 1005.70], ["TopMetal2", 4220.64, 1005.70]]
+sources.VSS = [["TopMetal2", 844.32, 41.34], ["TopMetal2", 2532.48, 41.34], ["TopMetal2", 4220.64, 41.34],
+  ["TopMetal2", 844.32, 1023.70], ["TopMetal2", 2532.48, 1023.70], ["TopMetal2", 4220.64, 1023.70]]
