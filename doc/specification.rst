@@ -1035,17 +1035,17 @@ under it, taken at release 1.1's cell positions, so they are an estimate for the
      - 259
      - 48
      - none
-   * - over the channel between ``u_channel0`` and ``u_channel1`` (1,055.52 to 1,472.16 um)
+   * - centred over the channel between ``u_channel0`` and ``u_channel1`` (1,055.52 to 1,472.16 um)
      - 33
      - 110
      - 100
      - the chains' scan inputs above ``u_channel0``'s move west of it
-   * - over the channel between ``u_channel1`` and ``u_channel2`` (2,324.16 to 2,740.80 um)
+   * - centred over the channel between ``u_channel1`` and ``u_channel2`` (2,324.16 to 2,740.80 um)
      - 33
      - 110
      - 104
      - covers the clock, reset and ring pins at the middle of the north edge
-   * - over the channel between ``u_channel2`` and ``u_channel3`` (3,592.80 to 4,009.44 um)
+   * - centred over the channel between ``u_channel2`` and ``u_channel3`` (3,592.80 to 4,009.44 um)
      - 33
      - 110
      - 104
@@ -1060,15 +1060,35 @@ under it, taken at release 1.1's cell positions, so they are an estimate for the
      - 115
      - 0
      - covers the stream pins on the east edge
+   * - built, pair 0 (1,105.44 to 1,522.08 um)
+     - 27
+     - 104
+     - 103 (137 at the built placement)
+     - the chains' scan inputs move west of it
+   * - built, pair 1 (3,642.72 to 4,059.36 um)
+     - 27
+     - 104
+     - 114 (188 at the built placement)
+     - none
 
 Pair 0's macro stands over the channel between ``u_channel0`` and ``u_channel1``, and pair 1's over the
 channel between ``u_channel2`` and ``u_channel3``. These are the two channel sites that collide with
-no pin group, and each lies between the two partitions whose samples its multiplier takes. Each
-multiplier and its energy accumulator stand east of their macro, between the output samples of the
-pair's two partitions, and the bus stages of each lane run from its partition's output pins to that
-point. The output registers stay beside their macro's data-out pins. The record reads go to the ring
-bridge at the middle of the north edge, about 1.1 and 1.3 mm from the two macros, and pair 0's power
-travels about 3.5 mm east to the stream registers.
+no pin group, and each lies between the two partitions whose samples its multiplier takes. Each macro
+stands 49.92 um east of the channel's centre, where its keep-out just clears the west partition's
+output samples, so that their bus rises beside the macro. That also leaves six fewer partition pins
+under it. Each multiplier and its energy accumulator stand east of their macro, between the output samples
+of the pair's two partitions, and the bus stages of each lane run from its partition's output pins to
+that point, stacked down from the strip's top so that they pass a macro over it. The output registers
+stay beside their macro's data-out pins. The record reads go to the ring bridge at the middle of the
+north edge, about 1.0 and 1.3 mm from the two macros, and pair 0's power travels about 3.5 mm east to
+the stream registers.
+
+The global router blocks every routing layer over a block macro, Metal5 included, so with the macros
+as blocks no net crossed them and the band carried about 150 nets at each macro's middle: the 64-row
+floorplan overflowed there by about 18,000. The top's flow therefore types the record macros as plain
+cells while the global router builds its grid (``flow/elkins_dpe/record_routing.tcl``), so that only
+their own obstructions block the layers under them. The run record *Floorplan of release 1.2* gives the
+three global routes.
 
 Power grid and IR drop
 ----------------------
