@@ -263,3 +263,77 @@ and a reading pass, ``rec_hold`` early, near the end and during deferral, reset 
 update latency (still 21 cycles), the one-cycle accumulate, and the word alignment of the six
 records. ``est_busy``, which rows R2 and 2 above name, was removed with this change, and a pass now
 holds the read banks through its reads.
+
+Review of the shorter top strip
+-------------------------------
+
+Release 1.2 shortens the top's strip from 84 rows to at most 64 by moving the power-record macros,
+within the frozen RTL and with the partition, its views and the sign-off limits unchanged. The job
+was reviewed before its scripts were changed, against the requirements, the plan with its release 1.2
+section, the released specification, the top's floorplan, grid and clock scripts, the partition's pin
+script, the release 1.1 build record and the kit's views of the 512x32 macro. Each finding changed the
+job as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - At 64 rows the band under the two power-record macros (x = 4,051.68 to 4,905.12 um) is 50.58 um
+       high, about 162 tracks on the adjusted Metal3 and Metal5. It must carry 105 of the 130 north pins
+       of ``u_channel3``, 103 of them bound west, and about 122 record nets, about 225 nets in all. The
+       stream buses are not the cause, because Metal5 crosses each macro with about 330 free tracks.
+       The east pin order, the halo and a rotated macro (416.64 um tall) leave the band as it is.
+     - high
+     - Each macro's site is chosen before global routing by counting the nets with a pin under the
+       macro against the band's tracks and the nets crossing it against the free Metal5 tracks over it.
+       A macro over a channel between partitions covers about 25 partition pins, so the pair may be
+       split and north pins in the way are moved. Each multiplier stays beside its energy accumulator.
+     - ``runs/floorplan_1_2.rst`` (three global routes at 64 rows) and ``runs/release_1_2.rst``
+   * - S2
+     - The locked die-area goal is 5,691,000 um2. A 65-row die (5,322,463 um2) or the 84-row die
+       therefore passes sign-off while it misses the job's 5,310,000 um2, and only a note in the README
+       would show the miss.
+     - medium
+     - The objective stays out of the locked limits, as the target of a change after freeze, and is
+       given in the README's table of targets. A miss after three well-founded floorplans is listed in
+       ``signoff/pending`` under the project's own key with its best figure and cause.
+     - README, section *Targets and results*, and ``runs/floorplan_1_2.rst``
+   * - S3
+     - The job held the top to release 1.1's setup margin and asked for the loss inside release 1.1
+       back, but took its baseline from the wrong path. Release 1.0's worst paths ended in
+       ``u_power_record1`` and at the bus inputs of the power multipliers. The path from
+       ``u_multiplier1.product`` into ``u_energy1.carry`` is the worst path only of the two release 1.1
+       builds (+0.383 and +0.175 ns), which differ only in the top's placement and clock-tree scripts.
+     - medium
+     - The loss is traced between those two builds, starting from +0.383 ns, and recovered as far as
+       its cause allows.
+     - ``runs/setup_loss_1_1.rst``
+   * - S4
+     - The hand-off LEF gives partial metal area only on each pin's own layer, and the partition view
+       that the top's flow reads has no antenna figures at all. On the input of a hold buffer (gate area
+       0.1092 um2), each 1 um2 of the partition's Metal1 to Metal3 on the net adds 9.2 to the cumulative
+       ratio, which the top cannot see. The strict antenna markers of release 1.1 stand up to 9.6 over
+       200 on such inputs.
+     - high
+     - The abstract that the top reads carries the gate area and the partial metal area of every layer
+       inside the partition. The top's antenna repair keeps a margin under 200, and no strict-check
+       marker may stand over 200.
+     - ``runs/handoff_lef.rst``, ``runs/antenna_strict.rst`` and ``runs/release_1_2.rst``
+
+Two of the findings' facts were corrected by the runs that cover them. The global router blocks every
+routing layer over a block macro, so in release 1.1 no net crossed the record macros on Metal5 and the
+band under them carried every passing net; the top's flow now opens Metal5 over them to the global
+router (S1, run record *Floorplan of release 1.2*). The 18 strict antenna markers of release 1.1 stand
+on two nets that touch no partition pin, a record macro's ``A_DIN[11]`` input, whose own Metal2 adds 8.9
+to the ratio, and an ADC pipeline register, and OpenROAD's antenna checker counts a macro pin's gate area
+but not its partial metal (S4, run record *Strict antenna check*).
+
+The review also corrected the job's text on the supply taps. The top's sign-off configuration still
+holds the tap positions of release 1.0 (x = 844.8, 2,534.4 and 4,224.0 um), which stand on the same
+straps. All twelve taps are regenerated from the floorplan's tap positions, not only the north ones.

@@ -69,15 +69,15 @@ The top's rule was never added to main.
      - commit
      - command
    * - partition, first rule
-     - /var/cache/elkins_dpe/spread
+     - ``build``
      - 1.0 with the first rule
      - ``make final-dpe_channel`` (from ``4_cts``, 8 threads)
    * - partition, second rule
-     - /var/cache/elkins_dpe/spread/v2
+     - ``build/v2``
      - 1.0 with the second rule
      - ``make final-dpe_channel NUM_CORES=3`` (from ``4_cts``)
    * - top
-     - /var/cache/elkins_dpe/spread
+     - ``build``
      - 1.0 with the first rule and the top's rule
      - ``make final-elkins_dpe TOP_THREADS=5`` (from synthesis, on the first partition build's views)
 
@@ -238,7 +238,7 @@ The top's drop counts each partition with the power of the partition's own sign-
 each in the release run). The power-only run on the first partition build was not taken up, and both
 top ``ir`` runs here took the partitions at 0 mW (52.8 mW in all, against 197 mW in the release
 run). For a like comparison the release top was judged the same way, from a checkout of ``88a84cc`` whose build folder holds only links to the release databases
-(/var/cache/elkins_dpe/spread/release_link), into its own output folder. The spread figures are
+(``build/release_link`` in the build folder of the spread checkout), into its own output folder. The spread figures are
 therefore not comparable with the release figures that count the partitions.
 
 .. list-table::

@@ -6,10 +6,10 @@ partition's clock-buffer spread (run record *Clock buffer spread at the IR worst
 own ECO script and hand-off LEFs with antenna figures and tap pins. It was built twice with
 ``make signoff`` from a fresh clone with an empty build folder.
 
-- The first build, from commit ``edf3fe7`` (/work/rel12, 11:05 to 12:55 on 2026-12-25), passed the
+- The first build, from commit ``edf3fe7`` (in its own clone, 11:05 to 12:55 on 2026-12-25), passed the
   partition's sign-off and release run, and failed the top's ``electrical`` check, its clock report
   and its strict antenna check (sections *First build* and *Top failures of the first build*).
-- The second build, from commit ``259bdc7`` (/work/rel13, 14:43 to 17:29 on 2026-12-25, 8 threads
+- The second build, from commit ``259bdc7`` (in a second clone, 14:43 to 17:29 on 2026-12-25, 8 threads
   pinned for the partition and 6 for the top), carries the fixes of section *Fixes after the first
   build* and is the build of record: SIGNOFF PASS at both levels, both recorded, all 16 own checks
   passed, and ``make release`` (17:29 to 17:58, exit 0) SIGNOFF PASS at both levels. Commit ``336a255``, which only empties
