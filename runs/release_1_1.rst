@@ -304,7 +304,9 @@ and the same row in ``runs/signoff.csv``. Its strict antenna check found no mark
 
 The top's setup margin fell from +0.383 to +0.175 ns. The worst path in flat timing is the same in
 both builds, a multiplier product into the energy accumulator's carry register in the strip; the
-new tree changed its clock arrivals and its routes, and the share of each was not measured. The
+new tree changed its clock arrivals and its routes. Run record *Setup loss between the release 1.1
+builds* splits the loss: 0.117 ns of data delay from new coupling after the ECO's re-route, and
+0.075 ns of later launch clock, 0.031 ns of it from the far-register step of the tree script. The
 top's own logic idles at 13.2% against 15%, 0.2 points above the first build; the cells behind that
 rise were not traced.
 
