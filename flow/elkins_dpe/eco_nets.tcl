@@ -171,6 +171,13 @@ puts "$leaves clock leaves get a buffer among their far sinks"
 # it.
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 
+# hold after the new drivers
+# A driver of a long net can stand next to a macro pin: in the first 64-row
+# build u_power_record1's A_DIN[30] then missed its hold time by 0.073 ns at
+# the fast corner. Hold is repaired once the drivers are in, with the nets
+# that they split timed without wire, which only makes their paths shorter.
+repair_timing -hold -hold_margin 0.05
+
 # diodes for partition pins that a new buffer parted from theirs
 source $::env(PROJECT_ROOT)/flow/elkins_dpe/partition_diodes.tcl
 puts "[partition_diodes $block] antenna diodes added at the partition edge"
