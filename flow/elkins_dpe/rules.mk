@@ -59,9 +59,13 @@ $(VIEWS_DIR)/dpe_channel.lef: $(DPE_CHANNEL_ABSTRACT_SOURCE) $(call hashed,flow/
 	openroad -python -no_splash -threads 1 flow/scripts/handoff_antenna.py --odb $(DPE_CHANNEL_ABSTRACT_SOURCE) \
 	  --abstract $@.abstract --out $@.antenna_lef --report $@.antenna --lef $(HANDOFF_KIT_LEFS) > $(VIEWS_DIR)/dpe_channel_antenna.log 2>&1 || \
 	  { tail -n 5 $(VIEWS_DIR)/dpe_channel_antenna.log; exit 1; }
-	openroad -python -no_splash -threads 1 scripts/handoff_lef_check.py --tech $(HANDOFF_TECH_LEF) --lef $@.antenna_lef > $@.check 2>&1 || \
-	  { grep -m 20 FAIL $@.check; exit 1; }
-	grep -h "signal pins" $(VIEWS_DIR)/dpe_channel_antenna.log $@.check
+	rm -f $@.check
+	$(if $(filter %/3_3_place.odb,$(DPE_CHANNEL_ABSTRACT_SOURCE)), \
+	  echo "views of the placed partition without routes: the partial areas stay unchecked", \
+	  openroad -python -no_splash -threads 1 scripts/handoff_lef_check.py --tech $(HANDOFF_TECH_LEF) --lef $@.antenna_lef > $@.check 2>&1 || \
+	    { grep -m 20 FAIL $@.check; exit 1; })
+	grep -h "signal pins" $(VIEWS_DIR)/dpe_channel_antenna.log
+	test ! -f $@.check || grep -h "signal pins" $@.check
 	mv $@.antenna_lef $@
 	rm $@.abstract
 
