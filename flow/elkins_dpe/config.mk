@@ -112,6 +112,8 @@ export SRAM_CLOCK_LEAD = 0.5
 export SRAM_CLOCK_BUFFER_DELAY = 0.2
 
 # routing
+# the last net-repair pass repairs hold to this margin
+export ECO_FINAL_HOLD_MARGIN = 0.1
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_DIODE_PIN = A
 export ANTENNA_ROUNDS = 3

@@ -1,14 +1,16 @@
 # One pass of net repairs on a routed stage, with that stage's extracted
-# parasitics. It runs twice: 5_4_eco_nets on 5_3_eco, and 5_5_eco_nets on
-# 5_4_eco_nets. The second pass judges the routes that the first pass left:
+# parasitics. It runs three times: 5_4_eco_nets on 5_3_eco, 5_5_eco_nets on
+# 5_4_eco_nets and 5_6_eco_nets on 5_5_eco_nets. Each pass judges the routes
+# that the one before left:
 # in a build with one pass, the output of u_power_unit.power_data[27] (a scan
 # neighbour and a load each about 0.6 mm away) read 0.279 pF of wire at
 # sign-off's slow scaling on the routes of 5_3_eco, and 0.299 pF on the final
 # routes, which with its pins made 304.6 fF against 300.
 set eco_from [expr { [info exists ::env(ECO_NETS_FROM)] ? $::env(ECO_NETS_FROM) : "5_3_eco" }]
 set eco_stage [expr { [info exists ::env(ECO_NETS_STAGE)] ? $::env(ECO_NETS_STAGE) : "5_4_eco_nets" }]
-# the second pass names its cells apart from the first's
+# later passes name their cells apart from the first's
 set eco_prefix [expr { [info exists ::env(ECO_NETS_PREFIX)] ? $::env(ECO_NETS_PREFIX) : "" }]
+set hold_margin [expr { [info exists ::env(ECO_NETS_LAST)] ? $::env(ECO_FINAL_HOLD_MARGIN) : 0.05 }]
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 load_stage $eco_from 1
 
@@ -176,7 +178,9 @@ repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 # build u_power_record1's A_DIN[30] then missed its hold time by 0.073 ns at
 # the fast corner. Hold is repaired once the drivers are in, with the nets
 # that they split timed without wire, which only makes their paths shorter.
-repair_timing -hold -hold_margin 0.05
+# The last pass repairs to ECO_FINAL_HOLD_MARGIN: the two before left the
+# top at +0.066 ns of hold at sign-off, under release 1.1's +0.070 ns.
+repair_timing -hold -hold_margin $hold_margin
 
 # diodes for partition pins that a new buffer parted from theirs
 source $::env(PROJECT_ROOT)/flow/elkins_dpe/partition_diodes.tcl
