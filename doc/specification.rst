@@ -903,17 +903,17 @@ Top
 The four partitions stand in a row along the south part of the die, from ``u_channel0`` in the west to
 ``u_channel3`` in the east, with plain channels of 29.76 um between them. The top-level logic forms a
 strip along the north edge over the whole row, and each partition connects straight up into it. The
-ADC registers sit at the west end of the strip, the estimator in the middle, and the power unit, the
-power-record macros and the stream registers at the east end. The power-record macros lie flush with
-the north edge, unrotated so that their pins face south, and west of the stream registers, which keeps
-the east end of the strip free for the stream pins. The ring node, the bridge and the scan ports sit
+ADC registers sit at the west end of the strip, the estimator in the middle, and the stream registers
+at the east end. The power-record macros lie flush with the north edge, unrotated so that their pins
+face south, each over a channel between partitions (section *Record macro sites*), with each pair's
+multiplier and energy accumulator east of its macro. The ring node, the bridge and the scan ports sit
 at the north edge.
 
 The outline follows from the partition and the strip. The partitions abut the south core edge, and the
 strip takes a whole number of rows above them. A margin of 10 um around the core, rounded up to the
 site and row grid, holds the pins and the supply taps. The figures below are read from the floorplan
-stage and the final database of the top's fifth build (sources of commit ``75d40c8``, run record *Top,
-third to fifth sign-off runs*).
+stage and the final database of the release 1.2 build (top from commit ``e9a7e63``, run record
+*Release 1.2 build*).
 
 .. list-table::
    :header-rows: 1
@@ -922,41 +922,42 @@ third to fifth sign-off runs*).
      - built
      - derivation
    * - partition outline
-     - 1,239.84 x 782.46 um
-     - core of 1,226.40 x 767.34 um with margins of 6.72 and 7.56 um, 207 rows of 3.78 um
+     - 1,238.88 x 782.46 um
+     - core of 1,225.44 x 767.34 um with margins of 6.72 and 7.56 um, 207 rows of 3.78 um
    * - channel between partitions
      - 29.76 um
      - 30 um rounded down to 62 sites of 0.48 um
    * - row width and core width
-     - 5,048.64 um
-     - 4 x 1,239.84 + 3 x 29.76
+     - 5,044.80 um
+     - 4 x 1,238.88 + 3 x 29.76
    * - strip
-     - 84 rows, 317.52 um
-     - from y = 793.80 to 1,111.32 um, set by routing under the record macros
+     - 64 rows, 241.92 um
+     - from y = 793.80 to 1,035.72 um, the project's target for release 1.2
    * - core height
-     - 1,099.98 um
-     - (207 + 84) x 3.78
+     - 1,024.38 um
+     - (207 + 64) x 3.78
    * - core margin
      - 10.08 um west and east, 11.34 um south and north
      - 10 um rounded up to 21 sites and to 3 rows
    * - die
-     - 5,068.80 x 1,122.66 um
-     - 5,690,539 um\ :sup:`2`, within the die-area goal of 5,691,000 um\ :sup:`2`
+     - 5,064.96 x 1,047.06 um
+     - 5,303,317 um\ :sup:`2`, within the die-area goal of 5,691,000 um\ :sup:`2` and release 1.2's
+       target of 5,310,000 um\ :sup:`2`
    * - power-record macros
-     - x = 4,055.52 and 4,492.32 um, y = 919.98 um
-     - flush with the north core edge, 20.16 um apart, with 149.76 um of strip east of them
-   * - rows under the record macros
-     - 28 rows, 106.18 um
-     - 919.98 less the 20 um halo at the macro pins, less 793.80
+     - x = 1,105.44 and 3,642.72 um, y = 844.38 um
+     - flush with the north core edge, over the channels east of ``u_channel0`` and ``u_channel2``
+   * - band under the record macros
+     - 50.58 um, 30.58 um of it rows
+     - 844.38 less 793.80, and less the 20 um halo at the macro pins for cells
    * - strip utilization
-     - 33.3%
-     - (374,567 + 159,440) / (5,048.64 x 317.52), placed cells and record macros
+     - 43.8%
+     - (374,570 + 159,440) / (5,044.80 x 241.92), placed cells and record macros
    * - stream pins
      - 215.0 um of the east edge
-     - 129 pins at 1.68 um (four Metal3 tracks), y = 845.04 to 1,060.08 um
+     - 129 pins at 1.68 um (four Metal3 tracks), y = 807.24 to 1,022.28 um
    * - ADC pins
      - 80.6 um of the west edge
-     - 49 pins at 1.68 um, y = 912.24 to 992.88 um
+     - 49 pins at 1.68 um, y = 874.44 to 955.08 um
 
 The top-level logic was planned at 14,000 cells of about 18 um\ :sup:`2`, or 252,000 um\ :sup:`2`
 after scan replacement. The flow's synthesis of the frozen RTL gives 17,509 logic cells, 25% more,
@@ -989,11 +990,10 @@ top*). No unit was cut to reach the estimate.
 
 The strip height is set by routing under the power-record macros, not by the cell area. The cells
 and the record macros would need (282,506 + 159,440) / 0.52 = 849,900 um\ :sup:`2`, only 168 um over
-the row at 52%. The first placement had a strip of 64 rows (241.92 um, run record *Top placement*),
-which left about 30 um of rows under the record macros. Global routing of that layout overflowed
-there by about 22,000, with the rest spilled over the partitions. At 84 rows the global route of the
-fifth build has no overflow on any layer. The low utilization also leaves room for the bus buffers
-and the pipeline stages of the long buses.
+the row at 52%. With the record macros side by side over ``u_channel3``, a strip of 64 rows overflowed
+under them by about 22,000 in global routing (run record *Top placement*), and releases 1.0 and 1.1
+took 84 rows. Release 1.2 stands each macro over a channel and lets nets cross it on Metal5, and the
+64-row strip routes without overflow (section *Record macro sites*).
 
 The strip's rows break over the middle of each partition and of each channel, seven places with a
 gap of six sites (2.88 um), so no row is longer than 632 um. Tie diffusion and n-wells merge along a
