@@ -549,7 +549,7 @@ sign-off clock check (150 ps at the typical corner).
 Top clock tree
 ^^^^^^^^^^^^^^
 
-``clk`` enters at x = 2,534 um on the north edge of the 5,068.8 by 1,122.7 um die. The root is a
+``clk`` enters at x = 2,532 um on the north edge of the 5,065.0 by 1,047.1 um die. The root is a
 ``sg13g2_buf_16`` beside the port, which drives two branches. The partition branch reaches the four
 partition clock pins, and the register branch reaches every top register, clock gate and record
 macro. The partition clock pins lie on the north edges of the partitions, 39 um from their west
@@ -1281,8 +1281,9 @@ names another run. The partition's figures repeat those of the first release 1.1
      - no overflow with an 80 um coefficient channel, 706 with 40 um
      - partition first pass
    * - top outline and tap coordinates
-     - 5,064.96 x 1,122.66 um die, taps at x = 844.32, 2,532.48 and 4,220.64 um
-     - release 1.1 build
+     - 5,064.96 x 1,047.06 um die, taps at x = 844.32, 2,532.48 and 4,220.64 um, the north ones at
+       y = 1,005.70 (VDD) and 1,023.70 um (VSS)
+     - release 1.2 build
    * - scan chain lengths
      - partition 470, 471, 471 and 471, top 2,424, 2,428, 2,428, 2,428 and 117
      - scan shift simulation on the final netlists of the release 1.1 build

@@ -348,3 +348,63 @@ detailed router's markers, area the placed standard cells.
      - 0
      - 373,674
      - release_1_1.rst
+   * - first 64-row floorplan, record macros centred over channels 0 and 2 (scratch)
+     - elkins_dpe
+     - global route, stopped after 134 extra iterations; probe 18,085
+     - +0.295 (``4_cts``)
+     - 
+     - 
+     - 18,085
+     - 
+     - 
+     - floorplan_1_2.rst
+   * - second 64-row floorplan, macros clear of the output samples, stages at the strip top (scratch)
+     - elkins_dpe
+     - global route probe
+     - 
+     - 
+     - 
+     - 17,848
+     - 
+     - 
+     - floorplan_1_2.rst
+   * - second floorplan with the record macros open to the global router (034879f)
+     - elkins_dpe
+     - global route, then GDS in a scratch build (flow extraction: +0.602 setup, hold -0.073 at ``A_DIN[30]``)
+     - +0.487 (``5_1``)
+     - 0.000
+     - +0.088
+     - 0
+     - 0
+     - 
+     - floorplan_1_2.rst
+   * - make signoff, release 1.2 build (315701b)
+     - dpe_channel
+     - GDS, whole sign-off PASS, recorded
+     - +0.921
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 342,016
+     - release_1_2.rst
+   * - make signoff, release 1.2 build (315701b, top from e9a7e63)
+     - elkins_dpe
+     - GDS, whole sign-off FAIL (``electrical``, 3 slew pins); own idle check FAIL (16.5%)
+     - +0.219
+     - 0.000
+     - +0.066
+     - 0
+     - 0
+     - 374,570
+     - release_1_2.rst
+   * - third net-repair pass on a copy of that build (d890307)
+     - elkins_dpe
+     - GDS, whole sign-off without record: ``electrical`` FAIL (``A_DIN[27]`` at 0.642 ns)
+     - 
+     - 
+     - +0.099
+     - 
+     - 
+     - 
+     - release_1_2.rst

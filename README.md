@@ -10,122 +10,121 @@ deskew-fixture pulse to write a new delay to the channel being deskewed. An 8-bi
 own 30 MHz clock configures the block. The channel partition `dpe_channel` is hardened once and placed
 four times beside the top's own logic in `elkins_dpe`, with 18 SRAMs in all.
 
-![elkins_dpe, routed](doc/images/elkins_dpe.png)
+![elkins_dpe, routed](doc/images/elkins_dpe_1_2.png)
 
-The routed top of the release 1.1 build (`259bdc7`), 5,065.0 x 1,122.7 um: the four partitions along the south
-edge, the top's strip along the north edge with the ADC registers at the west end and the
-power-record SRAMs at the east end. The routed partition is in
+The routed top of the release 1.2 build (top from `e9a7e63`), 5,065.0 x 1,047.1 um: the four
+partitions along the south edge and the top's strip of 64 rows along the north edge, with the two
+power-record macros over the channels east of `u_channel0` and `u_channel2`. The routed partition is in
 [doc/images/dpe_channel.png](doc/images/dpe_channel.png).
 
-**Status: release 1.1 is signed off at both levels.** Its build is one `make signoff` from a clean
-checkout of commit `259bdc7` with an empty build folder, followed by `make release`
-([runs/release_1_1.rst](runs/release_1_1.rst), section *Second build, the build of record*): SIGNOFF
-PASS at both levels (29 checks for the partition, 30 for the top), both rows recorded in
-[runs/signoff.csv](runs/signoff.csv), all 16 of the project's own checks passed, and `make release` on the same databases passed both
-levels (SIGNOFF PASS, 30 checks for the partition and 31 for the top, the recorded figures compared).
-Release 1.1 makes every record SRAM accessed in every cycle of the power virus, which closes the one
-requirement that release 1.0 (README at commit `88a84cc`, design sources of `9bcada7`) left open, and
-no row stands in [signoff/pending](signoff/pending). Commit `336a255`, which only empties the pending
-list, was pulled into that checkout before the top's sign-off began. Every figure below names its
-build.
+**Status: release 1.1 is the signed-off release; release 1.2 is built but not signed off.** Release
+1.1 (commits `259bdc7` for its sources and `09b01f5` for its records) passed `make signoff` and
+`make release` from a clean checkout at both levels ([runs/release_1_1.rst](runs/release_1_1.rst)) and
+can be built again from those commits. Release 1.2 shortens the top's strip from 84 to 64 rows, which
+takes the die from 5,686,228 to 5,303,317 um2. Its build ([runs/release_1_2.rst](runs/release_1_2.rst))
+ran `make signoff` from a clean checkout of `315701b`, with the top made again from `5_4_eco_nets` on
+after commit `e9a7e63` was pulled into that checkout. The partition passed its whole sign-off (29
+checks, recorded), and the top failed one check of 30, `electrical`, on three record-macro address
+pins over the slew limit. Of the 17 own checks, two failed: the idle power of the top's own logic
+(16.5% against 15%) and the strict antenna check of the top (one gate at a ratio of 200.59 against
+200). The top's hold margin (+0.066 ns) is 4 ps under release 1.1's +0.070 ns. The three misses stand
+in [signoff/pending](signoff/pending). `make release` was not run on it. Every
+figure below names its build.
 
 ## Targets and results
 
-Figures of release 1.1 come from the `make signoff` run on `259bdc7` and the `make release` run that
-followed on the same databases. Release 1.0's figures are those of its build (fourth `make signoff`,
-sources of `9bcada7`).
+Figures of release 1.2 come from its build (partition from `315701b`, top from `e9a7e63`), those of
+release 1.1 from its build of record (`259bdc7`).
 
-| target | limit | release 1.1 | release 1.0 | check |
+| target | limit | release 1.2 | release 1.1 | check |
 |---|---|---|---|---|
 | throughput | 1 sample per channel per cycle | 1.000 | 1.000 | testbench `test=workload` |
-| record SRAM access in the workload | every cycle | every cycle, RTL and final netlists | 0.96 of cycles | `test=workload` idle counts, `signoff` bench and gatesim |
+| record SRAM access in the workload | every cycle | every cycle | every cycle | `test=workload` idle counts, `signoff` bench and gatesim |
 | deskew update latency | at most 27 cycles | 21 | 21 | testbench `test=deskew` |
-| partition setup, slow corner, func | 8.333 ns, 250 ps uncertainty, 5% OCV | +0.921 ns | +0.955 ns | `signoff` slack, `dpe_channel` |
-| partition hold, fast corner | 50 ps uncertainty | +0.059 ns | +0.045 ns | `signoff` slack, `dpe_channel` |
-| top setup, slow corner | as the partition | +0.175 ns | +0.450 ns | `signoff` slack, `elkins_dpe` |
-| top hold, fast corner | as the partition | +0.070 ns | +0.022 ns | `signoff` slack, `elkins_dpe` |
-| flat timing across the hierarchy | setup and hold met | +0.175 ns setup (func slow), +0.067 ns hold (func fast) | +0.450 / +0.022 ns | own check, `scripts/flat_timing.tcl` |
-| top macro-pin capacitance | 64 fF | within | within | `signoff` electrical |
-| top clock tree, slow corner | skew 0.6 ns, insertion 4.5 ns, tree slew 0.4 ns | 0.547, 4.087, 0.302 ns | 0.324, 4.060, 0.296 ns | own clock report |
-| partition clock tree, slow corner | as the top | 0.408, 2.671, 0.305 ns | 0.417, 2.721, 0.308 ns | own clock report |
-| partition static IR drop, power-virus window | 0.8% | 0.094% VDD, 0.094% VSS at 36.5 mW | 0.101%, 0.097% at 36.1 mW | `signoff` ir |
-| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.352% VDD, 0.377% VSS at 200.1 mW | 0.40%, 0.35% at 196.5 mW | `signoff` ir |
-| drop of both levels at 1.25 times the power-virus power | 2% per rail | 0.56% VDD, 0.59% VSS | 0.63%, 0.56% | [runs/release_1_1.rst](runs/release_1_1.rst) |
-| idle standard-cell power | at most 15% of full load | 7.0%, 13.2%, 4.9% | 6.9%, 13.0%, 4.9% | own checks (whole block, top's own logic, partition) |
+| die area | 5,691,000 um2 (sign-off goal) | 5,303,317 um2 | 5,686,228 um2 | `signoff` placement |
+| top strip, release 1.2's own target for the die area | at most 64 rows (241.92 um), die at most 5,310,000 um2 | 64 rows, global route without overflow | 84 rows | [runs/floorplan_1_2.rst](runs/floorplan_1_2.rst) |
+| partition setup, slow corner, func | 8.333 ns, 250 ps uncertainty, 5% OCV | +0.921 ns | +0.921 ns | `signoff` slack, `dpe_channel` |
+| partition hold, fast corner | 50 ps uncertainty | +0.059 ns | +0.059 ns | `signoff` slack, `dpe_channel` |
+| top setup, slow corner | as the partition, and at least release 1.1's margin | +0.219 ns | +0.175 ns | `signoff` slack, `elkins_dpe` |
+| top hold, fast corner | as the partition, and at least release 1.1's margin | +0.066 ns, 4 ps under release 1.1 | +0.070 ns | `signoff` slack, `elkins_dpe` |
+| flat timing across the hierarchy | setup and hold met, at least release 1.1's margins | +0.219 ns setup, +0.066 ns hold, 1 ps under release 1.1 | +0.175 ns setup, +0.067 ns hold | own check, `scripts/flat_timing.tcl` |
+| top macro-pin slew and capacitance | 0.595 ns, 64 fF | 3 record address pins over the slew limit (worst 0.680 ns) | within | `signoff` electrical |
+| top clock tree, slow corner | skew 0.6 ns, insertion 4.5 ns, tree slew 0.4 ns | 0.290, 4.086, 0.197 ns | 0.547, 4.087, 0.302 ns | own clock report |
+| partition clock tree, slow corner | as the top | 0.408, 2.671, 0.305 ns | 0.408, 2.671, 0.305 ns | own clock report |
+| partition static IR drop, power-virus window | 0.8% | 0.094% VDD, 0.094% VSS at 36.5 mW | the same | `signoff` ir |
+| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.348% VDD, 0.411% VSS at 198.5 mW | 0.352%, 0.377% at 200.1 mW | `signoff` ir |
+| drop of both levels at 1.25 times the power-virus power | 2% per rail | 0.55% VDD, 0.63% VSS | 0.56%, 0.59% | [runs/release_1_2.rst](runs/release_1_2.rst) |
+| idle standard-cell power | at most 15% of full load | 7.8%, 16.5%, 4.9% | 7.0%, 13.2%, 4.9% | own checks (whole block, top's own logic, partition) |
 | scan shift and four-state reset | chains flush, no unknown output | pass at both levels | pass | own checks |
-| partition cells | about 19,000 | 18,890 logic, 23,414 placed | 18,722, 23,232 | `signoff` size |
-| top cells | about 14,000 | 17,236 logic, 23,093 placed | 17,509, 23,479 | `signoff` size |
-| DRC, main and extra rules | no marker | none at both levels, main and extra rules | none | `signoff` drc, whole runs |
+| partition cells | about 19,000 | 18,890 logic, 23,414 placed | the same | `signoff` size |
+| top cells | about 14,000 | 17,236 logic, 23,268 placed | 17,236, 23,093 | `signoff` size |
+| DRC, main and extra rules | no marker | none at both levels | none | `signoff` drc |
 | LVS | clean | clean at both levels | clean | `signoff` lvs |
-| antenna ratios, diode counted from its joining layer | ratio 200 (220 allowed by the check) | partition none; top 18 markers on 4 gate shapes, worst 209.59 | no marker | own check |
-| mutants | 85% general, 70% control | 29 of 30 and 18 of 20 (partition), 29 of 30 and 17 of 20 (top) | 29 of 30, 18 of 20 | `signoff` mutants |
-| coverage | 90% lines and branches | 100% (partition), 99.8% and 99.8% (top) | 100%, 99.8% and 99.6% | `signoff` coverage |
+| antenna ratios, diode counted from its joining layer | ratio 200 | partition none; top 8 markers on one gate at 200.59 | top 18 markers between 200 and 220, worst 209.59 | own check |
+| mutants | 85% general, 70% control | 29 of 30 and 17 of 20 (top), partition as in 1.1 | 29 of 30, 17 of 20 (top) | `signoff` mutants |
+| coverage | 90% lines and branches | 99.8% and 99.8% (top), 100% (partition) | the same | `signoff` coverage |
 
 IR figures are estimates, since the SRAMs have abstract views and typical-only power. `EQ_TAPS` is 2,
-the smallest allowed, which comes nearest the cell estimates. The IR maps of release 1.1, at the
-scales of the earlier maps, are in [runs/release_1_1.rst](runs/release_1_1.rst), and those before
-and after the grid changes of release 1.0 in [runs/ir_hot_spots.rst](runs/ir_hot_spots.rst).
+the smallest allowed, which comes nearest the cell estimates. The IR maps of release 1.2, at the
+scales of the earlier maps, are in [runs/release_1_2.rst](runs/release_1_2.rst).
 
-## What changed from 1.0
+## What changed in 1.2
 
-- A gapless record sequence, so that every record SRAM is accessed in every cycle of the power
-  virus: queued capture starts, the bank swap at the read of word 511, a copy of the partitions'
-  capture sequence at the top one cycle ahead, two pass contexts in the estimator, the partition
-  port `est_busy` removed, and the `RECORD_IDLE` and `POWER_RECORD_IDLE` registers by which the
-  testbench sees every macro's accesses on the RTL and the netlists. Specified and reviewed before
-  the RTL ([doc/design_review.rst](doc/design_review.rst), section *Review of the gapless record
-  sequence*).
-- The testbench judges the workload by the idle counts, checks records under `rec_hold`, and writes
-  `DELAY` at each phase of back-to-back passes; a bad-input case with one idle cycle per record
-  fails it ([runs/workload_activity.rst](runs/workload_activity.rst)). An own check compares the
-  top's copy of the capture sequence with every partition cycle by cycle.
-- The partition's clock buffers are spread by placement alone
-  ([runs/clock_spread.rst](runs/clock_spread.rst)); a rule for the top was tried and left out.
-- The top's ECO routes the whole top again, since the incremental route hung on the new RTL.
-- The partition's planned utilization is 52.3%, to keep its die within 970,200 um2.
-- Hand-off LEFs carry the antenna figures of every signal pin, and the top's supply pins are its
-  twelve TopMetal2 taps with the rest of the grid as obstruction
-  ([runs/handoff_lef.rst](runs/handoff_lef.rst)). The integration notes say which SDC serves
-  which use.
-- Three placement rules of the top, added after the first release 1.1 build failed on them
-  ([runs/release_1_1.rst](runs/release_1_1.rst), section *Fixes after the first build*): each cell
-  that a record macro output drives stands beside its pin (the first build had one pin at 73.39 fF
-  against 64 fF); a partition pin that timing repair parts from its antenna diode gets a new one;
-  and after the tree is built, a register that the tree builder hung over 200 um from its leaf
-  buffer moves to a near leaf, and a clock gate shared among copies of its buffer moves to their
-  centre (the first build had a tree slew of 0.500 ns against 0.4).
+- Each power-record macro stands over a channel between partitions, pair 0's east of `u_channel0`
+  and pair 1's east of `u_channel2`, each multiplier and accumulator east of its macro, so the strip
+  holds the top's logic in 64 rows. The count of nets per candidate site is in the specification,
+  section *Record macro sites*, and the three global routes in
+  [runs/floorplan_1_2.rst](runs/floorplan_1_2.rst).
+- The global router blocks every layer over a block macro, so the top's flow types the record macros
+  as plain cells while the router builds its grid, and nets cross them on Metal5.
+- The power unit's stage gates, which clock both pairs, are split into one gate a group of registers
+  before the tree is built, and the clock trunk runs in the band under the record macros.
+- The partition abstract carries each signal pin's gate, diffusion and per-layer partial areas, the
+  hand-off LEF copies them, and every antenna repair of the top holds nets 10 percent under the rule
+  ([runs/handoff_lef.rst](runs/handoff_lef.rst), [runs/antenna_strict.rst](runs/antenna_strict.rst)).
+- The sign-off configuration's twelve supply taps are written from the floorplan by
+  `scripts/supply_taps.py` and checked in CI and among the own checks.
+- Each net-repair pass of the top repairs hold once its drivers are in (`e9a7e63`).
+- After the build, a third net-repair pass that repairs hold to 0.1 ns and then slew and
+  capacitance (`d890307`, `6db61df`). It is in the flow but was tried only on copies of the build's
+  database: the pass alone lifted hold to +0.099 ns and cleared the three address pins but left one
+  new slew miss at `A_DIN[27]`, and with the slew repair the copy passed `electrical` and `slack`
+  (setup +0.223 ns, hold +0.095 ns) ([runs/release_1_2.rst](runs/release_1_2.rst)).
+- Release 1.1's setup loss between its two builds is traced in
+  [runs/setup_loss_1_1.rst](runs/setup_loss_1_1.rst).
 
 ## Closed and open
 
-Closed in 1.1: every record SRAM accessed in every cycle of the power virus, on the RTL and on the
-final netlists of both levels (the former pending row `record_access_duty`); the whole sign-off and
-release run of both levels; the project's 16 own checks, among them the clock report of both levels
-at every corner and mode, flat timing, scan, reset, idle power, the capture-sequence copy and the
-strict antenna check; hand-off LEFs with antenna figures and tap pins.
+Closed in 1.2: the strip of 64 rows and the die of 5,303,317 um2, routed globally without overflow
+and in detail without violation; the top's setup margin (+0.219 ns against release 1.1's +0.175 ns)
+and its register skew (0.290 ns against 0.547 ns); IR, DRC, LVS and scan at both levels; the
+partition abstract's antenna figures; the supply taps; findings S1 to S4 of the design review, each
+with its run ([doc/design_review.rst](doc/design_review.rst), section *Review of the shorter top
+strip*).
 
-Open: nothing in [signoff/pending](signoff/pending). The margins that stand closest to their limits
-are the top's register skew (0.547 ns against 0.6 ns at the slow corner), its setup slack (+0.175
-ns, down from +0.383 ns in the first release 1.1 build) and the idle power of its own logic (13.2%
-against 15%).
+Open:
+- The top is not signed off: three address pins of `u_power_record1` over the slew limit (pending row
+  `elkins_dpe:electrical:slew/*`).
+- The idle power of the top's own logic is 16.5% against 15% (pending row `idle_power.block`). The rise
+  over release 1.1 is 1.2 mW in the clock tree that stays on in idle: the trunk taps' trees, now
+  below the registers in the band, and the padding of the split clock gates.
+- One gate of the top (an input of `u_power_unit.power_data[5]`) stands at a strict antenna ratio of
+  200.59 against 200 (pending row `antenna.elkins_dpe`).
+- The top's hold margin is +0.066 ns, 4 ps under release 1.1's, and flat hold +0.066 ns, 1 ps
+  under. The third net-repair pass that repairs it and the slew pins is not built from a clean
+  checkout.
+- `make release` was not run on release 1.2.
+- No floorplan of fewer than 64 rows was routed.
 
 Known weaknesses, not checked or not met:
-- The top's clock buffers are not spread; the trial rule cost setup margin in a trial build, and
-  its cause was not separated from the rebuild's.
+- OpenROAD's antenna checker counts a macro pin's gate area but not its partial metal, so the top's
+  repair relies on a ratio margin and on diodes beside partition and record-macro inputs.
 - The four-state reset check cannot see a flop without reset that loads a known value on every edge.
 - Four top mutants and three partition mutants survive, each read as not visible at the ports
-  ([runs/mutants.rst](runs/mutants.rst)); the outcome of a ring byte that arrives as a response
-  starts is not defined in the interface.
-- The hand-off LEFs' antenna figures were not used in a chip-level antenna check, and their partial
-  metal areas count only each pin's own layer.
+  ([runs/mutants.rst](runs/mutants.rst)).
 - The hand-off SDCs keep the sign-off's reference pins inside the block.
-- Release 1.1's build of record is its second build; the first (`edf3fe7`) failed at the top, and
-  two starts before it were stopped on the faults that commits `80f4928` and `edf3fe7` fix
-  ([runs/release_1_1.rst](runs/release_1_1.rst)).
-- The top's strict antenna check passes with 18 markers between the rule of 200 and the bound of
-  220 (worst 209.59). A partition input whose load inside the partition is a hold buffer
-  (`sg13g2_dlygate4sd3_1`, a small gate) depends on the top's diode, and a scratch build had one
-  such input over the bound where the router joined its diode only through Metal5. The top's flow
-  reads partition views without antenna figures, so its own antenna repair cannot count those gates.
+- The tree script's far-register step costs about 0.03 ns of launch clock on a path it moves, and
+  was left as it is.
 
 ## RTL freeze
 
