@@ -188,11 +188,15 @@ the rise is in the clock tree that stays on in idle.
      - 2,293, 0.827 mW
      - 2,293, 0.826 mW
 
-The trunk's taps now stand in the band under the record macros, up to 215 um below their registers,
-so the tap trees took 35 more buffers, and the 15 clock gates split by pair each add a branch head
-that is padded and a clock pin that toggles in idle. A tree whose taps stand at the registers' mean
-height, with the taps under a macro moved to its side, and fewer gate copies are the next step; neither
-was built.
+The ungated clock reaches 164 sinks on 16 of the trunk's taps, against 149 sinks on 12 taps in
+release 1.1. The 15 clock gates split by pair stand among their registers along the whole strip, so
+every tap now has sinks and gets a tree of its own, and each copy adds a branch head that is padded.
+A trial of the tree stage on this build's placement, with the trunk at the registers' mean height
+(876.96 um) and its nodes moved beside the macros' keep-outs, gave the same 16 taps and 91 tap-tree
+buffers, and 52 trunk buffers and 200 padding cells instead of 55 and 227: the trunk's height in the
+band is not the cause. Standing the gate copies beside their original gate, so that only the gated
+branches cross the strip, is the next step. It was not built, and the idle power of neither trial was
+measured.
 
 IR maps
 -------

@@ -106,8 +106,9 @@ Open:
 - The top is not signed off: three address pins of `u_power_record1` over the slew limit (pending row
   `elkins_dpe:electrical:slew/*`).
 - The idle power of the top's own logic is 16.5% against 15% (pending row `idle_power.block`). The rise
-  over release 1.1 is 1.2 mW in the clock tree that stays on in idle: the trunk taps' trees, now
-  below the registers in the band, and the padding of the split clock gates.
+  over release 1.1 is 1.2 mW in the clock tree that stays on in idle: the clock gates split by pair
+  spread the ungated clock over all 16 trunk taps (12 in release 1.1), whose trees took 91 buffers
+  against 56, and each copy's branch is padded.
 - One gate of the top (an input of `u_power_unit.power_data[5]`) stands at a strict antenna ratio of
   200.59 against 200 (pending row `antenna.elkins_dpe`).
 - The top's hold margin is +0.066 ns, 4 ps under release 1.1's, and flat hold +0.066 ns, 1 ps
