@@ -194,9 +194,10 @@ every tap now has sinks and gets a tree of its own, and each copy adds a branch 
 A trial of the tree stage on this build's placement, with the trunk at the registers' mean height
 (876.96 um) and its nodes moved beside the macros' keep-outs, gave the same 16 taps and 91 tap-tree
 buffers, and 52 trunk buffers and 200 padding cells instead of 55 and 227: the trunk's height in the
-band is not the cause. Standing the gate copies beside their original gate, so that only the gated
-branches cross the strip, is the next step. It was not built, and the idle power of neither trial was
-measured.
+band is not the cause. A second trial stood each split gate's copies together at the centre of all their registers, so that
+only the gated branches cross the strip: the ungated clock then reached 14 taps, the padding fell from
+227 to 64 cells, and the tap trees took 97 buffers with three times the wire. Neither trial was routed,
+and the idle power of neither was measured, so the fix is still open.
 
 IR maps
 -------
