@@ -72,6 +72,19 @@ The timing figures are ``make timing-elkins_dpe`` at placement parasitics, one c
 ``build/fp2`` (second and third) and the release 1.1 build of record's databases. The first floorplan
 was built from the scripts of this release before they were committed, in a worktree of its own.
 
+The worst endpoints behind those figures, from the same reports:
+
+.. code-block:: text
+
+   release 1.1, 5_1_global_route, func slow:  _31478_/GATE (sg13g2_slgcp_1)                        +0.159
+   first, 4_cts, func slow:                   u_config_bus.access_rdata[11]$_DFFE_PP_/D           +0.295
+   first, 4_cts, func fast (hold):            u_config_bus.access_rdata[6]$_DFFE_PP_/SCD          +0.083
+   third, 5_1_global_route, func slow:        _31473__pair_5/GATE (sg13g2_slgcp_1)                +0.487
+   third, 5_1_global_route, func fast (hold): u_power_unit.input_data[20]$_DFFE_PP_/SCD           +0.090
+
+The worst setup endpoint of the third global route is the enable of a copy of a split power-unit clock
+gate, whose enable net now reaches both pairs.
+
 First floorplan
 ---------------
 
