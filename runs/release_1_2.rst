@@ -116,8 +116,8 @@ count, read as passing. ``make release`` was not run, since the top is not signe
      - clean
    * - strict antenna check, top
      - 18 markers on 4 gate shapes, worst 209.59, judged then against a bound of 220
-     - 8 markers on the 2 gate shapes of one input of ``u_power_unit.power_data[5]``, ratio 200.59,
-       judged against the rule of 200; FAIL
+     - 8 markers on the 2 gate shapes of the ``D`` input of ``u_power_unit.power_data[5]``, ratio
+       200.59, judged against the rule of 200; FAIL
    * - scan chains, top
      - 2,424, 2,428, 2,428, 2,428, 117
      - 2,424, 2,428, 2,428, 2,428, 117
@@ -156,7 +156,8 @@ in both modes and no slew miss on the address pins, but one new one: a hold buff
 ``u_power_record1`` ``A_DIN[27]`` at 0.642 ns against 0.595. With ``repair_design`` after the hold
 repair of that pass (commit ``6db61df``), a second copy passed ``electrical`` (19 of 19 items) and
 ``slack`` with setup +0.223 ns and hold +0.095 ns (``signoff run --only electrical,slack``). Its other
-checks, the strict antenna check and the idle power were not run on it. The pass is in the flow from
+checks and the idle power were not run on it, and its strict antenna check found the same 8
+markers at 200.59. The pass is in the flow from
 ``d890307`` on and has not been built from a clean checkout.
 
 Idle power

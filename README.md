@@ -109,8 +109,9 @@ Open:
   over release 1.1 is 1.2 mW in the clock tree that stays on in idle: the clock gates split by pair
   spread the ungated clock over all 16 trunk taps (12 in release 1.1), whose trees took 91 buffers
   against 56, and each copy's branch is padded.
-- One gate of the top (an input of `u_power_unit.power_data[5]`) stands at a strict antenna ratio of
-  200.59 against 200 (pending row `antenna.elkins_dpe`).
+- One gate of the top (the `D` input of `u_power_unit.power_data[5]`) stands at a strict antenna ratio
+  of 200.59 against 200 (pending row `antenna.elkins_dpe`), in the build and in the copy with the
+  third net-repair pass.
 - The top's hold margin is +0.066 ns, 4 ps under release 1.1's, and flat hold +0.066 ns, 1 ps
   under. The third net-repair pass that repairs it and the slew pins is not built from a clean
   checkout.
