@@ -152,7 +152,9 @@ both macros, and the second net-repair pass left them on routes that no pass jud
 A third net-repair pass (commit ``d890307``, ``5_6_eco_nets``, hold repaired to 0.1 ns) ran on a copy
 of this build's ``5_5_eco_nets`` database. It gave three long nets a driver and inserted 34 hold
 buffers, and the top's whole sign-off of that copy (``signoff run``, no record) gave hold +0.0993 ns
-in both modes and no slew miss on the address pins, but one new one: a hold buffer left
+in both modes and no slew miss on the address pins, and passed every check it finished but
+``electrical``; its DRC and LVS had not finished after 90 minutes and were stopped. ``electrical`` found
+one new slew miss: a hold buffer left
 ``u_power_record1`` ``A_DIN[27]`` at 0.642 ns against 0.595. With ``repair_design`` after the hold
 repair of that pass (commit ``6db61df``), a second copy passed ``electrical`` (19 of 19 items) and
 ``slack`` with setup +0.223 ns and hold +0.095 ns (``signoff run --only electrical,slack``). Its other
