@@ -561,19 +561,25 @@ of the four pins (x = 1,954 um), then to one above the middle of each pair, and 
 each pin, with repeaters no more than 300 um apart. Every pin is 2,805 um of wire and twelve
 ``sg13g2_buf_16`` stages from the root. The register branch runs down from the root to the middle of
 the strip and then through a trunk of equal branches, halving at each level, to 16 taps 315.5 um
-apart along the whole core width. The trunk lies at the mean height of its sinks, and a branch with no
-sink is left out. Every tap is 2,590 um of wire and thirteen stages from the root, with the same 300
+apart along the whole core width. The trunk lies at the mean height of its sinks, or in the band
+under the record macros where that is lower, and a branch with no sink is left out. Every tap is 2,590 um of wire and thirteen stages from the root, with the same 300
 um spacing. Longer hops raise the slew toward the limit, and shorter ones only add stages.
 
-Below each tap, the tree builder builds one tree for the tap's own sinks and one for the output of
-every clock gate. Each gate is first moved to the centre of the pins that it clocks, so its tree stays
-local. The estimator gate, the only root gate at the top, therefore sits among the estimator's
-registers on the tap above them. Its own branch is the deepest of the design, since the inferred
-gates below it add a second gate and a second tree. The builder balances each of these trees but not
-the trees against each other. Every branch head (a clock gate, or the first buffer of a tap's ungated
-registers) is therefore delayed at its input until the mean arrival of its registers meets the latest
-branch of its clock. Heads nearer the root are delayed first, by ``sg13g2_dlygate4sd3_1`` stages of up
-to 0.75 ns each at the slow corner and then by ``sg13g2_buf_4`` stages of about 0.1 ns. The record macros are clocked from the register
+Below each tap, the tree builder builds one tree for the tap's registers and record macros and one
+for the output of every clock gate. The clock gates of a tap hang on a gate tap of their own, a
+buffer beside the tap's buffer on the same trunk net, with no tree of the builder's above them, and
+a gate tap with more than eight gates is copied onto that net. Each gate is first moved to the
+centre of the pins that it clocks, so its tree stays local. The power unit's stage gates clock
+registers of both pairs, about 2.6 mm apart, and each such gate gets a copy on the same enable for
+every group of its registers more than 400 um from the next. The estimator gate, the only root gate
+at the top, sits among the estimator's registers. Its own branch is the deepest of the design, since
+the inferred gates below it add a second gate and a second tree. The builder balances each of these
+trees but not the trees against each other. Every branch head (a clock gate, or the first buffer of a
+tap's ungated registers) is therefore delayed until the mean arrival of its registers meets the
+latest branch of its clock: a clock gate at its output, so that the delay stages stop with the
+registers that it clocks, and a buffer at its input. Heads nearer the root are delayed first, by
+``sg13g2_dlygate4sd3_1`` stages of up to 0.75 ns each at the slow corner and then by ``sg13g2_buf_4``
+stages of about 0.1 ns. The record macros are clocked from the register
 tree 0.5 ns ahead of the registers that take their read data, which gains that time for the read path.
 ``ring_clk`` has its own tree from its port, built and balanced in the same way.
 

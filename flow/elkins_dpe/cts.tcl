@@ -133,6 +133,7 @@ set trunk_step [ord::microns_to_dbu $::env(TRUNK_BUF_DISTANCE)]
 set tap_width [expr { double([$core xMax] - [$core xMin]) / $::env(TRUNK_TAPS) }]
 set top_row [expr { [$core yMax] - [$trunk_master getHeight] }]
 set ::taps {}
+set ::gate_taps {}
 
 proc tap_of { x } {
   upvar #0 core core tap_width tap_width
@@ -155,11 +156,35 @@ proc trunk_node { block master input from_x from_y low high } {
   set x [expr { round([$core xMin] + $tap_width * ($low + $high) / 2.0) }]
   set net [clock_hop $block $master trunk $input $from_x $from_y $x $trunk_y $step]
   if { $high - $low == 1 } {
+    # A tap's clock gates hang on a tap of their own beside it, with no tree
+    # of the builder's: the builder's tree to two or three gates took three
+    # buffers that run in idle, and the gates are timed by padding below them.
+    set gates {}
+    set others {}
     foreach iterm $tap_sinks($low) {
-      $iterm disconnect
-      $iterm connect $net
+      if { [[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL) } {
+        lappend gates $iterm
+      } else {
+        lappend others $iterm
+      }
     }
-    lappend ::taps $net
+    set gate_net $net
+    if { [llength $others] } {
+      set tap_input [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+      set gate_net [clock_buffer $block $master gate_tap $tap_input $x $trunk_y]
+      foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend ::taps $net
+    }
+    foreach iterm $gates {
+      $iterm disconnect
+      $iterm connect $gate_net
+    }
+    if { [llength $gates] } {
+      lappend ::gate_taps $gate_net
+    }
     return
   }
   set middle [expr { ($low + $high) / 2 }]
@@ -174,12 +199,13 @@ $root_net setSigType CLOCK
 [$root findITerm X] connect $root_net
 place_beside $root [expr { $clock_x - [$trunk_master getWidth] / 2 }] $top_row
 trunk_node $block $trunk_master $root_net $clock_x $top_row 0 $::env(TRUNK_TAPS)
-puts "[llength $sinks] sinks on [llength $::taps] taps, trunk at y [ord::dbu_to_microns $trunk_y] um, $::clock_buffers(trunk) trunk buffers"
+puts "[llength $sinks] sinks on [llength $::taps] register taps and [llength $::gate_taps] gate taps, trunk at y [ord::dbu_to_microns $trunk_y] um, $::clock_buffers(trunk) trunk buffers"
 detailed_placement
 
 # tap and gate trees
-# The builder gets the taps, the nets behind every clock gate and the ring
-# clock as roots, so that it leaves the trunk as it is. Liberty allows a
+# The builder gets the register taps, the nets behind every clock gate and
+# the ring clock as roots, so that it leaves the trunk and the gate taps as
+# they are. Liberty allows a
 # fanout of 8, also on clock nets. Wires are taken as CTS_WIRE_LAYER, since
 # the platform's clock wire estimate is about four times the Metal3 to Metal5
 # routes.
@@ -402,6 +428,10 @@ foreach net [$block getNets] {
       [lindex $sink 0] disconnect
       [lindex $sink 0] connect $copy_net
     }
+    # a gate tap's copy is a gate tap too, where the branches are balanced
+    if { $net in $::gate_taps } {
+      lappend ::gate_taps $copy_net
+    }
     incr copies
   }
   lassign [group_centre [lindex $groups 0]] x y
@@ -441,14 +471,14 @@ detailed_placement
 # The builder balances each root's own tree but not the trees against each
 # other, so a gate with 10 registers is clocked up to 1.2 ns before the
 # estimator's inner gates. Each branch head (a clock gate, or the first buffer
-# of a tap's or the ring clock's ungated registers) is padded at its input
-# until the mean arrival of the registers it clocks directly comes within half
+# of a tap's or the ring clock's ungated registers) is padded, a buffer at its
+# input and a clock gate at its output, until the mean arrival of the registers it clocks directly comes within half
 # a fine stage of the latest branch of its clock: CLOCK_PAD_CELL stages for
 # whole multiples of CLOCK_PAD_DELAY, then CLOCK_DELAY_BUFFER stages of 0.13 ns,
 # as one takes at the slow corner with the next stage beside it. Outer heads are padded before the heads below
 # them, and each level is measured again for a second, fine pass.
 set_propagated_clock [all_clocks]
-set root_names [concat [lmap net $::taps { $net getName }] [[[$block findBTerm ring_clk] getNet] getName]]
+set root_names [concat [lmap net [concat $::taps $::gate_taps] { $net getName }] [[[$block findBTerm ring_clk] getNet] getName]]
 
 # heads from the register up to its root, nearest first
 proc branch_heads { iterm roots } {
@@ -512,8 +542,26 @@ proc branch_figures { clock roots } {
   return [list $means $latest $levels]
 }
 
+# A clock gate's padding stands below it, on its output, so that it stops
+# with the registers that the gate clocks: above it, it ran in idle.
 proc pad_head { block master head count } {
-  lassign [[$head getInst] getLocation] x y
+  set inst [$head getInst]
+  lassign [$inst getLocation] x y
+  if { [[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL) } {
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+    foreach load $loads {
+      $load disconnect
+    }
+    for { set i 0 } { $i < $count } { incr i } {
+      set net [clock_buffer $block $master pad $net $x $y]
+    }
+    foreach load $loads {
+      $load connect $net
+    }
+    return
+  }
   set input [$head getNet]
   $head disconnect
   for { set i 0 } { $i < $count } { incr i } {
