@@ -408,3 +408,23 @@ detailed router's markers, area the placed standard cells.
      - 
      - 
      - release_1_2.rst
+   * - gate taps and padding below clock gates, on that build's placement (bb0b878)
+     - elkins_dpe
+     - detailed route in a scratch build; idle of the top's own logic 13.1% on its routes
+     - -0.068 (``5_1``)
+     - -0.07
+     - +0.100
+     - 0
+     - 
+     - 
+     - idle_antenna_1_2.rst
+   * - cumulative antenna step on a copy of that build's ``5_5_eco_nets`` (846e274)
+     - elkins_dpe
+     - ``5_6_eco_nets``: 5 pins over 180 given diodes, none left after one round
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - idle_antenna_1_2.rst
