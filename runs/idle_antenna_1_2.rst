@@ -122,7 +122,15 @@ every gate pin whose cumulative ratio on a layer stands over its required ratio 
    1 rounds of diodes for cumulative antenna ratios
 
 That is the log of the step in ``5_6_eco_nets`` on a copy of the first build's ``5_5_eco_nets``
-database. The strict check was not run on the copy. The report reader is checked in CI on an excerpt of
+database. The copy was then taken through ``6_final`` and the GDS merge, and the strict check passed
+on its GDS:
+
+.. code-block:: text
+
+   elkins_dpe: 0 markers on 0 gate shapes, rule 200, 880 s on 2 threads
+   ANTENNA STRICT PASS
+
+The copy's sign-off was not run. The report reader is checked in CI on an excerpt of
 the report (``tests/cases/cumulative_antennas.sh``): it must find ``net6070`` as the one pin over the
 margin, and stop on a copy that lost that pin's cumulative ratio line.
 
