@@ -182,10 +182,9 @@ repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 # top at +0.066 ns of hold at sign-off, under release 1.1's +0.070 ns.
 repair_timing -hold -hold_margin $hold_margin
 
-# A hold buffer of the last pass left u_power_record1's A_DIN[27] at 0.642 ns
-# of slew against 0.595, so that pass repairs slew and capacitance after it.
+# The last pass repairs slew and capacitance after it.
 if { [info exists ::env(ECO_NETS_LAST)] } {
-  repair_design -slew_margin 15 -cap_margin 15
+  source $::env(PROJECT_ROOT)/flow/elkins_dpe/eco_nets_last.tcl
 }
 
 # diodes for partition pins that a new buffer parted from theirs
