@@ -1,5 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
-load_stage 5_6_eco_nets 1
+load_stage 5_7_eco_drivers 1
 
 # database and views
 # They are written ahead of the extraction, which drops the router's patches.

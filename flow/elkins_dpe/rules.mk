@@ -167,7 +167,16 @@ $(TOP_RESULTS)/5_6_eco_nets.odb: $(TOP_RESULTS)/5_5_eco_nets.odb $(TOP_RESULTS)/
       flow/elkins_dpe/cumulative_antennas.tcl flow/elkins_dpe/eco_nets_last.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/eco_nets.tcl,5_6_eco_nets,ECO_NETS_FROM=5_5_eco_nets ECO_NETS_STAGE=5_6_eco_nets ECO_NETS_PREFIX=third_ \
 	  ECO_NETS_LAST=1)
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_6_eco_nets.odb $(call hashed,flow/elkins_dpe/final.tcl) $(top_stage_inputs)
+$(TOP_RESULTS)/5_6_eco_nets.spef: $(TOP_RESULTS)/5_6_eco_nets.odb $(call hashed,flow/scripts/extract.tcl)
+	$(call orfs,elkins_dpe) NUM_CORES=$(TOP_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/extract.tcl \
+	  RUN_LOG_NAME_STEM=5_6_extract EXTRACT_STAGE=5_6_eco_nets
+# Drivers for the nets that the last pass left over their limits, judged on
+# its extracted routes.
+$(TOP_RESULTS)/5_7_eco_drivers.odb: $(TOP_RESULTS)/5_6_eco_nets.odb $(TOP_RESULTS)/5_6_eco_nets.spef \
+    $(call hashed,flow/elkins_dpe/eco_drivers.tcl flow/elkins_dpe/partition_diodes.tcl flow/elkins_dpe/record_routing.tcl \
+      flow/elkins_dpe/cumulative_antennas.tcl) $(top_stage_inputs)
+	$(call top_stage,flow/elkins_dpe/eco_drivers.tcl,5_7_eco_drivers)
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_7_eco_drivers.odb $(call hashed,flow/elkins_dpe/final.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/final.tcl,6_final)
 
 # final database and GDS, with the partition's GDS and the record macros'
