@@ -5,8 +5,9 @@
 # routed net then loaded with 318.8 fF against 300 at sign-off's slow scaling,
 # and whose 1.48 ns of delay left that path at -0.049 ns of setup. This stage
 # reads the extracted routes of 5_6_eco_nets as sign-off scales them, puts a
-# buf_16 beside the driver of each net over its limit, and routes the changed
-# nets. It repairs neither hold nor timing, so it adds no hold buffer.
+# buf_16 beside the driver of each net over its limit, or into a record macro
+# input over its slew limit less 10 percent, and routes the changed nets. It
+# repairs neither hold nor timing, so it adds no hold buffer.
 set eco_stage 5_7_eco_drivers
 set eco_prefix fourth_
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
@@ -83,6 +84,35 @@ foreach line [split $report \n] {
   }
 }
 
+# record macro inputs near their slew limit
+# The record macros' inputs take at most 0.5952 ns of slew at the slow corner
+# (their Liberty limit), and sign-off judges them there. In the release 1.2
+# build A_ADDR[7] of u_power_record1, on a delay cell from the hold repair,
+# stood under it on these routes and at 0.604 ns on the final ones, after the
+# partition-edge diodes of this stage were added to its net. A record macro
+# input over the limit less 10 percent gets the same driver as a violator.
+set macro_slew_limit [expr { 0.5952 * 0.9 }]
+set near_limit 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne $::env(RECORD_SRAM) } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if { $pin eq "" || [get_property $pin slew_max] <= $macro_slew_limit } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] 1
+    }
+    incr near_limit
+  }
+}
+puts "$near_limit record macro inputs over [format %.3f $macro_slew_limit] ns of slew"
+
 set master [[ord::get_db] findMaster sg13g2_buf_16]
 set index 0
 dict for { name unused } $drivers {
@@ -112,9 +142,10 @@ dict for { name unused } $drivers {
 }
 puts "$index long nets get a buffer beside their driver"
 
-# diodes for partition pins that a new buffer parted from theirs
-source $::env(PROJECT_ROOT)/flow/elkins_dpe/partition_diodes.tcl
-puts "[partition_diodes $block] antenna diodes added at the partition edge"
+# No partition-edge diodes: each new buffer takes its whole net, diodes
+# included, so no pin is parted from its diode. partition_diodes would also
+# add one more diode to each guarded record macro input, as every pass before
+# did: A_ADDR[7] of u_power_record1 carried seven.
 
 # legalise new and resized cells only
 set kept {}

@@ -173,7 +173,7 @@ $(TOP_RESULTS)/5_6_eco_nets.spef: $(TOP_RESULTS)/5_6_eco_nets.odb $(call hashed,
 # Drivers for the nets that the last pass left over their limits, judged on
 # its extracted routes.
 $(TOP_RESULTS)/5_7_eco_drivers.odb: $(TOP_RESULTS)/5_6_eco_nets.odb $(TOP_RESULTS)/5_6_eco_nets.spef \
-    $(call hashed,flow/elkins_dpe/eco_drivers.tcl flow/elkins_dpe/partition_diodes.tcl flow/elkins_dpe/record_routing.tcl \
+    $(call hashed,flow/elkins_dpe/eco_drivers.tcl flow/elkins_dpe/record_routing.tcl \
       flow/elkins_dpe/cumulative_antennas.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/eco_drivers.tcl,5_7_eco_drivers)
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_7_eco_drivers.odb $(call hashed,flow/elkins_dpe/final.tcl) $(top_stage_inputs)
