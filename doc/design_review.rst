@@ -324,7 +324,8 @@ job as stated.
      - The abstract that the top reads carries the gate area and the partial metal area of every layer
        inside the partition. The top's antenna repair keeps a margin under 200, and no strict-check
        marker may stand over 200.
-     - ``runs/handoff_lef.rst``, ``runs/antenna_strict.rst`` and ``runs/release_1_2.rst``
+     - ``runs/handoff_lef.rst``, ``runs/antenna_strict.rst``, ``runs/idle_antenna_1_2.rst`` and
+       ``runs/release_1_2.rst``
 
 Two of the findings' facts were corrected by the runs that cover them. The global router blocks every
 routing layer over a block macro, so in release 1.1 no net crossed the record macros on Metal5 and the
@@ -332,7 +333,11 @@ band under them carried every passing net; the top's flow now opens Metal5 over 
 router (S1, run record *Floorplan of release 1.2*). The 18 strict antenna markers of release 1.1 stand
 on two nets that touch no partition pin, a record macro's ``A_DIN[11]`` input, whose own Metal2 adds 8.9
 to the ratio, and an ADC pipeline register, and OpenROAD's antenna checker counts a macro pin's gate area
-but not its partial metal (S4, run record *Strict antenna check*).
+but not its partial metal (S4, run record *Strict antenna check*). OpenROAD's repair also holds its
+margin only for the partial ratio, not the cumulative one, and leaves out the gate pin's own Metal1,
+so the first release 1.2 build kept one gate at 200.59; the last net-repair pass now holds cumulative
+ratios under the margin as well (S4, run record *Idle clock and cumulative antenna ratios of release
+1.2*).
 
 The review also corrected the job's text on the supply taps. The top's sign-off configuration still
 holds the tap positions of release 1.0 (x = 844.8, 2,534.4 and 4,224.0 um), which stand on the same

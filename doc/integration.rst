@@ -13,11 +13,11 @@ Unless a figure names another run, it comes from the release 1.1 build: the ``ma
 from a clean checkout of commit ``259bdc7`` with an empty build folder, in which both levels and the
 project's own checks were judged on the same databases.
 
-Release 1.2, which is built but not signed off, changes the outline to 5,064.96 by 1,047.06 um, moves
+Release 1.2, which is signed off at both levels but has not had its release run, changes the outline to 5,064.96 by 1,047.06 um, moves
 the power-record macros over the channels east of ``u_channel0`` and ``u_channel2``, moves the chains'
 scan inputs ``scan_in[0]`` to ``[3]`` west of the first macro (x = 1,087.68 to 1,093.44 um), and centres
 the west and east pin columns on the shorter strip (ADC pins y = 955.08 down to 874.44 um, stream pins
-y = 1,022.28 down to 807.24 um). Its figures and open items are in run record *Release 1.2 build*.
+y = 1,022.28 down to 807.24 um). Its figures and open items are in run record *Release 1.2 builds*.
 This note describes release 1.1.
 
 Outline and pins

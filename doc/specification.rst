@@ -918,8 +918,8 @@ at the north edge.
 The outline follows from the partition and the strip. The partitions abut the south core edge, and the
 strip takes a whole number of rows above them. A margin of 10 um around the core, rounded up to the
 site and row grid, holds the pins and the supply taps. The figures below are read from the floorplan
-stage and the final database of the release 1.2 build (top from commit ``e9a7e63``, run record
-*Release 1.2 build*).
+stage and the final database of the release 1.2 build of record (commit ``328b756``, run record
+*Release 1.2 builds*).
 
 .. list-table::
    :header-rows: 1
@@ -956,8 +956,8 @@ stage and the final database of the release 1.2 build (top from commit ``e9a7e63
      - 50.58 um, 30.58 um of it rows
      - 844.38 less 793.80, and less the 20 um halo at the macro pins for cells
    * - strip utilization
-     - 43.8%
-     - (374,570 + 159,440) / (5,044.80 x 241.92), placed cells and record macros
+     - 43.9%
+     - (376,706 + 159,440) / (5,044.80 x 241.92), placed cells and record macros
    * - stream pins
      - 215.0 um of the east edge
      - 129 pins at 1.68 um (four Metal3 tracks), y = 807.24 to 1,022.28 um

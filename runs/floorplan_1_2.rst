@@ -149,4 +149,4 @@ Not run
 No floorplan of fewer than 64 rows was routed. The first floorplan was not routed again with the
 macros as plain cells, so the effect of its site and stage changes alone on an open router is not
 separated. Whether the detailed router routes as cleanly over the macros as the global route
-predicts is shown by the release build (run record *Release 1.2 build*).
+predicts is shown by the release build (run record *Release 1.2 builds*).

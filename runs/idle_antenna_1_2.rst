@@ -1,7 +1,7 @@
 Idle clock and cumulative antenna ratios of release 1.2
 =======================================================
 
-The first release 1.2 build (run record *Release 1.2 build*) missed two own checks: the top's own
+The first release 1.2 build (run record *Release 1.2 builds*) missed two own checks: the top's own
 logic idled at 16.5% of its workload power against 15%, and one gate stood at a strict antenna ratio
 of 200.59 against 200. This record traces both to their cause and gives the trials of the fixes
 (commits ``bb0b878`` and ``846e274``) that were run before the second build.

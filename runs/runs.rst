@@ -428,3 +428,23 @@ detailed router's markers, area the placed standard cells.
      - 
      - 
      - idle_antenna_1_2.rst
+   * - make signoff, release 1.2 second build (846e274, top's last stages from 328b756)
+     - dpe_channel
+     - GDS, whole sign-off PASS, recorded
+     - +0.921
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 342,016
+     - release_1_2.rst
+   * - make signoff, release 1.2 second build (846e274, top's last stages from 328b756)
+     - elkins_dpe
+     - GDS, whole sign-off PASS, recorded; idle of the top's own logic 13.0%
+     - +0.181
+     - 0.000
+     - +0.095
+     - 0
+     - 0
+     - 376,706
+     - release_1_2.rst

@@ -26,16 +26,16 @@ elkins_dpe,bench_idle_start_ns,48656.4
 elkins_dpe,bench_update_latency_cycles,21
 elkins_dpe,bench_workload_end_ns,194459
 elkins_dpe,bench_workload_start_ns,57937.9
-elkins_dpe,cell_area_um2,373674
-elkins_dpe,core_area_um2,5.54918e+06
-elkins_dpe,die_area_um2,5.68623e+06
+elkins_dpe,cell_area_um2,376706
+elkins_dpe,core_area_um2,5.16779e+06
+elkins_dpe,die_area_um2,5.30332e+06
 elkins_dpe,excepted_endpoints,254
 elkins_dpe,exceptions,20
-elkins_dpe,hold_slack_ns,0.070089
+elkins_dpe,hold_slack_ns,0.095143
 elkins_dpe,max_delays_ns,81.666
 elkins_dpe,period_ns,8.333
-elkins_dpe,power_mw,200.063
-elkins_dpe,setup_slack_ns,0.175159
+elkins_dpe,power_mw,197.846
+elkins_dpe,setup_slack_ns,0.180502
 elkins_dpe,synth_cells,18178
-elkins_dpe,timed_endpoints,11137
-elkins_dpe,wire_length_um,1.75439e+06
+elkins_dpe,timed_endpoints,11167
+elkins_dpe,wire_length_um,1.94833e+06

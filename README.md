@@ -12,29 +12,27 @@ four times beside the top's own logic in `elkins_dpe`, with 18 SRAMs in all.
 
 ![elkins_dpe, routed](doc/images/elkins_dpe_1_2.png)
 
-The routed top of the release 1.2 build (top from `e9a7e63`), 5,065.0 x 1,047.1 um: the four
+The routed top of the release 1.2 build of record (`328b756`), 5,065.0 x 1,047.1 um: the four
 partitions along the south edge and the top's strip of 64 rows along the north edge, with the two
 power-record macros over the channels east of `u_channel0` and `u_channel2`. The routed partition is in
 [doc/images/dpe_channel.png](doc/images/dpe_channel.png).
 
-**Status: release 1.1 is the signed-off release; release 1.2 is built but not signed off.** Release
-1.1 (commits `259bdc7` for its sources and `09b01f5` for its records) passed `make signoff` and
-`make release` from a clean checkout at both levels ([runs/release_1_1.rst](runs/release_1_1.rst)) and
-can be built again from those commits. Release 1.2 shortens the top's strip from 84 to 64 rows, which
-takes the die from 5,686,228 to 5,303,317 um2. Its build ([runs/release_1_2.rst](runs/release_1_2.rst))
-ran `make signoff` from a clean checkout of `315701b`, with the top made again from `5_4_eco_nets` on
-after commit `e9a7e63` was pulled into that checkout. The partition passed its whole sign-off (29
-checks, recorded), and the top failed one check of 30, `electrical`, on three record-macro address
-pins over the slew limit. Of the 17 own checks, two failed: the idle power of the top's own logic
-(16.5% against 15%) and the strict antenna check of the top (one gate at a ratio of 200.59 against
-200). The top's hold margin (+0.066 ns) is 4 ps under release 1.1's +0.070 ns. The three misses stand
-in [signoff/pending](signoff/pending). `make release` was not run on it. Every
-figure below names its build.
+**Status: release 1.2 is signed off at both levels; its `make release` has not been run.** Release
+1.2 shortens the top's strip from 84 to 64 rows, which takes the die from 5,686,228 to 5,303,317 um2.
+Its build of record ([runs/release_1_2.rst](runs/release_1_2.rst), section *Second build*) ran
+`make signoff` from a fresh clone of `846e274` with an empty build folder; the top's last stages were
+redone in that checkout after commits up to `328b756` were pulled into it, as the record lists. Both
+levels passed their whole sign-off (SIGNOFF PASS, the partition with 29 checks and the top with 30,
+both recorded), and all 17 own checks passed, with the top's setup at +0.181 ns and hold at +0.095 ns,
+the idle power of the top's own logic at 13.0% and no strict antenna marker. `make release` was not run on it. Release 1.1 (commits `259bdc7` for its
+sources and `09b01f5` for its records) passed `make signoff` and `make release` from a clean
+checkout ([runs/release_1_1.rst](runs/release_1_1.rst)) and can be built again from those commits.
+Every figure below names its build.
 
 ## Targets and results
 
-Figures of release 1.2 come from its build (partition from `315701b`, top from `e9a7e63`), those of
-release 1.1 from its build of record (`259bdc7`).
+Figures of release 1.2 come from its build of record (`328b756`, run record *Release 1.2 builds*,
+section *Second build*), those of release 1.1 from its build of record (`259bdc7`).
 
 | target | limit | release 1.2 | release 1.1 | check |
 |---|---|---|---|---|
@@ -45,22 +43,22 @@ release 1.1 from its build of record (`259bdc7`).
 | top strip, release 1.2's own target for the die area | at most 64 rows (241.92 um), die at most 5,310,000 um2 | 64 rows, global route without overflow | 84 rows | [runs/floorplan_1_2.rst](runs/floorplan_1_2.rst) |
 | partition setup, slow corner, func | 8.333 ns, 250 ps uncertainty, 5% OCV | +0.921 ns | +0.921 ns | `signoff` slack, `dpe_channel` |
 | partition hold, fast corner | 50 ps uncertainty | +0.059 ns | +0.059 ns | `signoff` slack, `dpe_channel` |
-| top setup, slow corner | as the partition, and at least release 1.1's margin | +0.219 ns | +0.175 ns | `signoff` slack, `elkins_dpe` |
-| top hold, fast corner | as the partition, and at least release 1.1's margin | +0.066 ns, 4 ps under release 1.1 | +0.070 ns | `signoff` slack, `elkins_dpe` |
-| flat timing across the hierarchy | setup and hold met, at least release 1.1's margins | +0.219 ns setup, +0.066 ns hold, 1 ps under release 1.1 | +0.175 ns setup, +0.067 ns hold | own check, `scripts/flat_timing.tcl` |
-| top macro-pin slew and capacitance | 0.595 ns, 64 fF | 3 record address pins over the slew limit (worst 0.680 ns) | within | `signoff` electrical |
-| top clock tree, slow corner | skew 0.6 ns, insertion 4.5 ns, tree slew 0.4 ns | 0.290, 4.086, 0.197 ns | 0.547, 4.087, 0.302 ns | own clock report |
+| top setup, slow corner | as the partition, and at least release 1.1's margin | +0.181 ns | +0.175 ns | `signoff` slack, `elkins_dpe` |
+| top hold, fast corner | as the partition, and at least release 1.1's margin | +0.095 ns | +0.070 ns | `signoff` slack, `elkins_dpe` |
+| flat timing across the hierarchy | setup and hold met, at least release 1.1's margins | +0.180 ns setup, +0.067 ns hold | +0.175 ns setup, +0.067 ns hold | own check, `scripts/flat_timing.tcl` |
+| top macro-pin slew and capacitance | 0.595 ns, 64 fF | within | within | `signoff` electrical |
+| top clock tree, slow corner | skew 0.6 ns, insertion 4.5 ns, tree slew 0.4 ns | 0.314, 4.146, 0.195 ns | 0.547, 4.087, 0.302 ns | own clock report |
 | partition clock tree, slow corner | as the top | 0.408, 2.671, 0.305 ns | 0.408, 2.671, 0.305 ns | own clock report |
 | partition static IR drop, power-virus window | 0.8% | 0.094% VDD, 0.094% VSS at 36.5 mW | the same | `signoff` ir |
-| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.348% VDD, 0.411% VSS at 198.5 mW | 0.352%, 0.377% at 200.1 mW | `signoff` ir |
-| drop of both levels at 1.25 times the power-virus power | 2% per rail | 0.55% VDD, 0.63% VSS | 0.56%, 0.59% | [runs/release_1_2.rst](runs/release_1_2.rst) |
-| idle standard-cell power | at most 15% of full load | 7.8%, 16.5%, 4.9% | 7.0%, 13.2%, 4.9% | own checks (whole block, top's own logic, partition) |
+| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.348% VDD, 0.34% VSS at 197.8 mW | 0.352%, 0.377% at 200.1 mW | `signoff` ir |
+| drop of both levels at 1.25 times the power-virus power | 2% per rail | 0.55% VDD, 0.54% VSS | 0.56%, 0.59% | [runs/release_1_2.rst](runs/release_1_2.rst) |
+| idle standard-cell power | at most 15% of full load | 6.9%, 13.0%, 4.9% | 7.0%, 13.2%, 4.9% | own checks (whole block, top's own logic, partition) |
 | scan shift and four-state reset | chains flush, no unknown output | pass at both levels | pass | own checks |
 | partition cells | about 19,000 | 18,890 logic, 23,414 placed | the same | `signoff` size |
-| top cells | about 14,000 | 17,236 logic, 23,268 placed | 17,236, 23,093 | `signoff` size |
+| top cells | about 14,000 | 17,236 logic, 23,539 placed | 17,236, 23,093 | `signoff` size |
 | DRC, main and extra rules | no marker | none at both levels | none | `signoff` drc |
 | LVS | clean | clean at both levels | clean | `signoff` lvs |
-| antenna ratios, diode counted from its joining layer | ratio 200 | partition none; top 8 markers on one gate at 200.59 | top 18 markers between 200 and 220, worst 209.59 | own check |
+| antenna ratios, diode counted from its joining layer | ratio 200 | none at both levels | top 18 markers between 200 and 220, worst 209.59 | own check |
 | mutants | 85% general, 70% control | 29 of 30 and 17 of 20 (top), partition as in 1.1 | 29 of 30, 17 of 20 (top) | `signoff` mutants |
 | coverage | 90% lines and branches | 99.8% and 99.8% (top), 100% (partition) | the same | `signoff` coverage |
 
@@ -84,43 +82,48 @@ scales of the earlier maps, are in [runs/release_1_2.rst](runs/release_1_2.rst).
   ([runs/handoff_lef.rst](runs/handoff_lef.rst), [runs/antenna_strict.rst](runs/antenna_strict.rst)).
 - The sign-off configuration's twelve supply taps are written from the floorplan by
   `scripts/supply_taps.py` and checked in CI and among the own checks.
-- Each net-repair pass of the top repairs hold once its drivers are in (`e9a7e63`).
-- After the build, a third net-repair pass that repairs hold to 0.1 ns and then slew and
-  capacitance (`d890307`, `6db61df`). It is in the flow but was tried only on copies of the build's
-  database: the pass alone lifted hold to +0.099 ns and cleared the three address pins but left one
-  new slew miss at `A_DIN[27]`, and with the slew repair the copy passed `electrical` and `slack`
-  (setup +0.223 ns, hold +0.095 ns) ([runs/release_1_2.rst](runs/release_1_2.rst)).
+- Each net-repair pass of the top repairs hold once its drivers are in (`e9a7e63`). A third pass
+  repairs hold to 0.1 ns and then slew and capacitance on wires estimated from the placement
+  (`d890307`, `b3a1f0c`), and a last ECO stage, `5_7_eco_drivers`, gives each net over its limit on
+  the extracted routes, and each record macro input over its slew limit less 10 percent, a
+  `sg13g2_buf_16` beside its driver (`86068f9`, `328b756`).
+- Each tap's clock gates hang on a gate tap of their own with no tree of the tree builder above them,
+  and a clock gate's delay stages stand below it, so that they stop with its registers in idle
+  (`bb0b878`, [runs/idle_antenna_1_2.rst](runs/idle_antenna_1_2.rst)).
+- The last net-repair pass holds every gate's cumulative antenna ratio 10 percent under the rule,
+  which OpenROAD's repair holds only for the partial ratio (`846e274`,
+  [runs/idle_antenna_1_2.rst](runs/idle_antenna_1_2.rst)).
 - Release 1.1's setup loss between its two builds is traced in
   [runs/setup_loss_1_1.rst](runs/setup_loss_1_1.rst).
 
 ## Closed and open
 
 Closed in 1.2: the strip of 64 rows and the die of 5,303,317 um2, routed globally without overflow
-and in detail without violation; the top's setup margin (+0.219 ns against release 1.1's +0.175 ns)
-and its register skew (0.290 ns against 0.547 ns); IR, DRC, LVS and scan at both levels; the
-partition abstract's antenna figures; the supply taps; findings S1 to S4 of the design review, each
-with its run ([doc/design_review.rst](doc/design_review.rst), section *Review of the shorter top
-strip*).
+and in detail without violation; sign-off of both levels (SIGNOFF PASS, recorded); the top's setup
+(+0.181 ns) and hold (+0.095 ns) and flat setup and hold (+0.180 and +0.067 ns) at or over release
+1.1's margins; the register skew (0.314 ns against 0.547 ns); the idle power of the top's own logic
+(13.0%); IR, DRC, LVS and scan at both levels; the partition abstract's antenna figures; the supply
+taps; findings S1 to S4 of the design review, each with its run ([doc/design_review.rst](doc/design_review.rst),
+section *Review of the shorter top strip*).
 
 Open:
-- The top is not signed off: three address pins of `u_power_record1` over the slew limit (pending row
-  `elkins_dpe:electrical:slew/*`).
-- The idle power of the top's own logic is 16.5% against 15% (pending row `idle_power.block`). The rise
-  over release 1.1 is 1.2 mW in the clock tree that stays on in idle: the clock gates split by pair
-  spread the ungated clock over all 16 trunk taps (12 in release 1.1), whose trees took 91 buffers
-  against 56, and each copy's branch is padded.
-- One gate of the top (the `D` input of `u_power_unit.power_data[5]`) stands at a strict antenna ratio
-  of 200.59 against 200 (pending row `antenna.elkins_dpe`), in the build and in the copy with the
-  third net-repair pass.
-- The top's hold margin is +0.066 ns, 4 ps under release 1.1's, and flat hold +0.066 ns, 1 ps
-  under. The third net-repair pass that repairs it and the slew pins is not built from a clean
-  checkout.
-- `make release` was not run on release 1.2.
+- `make release` was not run on release 1.2's build of record.
+- The build of record was not made by one `make signoff` from an empty folder: its top's last stages
+  were redone in the same checkout after four commits, which the run record lists.
 - No floorplan of fewer than 64 rows was routed.
 
 Known weaknesses, not checked or not met:
-- OpenROAD's antenna checker counts a macro pin's gate area but not its partial metal, so the top's
-  repair relies on a ratio margin and on diodes beside partition and record-macro inputs.
+- OpenROAD's antenna checker counts a macro pin's gate area but not its partial metal, and its repair
+  holds the ratio margin only for the partial ratio, so the top relies on a ratio margin, on diodes
+  beside partition and record-macro inputs, and on its own cumulative step in the last net-repair pass.
+- Each net-repair pass of the top adds one more diode to a guarded record-macro input, since the diode
+  that the pass before placed was legalized farther than 20 um from the pin: `u_power_record1`'s
+  `A_ADDR[7]` carried seven. The driver stage adds none, and the cause in
+  `flow/elkins_dpe/partition_diodes.tcl` was not changed.
+- The last pass's slew repair judges wires estimated from the placement, so it can size a buffer for
+  a shorter wire than the route; the driver stage after it judges the extracted routes.
+- `repair_antennas` returns true after a round that found no violation, so every antenna loop of the
+  top runs all three rounds of detailed routing. It costs time only.
 - The four-state reset check cannot see a flop without reset that loads a known value on every edge.
 - Four top mutants and three partition mutants survive, each read as not visible at the ports
   ([runs/mutants.rst](runs/mutants.rst)).
