@@ -111,8 +111,8 @@ Top
 
 The top receives the ADC samples, feeds the partitions, forms power and energy, records power,
 runs the estimator, and holds the ring node and its clock crossing. The only clock crossings of the
-design are at the top. The top-level logic was estimated at 14,000 cells and is built with 17,509
-(section *Floorplan*).
+design are at the top. The top-level logic was estimated at 14,000 cells and is built with 17,236
+in release 1.2 (section *Floorplan*).
 
 .. list-table::
    :header-rows: 1
@@ -918,7 +918,7 @@ at the north edge.
 The outline follows from the partition and the strip. The partitions abut the south core edge, and the
 strip takes a whole number of rows above them. A margin of 10 um around the core, rounded up to the
 site and row grid, holds the pins and the supply taps. The figures below are read from the floorplan
-stage and the final database of the release 1.2 build of record (commit ``328b756``, run record
+stage and the final database of the release 1.2 build of record (commit ``188ad8c``, run record
 *Release 1.2 builds*).
 
 .. list-table::
@@ -966,9 +966,10 @@ stage and the final database of the release 1.2 build of record (commit ``328b75
      - 49 pins at 1.68 um, y = 874.44 to 955.08 um
 
 The top-level logic was planned at 14,000 cells of about 18 um\ :sup:`2`, or 252,000 um\ :sup:`2`
-after scan replacement. The flow's synthesis of the frozen RTL gives 17,509 logic cells, 25% more,
-which take 282,506 um\ :sup:`2` after scan replacement (16.1 um\ :sup:`2` a cell). The rise lies in
-the arithmetic units. The five 16 by 16 multipliers (two in the power unit, three in the estimator)
+after scan replacement. The flow's synthesis of the RTL of release 1.0 gave 17,509 logic cells, 25%
+more, which took 282,506 um\ :sup:`2` after scan replacement (16.1 um\ :sup:`2` a cell), and that of
+the RTL of releases 1.1 and 1.2 gives 17,236, 23% more, which take 284,278 um\ :sup:`2` in the
+release 1.2 build of record. The rise lies in the arithmetic units; the split below is release 1.0's. The five 16 by 16 multipliers (two in the power unit, three in the estimator)
 take about 1,780 cells each, and with the sequential interpolator and the two 64-bit energy
 accumulators they hold 12,115 cells. That leaves 1,885 cells of the estimate for the rest of the
 top, which needs 4,779 (run record *Trial synthesis and the equalizer length*, section *Units of the
@@ -979,20 +980,25 @@ top*). No unit was cut to reach the estimate.
 
    * - quantity
      - planned
-     - built
+     - RTL of release 1.0, as given at commit ``3b6769a``
+     - release 1.2 build of record (``188ad8c``)
      - source
    * - logic cells
      - 14,000
      - 17,509 (2,234 flops, 42 clock gates, 15,233 others)
+     - 17,236 (2,293 flops, 45 clock gates, 14,898 others)
      - synthesis report, buffers and ties left out
    * - cell area after scan replacement
      - 252,000 um\ :sup:`2`
      - 282,506 um\ :sup:`2`
+     - 284,278 um\ :sup:`2`
      - final database, the synthesized cells as sized there
    * - placed cells
      -
-     - 23,670, 374,567 um\ :sup:`2`
-     - final database, with 3,890 buffers, 1,682 ties and 589 antenna diodes
+     - 23,670, 374,567 um\ :sup:`2`, with 3,890 buffers, 1,682 ties and 589 antenna diodes
+     - 23,539, 376,706 um\ :sup:`2`, with 3,770 buffers and delay cells, 1,664 ties and 789
+       antenna diodes
+     - final database
 
 The strip height is set by routing under the power-record macros, not by the cell area. The cells
 and the record macros would need (282,506 + 159,440) / 0.52 = 849,900 um\ :sup:`2`, only 168 um over

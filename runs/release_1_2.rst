@@ -8,13 +8,115 @@ antenna figures and holds the top's antenna repair 10 percent under the rule (ru
 joining layer*), and writes the sign-off configuration's supply taps from the floorplan. The RTL,
 the testbench, the partition's flow and the locked limits are those of release 1.1.
 
-It was built twice. The first build (section *First build*, from ``315701b``, top from ``e9a7e63``)
-missed the top's ``electrical`` check, the idle power of the top's own logic and the strict antenna
-check. The causes and the trials of their fixes are in run record *Idle clock and cumulative antenna
-ratios of release 1.2*. The second build is the build of record.
+It was built three times. The first build (section *First build*, from ``315701b``, top from
+``e9a7e63``) missed the top's ``electrical`` check, the idle power of the top's own logic and the
+strict antenna check. The causes and the trials of their fixes are in run record *Idle clock and
+cumulative antenna ratios of release 1.2*. The second build (section *Second build*) passed the whole
+sign-off, but its top's last stages were redone in the same checkout after later commits. The third
+build (section *Third build*) is one ``make signoff`` and one ``make release`` of commit ``188ad8c``
+from a fresh clone with an empty build folder, and it is the build of record.
+
+Third build
+-----------
+
+Build
+~~~~~
+
+Commit ``188ad8c`` carries the flow of ``328b756``; the one commit between them changes only run
+records, the README and ``runs/signoff.csv``. A fresh clone of it into a new checkout, with
+``build`` linked to an empty folder, ran ``make signoff`` from 06:16 on 2026-12-26 (8 threads for the
+partition, 6 for the top, as pinned in the Makefile and ``flow/elkins_dpe/rules.mk``), and
+``make release`` followed it in the same shell once ``make signoff`` had ended. Nothing was pulled
+into the checkout, no stage was redone by hand, and no other make ran on its build folder.
+
+=============================  ===========  ============================================
+step                           ended        result
+=============================  ===========  ============================================
+partition to GDS               06:37        ``final.gds`` written
+top to GDS                     08:25        ``final.gds`` written
+``make signoff``               09:06        exit status 0
+``make release``               09:24        exit status 0
+=============================  ===========  ============================================
+
+Repeatability
+~~~~~~~~~~~~~
+
+The third build repeats the second one. The final netlists of both levels (``6_final.v``) are equal
+byte for byte to the second build's, and so is the partition's final DEF. The top's final DEF differs
+from the second build's in one line only: the net ``clknet_2_2__leaf__15589__pair_4`` lists two of its
+four register clock pins in the other order, with the same pins and the same routes. The figures
+that ``signoff run --record`` wrote into ``runs/signoff.csv`` at both levels are equal to the second
+build's, so the file did not change. Only the stage times differ (top ``5_2_route`` 1,898 s
+against 1,491 s in the second build); that was not traced.
+
+Results
+~~~~~~~
+
+Both levels passed their whole sign-off (partition 29 checks, top 30, both recorded) and all 17 own
+checks passed, with the figures of the second build, which the table in section *Second build*
+gives: top setup +0.181 ns and hold +0.095 ns, flat +0.180 and +0.067 ns, the top's clock
+insertion 4.146 ns with a skew of 0.314 ns and a tree slew of 0.195 ns, the top's own logic idle at
+13.0% and the whole block at 6.9%, the top's IR drop 0.348% on VDD and 0.337% on VSS, and no strict
+antenna marker at either level. The top's DRC with the extra rules found no marker in 1,688 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS dpe_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS elkins_dpe: 30 passed; not applicable: frozen, rebuilt, faults, record
+   PASS  drc          3 of 3 items passed, 1688 s
+   PASS  ir           2 of 2 items passed, 468 s
+   func   slow  clk    insertion 4.146 skew 0.314 branches 0.236 ports 0.093 pin slew 0.073 tree slew 0.195 (limit 0.400)
+   IDLE POWER BLOCK PASS: top's own logic 13.0% and whole block 6.9% (limit 15%), standard cells only
+   FLAT TIMING PASS func slow: setup 0.180 ns (u_capture_control.write_pipe[6]$_DFF_PN0_/Q -> _31460_/GATE, 0 endpoints below 0), ...
+   FLAT TIMING PASS func fast: ... hold 0.067 ns (u_channel3/u_equalizer.out_data[3]$_DFF_PN0_/Q -> u_channel3/u_capture.g_bank[1].u_sram.u_macro/A_DIN[3], 0 endpoints below 0), ...
+   elkins_dpe: 0 markers on 0 gate shapes, rule 200, 699 s on 2 threads
+   dpe_channel: 0 markers on 0 gate shapes, rule 200, 271 s on 2 threads
+   own: 17 passed, 0 failed
+
+Release
+~~~~~~~
+
+``make release`` ran the release bars of both levels on these databases (``signoff run
+signoff/LEVEL.toml --release -j 8 --out build/signoff/release_LEVEL``) from 09:06 to 09:24, and
+compared the figures that the whole runs had recorded. The partition passed 30 checks and the top 31,
+with nothing pending. The top's release DRC ran without the kit's extra rules, in 733 s, as a release
+of over 10,000 cells runs it; the whole run above checked them with no marker. As in every run at
+the top, the partition is a black box to its DRC and LVS, judged by the partition's own passed
+report.
+
+.. code-block:: text
+
+   == release.dpe_channel
+      | SIGNOFF PASS dpe_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   == release.elkins_dpe
+      | SIGNOFF PASS elkins_dpe: 31 passed; not applicable: frozen, rebuilt, faults
+   release: 2 passed, 0 failed
+
+   PASS  record       22 of 22 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 733 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+Pictures
+~~~~~~~~
+
+The layout picture (``python3 scripts/layout_picture.py build/elkins_dpe/final.gds
+doc/images/elkins_dpe_1_2.png``, run with the KLayout Python) and the top's IR map (``python3
+scripts/ir_map.py build/signoff/elkins_dpe/ir doc/images/elkins_dpe_ir_1_2.png --scale 9``) drawn
+again from this build are equal byte for byte to those that the second build drew, so the files in
+``doc/images`` were left as they are.
+
+Not run
+~~~~~~~
+
+No floorplan under 64 rows was routed. CI does not build the layout; it runs the checks listed in
+the README.
+
 
 Second build
 ------------
+
+The third build repeats this build's figures, so the table below holds for both, and the README
+cites it.
 
 Build
 ~~~~~

@@ -448,3 +448,23 @@ detailed router's markers, area the placed standard cells.
      - 0
      - 376,706
      - release_1_2.rst
+   * - make signoff and make release, release 1.2 third build (188ad8c, one run from an empty folder)
+     - dpe_channel
+     - GDS, whole sign-off PASS, recorded; release PASS, 30 checks
+     - +0.921
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 342,016
+     - release_1_2.rst
+   * - make signoff and make release, release 1.2 third build (188ad8c, one run from an empty folder)
+     - elkins_dpe
+     - GDS, whole sign-off PASS, recorded; release PASS, 31 checks; idle of the top's own logic 13.0%
+     - +0.181
+     - 0.000
+     - +0.095
+     - 0
+     - 0
+     - 376,706
+     - release_1_2.rst

@@ -12,27 +12,29 @@ four times beside the top's own logic in `elkins_dpe`, with 18 SRAMs in all.
 
 ![elkins_dpe, routed](doc/images/elkins_dpe_1_2.png)
 
-The routed top of the release 1.2 build of record (`328b756`), 5,065.0 x 1,047.1 um: the four
+The routed top of the release 1.2 build of record (`188ad8c`), 5,065.0 x 1,047.1 um: the four
 partitions along the south edge and the top's strip of 64 rows along the north edge, with the two
 power-record macros over the channels east of `u_channel0` and `u_channel2`. The routed partition is in
 [doc/images/dpe_channel.png](doc/images/dpe_channel.png).
 
-**Status: release 1.2 is signed off at both levels; its `make release` has not been run.** Release
-1.2 shortens the top's strip from 84 to 64 rows, which takes the die from 5,686,228 to 5,303,317 um2.
-Its build of record ([runs/release_1_2.rst](runs/release_1_2.rst), section *Second build*) ran
-`make signoff` from a fresh clone of `846e274` with an empty build folder; the top's last stages were
-redone in that checkout after commits up to `328b756` were pulled into it, as the record lists. Both
-levels passed their whole sign-off (SIGNOFF PASS, the partition with 29 checks and the top with 30,
-both recorded), and all 17 own checks passed, with the top's setup at +0.181 ns and hold at +0.095 ns,
-the idle power of the top's own logic at 13.0% and no strict antenna marker. `make release` was not run on it. Release 1.1 (commits `259bdc7` for its
+**Status: release 1.2 is signed off and released at both levels.** Release 1.2 shortens the top's
+strip from 84 to 64 rows, which takes the die from 5,686,228 to 5,303,317 um2. Its build of record
+([runs/release_1_2.rst](runs/release_1_2.rst), section *Third build*) is one `make signoff` and one
+`make release` of commit `188ad8c` from a fresh clone with an empty build folder. Both levels passed
+their whole sign-off (SIGNOFF PASS, the partition with 29 checks and the top with 30, both recorded)
+and their release bars (SIGNOFF PASS, 30 and 31 checks), and all 17 own checks passed, with the
+top's setup at +0.181 ns and hold at +0.095 ns, the idle power of the top's own logic at 13.0% and no
+strict antenna marker. It repeats the second build, whose top's last stages had been redone after
+later commits, to the byte in both levels' final netlists. Release 1.1 (commits `259bdc7` for its
 sources and `09b01f5` for its records) passed `make signoff` and `make release` from a clean
 checkout ([runs/release_1_1.rst](runs/release_1_1.rst)) and can be built again from those commits.
 Every figure below names its build.
 
 ## Targets and results
 
-Figures of release 1.2 come from its build of record (`328b756`, run record *Release 1.2 builds*,
-section *Second build*), those of release 1.1 from its build of record (`259bdc7`).
+Figures of release 1.2 come from its build of record (`188ad8c`, run record *Release 1.2 builds*,
+section *Third build*, whose figures the table of section *Second build* gives), those of release 1.1
+from its build of record (`259bdc7`).
 
 | target | limit | release 1.2 | release 1.1 | check |
 |---|---|---|---|---|
@@ -106,10 +108,10 @@ and in detail without violation; sign-off of both levels (SIGNOFF PASS, recorded
 taps; findings S1 to S4 of the design review, each with its run ([doc/design_review.rst](doc/design_review.rst),
 section *Review of the shorter top strip*).
 
+Closed in 1.2 as well: `make release` at both levels, after one `make signoff` of `188ad8c` from an
+empty build folder.
+
 Open:
-- `make release` was not run on release 1.2's build of record.
-- The build of record was not made by one `make signoff` from an empty folder: its top's last stages
-  were redone in the same checkout after four commits, which the run record lists.
 - No floorplan of fewer than 64 rows was routed.
 
 Known weaknesses, not checked or not met:
