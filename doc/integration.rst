@@ -9,24 +9,24 @@ timing are given in the *Elkins-DPE interface*, and its structure, floorplan and
 *Elkins-DPE specification*. These notes give what the chip needs in order to place, connect and time
 it.
 
-Unless a figure names another run, it comes from the release 1.1 build: the ``make signoff`` run
-from a clean checkout of commit ``259bdc7`` with an empty build folder, in which both levels and the
-project's own checks were judged on the same databases.
+This note describes release 1.2. Unless a figure names another run, it comes from the release 1.2
+build of record, the release build below: one ``make signoff`` and one ``make release`` of commit
+``188ad8c`` from a fresh clone with an empty build folder, in which both levels and the project's own
+checks were judged on the same databases (run record *Release 1.2 builds*, section *Third build*).
 
-Release 1.2, which is signed off at both levels but has not had its release run, changes the outline to 5,064.96 by 1,047.06 um, moves
-the power-record macros over the channels east of ``u_channel0`` and ``u_channel2``, moves the chains'
-scan inputs ``scan_in[0]`` to ``[3]`` west of the first macro (x = 1,087.68 to 1,093.44 um), and centres
-the west and east pin columns on the shorter strip (ADC pins y = 955.08 down to 874.44 um, stream pins
-y = 1,022.28 down to 807.24 um). Its figures and open items are in run record *Release 1.2 builds*.
-This note describes release 1.1.
+Against release 1.1 (commit ``259bdc7``), release 1.2 shortens the macro from 1,122.66 to 1,047.06 um,
+moves the power-record macros over the channels east of ``u_channel0`` and ``u_channel2``, moves the
+chains' scan inputs ``scan_in[0]`` to ``[3]`` west of the first of them, centres the west and east pin
+columns on the shorter strip, and moves the north supply taps down with the north edge. The ports,
+their timing budgets, the clocks, the resets, the scan chains and the register ring are unchanged.
 
 Outline and pins
 ----------------
 
-The macro is 5,064.96 um wide and 1,122.66 um tall, with the origin at its south-west corner. The four
-partitions fill the south part from y = 11.34 to 793.80 um, and the top's logic a strip of 317.52 um
-along the north edge. Signal routing stays on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry the
-supply. The LEF gives every pin shape, and the table gives the pin centres as placed by the floorplan
+The macro is 5,064.96 um wide and 1,047.06 um tall, with the origin at its south-west corner. The four
+partitions fill the south part from y = 11.34 to 793.80 um, and the top's logic a strip of 241.92 um
+(64 rows) along the north edge. Signal routing stays on Metal1 to Metal5, and TopMetal1 and
+TopMetal2 carry the supply. The LEF gives every pin shape, and the table gives the pin centres as placed by the floorplan
 stage.
 
 .. list-table::
@@ -39,19 +39,19 @@ stage.
    * - west
      - Metal3, 1.68 um pitch
      - ``adc_valid`` at the north end, then ``adc_data0[0]`` to ``adc_data3[11]`` southward
-     - y = 992.88 down to 912.24
+     - y = 955.08 down to 874.44
    * - east
      - Metal3, 1.68 um pitch
      - ``stream_valid`` at the north end, then ``stream_data[0]`` to ``stream_data[127]`` southward
-     - y = 1,060.08 down to 845.04
+     - y = 1,022.28 down to 807.24
    * - north
      - Metal4, 1.92 um pitch
      - ``scan_out[0]`` to ``scan_out[3]``
      - x = 12.00 to 17.76
    * - north
      - Metal4
-     - ``scan_in[0]`` to ``scan_in[3]``, above the scan inputs of ``u_channel0``
-     - x = 1,163.04 to 1,168.80
+     - ``scan_in[0]`` to ``scan_in[3]``, west of the power-record macro at x = 1,105.44
+     - x = 1,087.68 to 1,093.44
    * - north
      - Metal4
      - ``scan_in[4]``, ``rst_n``, ``clk``, ``ring_rst_n``, ``ring_clk``, ``ring_in_valid``,
@@ -84,22 +84,22 @@ sign-off, so the chip must feed all of them.
      - TopMetal2, 12 um strap
      - 844.32, 2,532.48, 4,220.64
      - 23.34
-     - 1,081.32
+     - 1,005.70
    * - VSS
      - TopMetal2, 12 um strap
      - 844.32, 2,532.48, 4,220.64
      - 41.34
-     - 1,099.32
+     - 1,023.70
 
 The LEF's VDD and VSS pins are these twelve taps, each a 12 um square of its strap centred on the
 tap point. The rest of the grid is obstruction: the TopMetal2 straps outside the taps as their own
 shapes, and the lower layers under the cover of the whole macro. A chip connection elsewhere on the
 grid is outside what was analysed.
 
-The static drop of the release build at the twelve taps is 0.35% on VDD and 0.38% on VSS at the top,
-over the power-virus window of the workload (200.1 mW), and the partition's own drop from its TopMetal1
+The static drop of the release build at the twelve taps is 0.35% on VDD and 0.34% on VSS at the top,
+over the power-virus window of the workload (197.8 mW), and the partition's own drop from its TopMetal1
 pins is 0.094% on VDD and 0.094% on VSS. Each level stays within its 0.8%. Static drop is linear in
-current, so the sum of both levels at 1.25 times that power is 0.56% on VDD and 0.59% on VSS, against
+current, so the sum of both levels at 1.25 times that power is 0.55% on VDD and 0.54% on VSS, against
 2% a rail. The chip's drop up to the taps comes on top. These drops are estimates, because the SRAMs
 enter the analysis through their abstracts (supply pins, no internal grid) and their power through the
 typical Liberty alone.
@@ -130,17 +130,17 @@ the 5% derate, counted from the clock port.
      - typ
      - fast
    * - ``clk``, mean of the port registers
-     - 4.021
-     - 2.594
-     - 1.803
+     - 4.079
+     - 2.627
+     - 1.827
    * - ``clk``, every register and partition clock pin, earliest to latest
-     - 1.661 to 4.405
-     - 1.087 to 2.900
-     - 0.771 to 2.069
+     - 1.682 to 4.300
+     - 1.103 to 2.781
+     - 0.784 to 1.942
    * - ``ring_clk``, mean of the port registers
-     - 0.911
-     - 0.590
-     - 0.407
+     - 1.028
+     - 0.661
+     - 0.454
 
 The chip drives ``adc_*`` with at most 3.75 ns of delay, takes ``stream_*`` with at most 4.2 ns, and
 drives and takes ``ring_*`` with at most 13 ns, each counted that way. Each port is timed with an
@@ -167,17 +167,17 @@ shortest and longest clock path, within 0.3 ns.
      - typ
      - fast
    * - ``u_channel0/clk`` to ``u_channel3/clk``
-     - 1.661 to 1.751
-     - 1.087 to 1.156
-     - 0.771 to 0.825
+     - 1.682 to 1.823
+     - 1.103 to 1.205
+     - 0.784 to 0.861
    * - partition insertion delay, from its views
      - 2.250
      - 1.444
      - 1.018
    * - lead of the top's register mean on each pin
-     - 2.336 to 2.426
-     - 1.494 to 1.562
-     - 1.024 to 1.078
+     - 2.323 to 2.463
+     - 1.479 to 1.581
+     - 1.012 to 1.089
 
 The arrivals come from the clock report on the final top database with its extracted wires and the
 ``func`` constraints, with the 5% derate. The hold and setup of every path across a partition edge were
@@ -313,7 +313,8 @@ The LEF is written in two steps. OpenROAD's ``write_abstract_lef -bloat_occupied
 outline, the signal pins and a cover obstruction on every layer that the level uses.
 ``flow/scripts/handoff_lef.py`` then adds the antenna figures of each signal pin and replaces the supply
 pins, and ``scripts/handoff_lef_check.py`` reads the result back with OpenROAD's LEF reader and fails
-on a signal pin without a gate or diffusion area. The figures are taken from the final database and
+on a signal pin without a gate or diffusion area, or with one but without a partial area on every
+layer from Metal1 up to the pin's layer. The figures are taken from the final database and
 the kit's cell and SRAM LEFs, and at the top from the partition's hand-off LEF.
 
 .. list-table::
@@ -327,9 +328,11 @@ the kit's cell and SRAM LEFs, and at the top from the partition's hand-off LEF.
    * - ``ANTENNADIFFAREA``
      - sum of the diffusion areas of the drivers and diodes on the net, written when there is one
    * - ``ANTENNAPARTIALMETALAREA``
-     - area of the metal on the pin's own layer that joins the pin without a layer change (the pin
-       shape, the wire and the via landings on that layer), so metal reached through a via is not
-       included
+     - one entry for each metal layer that the pin's net uses inside the level: the union of its wires,
+       via enclosures and the cells' own pin shapes on that layer, from Metal1 up to the pin's layer
+       at least
+   * - ``ANTENNAPARTIALCUTAREA``
+     - one entry for each via layer that the net uses inside the level
 
 At both levels, every input reaches only buffer or delay-cell inputs (each clock input two, every
 other input one), and every output is driven by an ``sg13g2_buf_1``. No port reaches a
@@ -383,23 +386,23 @@ Not checked
   passed in its sign-off, and the SRAM layouts are the kit's. A release run leaves the kit's extra DRC
   rules out on designs of over 10,000 cells; the whole run of the release build checked them at both
   levels with no marker.
-- Idle power is the standard cells' only: the SRAMs' idle power is not modelled in the figures of
-  *Project checks outside sign-off* (partition 4.9%, top's own logic and whole block in the run
-  record *make signoff from a clean checkout*).
+- Idle power is the standard cells' only: the SRAMs' idle power is not modelled in the figures
+  (partition 4.9%, top's own logic 13.0% and whole block 6.9%, run record *Release 1.2 builds*).
 - The Liberty views were not compared against a chip-level or flat timing run of the views
   themselves. Sign-off times the top through the partition views, written on the partition's extracted
   wires at each corner's capacitance scaling, and the
   flat run of both netlists covers the paths across the partition edge.
 - The LEF antenna figures were read back and counted (run record *Hand-off LEF antenna figures and
-  supply pins*) but not used in a chip-level antenna check. The partial metal area counts only the pin's
-  own layer. The top places an antenna diode beside every partition input, and again after each
-  timing repair that parts a pin from its diode. A stricter copy of the kit's antenna deck found no
-  marker in either level's GDS of release 1.0 (run record *Antenna ratios with a diode counted from
-  its joining layer*), and in the top's GDS of release 1.1 18 markers on four gate shapes between
-  the rule of 200 and the bound of 220, worst ratio 209.59 (run record *Release 1.1 build*). Some
-  partition inputs drive a hold buffer with a small gate inside the partition, so they depend on the
-  top's diode, which the router may join to the pin only on a higher metal; a chip-level route to
-  the block's own pins does not reach them. The kit's deck itself passes both levels.
+  supply pins*) but not used in a chip-level antenna check. The top's flow reads the partition's
+  per-layer figures from the same writer, and its repairs hold every net 10 percent under the rule.
+  The top places an antenna diode beside every partition input, and again after each timing repair
+  that parts a pin from its diode. A stricter copy of the kit's antenna deck, which counts a diode
+  only from the layer that joins it, found no marker in either level's GDS of release 1.2 (run
+  record *Release 1.2 builds*); in the top's GDS of release 1.1 it had found 18 markers between the
+  rule of 200 and the bound of 220. Some partition inputs drive a hold buffer with a small gate
+  inside the partition, so they depend on the top's diode, which the router may join to the pin
+  only on a higher metal; a chip-level route to the block's own pins does not reach them. The kit's
+  deck itself passes both levels.
 - IR drop is static only, with the workload's activity. Power leaves out glitches, since the activity
   comes from a simulation without delays.
 - Equivalence was checked with ``scan_en`` and ``scan_mode`` low only, and the scan outputs were not
