@@ -51,6 +51,8 @@ module channel_regs #(
   logic        respond_now;
   logic        respond;
   logic        register_write;
+  logic        delay_tie;
+  logic        delay_write;
   logic [1:0]  response_status;
   logic [15:0] register_data;
   logic [15:0] response_data;
@@ -71,11 +73,13 @@ module channel_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access <= 1'b0;
+      delay_tie <= 1'b0;
       coef_wait <= 1'b0;
       record_wait <= 1'b0;
       record_ready <= 1'b0;
     end else begin
       access <= request;
+      delay_tie <= dly_load;
       coef_wait <= (coef_request | coef_wait) & ~coef_done;
       record_wait <= record_read;
       record_ready <= record_wait;
@@ -87,7 +91,10 @@ module channel_regs #(
   assign respond_now = access & ~hit_coef & ~record_read;
   assign respond = respond_now | coef_done | record_ready;
   assign register_write = access & write & ~decode_error;
-  assign reload_request = register_write & (hit_delay | (hit_control & write_data[0]));
+
+  // a DELAY write whose request came with a dly_load is dropped, as the dly_load acted a cycle earlier
+  assign delay_write = register_write & hit_delay & ~delay_tie;
+  assign reload_request = delay_write | (register_write & hit_control & write_data[0]);
 
   always_comb begin
     register_data = 16'd0;
@@ -142,7 +149,7 @@ module channel_regs #(
 
   assign active = request | access | coef_wait | record_wait | record_ready | cfg_ack;
 
-  // delay, written last by dly_load when both arrive together
+  // delay, where a dly_load wins over a write in the same cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_int <= 4'd0;
@@ -150,7 +157,7 @@ module channel_regs #(
     end else if (dly_load) begin
       delay_int <= dly_int;
       delay_phase <= dly_frac;
-    end else if (register_write & hit_delay) begin
+    end else if (delay_write) begin
       delay_int <= write_data[3:0];
       delay_phase <= write_data[9:4];
     end

@@ -124,7 +124,6 @@ module ring_bridge (
     if (!rst_n) begin
       main_state <= MAIN_IDLE;
       access_start <= 1'b0;
-      access_tag <= 1'b0;
       ack <= 1'b0;
       main_idle <= 1'b0;
     end else begin
@@ -135,7 +134,6 @@ module ring_bridge (
           if (request_sync) begin
             main_state <= MAIN_ACCESS;
             access_start <= 1'b1;
-            access_tag <= request_tag;
           end
         end
         MAIN_ACCESS: begin
@@ -154,9 +152,11 @@ module ring_bridge (
     end
   end
 
-  // the payload has been stable for two cycles when request_sync rises
+  // the payload has been stable for two cycles when request_sync rises. The tag has no reset: cleared by
+  // rst_n, it would change the ring side's acknowledge between ring edges while ack_sync is still high.
   always_ff @(posedge clk) begin
     if ((main_state == MAIN_IDLE) & request_sync) begin
+      access_tag <= request_tag;
       access_write <= payload_write;
       access_target <= payload_target;
       access_offset <= payload_offset;

@@ -40,6 +40,9 @@ module ring_node (
   logic        frame_id_match;
   logic        frame_start;
   logic        frame_continue;
+  logic        frame_end;
+  logic        frame_short;
+  logic        frame_long;
   logic        second_byte;
   logic        request_seen;
   logic        request_ahead;
@@ -77,8 +80,9 @@ module ring_node (
 
   // frame boundaries, skipping a frame whose first byte arrived before the node left reset
   assign byte_valid = in_valid & started;
-  assign frame_start = byte_valid & (~previous_valid | (~unsynced & (byte_index == 3'd5)));
-  assign frame_continue = byte_valid & previous_valid & ~unsynced & (byte_index != 3'd5);
+  assign frame_start = byte_valid & ~previous_valid;
+  assign frame_continue = byte_valid & previous_valid & ~unsynced;
+  assign frame_end = ~byte_valid;
   assign second_byte = frame_continue & (byte_index == 3'd0);
   assign request_seen = second_byte & frame_forward & frame_id_match & ~in_data[6];
   assign responding = (node_state == NODE_RESPOND);
@@ -96,7 +100,9 @@ module ring_node (
         frame_forward <= ~responding;
         frame_id_match <= (in_data == NODE_ID);
       end else if (frame_continue) begin
-        byte_index <= byte_index + 3'd1;
+        if (byte_index != 3'd6) begin
+          byte_index <= byte_index + 3'd1;
+        end
         if (request_seen) begin
           frame_forward <= 1'b0;
         end
@@ -104,7 +110,9 @@ module ring_node (
     end
   end
 
-  // request bytes and the access that follows
+  // request bytes, and the access once the idle cycle after byte 5 is seen
+  assign frame_short = (node_state == NODE_RECEIVE) & ~frame_continue;
+  assign frame_long = (node_state == NODE_EXECUTE) & ~frame_end;
   assign local_register = (target == 4'd15) & (offset_high[3:0] == 4'd0) & (offset_low == 8'd0);
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -126,7 +134,9 @@ module ring_node (
           end
         end
         NODE_EXECUTE: begin
-          if ((target <= 4'd6) & ~request_done) begin
+          if (frame_long) begin
+            node_state <= NODE_IDLE;
+          end else if ((target <= 4'd6) & ~request_done) begin
             node_state <= NODE_BRIDGE;
           end else begin
             node_state <= NODE_READY;
@@ -166,7 +176,7 @@ module ring_node (
         default: data[7:0] <= in_data;
       endcase
     end
-    if ((node_state == NODE_EXECUTE) & ~(target <= 4'd6)) begin
+    if ((node_state == NODE_EXECUTE) & frame_end & ~(target <= 4'd6)) begin
       if (~request_write) begin
         data <= local_register ? {14'd0, main_in_reset, overrun} : '0;
       end
@@ -181,14 +191,14 @@ module ring_node (
     end
   end
 
-  assign request_start = (node_state == NODE_EXECUTE) & (target <= 4'd6);
+  assign request_start = (node_state == NODE_EXECUTE) & frame_end & (target <= 4'd6);
   assign request_target = target[2:0];
   assign request_offset = {offset_high[3:0], offset_low};
   assign request_wdata = data;
 
-  // a request while another is in progress, or a frame arriving during a response, sets overrun
-  assign overrun_set = (frame_start & responding) | (request_seen & (node_state != NODE_IDLE));
-  assign overrun_clear = (node_state == NODE_EXECUTE) & local_register & request_write & data[0];
+  // a request of the wrong length, a request while another is in progress, or a frame arriving during a response
+  assign overrun_set = frame_short | frame_long | (frame_start & responding) | (request_seen & (node_state != NODE_IDLE));
+  assign overrun_clear = (node_state == NODE_EXECUTE) & frame_end & local_register & request_write & data[0];
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
