@@ -825,6 +825,20 @@ module elkins_dpe_tb;
     repeat (cycles) @(negedge ring_clk);
   endtask
 
+  // a frame of any length on consecutive ring cycles, then one idle cycle
+  task automatic ring_send_frame(input int bytes[$], input bit forwarded);
+    foreach (bytes[i]) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[i][7:0];
+      if (forwarded)
+        forward_expect.push_back('{rcyc + FORWARD_DELAY, bytes[i]});
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  endtask
+
   function automatic void request_bytes(input bit write, input int target, input int offset, input int data, output int bytes[6]);
     bytes[0] = NODE_ID;
     bytes[1] = (write ? 8'h80 : 8'h00) | (target & 15);
@@ -1756,6 +1770,7 @@ module elkins_dpe_tb;
   function automatic void print_summary();
     $display("NOTE beats %0d, acquisitions %0d, largest candidate set %0d, longest response %0d ring cycles",
              beat_cycle.size(), acquisitions_started, max_candidates_seen, max_response_latency);
+    $display("NOTE ring response latency max %0d ring cycles", max_response_latency);
     $display("FIGURE cycles %0d", cyc);
   endfunction
 
@@ -2744,6 +2759,7 @@ module elkins_dpe_tb;
     deskew_case("flat peak", 400, 0, 1, est);
     check(est.flat && est.offset == 0 && est.new_delay == 400, "flat peak not reached");
     stale_window_trials();
+    delay_tie_sweep(-4, 9);
     set_ctrl(0);
     wait_drain();
   endtask
@@ -2808,6 +2824,125 @@ module elkins_dpe_tb;
     end
     check(near_hits > 0, "no capture started counts 32 cycles after a dly_load");
     check(far_hits > 0, "no capture started clearly more than 32 cycles after a dly_load");
+  endtask
+
+  // a ring write of DELAY swept in single cycles across the dly_load of an applied pass
+  task automatic delay_tie_sweep(input int first_offset, input int trials);
+    estimate_t est;
+    bit applied;
+    int base;
+    int pass_value;
+    int write_value;
+    int request;
+    int start;
+    int est_to_start;
+    int read_lead;
+    int aim;
+    int shift;
+    int write_request;
+    int status_value;
+    int est_delay;
+    int time_value;
+    int value;
+    int echo;
+    int status;
+    int kept;
+    int arrival[$];
+    int stale[$];
+    int pass_delay[$];
+    int delay_kept[$];
+    int stale_last;
+    int fresh_first;
+    int ties;
+    base = 703;
+    stimulus_noise(2, 0, -2, 1024);
+    reg_write(TARGET_CHANNEL0 + 2, REG_DELAY, delay_register(base));
+    wait_cycles(120);
+
+    // a pass without a write gives the start event's lead and the value that the pass writes
+    controlled_pass(0, 2, 1, STALE_NO, est, applied);
+    check(applied && est.new_delay != base, "tie sweep: the calibration pass did not move the delay");
+    reg_read(TARGET_TOP, REG_EST_TIME, time_value);
+    est_to_start = cycle_from_counter(time_value) - last_pass_request;
+    pass_value = est.new_delay;
+    write_value = base + (pass_value - base) * 5 / 8;
+
+    for (int trial = 0; trial < trials; trial++) begin
+      reg_write(TARGET_CHANNEL0 + 2, REG_DELAY, delay_register(base));
+      wait_cycles(60);
+      command(CMD_CAP_ONCE);
+      wait_record_ready();
+      command(CMD_EST_ONCE);
+      request = access_request_cycle;
+      last_pass_request = request;
+      pass_count++;
+
+      // a CYCLE read takes the path of the write through the crossing, so its lead follows the phase drift
+      // between the clocks
+      reg_read(TARGET_TOP, REG_CYCLE, value);
+      read_lead = cycle_from_counter(value) - access_request_cycle;
+
+      // the first byte leaves on a ring edge, and shifting the ring clock by whole clk periods puts it on
+      // the aimed cycle
+      aim = request + est_to_start + 16 - read_lead + first_offset + trial;
+      while (cyc + 8 < aim)
+        @(negedge ring_clk);
+      shift = aim - cyc - 4;
+      ring_shift_ns += shift * period_ns;
+
+      // the write bypasses the bench's channel events, so the stream shows it, if at all, as an inferred switch
+      ring_access(1, TARGET_CHANNEL0 + 2, REG_DELAY, delay_register(write_value), status, echo);
+      write_request = access_request_cycle;
+      check(status == STATUS_OK, $sformatf("tie sweep: DELAY write returned status %0d", status));
+      void'(note_update(access_last_cycle, access_response_cycle));
+      poll_register(TARGET_TOP, REG_EST_STATUS, 16'hFF00, (pass_count & 255) << 8, 4000, status_value);
+      reg_read(TARGET_TOP, REG_EST_DELAY, est_delay);
+      reg_read(TARGET_TOP, REG_EST_TIME, time_value);
+      reg_expect(TARGET_TOP, REG_EST_STATUS, status_value);
+      start = cycle_from_counter(time_value);
+      reg_read(TARGET_CHANNEL0 + 2, REG_DELAY, value);
+      kept = delay_from_register(value);
+      arrival.push_back(write_request + read_lead - start);
+      stale.push_back(status_value[3]);
+      pass_delay.push_back(est_delay);
+      delay_kept.push_back(kept);
+      check(status_value[4] == !status_value[3], $sformatf("tie sweep: EST_STATUS 0x%04x, applied must be the opposite of stale", status_value));
+
+      // the next applied pass starts from what DELAY holds
+      sh_delay[2] = kept;
+      command(CMD_CAP_ONCE);
+      wait_record_ready();
+      run_pass(0, 2, 1, STALE_NO, est, applied);
+    end
+
+    // a write in the decision cycle or before it makes the pass stale, so the first fresh write is the tie
+    stale_last = -NEVER;
+    fresh_first = NEVER;
+    foreach (arrival[i])
+      if (stale[i])
+        stale_last = imax(stale_last, arrival[i]);
+      else
+        fresh_first = imin(fresh_first, arrival[i]);
+    check(stale_last < fresh_first, "tie sweep: a later write made the pass stale and an earlier one did not");
+    ties = 0;
+    foreach (arrival[i]) begin
+      $display("NOTE tie trial %0d: write at start event + %0d by the CYCLE lead, %s, EST_DELAY %0d, DELAY %0d",
+               i, arrival[i], stale[i] ? "stale" : (arrival[i] == stale_last + 1 ? "tie" : "fresh"), pass_delay[i], delay_kept[i]);
+      if (stale[i])
+        check(delay_kept[i] == write_value,
+              $sformatf("tie sweep: DELAY is %0d after a write of %0d that made the pass stale", delay_kept[i], write_value));
+      else if (arrival[i] == stale_last + 1)
+        check(delay_kept[i] == pass_delay[i],
+              $sformatf("tie sweep: DELAY is %0d after a write of %0d with the dly_load of %0d", delay_kept[i], write_value, pass_delay[i]));
+      else
+        check(delay_kept[i] == write_value,
+              $sformatf("tie sweep: DELAY is %0d after a write of %0d behind the dly_load of %0d", delay_kept[i], write_value, pass_delay[i]));
+      if (!stale[i] && arrival[i] == stale_last + 1)
+        ties++;
+    end
+    $display("NOTE tie sweep: %0d trials, first fresh write %0d cycles after the start event, %0d at the tie", arrival.size(),
+             stale_last + 1, ties);
+    check(ties > 0, "tie sweep: no DELAY write met the dly_load of its pass");
   endtask
 
   // register values after a reset of the main domain
@@ -2947,6 +3082,67 @@ module elkins_dpe_tb;
     reg_write(TARGET_RING, 0, 16'hFFFF);
     reg_expect(TARGET_RING, 0, 0);
     reg_write(TARGET_TOP, REG_EST_CFG, EST_CFG_RESET);
+  endtask
+
+  // frames whose length is not six bytes
+  task automatic frame_length_checks();
+    int request[6];
+    int frame[$];
+    int data[3];
+
+    // a request that runs on past byte 5 is dropped, and so are its extra bytes
+    data = '{CTRL_EST_APPLY, CTRL_EST_APPLY | CTRL_REC_HOLD, CTRL_REC_HOLD};
+    for (int extra = 1; extra <= 3; extra++) begin
+      request_bytes(1, TARGET_TOP, REG_CTRL, data[extra - 1], request);
+      frame.delete();
+      foreach (request[k])
+        frame.push_back(request[k]);
+      for (int k = 0; k < extra; k++)
+        frame.push_back(8'h30 + k);
+      ring_send_frame(frame, 0);
+      ring_idle(RESPONSE_LIMIT_RING_CYCLES + 4);
+      reg_expect(TARGET_TOP, REG_CTRL, sh_ctrl);
+      reg_expect(TARGET_RING, 0, RING_STATUS_OVERRUN);
+      reg_write(TARGET_RING, 0, RING_STATUS_OVERRUN);
+      reg_expect(TARGET_RING, 0, 0);
+    end
+
+    // a request cut before byte 5
+    for (int count = 2; count <= 5; count++) begin
+      request_bytes(1, TARGET_TOP, REG_CTRL, CTRL_EST_APPLY, request);
+      frame.delete();
+      for (int k = 0; k < count; k++)
+        frame.push_back(request[k]);
+      ring_send_frame(frame, 0);
+      ring_idle(RESPONSE_LIMIT_RING_CYCLES + 4);
+      reg_expect(TARGET_TOP, REG_CTRL, sh_ctrl);
+      reg_expect(TARGET_RING, 0, RING_STATUS_OVERRUN);
+      reg_write(TARGET_RING, 0, RING_STATUS_OVERRUN);
+      reg_expect(TARGET_RING, 0, 0);
+    end
+
+    // a lone node byte has no byte 1 to make it a request, so it passes through
+    frame = '{NODE_ID};
+    ring_send_frame(frame, 1);
+    ring_idle(4);
+
+    // long frames of other nodes pass whole, the last one holding a request to this block in bytes 6 to 11
+    frame = '{8'h07, 8'h81, 8'h00, 8'h01, 8'h00, 8'h10, 8'h5A};
+    ring_send_frame(frame, 1);
+    frame = '{8'h0A, 8'h13, 8'h57, 8'h9B, 8'hDF, 8'h02, 8'h46, 8'h8A};
+    ring_send_frame(frame, 1);
+    frame = '{8'h0B, 8'hC3, 8'h3C};
+    ring_send_frame(frame, 1);
+    ring_idle(3);
+    request_bytes(1, TARGET_TOP, REG_CTRL, CTRL_EST_APPLY, request);
+    frame = '{8'h05, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55};
+    foreach (request[k])
+      frame.push_back(request[k]);
+    ring_send_frame(frame, 1);
+    reg_expect(TARGET_TOP, REG_ID, BLOCK_ID);
+    ring_idle(RESPONSE_LIMIT_RING_CYCLES + 4);
+    reg_expect(TARGET_TOP, REG_CTRL, sh_ctrl);
+    reg_expect(TARGET_RING, 0, 0);
   endtask
 
   // a reload of the target's taps meets ring accesses to its coefficient bank
@@ -3179,6 +3375,7 @@ module elkins_dpe_tb;
 
     forward_frames();
     overrun_checks();
+    frame_length_checks();
 
     // records over the ring
     for (int c = 0; c < 4; c++) begin
@@ -3681,6 +3878,85 @@ module elkins_dpe_tb;
     valid_percent = 100;
   endtask
 
+  function automatic bit near_clock_edge(input real t);
+    real phase;
+    phase = t - last_clk_rise;
+    phase = phase - period_ns * $floor(phase / period_ns);
+    if (phase < 0.3 || (phase > period_ns / 2.0 - 0.3 && phase < period_ns / 2.0 + 0.3) || phase > period_ns - 0.3)
+      return 1;
+    phase = t - last_ring_rise;
+    phase = phase - ring_period_ns * $floor(phase / ring_period_ns);
+    return phase < 0.3 || (phase > ring_period_ns / 2.0 - 0.3 && phase < ring_period_ns / 2.0 + 0.3) || phase > ring_period_ns - 0.3;
+  endfunction
+
+  // rst_n over the handshake of two COEF writes in a row, which carry opposite bridge tags
+  task automatic reset_tag_sweep(input real first_ns, input real step_ns, input int steps);
+    int status[2];
+    int data[2];
+    int value;
+    int previous;
+    int ok_count;
+    int reset_count;
+    real delay_ns;
+    real extra_ns;
+    real offset_ns[2];
+    ok_count = 0;
+    reset_count = 0;
+    reg_read(TARGET_CHANNEL0, REG_COEF + 8, previous);
+    for (int k = 0; k < steps; k++) begin
+      delay_ns = first_ns + k * step_ns;
+      extra_ns = 0.0;
+      for (int w = 0; w < 2; w++) begin
+        data[w] = (16'h1234 + 16'h0101 * (2 * k + w)) & 16'hFFFF;
+        fork
+          ring_access(1, TARGET_CHANNEL0, REG_COEF + 8, data[w], status[w], value);
+          begin
+            repeat (6) @(negedge ring_clk);
+            #(delay_ns);
+
+            // both writes of a step take the same shift away from the clock edges
+            if (w == 0)
+              while (near_clock_edge($realtime + extra_ns))
+                extra_ns += 0.61;
+            #(extra_ns);
+            offset_ns[w] = $realtime - frame_last_time;
+            rst_n = 1'b0;
+            main_reset_asserted();
+            #(RESET_MIN_NS + 0.01);
+            release_main_reset();
+          end
+        join
+        wait_main_ready();
+        ring_idle(5);
+        check(status[w] == STATUS_OK || status[w] == STATUS_RESET,
+              $sformatf("COEF write with rst_n %0.2f ns after its last byte returned status %0d", offset_ns[w], status[w]));
+        reg_expect(TARGET_RING, 0, 0);
+        reg_read(TARGET_CHANNEL0, REG_COEF + 8, value);
+        if (status[w] == STATUS_OK)
+          check(value == data[w], $sformatf("COEF write answered OK with rst_n %0.2f ns after its last byte, but reads 0x%04x, not 0x%04x",
+                                           offset_ns[w], value, data[w]));
+        else
+          check(value == data[w] || value == previous,
+                $sformatf("COEF reads 0x%04x after a write of 0x%04x answered RESET (0x%04x before)", value, data[w], previous));
+        previous = value;
+
+        // a second performed access, so that the next write carries the other tag
+        if (w == 0)
+          reg_expect(TARGET_TOP, REG_ID, BLOCK_ID);
+      end
+      check(offset_ns[1] - offset_ns[0] < 0.01 && offset_ns[0] - offset_ns[1] < 0.01,
+            $sformatf("bench: rst_n came %0.3f and %0.3f ns after the two writes", offset_ns[0], offset_ns[1]));
+      check(status[0] == status[1],
+            $sformatf("two COEF writes with rst_n %0.2f ns after their last byte returned status %0d and %0d",
+                      offset_ns[0], status[0], status[1]));
+      ok_count += (status[0] == STATUS_OK) + (status[1] == STATUS_OK);
+      reset_count += (status[0] == STATUS_RESET) + (status[1] == STATUS_RESET);
+    end
+    $display("NOTE rst_n over two writes with opposite tags, %0.1f to %0.1f ns after the last byte: %0d OK, %0d RESET",
+             first_ns, first_ns + (steps - 1) * step_ns, ok_count, reset_count);
+    check(ok_count > 0 && reset_count > 0, "the rst_n sweep did not cross the handshake");
+  endtask
+
   task automatic test_reset_main();
     int status;
     int value;
@@ -3796,6 +4072,8 @@ module elkins_dpe_tb;
     wait_cycles(400);
     set_ctrl(0);
     wait_drain();
+
+    reset_tag_sweep(150.0, 4.0, 36);
   endtask
 
   task automatic test_reset_ring();
