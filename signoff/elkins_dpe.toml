@@ -55,7 +55,7 @@ reason = "the ring side loads the payload and tag before it raises the request a
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_bridge.result_rdata", "u_ring_bridge.result_status", "u_ring_bridge.access_tag"]
-reason = "the main side holds the result and the returned tag from before it raises the acknowledge until the request falls, and the ring side takes them only once the synchronized acknowledge is seen"
+reason = "the main side loads the returned tag when it takes a request and the result when the access ends, both before it raises the acknowledge and in flops without reset, and changes neither until it takes the next request, which the ring side sends only after the main side reports idle; rst_n clears the acknowledge but not these flops, so they are stable whenever the ring side reads them under its synchronized acknowledge"
 
 # Six TopMetal2 taps a rail, three on the south and three on the north core
 # edge, at one sixth, one half and five sixths of the die width, on the
