@@ -227,10 +227,12 @@ The block is the ring node with identifier 0x01. The host must keep these rules.
   frame that is dropped by a collision sets ``RING_STATUS.overrun``, which the host clears by writing it
   as 1.
 - A response with BUSY means that the estimator or a capture is using the record, and the host retries
-  later. A response with RESET means that the main domain is in reset.
+  later. A response with RESET means that the main domain is or was in reset during the access, which
+  may still have been performed. The host repeats an access answered RESET once the reset is over.
 - To read a consistent set of records, the host sets ``CTRL.rec_hold``, waits for ``STATUS.hold effective``,
-  reads the records, and clears ``rec_hold``. A record read that meets an estimator pass returns BUSY
-  and is repeated after the pass.
+  reads the records, and clears ``rec_hold``. The power records belong to that set only while
+  ``STATUS.last capture incomplete`` is clear, because after an aborted capture they hold its first
+  words. A record read that meets an estimator pass returns BUSY and is repeated after the pass.
 - An energy read starts with the lowest word (0x010 or 0x014), which takes the snapshot. The other
   three words return the rest of that snapshot.
 - After a ring reset, the node ignores a frame that began before it left reset. The host leaves at least

@@ -145,11 +145,12 @@ Acquisition
 ``CTRL.acq_run`` starts and stops the acquisition. When it is set, every filter history and the delay
 line of each channel are cleared, the active taps of each channel are reloaded from its coefficient
 bank, and the ADC samples are accepted from a cycle that lies at most 8 cycles after the register
-write. The first accepted sample is filtered with the reloaded taps. When it is cleared, samples are
-no longer accepted from a cycle at most 8 cycles after the write, and every accepted sample leaves
-on the stream in order. No beat is repeated or dropped. The accepted samples of one acquisition are
-consecutive valid ADC samples. Samples that are left in the delay line when an acquisition stops are
-discarded and never appear in a later acquisition.
+write. The first accepted sample is filtered with the reloaded taps, unless a newer reload reads the
+bank in the cycle in which that sample reaches the delay line (see `Coefficients and taps`_). When
+it is cleared, samples are no longer accepted from a cycle at most 8 cycles after the write, and
+every accepted sample leaves on the stream in order. No beat is repeated or dropped. The accepted
+samples of one acquisition are consecutive valid ADC samples. Samples that are left in the delay line
+when an acquisition stops are discarded and never appear in a later acquisition.
 
 Register ring
 -------------
@@ -204,7 +205,8 @@ its sixth byte, or goes on past it, is dropped without a response and sets ``RIN
      - the record or power-record macro is in use by the estimator or a capture, nothing was done
    * - 2
      - RESET
-     - the main domain is in reset, nothing was done
+     - the main domain is in reset, nothing was done, except that an access already under way when
+       ``rst_n`` asserted may have been performed (a coefficient write then holds its new value)
    * - 3
      - DECODE
      - no register at this address, or a write to a read-only register, nothing was done
@@ -264,7 +266,7 @@ Top registers
      - WO
      -
      - 0 ``cap_once`` (one capture), 1 ``est_once`` (one estimator pass), 2 ``energy_clear``, each
-       acting when written as 1
+       acting when written as 1, and a read returns 0 with OK
    * - 0x003
      - ``STATUS``
      - RO
@@ -420,12 +422,15 @@ The coefficient bank of a channel holds 64 phases of eight taps. The eight taps 
 - after every write to a coefficient of the active phase,
 - when ``CH_CTRL.reload`` is written as 1,
 
-whether or not the phase changes. A reload takes at most 4 cycles. A new integer delay and the new
-taps take effect together, on one sample s: x[n] for n >= s uses the new integer delay and r[n] for
-n >= s uses the new taps. Sample s is the first sample that reaches the delay line after the reload
-has read the bank. A reload that is asked for while another is in progress restarts with the newest
-phase, and only the newest values take effect. A write of an equalizer tap takes effect on the samples
-that reach the equalizer after the write, tap by tap, in the order of the writes.
+whether or not the phase changes. A reload reads the bank within 4 cycles and stays in progress
+(``CH_STATUS`` bit 3) until a sample takes its values, or, while the acquisition is stopped, until they
+are loaded without a sample. A new integer delay and the new taps take effect together, on one sample
+s: x[n] for n >= s uses the new integer delay and r[n] for n >= s uses the new taps. Sample s is the
+first sample that reaches the delay line after the reload has read the bank, except that a sample
+that reaches the delay line in a cycle in which a newer reload reads the bank keeps the delay and taps
+in force, so that no sample mixes two versions. A reload that is asked for while another is in
+progress replaces it, and only the newest values take effect. A write of an equalizer tap takes effect
+on the samples that reach the equalizer after the write, tap by tap, in the order of the writes.
 
 A reload and a ring access can meet on one coefficient macro. The reload wins, and the ring access
 waits at most 2 cycles. A write to the active phase that lands while a reload is in progress is seen
@@ -435,14 +440,18 @@ Capture and records
 -------------------
 
 A capture writes 512 consecutive channel outputs into the write bank of every channel, and the power
-of the same 512 sample instants into the two power-record macros. Word k of each of the six records
-belongs to the same sample instant, which is also one beat of the stream. A capture starts on
-``CMD.cap_once`` or, with ``CTRL.cap_auto`` set, continuously, in both cases only while ``acq_run`` is set
-and ``rec_hold`` is clear. A capture that starts while another is running is queued behind it, and its
-word 0 is the first sample after the running capture's swap. From the cycle in which the partitions
-write word 503 of the running capture until its swap, the top sends the queued start one cycle after
-the first cycle in which ``CTRL`` and ``CMD`` ask for a capture. With a sample
-accepted in every cycle and ``cap_auto`` set, the records follow each other without a gap.
+of the same 512 sample instants into the two power-record macros. After a complete capture, word k of
+each of the six records belongs to the same sample instant, which is also one beat of the stream. A
+capture starts on ``CMD.cap_once`` or, with ``CTRL.cap_auto`` set, continuously, in both cases only while
+``acq_run`` is set and ``rec_hold`` is clear. A capture that ``CMD.cap_once`` starts at once takes as word
+0 the first beat that leaves on the stream 11 or more cycles after the register write. When the write
+that sets ``acq_run`` also sets ``cap_auto`` and leaves ``rec_hold`` clear, and no capture is active, word
+0 of the first record is the first sample of the acquisition. A capture that starts while another is
+running is queued behind it, and its word 0 is the first sample after the running capture's swap.
+From the cycle in which the partitions write word 503 of the running capture until its swap, the top
+sends the queued start one cycle after the first cycle in which ``CTRL`` and ``CMD`` ask for a capture.
+With a sample accepted in every cycle and ``cap_auto`` set, the records follow each other without a
+gap.
 
 When the 512th word is written, the banks of each channel swap, so the new record is in the read bank.
 The estimator holds the read banks from the first to the last word of a pass, and the swap may happen
@@ -456,17 +465,20 @@ active`` until that capture's swap.
 ``CTRL.rec_hold`` defers every capture start while it is set. A capture that is already running goes on
 to its swap, and so does a capture that was already queued behind it, which is queued at most 8 words
 before the running capture ends. ``CMD.cap_once`` written while a start is already waiting to be sent
-is merged with it. ``STATUS.hold effective`` is set only while ``rec_hold`` is set and no
-capture is active, so a host that sees it can read a whole set of records, which then stay unchanged
-until ``rec_hold`` is cleared.
+is merged with it. ``STATUS.hold effective`` is set only while ``rec_hold`` is set and no capture is
+active, so a host that sees it with ``STATUS.last capture incomplete`` clear can read a whole set of
+records, which then stay unchanged until ``rec_hold`` is cleared.
 
 When ``acq_run`` is cleared while a capture has written fewer than 512 words, the capture is aborted
 once the last accepted sample has left the pipeline: no bank swaps, a queued capture is dropped, the
 macros are released, and ``STATUS.last capture incomplete`` and ``CH_STATUS.last capture incomplete`` are
-set. They are cleared when the next capture starts, and that capture begins at word 0. A capture that
-has written all 512 words still swaps after ``acq_run`` is cleared. A capture queued behind it is
-dropped, without setting ``last capture incomplete``, if the partition's registered ``acq_run`` is low
-in the swap cycle, and otherwise starts and is aborted once the pipeline has drained.
+set. They are cleared when the next capture starts, and that capture begins at word 0. Until the next
+capture completes, the power records hold the aborted capture's words from word 0 up to the abort,
+while the channel read banks keep the last complete record. Only the channel records then form a
+set, and the power of each instant in it is the exact product of the pair's two channel words. A
+capture that has written all 512 words still swaps after ``acq_run`` is cleared. A capture queued
+behind it is dropped, without setting ``last capture incomplete``, if the partition's registered
+``acq_run`` is low in the swap cycle, and otherwise starts and is aborted once the pipeline has drained.
 
 A ring read of ``RECORD`` returns BUSY while a pass holds the read banks. A ring read of a power record
 returns BUSY while a capture is writing it. Neither waits. While estimator passes or captures run
@@ -487,18 +499,21 @@ word per cycle, and forms, with r and t the two records,
 - L = sum over i = 1..511 of r[i] * t[i - 1].
 
 A pass starts when a record is ready that no pass has used and either ``est_auto`` is set or ``est_once``
-has been written since the last pass. ``rec_addr`` 0 of a pass can be on the partition ports in the
-cycle after ``rec_addr`` 511 of the previous pass, so with ``est_auto`` set and the records following
-each other, the passes read without a gap, each during the capture of the next record. A pass that
-starts one cycle before a swap reads the newer record, with that record's stale state. The pass then
-sets the delay of T by these rules, with the
-current delay d = 64 * integer + phase of T:
+has been written since the last pass. A pass takes its reference and target from ``EST_CFG`` in the
+cycle in which it starts, the cycle before its ``rec_addr`` 0 is on the partition ports. ``rec_addr`` 0
+of a pass can be on the partition ports in the cycle after ``rec_addr`` 511 of the previous pass, so
+with ``est_auto`` set and the records following each other, the passes read without a gap, each during
+the capture of the next record. A pass that starts one cycle before a swap reads the newer record,
+with that record's stale state. The pass then sets the delay of T by these rules, with the current
+delay d = 64 * integer + phase of T:
 
 1. If E > P and E >= L, the offset is +64 (off-peak). If L > P and L > E, the offset is -64
    (off-peak).
 2. Else, if L - 2P + E >= 0, the offset is 0 (flat).
 3. Else the offset is q = sign(E - L) * floor(64 * abs(E - L) / abs(2 * (L - 2P + E))).
-4. The new delay is d - offset, limited to 0 to 1023 (clamped if it was outside).
+4. The new delay is d - offset, limited to 0 to 1023 (clamped if it was outside). For a pass on a
+   stale record, ``EST_DELAY`` and ``clamped`` may be formed from the delay before or after the update
+   that made it stale.
 
 ``EST_STATUS`` gives which rule applied, and ``EST_OFFSET`` and ``EST_DELAY`` the offset and the new delay.
 The new delay is written to T through ``dly_load`` only when ``est_apply`` is set and the record is not
@@ -512,10 +527,11 @@ word 0 can be written at the partition: in the cycle in which the top drives ``c
 capture that starts at once, and in the cycle before the swap for a capture queued behind another. A
 pass on a stale record completes, sets ``stale record`` and leaves every delay unchanged. Each pass
 decides on its own record, target and stale state even while the next pass is already reading. A
-pass decides in the cycle before its ``dly_load`` is on the partition ports, and a delay update in that
-cycle or before it still makes the pass stale. The top moves the target and stale state of a pass to
-the deciding context in the cycle in which it drives ``rec_addr`` 511, and a delay update in that
-cycle counts for the deciding pass, for the next pass and for a capture that starts in it. When a
+pass decides in cycle S + 15, S being its start event (see `Update latency`_), and takes ``est_apply``
+in that cycle. Its ``dly_load``, when it applies, is on the partition ports in S + 16. A delay update
+in cycle S + 15 or before it still makes the pass stale. The top moves the target and stale state of
+a pass to the deciding context in the cycle in which it drives ``rec_addr`` 511, and a delay update in
+that cycle counts for the deciding pass, for the next pass and for a capture that starts in it. When a
 ``dly_load`` and a ring write of ``DELAY`` reach a partition in the same cycle, the ``dly_load`` value is
 kept.
 
@@ -630,9 +646,10 @@ sees the partition only through flops.
    * - ``rec_read``, ``rec_addr``
      - in
      - 1, 9
-     - the estimator's read of the read bank, performed one cycle after the port; a pass holds the
-       read bank in the cycles of its reads, which defers the swap and makes ring record reads BUSY,
-       and the swap may happen in the cycle of the read of address 511 (the record boundary)
+     - the estimator's read of the read bank, performed one cycle after the port. A pass holds the
+       read bank in the cycles of its reads, which defers the swap, and the swap may happen in the
+       cycle of the read of address 511 (the record boundary). A configuration read of ``RECORD``
+       returns BUSY exactly when ``rec_read`` is at the port in the cycle after its ``cfg_req``.
    * - ``rec_data``
      - out
      - 16

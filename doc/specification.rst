@@ -33,7 +33,7 @@ and channel 1 (current) form power pair 0, and channels 2 and 3 form pair 1 in t
    * - timing modes
      - ``func`` and ``shift``
    * - equalizer taps
-     - ``EQ_TAPS`` = 4, which may be set from 2 to 6 once synthesis gives the area
+     - ``EQ_TAPS`` = 2 as built, from an allowed range of 2 to 6
 
 Channel partition
 -----------------
@@ -191,9 +191,8 @@ flag, target, offset and write data in flops without reset, which it loads only 
 request and only after the synchronized idle flag of the main side is set. The main side samples the
 payload when it sees the synchronized request, performs the access, and holds the read data and
 status in flops without reset until the handshake ends. The main side sends two flags to the ring
-side. The idle flag is set while the main domain and its partitions are out of reset, no access is in
-progress, and both the synchronized request and the acknowledge are low. The reset flag is set while
-the main domain or a partition is in reset.
+side. The idle flag is set while the main domain is out of reset, no access is in progress, and both
+the synchronized request and the acknowledge are low. The reset flag is the top's main reset alone.
 
 Memories
 --------
@@ -297,8 +296,11 @@ Deskew update latency
 The start event is the cycle in which word 511 of the target's record leaves its capture SRAM in the
 last cycle of a pass. The end event is the cycle in which sample s, the first with the new taps,
 enters the first multiply stage of the target's resampler. The end event must come at most 27 cycles
-after the start event. The table gives the planned cycle of each step with a sample in every cycle,
-and the testbench prints the measured figure as ``FIGURE update_latency_cycles``.
+after the start event. The table gives the cycle of each step with a sample in every cycle, and the
+testbench prints the measured figure as ``FIGURE update_latency_cycles``. The decision in S + 15 and
+``dly_*`` at the partition port in S + 16 are fixed by the *Elkins-DPE interface*, section *Skew
+estimator*, because the stale rule counts from the decision. The other steps are planned and may move
+between stages.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +322,7 @@ and the testbench prints the measured figure as ``FIGURE update_latency_cycles``
    * - S + 8 to S + 14
      - sequential division, sign and six quotient bits
    * - S + 15
-     - new delay with clamp
+     - new delay with clamp, decision of the pass
    * - S + 16
      - top output register, ``dly_*`` at the partition port
    * - S + 17
@@ -334,8 +336,7 @@ and the testbench prints the measured figure as ``FIGURE update_latency_cycles``
    * - S + 21
      - sample s enters the first multiply stage (end event)
 
-The plan takes 21 cycles. The 6 spare cycles are kept for stages that the long buses of the strip may
-need.
+The update takes 21 cycles, 6 fewer than the limit.
 
 Record sequence
 ---------------
@@ -446,7 +447,9 @@ Capture sequence and swap deferral (section *Capture and records*)
 Capture abort (section *Capture and records*)
    When ``acq_run`` falls during a capture, the capture is aborted once the last accepted sample has
    left the pipeline. No bank swaps, the power-record macros are released and the incomplete status
-   is set. The next capture starts at word 0.
+   is set. The next capture starts at word 0. Until it completes, the power records hold the aborted
+   capture's words from word 0 up to the abort, while the channel read banks keep the last complete
+   record, so only the channel records form a set.
 
 Stale records (section *Skew estimator*)
    A record is stale if its capture started less than 32 cycles after a delay update of any channel,
@@ -696,11 +699,13 @@ Both resets together clear both domains, and after both have risen the block beh
 power-up, apart from the contents of the macros.
 
 No port accepts a transfer while the logic behind it is in reset. ``acq_run`` is clear after reset and can
-only be set by a ring write, which is performed only once the reset flag has fallen, and that flag
-covers the partitions' extra two cycles. The top therefore sends no sample, configuration access,
-capture start or delay update to a partition that is still in reset. After ``ring_rst_n`` the ring side
-sends no request before it has seen the idle flag, and a frame whose first byte came before the
-ring node left reset is ignored.
+only be set by a ring write, which is performed only once the reset flag has fallen. The flag does not
+cover the partitions' extra two cycles, but no request reaches a partition early. After the flag
+falls, the ring side needs two ``ring_clk`` edges to see it and the main side then needs two ``clk``
+edges to see the request, far more than those two cycles. The top therefore sends no sample, configuration
+access, capture start or delay update to a partition that is still in reset. After ``ring_rst_n`` the
+ring side sends no request before it has seen the idle flag, and a frame whose first byte came before
+the ring node left reset is ignored.
 
 The minimum length of either reset is 4 ring cycles (133.3 ns), as the *Elkins-DPE interface*, section
 *Resets*, states. All control registers and valid bits of both domains, the handshake flops on both
@@ -710,7 +715,8 @@ length is set by the handshakes between the clocks.
 
 ``rst_n``
    A request that is pending in the main domain when ``rst_n`` asserts must end with RESET, and must not
-   be performed after the reset. The reset flag is set at once. The ring side samples it cleanly by the
+   be performed after the reset. It may have been performed before the reset, and a coefficient write
+   then holds its new value. The reset flag is set at once. The ring side samples it cleanly by the
    second ``ring_clk`` edge, sees it at its synchronizer output one edge later, and drops its request
    on the next edge, within 3 ring cycles (100 ns). The main side's request synchronizer is held in
    reset until at least one ``clk`` cycle after ``rst_n`` rises, which is 141.7 ns or more after the
