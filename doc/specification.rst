@@ -104,7 +104,10 @@ A new integer delay and new taps take effect on one sample s. The reload holds t
 bank in a staging register, and a one-bit marker travels with sample s from the delay line to the
 resampler window. The active taps are loaded from the staging register when the marked sample arrives
 there. The staged taps are kept until the marked sample takes them, so a later ring read of the bank
-cannot change them. The partition estimate is 19,000 cells.
+cannot change them. A ring write reaches ``DELAY`` one cycle after the ``dly_load`` that came with it
+to the ports, so the partition drops a ``DELAY`` write whose request arrived in the cycle of a
+``dly_load``. ``DELAY``, the reload and the top's copy of the delay then all keep the ``dly_load`` value.
+The partition estimate is 19,000 cells.
 
 Top
 ---
@@ -189,8 +192,10 @@ The ring node runs on ``ring_clk``. The bridge carries each access to the config
 by a four-phase request and acknowledge with two-flop synchronizers. The ring side holds the write
 flag, target, offset and write data in flops without reset, which it loads only when it sends a new
 request and only after the synchronized idle flag of the main side is set. The main side samples the
-payload when it sees the synchronized request, performs the access, and holds the read data and
-status in flops without reset until the handshake ends. The main side sends two flags to the ring
+payload and the returned tag when it sees the synchronized request, performs the access, and holds
+the read data and status until the handshake ends. The tag, read data and status are flops without
+reset, so ``rst_n`` cannot change them while the ring side compares the tag under a synchronized
+acknowledge that has not yet fallen, and every ``ring_clk`` flop takes the same decision. The main side sends two flags to the ring
 side. The idle flag is set while the main domain is out of reset, no access is in progress, and both
 the synchronized request and the acknowledge are low. The reset flag is the top's main reset alone.
 
@@ -468,7 +473,10 @@ Stale records (section *Skew estimator*)
    target and result of one pass are carried apart from those of the next.
 
 Ring frames (section *Register ring*)
-   Frames have six bytes. A request to this block is not forwarded, and its response takes its place.
+   Frames have six bytes, and a frame starts only after an idle cycle. A request to this block is not
+   forwarded, and its response takes its place. It is performed only if the cycle after its sixth byte
+   is idle, so a request frame that ends early or runs on is dropped and sets the overrun status. A frame
+   to another node is forwarded whole, whatever its length.
    Only one frame may be outstanding on the ring, and the response leaves within 16 ring cycles of the
    request's last byte. A request that arrives while another is in progress, and bytes to forward that
    arrive while a response is sent, are dropped and set the overrun status.
@@ -709,14 +717,17 @@ the ring node left reset is ignored.
 
 The minimum length of either reset is 4 ring cycles (133.3 ns), as the *Elkins-DPE interface*, section
 *Resets*, states. All control registers and valid bits of both domains, the handshake flops on both
-sides of the bridge included, are cleared by asynchronous assertion, so no pipeline has to be flushed
-by clock edges. Data registers without reset are read only under a valid bit or a handshake. The
+sides of the bridge included, are cleared by asynchronous assertion, apart from the bridge's returned
+tag, so no pipeline has to be flushed by clock edges. Data registers without reset are read only under a valid bit or a handshake. The
 length is set by the handshakes between the clocks.
 
 ``rst_n``
-   A request that is pending in the main domain when ``rst_n`` asserts must end with RESET, and must not
-   be performed after the reset. It may have been performed before the reset, and a coefficient write
-   then holds its new value. The reset flag is set at once. The ring side samples it cleanly by the
+   A request that is pending in the main domain when ``rst_n`` asserts must end with RESET, unless the
+   ring side has already taken its synchronized acknowledge, and must not be performed after the reset.
+   It may have been performed before the reset, and a coefficient write then holds its new value. The
+   ring side takes the acknowledge and the reset flag from one synchronizer at its own edges, and the
+   tag keeps its value through the reset, so the status does not depend on the tag. The reset flag is
+   set at once. The ring side samples it cleanly by the
    second ``ring_clk`` edge, sees it at its synchronizer output one edge later, and drops its request
    on the next edge, within 3 ring cycles (100 ns). The main side's request synchronizer is held in
    reset until at least one ``clk`` cycle after ``rst_n`` rises, which is 141.7 ns or more after the
