@@ -4,14 +4,34 @@
 # alone are locked while the new and resized ones are legalised, and only
 # the nets whose pins changed or moved are routed again.
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
-load_stage 5_2_route 1
+
+# The SDC is read after the extracted routes, as sign-off reads it, so that
+# the port budgets count from the register that sign-off picks rather than
+# from one picked on unrouted wires, which can lie 0.09 ns later at the fast
+# corner and hide a port's hold miss.
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+}
+set ::clock_tree_built 1
+utl::teeStringBegin
+read_sdc $::env(SDC_FILE)
+set messages [utl::teeStringEnd]
+if { [regexp {\[WARNING STA-[0-9]+\][^\n]*not found[^\n]*} $messages unmatched] } {
+  error "constraint matches nothing: $unmatched"
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+puts "port budgets from [array names ::clock_arrival::chosen]"
 
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
-}
 
 # Margins, the same at both levels. The sign-off's slow corner reads the
 # extracted capacitance times 1.12, so slew and capacitance are repaired 15%
