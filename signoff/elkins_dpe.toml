@@ -68,7 +68,7 @@ reason = "the main side loads the returned tag when it takes a request and the r
 mode = "func"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["TopMetal2", 844.32, 23.34], ["TopMetal2", 2532.48, 23.34], ["TopMetal2", 4220.64, 23.34],
-  ["TopMetal2", 844.32, 1005.70], ["TopMetal2", 2532.48, 1005.70], ["TopMetal2", 4220.64, 1005.70]]
-sources.VSS = [["TopMetal2", 844.32, 41.34], ["TopMetal2", 2532.48, 41.34], ["TopMetal2", 4220.64, 41.34],
-  ["TopMetal2", 844.32, 1023.70], ["TopMetal2", 2532.48, 1023.70], ["TopMetal2", 4220.64, 1023.70]]
+sources.VDD = [["TopMetal2", 843.36, 23.34], ["TopMetal2", 2530.56, 23.34], ["TopMetal2", 4217.76, 23.34],
+  ["TopMetal2", 843.36, 1005.70], ["TopMetal2", 2530.56, 1005.70], ["TopMetal2", 4217.76, 1005.70]]
+sources.VSS = [["TopMetal2", 843.36, 41.34], ["TopMetal2", 2530.56, 41.34], ["TopMetal2", 4217.76, 41.34],
+  ["TopMetal2", 843.36, 1023.70], ["TopMetal2", 2530.56, 1023.70], ["TopMetal2", 4217.76, 1023.70]]
