@@ -79,3 +79,24 @@ by one in every cycle under ``rec_hold``. The survivors left are those read abov
   partition 102 above.
 
 These rest on reading the RTL, not on a proof.
+
+Release 1.3
+-----------
+
+The mended ring node, bridge and partition registers moved the draw again. ``signoff run
+signoff/elkins_dpe.toml --only coverage,mutants`` on the sources of ``11613fa`` caught 29 of 30 and
+17 of 20 in control logic, with 99.8% of lines and branches (``rtl/ring_bridge.sv`` 85 and 86 not
+reached). The partition's whole sign-off in the first partition run of run record *Release 1.3
+build* caught 29 of 30 and 18 of 20, with 100% of lines and branches. The survivors are those of
+release 1.1 under new numbers:
+
+- Top 22 is top 22 of release 1.1 (``scan_mode`` in a partition's reset synchronizer), top 107 is
+  top 108 (``ring_read_ready`` without reset), top 108 is top 109 (ring state check of the
+  acknowledge stuck at 1), and top 109 is top 110 (``~ring_in_valid`` dropped from the response start).
+- Partition 1 is partition 1 (``cfg_req_q`` in the register clock gate's enable), partition 103 is
+  partition 104 (``rec_read_q`` without reset), and partition 106 is partition 107 (``read_active``
+  stuck at 1).
+
+Three mutants fell in the mended logic and were caught: top 104 (``frame_long`` of the ring node stuck
+at 1), and partition 14 and 23 (``delay_tie`` of the partition registers inverted, in the DELAY write
+and at the flop).
