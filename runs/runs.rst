@@ -468,3 +468,33 @@ detailed router's markers, area the placed standard cells.
      - 0
      - 376,706
      - release_1_2.rst
+   * - make signoff, release 1.3 first partition run (fad719a)
+     - dpe_channel
+     - GDS, whole sign-off FAIL (hold at ``scan_in[3]``)
+     - +0.914
+     - 0.000
+     - -0.021
+     - 0
+     - 0
+     - 341,927
+     - release_1_3.rst
+   * - make signoff, release 1.3 build (c7fd729)
+     - dpe_channel
+     - GDS, whole sign-off PASS, recorded
+     - +0.914
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 341,984
+     - release_1_3.rst
+   * - make signoff, release 1.3 build (c7fd729, sign-off and own checks again after 6ad50e8)
+     - elkins_dpe
+     - GDS, whole sign-off PASS, recorded; own checks 14 of 17 (partition reset, strict antenna at both levels)
+     - +0.019
+     - 0.000
+     - +0.051
+     - 0
+     - 0
+     - 379,534
+     - release_1_3.rst

@@ -10,63 +10,87 @@ deskew-fixture pulse to write a new delay to the channel being deskewed. An 8-bi
 own 30 MHz clock configures the block. The channel partition `dpe_channel` is hardened once and placed
 four times beside the top's own logic in `elkins_dpe`, with 18 SRAMs in all.
 
-![elkins_dpe, routed](doc/images/elkins_dpe_1_2.png)
+![elkins_dpe, routed](doc/images/elkins_dpe_1_3.png)
 
-The routed top of the release 1.2 build of record (`188ad8c`), 5,065.0 x 1,047.1 um: the four
+The routed top of the release 1.3 build of record (`c7fd729`), 5,061.1 x 1,047.1 um: the four
 partitions along the south edge and the top's strip of 64 rows along the north edge, with the two
 power-record macros over the channels east of `u_channel0` and `u_channel2`. The routed partition is in
 [doc/images/dpe_channel.png](doc/images/dpe_channel.png).
 
-**Status: release 1.2 is signed off and released at both levels.** Release 1.2 shortens the top's
-strip from 84 to 64 rows, which takes the die from 5,686,228 to 5,303,317 um2. Its build of record
-([runs/release_1_2.rst](runs/release_1_2.rst), section *Third build*) is one `make signoff` and one
-`make release` of commit `188ad8c` from a fresh clone with an empty build folder. Both levels passed
-their whole sign-off (SIGNOFF PASS, the partition with 29 checks and the top with 30, both recorded)
-and their release bars (SIGNOFF PASS, 30 and 31 checks), and all 17 own checks passed, with the
-top's setup at +0.181 ns and hold at +0.095 ns, the idle power of the top's own logic at 13.0% and no
-strict antenna marker. It repeats the second build, whose top's last stages had been redone after
-later commits, to the byte in both levels' final netlists. Release 1.1 (commits `259bdc7` for its
-sources and `09b01f5` for its records) passed `make signoff` and `make release` from a clean
-checkout ([runs/release_1_1.rst](runs/release_1_1.rst)) and can be built again from those commits.
-Every figure below names its build.
+**Status: release 1.3 passes sign-off at both levels, with three own checks open.** Release 1.3 mends three faults of the RTL of
+release 1.2 against the interface: request frames of the wrong length, a `dly_load` and a ring write
+of `DELAY` in the same cycle, and the bridge's transaction tag under `rst_n`. Each has a testbench test
+that fails on the RTL of release 1.2 (`7623efe`) and passes now. Both levels were laid out again with
+release 1.2's flow and floorplan. Its build of record ([runs/release_1_3.rst](runs/release_1_3.rst))
+is a fresh clone with an empty build folder, in which `make signoff` of commit `c7fd729` built every
+stage of both levels, and a second `make signoff`, after commit `6ad50e8` had written the sign-off
+supply taps from that floorplan, redid no stage and ran the sign-off and the own checks. Both levels
+passed their whole sign-off (SIGNOFF PASS, the partition with 29 checks and the top with 30, both
+recorded). Of the 17 own checks, 14 passed. The partition's four-state reset check and the strict antenna
+check at both levels, which finds the same two gates of the partition, failed and stand in
+`signoff/pending`. `make release` was not
+run. Release 1.2 (commit `188ad8c`) passed
+`make signoff` and `make release` from a clean checkout ([runs/release_1_2.rst](runs/release_1_2.rst))
+and can be built again from that commit. Every figure below names its build.
 
 ## Targets and results
 
-Figures of release 1.2 come from its build of record (`188ad8c`, run record *Release 1.2 builds*,
-section *Third build*, whose figures the table of section *Second build* gives), those of release 1.1
-from its build of record (`259bdc7`).
+Figures of release 1.3 come from its build of record (`c7fd729`, run record *Release 1.3 build*),
+those of release 1.2 from its build of record (`188ad8c`).
 
-| target | limit | release 1.2 | release 1.1 | check |
+| target | limit | release 1.3 | release 1.2 | check |
 |---|---|---|---|---|
 | throughput | 1 sample per channel per cycle | 1.000 | 1.000 | testbench `test=workload` |
 | record SRAM access in the workload | every cycle | every cycle | every cycle | `test=workload` idle counts, `signoff` bench and gatesim |
 | deskew update latency | at most 27 cycles | 21 | 21 | testbench `test=deskew` |
-| die area | 5,691,000 um2 (sign-off goal) | 5,303,317 um2 | 5,686,228 um2 | `signoff` placement |
-| top strip, release 1.2's own target for the die area | at most 64 rows (241.92 um), die at most 5,310,000 um2 | 64 rows, global route without overflow | 84 rows | [runs/floorplan_1_2.rst](runs/floorplan_1_2.rst) |
-| partition setup, slow corner, func | 8.333 ns, 250 ps uncertainty, 5% OCV | +0.921 ns | +0.921 ns | `signoff` slack, `dpe_channel` |
-| partition hold, fast corner | 50 ps uncertainty | +0.059 ns | +0.059 ns | `signoff` slack, `dpe_channel` |
-| top setup, slow corner | as the partition, and at least release 1.1's margin | +0.181 ns | +0.175 ns | `signoff` slack, `elkins_dpe` |
-| top hold, fast corner | as the partition, and at least release 1.1's margin | +0.095 ns | +0.070 ns | `signoff` slack, `elkins_dpe` |
-| flat timing across the hierarchy | setup and hold met, at least release 1.1's margins | +0.180 ns setup, +0.067 ns hold | +0.175 ns setup, +0.067 ns hold | own check, `scripts/flat_timing.tcl` |
+| ring response after the request's last byte | at most 16 ring cycles | 10 | 10 | testbench `test=ring` and `test=reset_ring` (release 1.2 read with the bench of `11613fa`) |
+| die area | 5,691,000 um2 (sign-off goal) | 5,299,296 um2 | 5,303,317 um2 | `signoff` placement |
+| top strip | at most 64 rows (241.92 um), die at most 5,310,000 um2 | 64 rows | 64 rows | floorplan |
+| partition setup, slow corner, func | 8.333 ns, 250 ps uncertainty, 5% OCV | +0.914 ns | +0.921 ns | `signoff` slack, `dpe_channel` |
+| partition hold, fast corner | 50 ps uncertainty | +0.051 ns | +0.059 ns | `signoff` slack, `dpe_channel` |
+| top setup, slow corner | as the partition | +0.019 ns | +0.181 ns | `signoff` slack, `elkins_dpe` |
+| top hold, fast corner | as the partition | +0.051 ns | +0.095 ns | `signoff` slack, `elkins_dpe` |
+| flat timing across the hierarchy | setup and hold met | +0.019 ns setup, +0.051 ns hold (func) | +0.180 ns setup, +0.067 ns hold | own check, `scripts/flat_timing.tcl` |
 | top macro-pin slew and capacitance | 0.595 ns, 64 fF | within | within | `signoff` electrical |
-| top clock tree, slow corner | skew 0.6 ns, insertion 4.5 ns, tree slew 0.4 ns | 0.314, 4.146, 0.195 ns | 0.547, 4.087, 0.302 ns | own clock report |
-| partition clock tree, slow corner | as the top | 0.408, 2.671, 0.305 ns | 0.408, 2.671, 0.305 ns | own clock report |
-| partition static IR drop, power-virus window | 0.8% | 0.094% VDD, 0.094% VSS at 36.5 mW | the same | `signoff` ir |
-| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.348% VDD, 0.34% VSS at 197.8 mW | 0.352%, 0.377% at 200.1 mW | `signoff` ir |
-| drop of both levels at 1.25 times the power-virus power | 2% per rail | 0.55% VDD, 0.54% VSS | 0.56%, 0.59% | [runs/release_1_2.rst](runs/release_1_2.rst) |
-| idle standard-cell power | at most 15% of full load | 6.9%, 13.0%, 4.9% | 7.0%, 13.2%, 4.9% | own checks (whole block, top's own logic, partition) |
-| scan shift and four-state reset | chains flush, no unknown output | pass at both levels | pass | own checks |
-| partition cells | about 19,000 | 18,890 logic, 23,414 placed | the same | `signoff` size |
-| top cells | about 14,000 | 17,236 logic, 23,539 placed | 17,236, 23,093 | `signoff` size |
+| top clock tree, slow corner | skew 0.6 ns, insertion 4.5 ns, tree slew 0.4 ns | 0.461, 4.277, 0.295 ns | 0.314, 4.146, 0.195 ns | own clock report |
+| partition clock tree, slow corner | as the top | 0.593, 2.806, 0.303 ns | 0.408, 2.671, 0.305 ns | own clock report |
+| partition static IR drop, power-virus window | 0.8% | 0.093% at 36.8 mW | 0.094% at 36.5 mW | `signoff` ir |
+| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.35% VDD, 0.52% VSS at 199.3 mW | 0.348% VDD, 0.34% VSS at 197.8 mW | `signoff` ir |
+| drop of both levels at 1.25 times the power-virus power | 2% per rail | 0.55% VDD, 0.77% VSS | 0.55% VDD, 0.54% VSS | sum of both levels' drops times 1.25 |
+| idle standard-cell power | at most 15% of full load | 6.9%, 12.4%, 5.2% | 6.9%, 13.0%, 4.9% | own checks (whole block, top's own logic, partition) |
+| scan shift | chains flush | pass at both levels | pass | own checks |
+| four-state reset | no control output unknown after reset | top pass, partition fail (`scan_out[3]`) | pass | own checks |
+| partition cells | about 19,000 | 18,804 logic, 23,361 placed | 18,890 logic, 23,414 placed | `signoff` size |
+| top cells | about 14,000 | 17,441 logic, 23,896 placed | 17,236, 23,539 | `signoff` size |
 | DRC, main and extra rules | no marker | none at both levels | none | `signoff` drc |
 | LVS | clean | clean at both levels | clean | `signoff` lvs |
-| antenna ratios, diode counted from its joining layer | ratio 200 | none at both levels | top 18 markers between 200 and 220, worst 209.59 | own check |
-| mutants | 85% general, 70% control | 29 of 30 and 17 of 20 (top), partition as in 1.1 | 29 of 30, 17 of 20 (top) | `signoff` mutants |
+| antenna ratios, diode counted from its joining layer | ratio 200 | 18 markers on 4 gate shapes of two partition gates, worst 244.75, at both levels; none in the top's own layout | none at both levels | own check |
+| mutants | 85% general, 70% control | 29 of 30 and 17 of 20 (top), 29 of 30 and 18 of 20 (partition) | 29 of 30, 17 of 20 (top) | `signoff` mutants |
 | coverage | 90% lines and branches | 99.8% and 99.8% (top), 100% (partition) | the same | `signoff` coverage |
 
 IR figures are estimates, since the SRAMs have abstract views and typical-only power. `EQ_TAPS` is 2,
 the smallest allowed, which comes nearest the cell estimates. The IR maps of release 1.2, at the
 scales of the earlier maps, are in [runs/release_1_2.rst](runs/release_1_2.rst).
+
+## What changed in 1.3
+
+- The ring node starts a frame only after an idle cycle, performs a request only when the ring cycle
+  after its sixth byte is idle, and drops a request frame that ends early or runs on with
+  `RING_STATUS.overrun` set. Frames to other nodes are forwarded whole, whatever their length
+  (`fad719a`).
+- A partition drops a ring write of `DELAY` whose request arrives with a `dly_load`, so `DELAY`, the
+  reload and the top's copy of the delay keep the `dly_load` value (`fad719a`).
+- The bridge's returned tag has no reset, so `rst_n` cannot change the ring side's acknowledge between
+  ring edges, and the status of an access under `rst_n` does not depend on its tag (`fad719a`). The
+  crossing waiver of the bridge's result and tag gives that reason (`7b7eeee`).
+- The testbench has a test for each of the three (`11613fa`), in `test=ring`, `test=deskew_edges` and
+  `test=reset_main`.
+- The partition's ECO stage reads its SDC after the extracted routes, as sign-off does, so that its
+  port budgets count from the register that sign-off picks (`c7fd729`).
+- The interface, the specification and the integration notes correct the rules on power records
+  after an aborted capture, RESET after an access under way, the bridge's reset flag and `EQ_TAPS`, and
+  give the rules on `CMD` reads, reloads in progress, word 0 of a capture, `RECORD` reads near a pass
+  and the estimator's decision cycle (`2994554`).
 
 ## What changed in 1.2
 
@@ -100,27 +124,37 @@ scales of the earlier maps, are in [runs/release_1_2.rst](runs/release_1_2.rst).
 
 ## Closed and open
 
-Closed in 1.2: the strip of 64 rows and the die of 5,303,317 um2, routed globally without overflow
-and in detail without violation; sign-off of both levels (SIGNOFF PASS, recorded); the top's setup
-(+0.181 ns) and hold (+0.095 ns) and flat setup and hold (+0.180 and +0.067 ns) at or over release
-1.1's margins; the register skew (0.314 ns against 0.547 ns); the idle power of the top's own logic
-(13.0%); IR, DRC, LVS and scan at both levels; the partition abstract's antenna figures; the supply
-taps; findings S1 to S4 of the design review, each with its run ([doc/design_review.rst](doc/design_review.rst),
-section *Review of the shorter top strip*).
-
-Closed in 1.2 as well: `make release` at both levels, after one `make signoff` of `188ad8c` from an
-empty build folder.
+Closed in 1.3: the three faults against the interface, each with a testbench test that fails on the
+RTL of `7623efe` and passes now; one new layout of both levels, built from `c7fd729`; sign-off of both levels (SIGNOFF PASS,
+recorded) with an update latency of 21 cycles and a ring response of at most 10 ring cycles; the
+partition's hold at its scan inputs, which the ECO stage now judges as sign-off does.
 
 Open:
+- The four-state reset check of the partition fails (pending row `reset.dpe_channel`): the stitching
+  step ended chain 3 on `u_capture.rec_data[0]`, a flop with a reset that loads the capture macro's
+  read data, so `scan_out[3]` of the partition is unknown on 33 clock edges after reset. The step
+  takes any flop with a reset as a chain end. The top's own check passes, since a partition's
+  `scan_out` feeds the next partition or a top flop. Mending it needs a new layout of both levels.
+- The strict antenna check fails at both levels (pending rows `antenna.dpe_channel` and
+  `antenna.elkins_dpe`): 18 markers on 4 gate shapes of two partition gates, ratios 244.75 and 202.07 against 200. The partition's flow has only
+  OpenROAD's repair, which holds the partial ratio, and release 1.2's partition layout had no marker.
+- The top's setup (+0.019 ns) and hold (+0.051 ns) margins are below release 1.2's (+0.181 and +0.095
+  ns), which release 1.2 held to at least release 1.1's, and the top's VSS drop rose from 0.34% to
+  0.52%. Both pass sign-off; neither was traced.
 - No floorplan of fewer than 64 rows was routed.
+- `make release` was not run on the release 1.3 build.
 
 Known weaknesses, not checked or not met:
+- The top's ECO stages read their SDC before the extracted routes, so their port budgets count from
+  a register picked on unrouted wires, as the partition's did up to `c7fd729` (0.09 ns apart at the
+  fast corner there). Their hold repair keeps 0.1 ns, and the top's sign-off passed, but the offset at
+  the top was not measured.
 - OpenROAD's antenna checker counts a macro pin's gate area but not its partial metal, and its repair
   holds the ratio margin only for the partial ratio, so the top relies on a ratio margin, on diodes
   beside partition and record-macro inputs, and on its own cumulative step in the last net-repair pass.
 - Each net-repair pass of the top adds one more diode to a guarded record-macro input, since the diode
   that the pass before placed was legalized farther than 20 um from the pin: `u_power_record1`'s
-  `A_ADDR[7]` carried seven. The driver stage adds none, and the cause in
+  `A_ADDR[7]` carried seven in release 1.2. The driver stage adds none, and the cause in
   `flow/elkins_dpe/partition_diodes.tcl` was not changed.
 - The last pass's slew repair judges wires estimated from the placement, so it can size a buffer for
   a shorter wire than the route; the driver stage after it judges the extracted routes.
@@ -148,6 +182,10 @@ ahead to start each pass right after the one before, and the estimator carries t
 It removes the partition port `est_busy` and adds the `RECORD_IDLE` and `POWER_RECORD_IDLE`
 registers. The new sequence was specified and reviewed before the RTL (design review, section
 *Review of the gapless record sequence*).
+
+Release 1.3 changes the RTL again, at commit `fad719a`, for three faults against the interface, each
+shown by a testbench test that fails on the RTL of `7623efe` (run record *Release 1.3 build*, section
+*Faults and tests*).
 
 ## Use
 
