@@ -17,21 +17,22 @@ partitions along the south edge and the top's strip of 64 rows along the north e
 power-record macros over the channels east of `u_channel0` and `u_channel2`. The routed partition is in
 [doc/images/dpe_channel.png](doc/images/dpe_channel.png).
 
-**Status: release 1.3 passes sign-off at both levels, with three own checks open.** Release 1.3 mends three faults of the RTL of
-release 1.2 against the interface: request frames of the wrong length, a `dly_load` and a ring write
-of `DELAY` in the same cycle, and the bridge's transaction tag under `rst_n`. Each has a testbench test
-that fails on the RTL of release 1.2 (`7623efe`) and passes now. Both levels were laid out again with
-release 1.2's flow and floorplan. Its build of record ([runs/release_1_3.rst](runs/release_1_3.rst))
-is a fresh clone with an empty build folder, in which `make signoff` of commit `c7fd729` built every
-stage of both levels, and a second `make signoff`, after commit `6ad50e8` had written the sign-off
-supply taps from that floorplan, redid no stage and ran the sign-off and the own checks. Both levels
-passed their whole sign-off (SIGNOFF PASS, the partition with 29 checks and the top with 30, both
-recorded). Of the 17 own checks, 14 passed. The partition's four-state reset check and the strict antenna
-check at both levels, which finds the same two gates of the partition, failed and stand in
-`signoff/pending`. `make release` was not
-run. Release 1.2 (commit `188ad8c`) passed
-`make signoff` and `make release` from a clean checkout ([runs/release_1_2.rst](runs/release_1_2.rst))
-and can be built again from that commit. Every figure below names its build.
+**Status: release 1.3 is not signed off.** Both levels pass `signoff` (SIGNOFF PASS), but three of
+the project's own checks fail, so the design is not signed off until they pass. Release 1.3 mends
+three faults of the RTL of release 1.2 against the interface: request frames of the wrong length, a
+`dly_load` and a ring write of `DELAY` in the same cycle, and the bridge's transaction tag under
+`rst_n`. Each has a testbench test that fails on the RTL of release 1.2 (`7623efe`) and passes now.
+Both levels were laid out again with release 1.2's floorplan and flow, apart from the partition's ECO
+stage. The build of record ([runs/release_1_3.rst](runs/release_1_3.rst)) is a fresh clone with an
+empty build folder, in which `make signoff` of commit `c7fd729` built every stage of both levels, and
+a second `make signoff`, after commit `6ad50e8` had written the sign-off supply taps from that
+floorplan, redid no stage and ran the sign-off and the own checks. Both levels passed their whole
+sign-off (the partition with 29 checks and the top with 30, both recorded). Of the 17 own checks, 14
+passed. The partition's four-state reset check and the strict antenna check at both levels, which
+finds the same two gates of the partition, failed and stand in `signoff/pending`. `make release` was
+not run. Release 1.2 (commit `188ad8c`) passed `make signoff` and `make release` from a clean checkout
+([runs/release_1_2.rst](runs/release_1_2.rst)) and can be built again from that commit. Every figure
+below names its build.
 
 ## Targets and results
 
@@ -125,7 +126,7 @@ scales of the earlier maps, are in [runs/release_1_2.rst](runs/release_1_2.rst).
 ## Closed and open
 
 Closed in 1.3: the three faults against the interface, each with a testbench test that fails on the
-RTL of `7623efe` and passes now; one new layout of both levels, built from `c7fd729`; sign-off of both levels (SIGNOFF PASS,
+RTL of `7623efe` and passes now; one new layout of both levels, built from `c7fd729`; `signoff` of both levels (SIGNOFF PASS,
 recorded) with an update latency of 21 cycles and a ring response of at most 10 ring cycles; the
 partition's hold at its scan inputs, which the ECO stage now judges as sign-off does.
 
