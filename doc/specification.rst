@@ -114,8 +114,8 @@ Top
 
 The top receives the ADC samples, feeds the partitions, forms power and energy, records power,
 runs the estimator, and holds the ring node and its clock crossing. The only clock crossings of the
-design are at the top. The top-level logic was estimated at 14,000 cells and is built with 17,236
-in release 1.2 (section *Floorplan*).
+design are at the top. The top-level logic was estimated at 14,000 cells and is built with 17,441
+in release 1.3 (section *Floorplan*).
 
 .. list-table::
    :header-rows: 1
@@ -560,18 +560,19 @@ sign-off clock check (150 ps at the typical corner).
 Top clock tree
 ^^^^^^^^^^^^^^
 
-``clk`` enters at x = 2,532 um on the north edge of the 5,065.0 by 1,047.1 um die. The root is a
-``sg13g2_buf_16`` beside the port, which drives two branches. The partition branch reaches the four
-partition clock pins, and the register branch reaches every top register, clock gate and record
-macro. The partition clock pins lie on the north edges of the partitions, 39 um from their west
-ends, at x = 49, 1,319, 2,589 and 3,858 um and y = 793 um. The strip above the partitions runs from
-y = 794 um to the core edge at y = 1,111 um.
+The positions in this section are those of the release 1.3 build of record (commit ``c7fd729``, run
+record *Release 1.3 build*). ``clk`` enters at x = 2,531 um on the north edge of the 5,061.1 by
+1,047.1 um die. The root is a ``sg13g2_buf_16`` beside the port, which drives two branches. The
+partition branch reaches the four partition clock pins, and the register branch reaches every top
+register, clock gate and record macro. The partition clock pins lie on the north edges of the
+partitions, 42 um from their west ends, at x = 52, 1,320, 2,587 and 3,855 um and y = 793 um. The
+strip above the partitions runs from y = 794 um to the core edge at y = 1,036 um.
 
 The partition branch is a tree of equal branches. It runs from the root to a buffer above the middle
-of the four pins (x = 1,954 um), then to one above the middle of each pair, and then to a buffer beside
+of the four pins (x = 1,953 um), then to one above the middle of each pair, and then to a buffer beside
 each pin, with repeaters no more than 300 um apart. Every pin is 2,805 um of wire and twelve
 ``sg13g2_buf_16`` stages from the root. The register branch runs down from the root to the middle of
-the strip and then through a trunk of equal branches, halving at each level, to 16 taps 315.5 um
+the strip and then through a trunk of equal branches, halving at each level, to 16 taps 315.1 um
 apart along the whole core width. The trunk lies at the mean height of its sinks, or in the band
 under the record macros where that is lower, and a branch with no sink is left out. Every tap is 2,590 um of wire and thirteen stages from the root, with the same 300
 um spacing. Longer hops raise the slew toward the limit, and shorter ones only add stages.
@@ -745,7 +746,8 @@ length is set by the handshakes between the clocks.
 
 The testbench applies each reset at this length, alone and together, from a random start
 state, in mid-traffic, in each cycle of a transfer between the clocks, and with an access in the first
-cycle after the reset ends.
+cycle after the reset ends. It also asserts ``rst_n`` at the same delays after two ring writes with
+opposite tags, and requires the same status for both.
 
 Scan
 ----
@@ -754,8 +756,8 @@ Every flop is a scan flop. The partition has four chains of about equal length. 
 (0 to 3) enters at ``scan_in[k]``, passes chain k of ``u_channel0`` to ``u_channel3`` from west to east, then
 the top-level ``clk`` flops of chain k, and leaves at ``scan_out[k]``. Chain 4 holds the ``ring_clk`` flops,
 so no chain mixes clocks. In ``shift`` both clocks run at 25 MHz, ``scan_mode`` holds all resets released
-and ``scan_en`` opens all clock gates. The partition's chains hold 466, 467, 467 and 467 flops, and the
-top's chains 2,393, 2,397, 2,397, 2,398 and 117.
+and ``scan_en`` opens all clock gates. In the release 1.3 build of record each partition chain holds
+471 flops, each of the top's chains 0 to 3 holds 2,428 and chain 4 holds 117.
 
 Chains are stitched by location after global placement. In the partition, the flops outside the SRAM
 channels are divided by x into four stripes, and each chain runs through its stripe in columns about
@@ -935,8 +937,8 @@ at the north edge.
 The outline follows from the partition and the strip. The partitions abut the south core edge, and the
 strip takes a whole number of rows above them. A margin of 10 um around the core, rounded up to the
 site and row grid, holds the pins and the supply taps. The figures below are read from the floorplan
-stage and the final database of the release 1.2 build of record (commit ``188ad8c``, run record
-*Release 1.2 builds*).
+stage and the final database of the release 1.3 build of record (commit ``c7fd729``, run record
+*Release 1.3 build*).
 
 .. list-table::
    :header-rows: 1
@@ -945,14 +947,14 @@ stage and the final database of the release 1.2 build of record (commit ``188ad8
      - built
      - derivation
    * - partition outline
-     - 1,238.88 x 782.46 um
-     - core of 1,225.44 x 767.34 um with margins of 6.72 and 7.56 um, 207 rows of 3.78 um
+     - 1,237.92 x 782.46 um
+     - core of 1,224.48 x 767.34 um with margins of 6.72 and 7.56 um, 207 rows of 3.78 um
    * - channel between partitions
      - 29.76 um
      - 30 um rounded down to 62 sites of 0.48 um
    * - row width and core width
-     - 5,044.80 um
-     - 4 x 1,238.88 + 3 x 29.76
+     - 5,040.96 um
+     - 4 x 1,237.92 + 3 x 29.76
    * - strip
      - 64 rows, 241.92 um
      - from y = 793.80 to 1,035.72 um, the project's target for release 1.2
@@ -963,18 +965,18 @@ stage and the final database of the release 1.2 build of record (commit ``188ad8
      - 10.08 um west and east, 11.34 um south and north
      - 10 um rounded up to 21 sites and to 3 rows
    * - die
-     - 5,064.96 x 1,047.06 um
-     - 5,303,317 um\ :sup:`2`, within the die-area goal of 5,691,000 um\ :sup:`2` and release 1.2's
+     - 5,061.12 x 1,047.06 um
+     - 5,299,296 um\ :sup:`2`, within the die-area goal of 5,691,000 um\ :sup:`2` and release 1.2's
        target of 5,310,000 um\ :sup:`2`
    * - power-record macros
-     - x = 1,105.44 and 3,642.72 um, y = 844.38 um
+     - x = 1,104.96 and 3,640.32 um, y = 844.38 um
      - flush with the north core edge, over the channels east of ``u_channel0`` and ``u_channel2``
    * - band under the record macros
      - 50.58 um, 30.58 um of it rows
      - 844.38 less 793.80, and less the 20 um halo at the macro pins for cells
    * - strip utilization
-     - 43.9%
-     - (376,706 + 159,440) / (5,044.80 x 241.92), placed cells and record macros
+     - 44.2%
+     - (379,534 + 159,440) / (5,040.96 x 241.92), placed cells and record macros
    * - stream pins
      - 215.0 um of the east edge
      - 129 pins at 1.68 um (four Metal3 tracks), y = 807.24 to 1,022.28 um
@@ -985,12 +987,13 @@ stage and the final database of the release 1.2 build of record (commit ``188ad8
 The top-level logic was planned at 14,000 cells of about 18 um\ :sup:`2`, or 252,000 um\ :sup:`2`
 after scan replacement. The flow's synthesis of the RTL of release 1.0 gave 17,509 logic cells, 25%
 more, which took 282,506 um\ :sup:`2` after scan replacement (16.1 um\ :sup:`2` a cell), and that of
-the RTL of releases 1.1 and 1.2 gives 17,236, 23% more, which take 284,278 um\ :sup:`2` in the
-release 1.2 build of record. The rise lies in the arithmetic units; the split below is release 1.0's. The five 16 by 16 multipliers (two in the power unit, three in the estimator)
-take about 1,780 cells each, and with the sequential interpolator and the two 64-bit energy
-accumulators they hold 12,115 cells. That leaves 1,885 cells of the estimate for the rest of the
-top, which needs 4,779 (run record *Trial synthesis and the equalizer length*, section *Units of the
-top*). No unit was cut to reach the estimate.
+the RTL of release 1.3 gives 17,441, 25% more, which take 285,641 um\ :sup:`2` in the release 1.3
+build of record. The rise lies in the arithmetic units, and the split below is release 1.0's. The
+five 16 by 16 multipliers (two in the power unit, three in the estimator) take about 1,780 cells
+each, and with the sequential interpolator and the two 64-bit energy accumulators they hold 12,115
+cells. That leaves 1,885 cells of the estimate for the rest of the top, which needs 4,779 (run record
+*Trial synthesis and the equalizer length*, section *Units of the top*). No unit was cut to reach the
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -998,27 +1001,27 @@ top*). No unit was cut to reach the estimate.
    * - quantity
      - planned
      - RTL of release 1.0, as given at commit ``3b6769a``
-     - release 1.2 build of record (``188ad8c``)
+     - release 1.3 build of record (``c7fd729``)
      - source
    * - logic cells
      - 14,000
      - 17,509 (2,234 flops, 42 clock gates, 15,233 others)
-     - 17,236 (2,293 flops, 45 clock gates, 14,898 others)
+     - 17,441 (2,293 flops, 45 clock gates, 15,103 others)
      - synthesis report, buffers and ties left out
    * - cell area after scan replacement
      - 252,000 um\ :sup:`2`
      - 282,506 um\ :sup:`2`
-     - 284,278 um\ :sup:`2`
+     - 285,641 um\ :sup:`2`
      - final database, the synthesized cells as sized there
    * - placed cells
      -
      - 23,670, 374,567 um\ :sup:`2`, with 3,890 buffers, 1,682 ties and 589 antenna diodes
-     - 23,539, 376,706 um\ :sup:`2`, with 3,770 buffers and delay cells, 1,664 ties and 789
+     - 23,896, 379,534 um\ :sup:`2`, with 3,923 buffers and delay cells, 1,665 ties and 778
        antenna diodes
      - final database
 
 The strip height is set by routing under the power-record macros, not by the cell area. The cells
-and the record macros would need (282,506 + 159,440) / 0.52 = 849,900 um\ :sup:`2`, only 168 um over
+and the record macros would need (285,641 + 159,440) / 0.52 = 855,900 um\ :sup:`2`, only 170 um over
 the row at 52%. With the record macros side by side over ``u_channel3``, a strip of 64 rows overflowed
 under them by about 22,000 in global routing (run record *Top placement*), and releases 1.0 and 1.1
 took 84 rows. Release 1.2 stands each macro over a channel and lets nets cross it on Metal5, and the
@@ -1030,8 +1033,8 @@ row, and the kit's latch-up and well rules slow down steeply with the length of 
 (run record *Top DRC run time and row breaks*). The gap keeps the n-wells 2.4 um apart.
 
 The first cut assumed partitions of 1,280 x 800 um, which gave a row of 5,210 um and a core of 5,210 x
-1,040 um with a strip of about 240 um. The built partition is 40 um narrower, so the row is 161 um
-shorter, and the strip is 78 um taller.
+1,040 um with a strip of about 240 um. The built partition is 42 um narrower and 18 um lower, so the
+row is 169 um shorter, and the strip of 64 rows is 2 um taller.
 
 Record macro sites
 ^^^^^^^^^^^^^^^^^^
@@ -1043,13 +1046,14 @@ the macro's x range without a pin under it can cross over the macro on Metal5. A
 the global router's adjustments of 0.5 and 0.15. Over a macro, Metal5 has 455 tracks, about 330 after
 the adjustment and the macro grid's straps. Each macro has 77 signal nets (9 address, 32 data in, 32
 data out and 4 control), all of them with pins on its south edge, and 111 tie nets, which end at a tie
-cell beside the pin. The partitions' 130 north pins lie between x = 42 and 1,197 um of each partition,
-with the output samples at 991 to 1,084 um, the scan ports at 1,141 to 1,197 um and the clock, reset and
-input samples at 42 to 180 um.
+cell beside the pin. The partitions' 130 north pins lie between x = 42 and 1,196 um of each partition,
+with the output samples at 990 to 1,084 um, the scan ports at 1,140 to 1,196 um and the clock, reset and
+input samples at 42 to 179 um.
 
 The table counts each candidate site from the placed database of release 1.1, with a keep-out of
 10 um beside the macro. The crossing nets are those with pins on both sides of the site and none
-under it, taken at release 1.1's cell positions, so they are an estimate for the other sites.
+under it, taken at release 1.1's cell positions, so they are an estimate for the other sites. The
+figures in parentheses are counted at the placement of the release 1.3 build of record.
 
 .. list-table::
    :header-rows: 1
@@ -1089,21 +1093,21 @@ under it, taken at release 1.1's cell positions, so they are an estimate for the
      - 115
      - 0
      - covers the stream pins on the east edge
-   * - built, pair 0 (1,105.44 to 1,522.08 um)
+   * - built, pair 0 (1,104.96 to 1,521.60 um)
      - 27
      - 104
-     - 103 (137 at the built placement)
+     - 103 (127 at the built placement)
      - the chains' scan inputs move west of it
-   * - built, pair 1 (3,642.72 to 4,059.36 um)
+   * - built, pair 1 (3,640.32 to 4,056.96 um)
      - 27
      - 104
-     - 114 (188 at the built placement)
+     - 114 (189 at the built placement)
      - none
 
 Pair 0's macro stands over the channel between ``u_channel0`` and ``u_channel1``, and pair 1's over the
 channel between ``u_channel2`` and ``u_channel3``. These are the two channel sites that collide with
 no pin group, and each lies between the two partitions whose samples its multiplier takes. Each macro
-stands 49.92 um east of the channel's centre, where its keep-out just clears the west partition's
+stands 50.40 um east of the channel's centre, where its keep-out just clears the west partition's
 output samples, so that their bus rises beside the macro. That also leaves six fewer partition pins
 under it. Each multiplier and its energy accumulator stand east of their macro, between the output samples
 of the pair's two partitions, and the bus stages of each lane run from its partition's output pins to
@@ -1148,9 +1152,9 @@ TopMetal1 inside a partition belongs to the partition, so over the partitions th
 TopMetal2. The top joins each partition from TopMetal2 to its TopMetal1 pins and runs its TopMetal1
 straps only in the strip and in the channels between partitions. Each rail has six TopMetal2 taps, three
 on the north edge and three on the south edge, near one sixth, one half and five sixths of the die
-width. On the built die these are at x = 844.8, 2,534.4 and 4,224.0 um, and the middle pair lines up
-with the channel between ``u_channel1`` and ``u_channel2``. These twelve points are the only supply
-sources of the top's sign-off.
+width. On the die of the release 1.3 build of record these are at x = 843.36, 2,530.56 and
+4,217.76 um, and the middle pair lines up with the channel between ``u_channel1`` and
+``u_channel2``. These twelve points are the only supply sources of the top's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -1174,11 +1178,11 @@ sources of the top's sign-off.
    * - ``elkins_dpe``
      - TopMetal1, vertical, in the strip and the channels
      - 8 um, 4 um apart
-     - 79.35 um, a sixteenth of the partition pitch, one pair centred in each channel
+     - 79.23 um, a sixteenth of the partition pitch, one pair centred in each channel
    * - ``elkins_dpe``
      - TopMetal2, horizontal
      - 12 um, 6 um apart
-     - about 40 um, 19 pairs over the partitions and 8 over the strip
+     - about 40 um, 19 pairs over the partitions and 6 over the strip
 
 The rail stacks from Metal1 to TopMetal1 are held at five cuts a row in the partition and ten at the
 top, so the wide straps take no more routing tracks than the narrow ones did. Over the partition row
@@ -1221,7 +1225,8 @@ in which the ADC keeps delivering valid samples, as a converter does while acqui
 the ring is quiet. Every root gate is then closed. The figures are measured by the project's idle-power
 scripts on the final netlists with extracted parasitics at typ_1p20V_25C, and the macros are left out.
 
-The root gates are placed as below in the final layouts. The depth counts the clock buffers between
+The root gates are placed as below in the final layouts of the release 1.3 build of record (commit
+``c7fd729``, run record *Release 1.3 build*). The depth counts the clock buffers between
 the clock pin of the level and the gate. Registers behind a gate include those behind the inferred
 gates that hang below it.
 
@@ -1237,27 +1242,27 @@ gates that hang below it.
      - clock buffers behind it
    * - ``u_data_gate``
      - ``dpe_channel``
-     - 685.9, 574.6
+     - 681.1, 582.1
      - 3
      - 1,434
      - none
-     - 561
+     - 572
    * - ``u_register_gate``
      - ``dpe_channel``
-     - 621.1, 423.4
-     - 8
-     - 337
+     - 619.2, 423.4
+     - 9
+     - 338
      - both coefficient macros
-     - 120
+     - 115
    * - ``u_skew_estimator.u_clock_gate``
      - ``elkins_dpe``
-     - 2,848.3, 926.1
-     - 19
-     - 806
+     - 2,823.8, 865.6
+     - 15
+     - 824
      - none
-     - 290
+     - 320
 
-The clock pin of the partition is at 39.3, 781.5 um and that of the top at 2,534.3, 1,121.7 um. The
+The clock pin of the partition is at 41.7, 781.5 um and that of the top at 2,530.5, 1,046.1 um. The
 partition's flow leaves its two gates where placement puts them, near the middle of the core. The
 fifth top build (sources of ``75d40c8``) had the estimator gate about 370 um from the clock pin, 19
 levels down the tree, and the designed top tree moves it to the centre of the estimator's registers
@@ -1266,17 +1271,17 @@ gate runs at idle.
 
 The following stays clocked at idle:
 
-- In each partition, 96 registers on the free clock (27 of them directly, the rest behind 5 inferred
-  gates), the clock pins of both capture macros and 95 clock buffers. These are the port registers and
+- In each partition, 112 registers on the free clock (27 of them directly, the rest behind 6 inferred
+  gates), the clock pins of both capture macros and 103 clock buffers. These are the port registers and
   the logic that forms the gate enables. They must see a request in the cycle it arrives, so that the
   gate opens before the logic behind it needs an edge.
-- At the top, 1,311 registers on the free clock. Of these, 1,208 sit behind 27 inferred gates, which
-  open only in cycles in which their registers load. The other 103 are clocked in every cycle. They
+- At the top, 1,352 registers on the free clock. Of these, 1,233 sit behind 43 inferred gates, which
+  open only in cycles in which their registers load. The other 119 are clocked in every cycle. They
   are the valid and run bits of the ADC pipeline, the power unit, the energy accumulators, the power
   records and the capture control, the top registers with ``CYCLE``, which counts every cycle by
   definition, the configuration bus, and the reset and bridge synchronizers, which must sample in
-  every cycle. The free tree also feeds the clock pins of
-  the four partitions and of the two power-record macros through 800 buffers.
+  every cycle. The free tree also feeds the clock pins of the four partitions and of the two
+  power-record macros through 865 buffers.
 - The ring domain, which has no gate. Its registers are clocked but hold their values while the ring
   is quiet.
 
@@ -1310,9 +1315,9 @@ names another run. The partition's figures repeat those of the first release 1.1
      - no overflow with an 80 um coefficient channel, 706 with 40 um
      - partition first pass
    * - top outline and tap coordinates
-     - 5,064.96 x 1,047.06 um die, taps at x = 844.32, 2,532.48 and 4,220.64 um, the north ones at
+     - 5,061.12 x 1,047.06 um die, taps at x = 843.36, 2,530.56 and 4,217.76 um, the north ones at
        y = 1,005.70 (VDD) and 1,023.70 um (VSS)
-     - release 1.2 build
+     - release 1.3 build of record (``c7fd729``)
    * - scan chain lengths
      - partition 470, 471, 471 and 471, top 2,424, 2,428, 2,428, 2,428 and 117
      - scan shift simulation on the final netlists of the release 1.1 build
