@@ -9,21 +9,34 @@ timing are given in the *Elkins-DPE interface*, and its structure, floorplan and
 *Elkins-DPE specification*. These notes give what the chip needs in order to place, connect and time
 it.
 
-This note describes release 1.2. Unless a figure names another run, it comes from the release 1.2
-build of record, the release build below: one ``make signoff`` and one ``make release`` of commit
-``188ad8c`` from a fresh clone with an empty build folder, in which both levels and the project's own
-checks were judged on the same databases (run record *Release 1.2 builds*, section *Third build*).
+This note describes release 1.3. Unless a figure names another run, it comes from the release 1.3
+build of record (run record *Release 1.3 build*). A fresh clone of commit ``c7fd729`` with an empty
+build folder ran ``make signoff``, which built both levels to GDS and wrote their hand-off views. It
+was stopped during the project's own checks, because the top's sign-off configuration still named the
+supply taps of release 1.2. After commit ``6ad50e8`` had written the new taps into it, a second ``make
+signoff`` in the same checkout redid no stage and judged both levels and ran the own checks on the
+same databases. Both levels passed their whole sign-off, and 14 of the 17 own checks passed. The
+four-state reset simulation of the partition's netlist and the strict antenna check of both levels
+failed (section *Not checked*). ``make release`` was not run.
 
-Against release 1.1 (commit ``259bdc7``), release 1.2 shortens the macro from 1,122.66 to 1,047.06 um,
-moves the power-record macros over the channels east of ``u_channel0`` and ``u_channel2``, moves the
-chains' scan inputs ``scan_in[0]`` to ``[3]`` west of the first of them, centres the west and east pin
-columns on the shorter strip, and moves the north supply taps down with the north edge. The ports,
-their timing budgets, the clocks, the resets, the scan chains and the register ring are unchanged.
+Against release 1.2 (commit ``188ad8c``), release 1.3 mends three faults of the RTL against the
+*Elkins-DPE interface*. The ring node starts a frame only after an idle ring cycle and performs a
+request only when the ring cycle after its sixth byte is idle. A request frame that ends early or runs
+on is dropped without a response and sets ``RING_STATUS.overrun`` (section *Register ring*). A ring
+write of ``DELAY`` that reaches a partition in the same cycle as the estimator's ``dly_load`` is
+dropped, and the ``dly_load`` value is kept. The status of an access under ``rst_n`` no longer depends
+on the bridge's transaction tag. The ring's response latency did not change. Both levels were laid
+out again with the flow and floorplan of release 1.2, apart from the partition's ECO stage, which now
+reads its constraints after the extracted routes. The partition's outline is sized from its
+synthesized area and came out 0.96 um narrower, so the macro is 3.84 um narrower, and the north pins,
+the power-record macros and the supply taps moved up to 2.88 um west (sections *Outline and pins*
+and *Supply taps*). The ports, their timing budgets, the clocks, the resets and the west and east pin
+columns are unchanged.
 
 Outline and pins
 ----------------
 
-The macro is 5,064.96 um wide and 1,047.06 um tall, with the origin at its south-west corner. The four
+The macro is 5,061.12 um wide and 1,047.06 um tall, with the origin at its south-west corner. The four
 partitions fill the south part from y = 11.34 to 793.80 um, and the top's logic a strip of 241.92 um
 (64 rows) along the north edge. Signal routing stays on Metal1 to Metal5, and TopMetal1 and
 TopMetal2 carry the supply. The LEF gives every pin shape, and the table gives the pin centres as placed by the floorplan
@@ -50,14 +63,14 @@ stage.
      - x = 12.00 to 17.76
    * - north
      - Metal4
-     - ``scan_in[0]`` to ``scan_in[3]``, west of the power-record macro at x = 1,105.44
-     - x = 1,087.68 to 1,093.44
+     - ``scan_in[0]`` to ``scan_in[3]``, west of the power-record macro at x = 1,104.96
+     - x = 1,087.20 to 1,092.96
    * - north
      - Metal4
      - ``scan_in[4]``, ``rst_n``, ``clk``, ``ring_rst_n``, ``ring_clk``, ``ring_in_valid``,
        ``ring_in_data[0]`` to ``[7]``, ``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``, ``scan_en``,
        ``scan_mode``, ``scan_out[4]``, from west to east
-     - x = 2,528.64 to 2,576.64, ``clk`` at 2,532.48
+     - x = 2,526.72 to 2,574.72, ``clk`` at 2,530.56
    * - south
      - 
      - none
@@ -82,12 +95,12 @@ sign-off, so the chip must feed all of them.
      - y, north strap (um)
    * - VDD
      - TopMetal2, 12 um strap
-     - 844.32, 2,532.48, 4,220.64
+     - 843.36, 2,530.56, 4,217.76
      - 23.34
      - 1,005.70
    * - VSS
      - TopMetal2, 12 um strap
-     - 844.32, 2,532.48, 4,220.64
+     - 843.36, 2,530.56, 4,217.76
      - 41.34
      - 1,023.70
 
@@ -96,13 +109,13 @@ tap point. The rest of the grid is obstruction: the TopMetal2 straps outside the
 shapes, and the lower layers under the cover of the whole macro. A chip connection elsewhere on the
 grid is outside what was analysed.
 
-The static drop of the release build at the twelve taps is 0.35% on VDD and 0.34% on VSS at the top,
-over the power-virus window of the workload (197.8 mW), and the partition's own drop from its TopMetal1
-pins is 0.094% on VDD and 0.094% on VSS. Each level stays within its 0.8%. Static drop is linear in
-current, so the sum of both levels at 1.25 times that power is 0.55% on VDD and 0.54% on VSS, against
-2% a rail. The chip's drop up to the taps comes on top. These drops are estimates, because the SRAMs
-enter the analysis through their abstracts (supply pins, no internal grid) and their power through the
-typical Liberty alone.
+The static drop of the build of record at the twelve taps is 0.35% on VDD and 0.52% on VSS at the
+top, over the power-virus window of the workload (199.3 mW), and the partition's own drop from its
+TopMetal1 pins is 0.081% on VDD and 0.093% on VSS. Each level stays within its 0.8%. Static drop is
+linear in current, so the sum of both levels at 1.25 times that power is 0.54% on VDD and 0.77% on
+VSS, against 2% a rail. The chip's drop up to the taps comes on top. These drops are estimates,
+because the SRAMs enter the analysis through their abstracts (supply pins, no internal grid) and their
+power through the typical Liberty alone.
 
 Clocks
 ------
@@ -119,7 +132,7 @@ Clocks
 
 Input and output delays are counted from the mean clock arrival at the macro's port registers, so the
 chip's clock should reach its own registers on these paths with about the same delay. The project's
-clock report of the release build (``make clock-report-elkins_dpe``) gives these late arrivals, with
+clock report of the build of record (``make clock-report-elkins_dpe``) gives these late arrivals, with
 the 5% derate, counted from the clock port.
 
 .. list-table::
@@ -130,17 +143,17 @@ the 5% derate, counted from the clock port.
      - typ
      - fast
    * - ``clk``, mean of the port registers
-     - 4.079
-     - 2.627
-     - 1.827
+     - 4.236
+     - 2.722
+     - 1.890
    * - ``clk``, every register and partition clock pin, earliest to latest
-     - 1.682 to 4.300
-     - 1.103 to 2.781
-     - 0.784 to 1.942
+     - 1.655 to 4.602
+     - 1.081 to 2.963
+     - 0.765 to 2.054
    * - ``ring_clk``, mean of the port registers
-     - 1.028
-     - 0.661
-     - 0.454
+     - 0.897
+     - 0.576
+     - 0.397
 
 The chip drives ``adc_*`` with at most 3.75 ns of delay, takes ``stream_*`` with at most 4.2 ns, and
 drives and takes ``ring_*`` with at most 13 ns, each counted that way. Each port is timed with an
@@ -167,17 +180,17 @@ shortest and longest clock path, within 0.3 ns.
      - typ
      - fast
    * - ``u_channel0/clk`` to ``u_channel3/clk``
-     - 1.682 to 1.823
-     - 1.103 to 1.205
-     - 0.784 to 0.861
+     - 1.655 to 1.850
+     - 1.081 to 1.229
+     - 0.765 to 0.883
    * - partition insertion delay, from its views
-     - 2.250
-     - 1.444
-     - 1.018
+     - 2.438
+     - 1.554
+     - 1.061
    * - lead of the top's register mean on each pin
-     - 2.323 to 2.463
-     - 1.479 to 1.581
-     - 1.012 to 1.089
+     - 2.426 to 2.622
+     - 1.533 to 1.681
+     - 1.038 to 1.157
 
 The arrivals come from the clock report on the final top database with its extracted wires and the
 ``func`` constraints, with the 5% derate. The hold and setup of every path across a partition edge were
@@ -212,8 +225,8 @@ at ``scan_in[k]`` and leaves at ``scan_out[k]``. In shift, both clocks run at 25
 ``scan_en`` are high, and the scan ports are timed with 25% of the shift period (10 ns) outside the
 macro. ``scan_mode`` high holds all resets released and makes all clock gates follow ``scan_en``. In
 functional operation ``scan_en`` and ``scan_mode`` must be tied low. The scan shift simulation on the
-final netlists of the release build measured chains of 2,424, 2,428, 2,428 and 2,428 flops on chains 0
-to 3 and 117 flops on chain 4. Only shift is timed, so scan capture should be clocked no faster than
+final netlists of the build of record measured chains of 2,428 flops on each of chains 0 to 3 and 117
+flops on chain 4. Only shift is timed, so scan capture should be clocked no faster than
 the shift rate.
 
 Register ring
@@ -221,11 +234,16 @@ Register ring
 
 The block is the ring node with identifier 0x01. The host must keep these rules.
 
+- A frame starts only with a valid byte after a ring cycle with ``ring_in_valid`` low, so the host
+  leaves at least one idle ring cycle between frames. A request to this block is performed only when
+  the ring cycle after its sixth byte is idle. Frames to other nodes are forwarded whole, whatever
+  their length.
 - Only one frame may be outstanding on the whole ring. The host sends the next frame, to any node, only
   after the response of the previous one has come back.
 - The response of a request to this block leaves within 16 ring cycles of the request's last byte. A
-  frame that is dropped by a collision sets ``RING_STATUS.overrun``, which the host clears by writing it
-  as 1.
+  request frame that ends before its sixth byte or runs on past it is dropped without a response, and
+  so is a request that arrives while another is in progress or a frame that arrives during a response.
+  Each sets ``RING_STATUS.overrun``, which the host clears by writing it as 1.
 - A response with BUSY means that the estimator or a capture is using the record, and the host retries
   later. A response with RESET means that the main domain is or was in reset during the access, which
   may still have been performed. The host repeats an access answered RESET once the reset is over.
@@ -235,8 +253,7 @@ The block is the ring node with identifier 0x01. The host must keep these rules.
   words. A record read that meets an estimator pass returns BUSY and is repeated after the pass.
 - An energy read starts with the lowest word (0x010 or 0x014), which takes the snapshot. The other
   three words return the rest of that snapshot.
-- After a ring reset, the node ignores a frame that began before it left reset. The host leaves at least
-  one ring cycle with ``ring_in_valid`` low between frames, so the node finds a frame boundary again.
+- After a ring reset, the node ignores a frame that began before it left reset.
 
 Timing views and corners
 ------------------------
@@ -276,8 +293,8 @@ Hand-off views
 ``make handoff-dpe_channel`` and ``make handoff-elkins_dpe`` write the views of each level into
 ``build/LEVEL/handoff/`` from the level's final database. GDS, netlist and SPEF are copies of the final
 stage's files. LEF, each Liberty view and each SDC are written in an OpenROAD session of their own
-(``flow/scripts/handoff.tcl``). ``make signoff`` writes them for both levels; those of the release
-build are the ones that these notes describe (run record *Hand-off views* gives the method).
+(``flow/scripts/handoff.tcl``). ``make signoff`` writes them for both levels; those of the build of
+record are the ones that these notes describe (run record *Hand-off views* gives the method).
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +383,7 @@ every corner, and both need the built clock tree of the level's netlist.
      - sign-off, and flat timing with ``LEVEL.v`` and ``LEVEL.spef`` in the project
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc`` in the hand-off folder
      - the same constraints as ``write_sdc`` writes them on the final database, as plain numbers with
-       the reference pin named (``u_resampler.window[7][2]$_SDFFCE_PP0P_/CLK`` for the partition's
+       the reference pin named (``u_coef_bank.coef_word[1][20]$_DFF_P_/CLK`` for the partition's
        ``clk`` ports in ``func``)
      - flat timing with ``LEVEL.v`` and ``LEVEL.spef`` outside the project
 
@@ -386,10 +403,10 @@ Not checked
 
 - The top's DRC reads the partition and the kit's SRAMs as black boxes; each partition's own DRC
   passed in its sign-off, and the SRAM layouts are the kit's. A release run leaves the kit's extra DRC
-  rules out on designs of over 10,000 cells; the whole run of the release build checked them at both
-  levels with no marker.
+  rules out on designs of over 10,000 cells; the whole runs of the build of record checked them at
+  both levels with no marker.
 - Idle power is the standard cells' only: the SRAMs' idle power is not modelled in the figures
-  (partition 4.9%, top's own logic 13.0% and whole block 6.9%, run record *Release 1.2 builds*).
+  (partition 5.2%, top's own logic 12.4% and whole block 6.9%, run record *Release 1.3 build*).
 - The Liberty views were not compared against a chip-level or flat timing run of the views
   themselves. Sign-off times the top through the partition views, written on the partition's extracted
   wires at each corner's capacitance scaling, and the
@@ -399,16 +416,23 @@ Not checked
   per-layer figures from the same writer, and its repairs hold every net 10 percent under the rule.
   The top places an antenna diode beside every partition input, and again after each timing repair
   that parts a pin from its diode. A stricter copy of the kit's antenna deck, which counts a diode
-  only from the layer that joins it, found no marker in either level's GDS of release 1.2 (run
-  record *Release 1.2 builds*); in the top's GDS of release 1.1 it had found 18 markers between the
-  rule of 200 and the bound of 220. Some partition inputs drive a hold buffer with a small gate
-  inside the partition, so they depend on the top's diode, which the router may join to the pin
-  only on a higher metal; a chip-level route to the block's own pins does not reach them. The kit's
+  only from the layer that joins it, found 18 markers on two gates inside the partition in the GDS of
+  release 1.3, at ratios of 244.75 and 202.07 against the rule of 200. In the top's GDS it finds the
+  same markers in the partition cell and none in the top's own layout (run record *Release 1.3
+  build*, section *Results*). It found no marker in release 1.2, and in the top's GDS of release 1.1
+  it had found 18 markers between the rule of 200 and the bound of 220. Some partition inputs drive a
+  hold buffer with a small gate inside the partition, so they depend on the top's diode, which the
+  router may join to the pin only on a higher metal; a chip-level route to the block's own pins does
+  not reach them. The kit's
   deck itself passes both levels.
 - IR drop is static only, with the workload's activity. Power leaves out glitches, since the activity
   comes from a simulation without delays.
 - Equivalence was checked with ``scan_en`` and ``scan_mode`` low only, and the scan outputs were not
   compared. Scan capture is not timed.
+- The four-state reset simulation of the partition's own netlist found ``scan_out[3]`` unknown after
+  reset, because chain 3 of the partition ends on a flop that loads the capture macro's read data. In
+  the macro, each partition's ``scan_out`` enters the next partition or a top flop, and the top's
+  simulation passed.
 
 Known limits
 ------------

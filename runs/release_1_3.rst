@@ -217,7 +217,7 @@ Strict antennas of the partition
      - 0.35% VDD, 0.52% VSS, 199.3 mW
    * - partition IR drop, power
      - 0.094%, 36.5 mW
-     - 0.093%, 36.8 mW
+     - 0.081% VDD, 0.093% VSS, 36.8 mW
    * - idle: whole block, top's own logic, partition
      - 6.9%, 13.0%, 4.9%
      - 6.9%, 12.4%, 5.2%

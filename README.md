@@ -55,9 +55,9 @@ those of release 1.2 from its build of record (`188ad8c`).
 | top macro-pin slew and capacitance | 0.595 ns, 64 fF | within | within | `signoff` electrical |
 | top clock tree, slow corner | skew 0.6 ns, insertion 4.5 ns, tree slew 0.4 ns | 0.461, 4.277, 0.295 ns | 0.314, 4.146, 0.195 ns | own clock report |
 | partition clock tree, slow corner | as the top | 0.593, 2.806, 0.303 ns | 0.408, 2.671, 0.305 ns | own clock report |
-| partition static IR drop, power-virus window | 0.8% | 0.093% at 36.8 mW | 0.094% at 36.5 mW | `signoff` ir |
+| partition static IR drop, power-virus window | 0.8% | 0.081% VDD, 0.093% VSS at 36.8 mW | 0.094% at 36.5 mW | `signoff` ir |
 | top static IR drop, twelve TopMetal2 taps | 0.8% | 0.35% VDD, 0.52% VSS at 199.3 mW | 0.348% VDD, 0.34% VSS at 197.8 mW | `signoff` ir |
-| drop of both levels at 1.25 times the power-virus power | 2% per rail | 0.55% VDD, 0.77% VSS | 0.55% VDD, 0.54% VSS | sum of both levels' drops times 1.25 |
+| drop of both levels at 1.25 times the power-virus power | 2% per rail | 0.54% VDD, 0.77% VSS | 0.55% VDD, 0.54% VSS | sum of both levels' drops times 1.25 |
 | idle standard-cell power | at most 15% of full load | 6.9%, 12.4%, 5.2% | 6.9%, 13.0%, 4.9% | own checks (whole block, top's own logic, partition) |
 | scan shift | chains flush | pass at both levels | pass | own checks |
 | four-state reset | no control output unknown after reset | top pass, partition fail (`scan_out[3]`) | pass | own checks |
