@@ -127,7 +127,7 @@ place-$(1): $(BUILD_DIR_$(1))/place.odb
 
 $(call results,$(1))/3_1_global_place.odb: $(call results,$(1))/2_5_pdn.odb $(call hashed,flow/scripts/global_place.tcl) $(call stage_inputs,$(1))
 	$$(call stage,$(1),global_place,3_1_global_place)
-$(call results,$(1))/3_2_scan_chains.odb: $(call results,$(1))/3_1_global_place.odb $(call hashed,flow/scripts/scan_chains.tcl) $(call stage_inputs,$(1))
+$(call results,$(1))/3_2_scan_chains.odb: $(call results,$(1))/3_1_global_place.odb $(call hashed,flow/scripts/scan_chains.tcl flow/scripts/scan_chain_ends.tcl) $(call stage_inputs,$(1))
 	$$(call stage,$(1),scan_chains,3_2_scan_chains)
 $(call results,$(1))/3_3_place.odb: $(call results,$(1))/3_2_scan_chains.odb $(call hashed,flow/scripts/detail_place.tcl) $(call stage_inputs,$(1))
 	$$(call stage,$(1),detail_place,3_3_place)

@@ -769,7 +769,11 @@ lies in its stripe, in order of distance from the mouth. At the top, chains 0 to
 Every chain ends on a flop with an asynchronous reset. Many flops of the datapath have no reset, and a
 chain that ended on one would leave its ``scan_out`` unknown after reset, while no control output
 may be unknown after reset. The last flop is chosen from the flops of the chain's clock whose
-``RESET_B`` is not tied off. It is never the first stage of a synchronizer
+``RESET_B`` is not tied off and which data read from a memory cannot reach: the stitching step
+follows every output of the partition's coefficient and record memories, and at the top the record
+memories' outputs and the partitions' ``rec_data`` and ``cfg_rdata``, forward through every cell
+and flop (scan inputs aside) and leaves out each flop that they reach, since a memory that was never
+written reads unknown. It is never the first stage of a synchronizer
 and never a flop that drives a reset, such as the last stage of a reset synchronizer. Of these flops,
 the one that adds the least wire is moved to the end of the chain. The wire counted is the detour
 between the chain's former last flop and its scan output and, for a flop taken from another chain,

@@ -112,7 +112,7 @@ $(TOP_RESULTS)/3_1_global_place.odb: $(TOP_RESULTS)/2_3_pdn.odb $(call hashed,fl
 scan_chains-elkins_dpe: $(TOP_RESULTS)/3_2_scan_chains.odb
 place-elkins_dpe: $(TOP_RESULTS)/3_3_place.odb
 
-$(TOP_RESULTS)/3_2_scan_chains.odb: $(TOP_RESULTS)/3_1_global_place.odb $(call hashed,flow/elkins_dpe/scan_chains.tcl) $(top_stage_inputs)
+$(TOP_RESULTS)/3_2_scan_chains.odb: $(TOP_RESULTS)/3_1_global_place.odb $(call hashed,flow/elkins_dpe/scan_chains.tcl flow/scripts/scan_chain_ends.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/scan_chains.tcl,3_2_scan_chains)
 $(TOP_RESULTS)/3_3_place.odb: $(TOP_RESULTS)/3_2_scan_chains.odb $(call hashed,flow/elkins_dpe/detail_place.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/detail_place.tcl,3_3_place)

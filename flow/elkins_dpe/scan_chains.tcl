@@ -141,8 +141,9 @@ proc center { box } {
 }
 
 # last flop of a chain
-# Every chain ends on a flop with a reset, so that scan_out is known from
-# the reset on. When that flop comes from another chain, the other chain
+# Every chain ends on a flop with a reset whose state stays known in
+# functional mode (flow/scripts/scan_chain_ends.tcl), so that scan_out is
+# known from the reset on. When that flop comes from another chain, the other chain
 # takes a flop of this one in its place, so every chain keeps its length.
 # The choice is the one that adds the least wire, the detour to the scan
 # output and the exchange together.
@@ -271,11 +272,18 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
 lappend ordered [lmap flop [lsort -real -index 1 $ring_flops] { lindex $flop 0 }]
 
 # chain ends, by clock
+# The record memories' outputs are unknown until written, and so are the
+# partitions' record and register read data, which the partition's own reset
+# check allows to be unknown; their other outputs are known from the reset on.
+source $::env(PROJECT_ROOT)/flow/scripts/scan_chain_ends.tcl
 set sources [reset_sources $block]
+set known [known_state_flops $block [lmap flop [concat $main_flops $ring_flops] { lindex $flop 0 }] \
+  [list [list $::env(RECORD_SRAM) *] [list $::env(PARTITION) rec_data*] [list $::env(PARTITION) cfg_rdata*]]]
+puts "[dict size $known] of [expr { [llength $main_flops] + [llength $ring_flops] }] scan flops hold a known state from the reset on"
 foreach { first last members } [list 0 [expr { $chains - 1 }] $main_flops $chains $chains $ring_flops] {
   set closers [lmap flop $members {
     set inst [lindex $flop 0]
-    if { ![has_reset $inst] || [may_be_first_stage $inst] || [dict exists $sources $inst] } {
+    if { ![dict exists $known $inst] || [may_be_first_stage $inst] || [dict exists $sources $inst] } {
       continue
     }
     set inst

@@ -126,8 +126,9 @@ proc center { box } {
 }
 
 # last flop of a chain
-# Every chain ends on a flop with a reset, so that scan_out is known from
-# the reset on. When that flop comes from another chain, the other chain
+# Every chain ends on a flop with a reset whose state stays known in
+# functional mode (flow/scripts/scan_chain_ends.tcl), so that scan_out is
+# known from the reset on. When that flop comes from another chain, the other chain
 # takes a flop of this one in its place, so every chain keeps its length.
 # The choice is the one that adds the least wire, the detour to the scan
 # output and the exchange together.
@@ -297,10 +298,15 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
 }
 
 # chain ends
+source $::env(PROJECT_ROOT)/flow/scripts/scan_chain_ends.tcl
 set sources [reset_sources $block]
+# every output of the capture and coefficient memories is unknown until written
+set known [known_state_flops $block [lmap flop $flops { lindex $flop 0 }] \
+  [list [list $::env(COEF_SRAM) *] [list $::env(RECORD_SRAM) *]]]
+puts "[dict size $known] of $count scan flops hold a known state from the reset on"
 set closers [lmap flop $flops {
   set inst [lindex $flop 0]
-  if { ![has_reset $inst] || [may_be_first_stage $inst] || [dict exists $sources $inst] } {
+  if { ![dict exists $known $inst] || [may_be_first_stage $inst] || [dict exists $sources $inst] } {
     continue
   }
   set inst
