@@ -151,7 +151,7 @@ $(call results,$(1))/5_2_route.spef: $(call results,$(1))/5_2_route.odb $(call h
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/extract.tcl RUN_LOG_NAME_STEM=5_2_extract \
 	  EXTRACT_STAGE=5_2_route
 $(call results,$(1))/5_3_eco.odb: $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_2_route.spef \
-    $(call hashed,flow/scripts/eco.tcl) $(call stage_inputs,$(1))
+    $(call hashed,flow/scripts/eco.tcl flow/scripts/cumulative_antennas.tcl) $(call stage_inputs,$(1))
 	$$(call stage,$(1),eco,5_3_eco)
 $(call results,$(1))/6_final.odb: $(call results,$(1))/5_3_eco.odb $(call hashed,flow/scripts/final.tcl) $(call stage_inputs,$(1))
 	$$(call stage,$(1),final,6_final)

@@ -48,7 +48,7 @@ step sequence_copy.case tests/cases/sequence_copy_tap.sh
 step handoff_lef.case tests/cases/handoff_lef_no_antenna.sh
 step handoff_lef_layers.case tests/cases/handoff_lef_single_layer.sh
 
-# the top's cumulative antenna step on a report excerpt, and on a copy that lost a ratio line
+# the cumulative antenna step on report excerpts of both levels, and on a copy that lost a ratio line
 step cumulative_antennas.case tests/cases/cumulative_antennas.sh
 
 # the workload's idle counts on an RTL copy whose passes leave a read cycle idle per record

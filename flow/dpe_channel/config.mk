@@ -108,6 +108,10 @@ export SRAM_CLOCK_LEAD = 0.5
 export SRAM_CLOCK_BUFFER_DELAY = 0.2
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 10
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_DIODE_PIN = A
 export ANTENNA_ROUNDS = 3
 export ANTENNA_MARGIN = 10
+# the memories' LEFs, whose inputs' own metal the cumulative antenna step adds
+export ANTENNA_MACRO_LEFS = $(ADDITIONAL_LEFS)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

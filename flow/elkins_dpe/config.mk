@@ -120,6 +120,8 @@ export ANTENNA_ROUNDS = 3
 # OpenROAD counts a macro pin's gate area but none of its partial metal, and
 # reads about one unit less than the kit's deck on the same net. The record
 # macros' inputs hide up to 9 units in their own metal, so every repair holds
-# nets 10 percent (20 units) under the rule of 200.
+# nets 10 percent (20 units) under the rule of 200, and the cumulative step
+# adds each macro input's own metal from these LEFs.
 export ANTENNA_MARGIN = 10
+export ANTENNA_MACRO_LEFS = $(ADDITIONAL_LEFS)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -197,7 +197,7 @@ while { $rounds < $::env(ANTENNA_ROUNDS) && [repair_antennas -ratio_margin $::en
   global_connect
   detailed_route -output_drc $::env(REPORTS_DIR)/${eco_stage}_drc.rpt -droute_end_iter 64 -verbose 1
 }
-source $::env(PROJECT_ROOT)/flow/elkins_dpe/cumulative_antennas.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/cumulative_antennas.tcl
 puts "[repair_cumulative_antennas $block $::env(REPORTS_DIR)/${eco_stage}_antennas.rpt $eco_prefix \
   $::env(REPORTS_DIR)/${eco_stage}_drc.rpt] rounds of diodes for cumulative antenna ratios"
 if { [check_antennas] } {

@@ -164,7 +164,7 @@ $(TOP_RESULTS)/5_5_eco_nets.spef: $(TOP_RESULTS)/5_5_eco_nets.odb $(call hashed,
 # holds cumulative antenna ratios under the margin too.
 $(TOP_RESULTS)/5_6_eco_nets.odb: $(TOP_RESULTS)/5_5_eco_nets.odb $(TOP_RESULTS)/5_5_eco_nets.spef \
     $(call hashed,flow/elkins_dpe/eco_nets.tcl flow/elkins_dpe/partition_diodes.tcl flow/elkins_dpe/record_routing.tcl \
-      flow/elkins_dpe/cumulative_antennas.tcl flow/elkins_dpe/eco_nets_last.tcl) $(top_stage_inputs)
+      flow/scripts/cumulative_antennas.tcl flow/elkins_dpe/eco_nets_last.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/eco_nets.tcl,5_6_eco_nets,ECO_NETS_FROM=5_5_eco_nets ECO_NETS_STAGE=5_6_eco_nets ECO_NETS_PREFIX=third_ \
 	  ECO_NETS_LAST=1)
 $(TOP_RESULTS)/5_6_eco_nets.spef: $(TOP_RESULTS)/5_6_eco_nets.odb $(call hashed,flow/scripts/extract.tcl)
@@ -174,7 +174,7 @@ $(TOP_RESULTS)/5_6_eco_nets.spef: $(TOP_RESULTS)/5_6_eco_nets.odb $(call hashed,
 # its extracted routes.
 $(TOP_RESULTS)/5_7_eco_drivers.odb: $(TOP_RESULTS)/5_6_eco_nets.odb $(TOP_RESULTS)/5_6_eco_nets.spef \
     $(call hashed,flow/elkins_dpe/eco_drivers.tcl flow/elkins_dpe/record_routing.tcl \
-      flow/elkins_dpe/cumulative_antennas.tcl) $(top_stage_inputs)
+      flow/scripts/cumulative_antennas.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/eco_drivers.tcl,5_7_eco_drivers)
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_7_eco_drivers.odb $(call hashed,flow/elkins_dpe/final.tcl) $(top_stage_inputs)
 	$(call top_stage,flow/elkins_dpe/final.tcl,6_final)

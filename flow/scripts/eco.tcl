@@ -160,10 +160,18 @@ while { [check_antennas] } {
   if { [incr rounds] > $::env(ANTENNA_ROUNDS) } {
     error "antenna violations are left after $::env(ANTENNA_ROUNDS) rounds of repair"
   }
-  repair_antennas
+  repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_placement
   global_connect
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# cumulative ratios, with the memories' own metal, under the same margin
+source $::env(PROJECT_ROOT)/flow/scripts/cumulative_antennas.tcl
+puts "[repair_cumulative_antennas $block $::env(REPORTS_DIR)/5_3_eco_antennas.rpt "" \
+  $::env(REPORTS_DIR)/5_3_eco_drc.rpt] rounds of diodes for cumulative antenna ratios"
+if { [check_antennas] } {
+  error "antenna violations are left after the cumulative antenna repair"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -6,6 +6,49 @@
 # here and 200.59 in the strict copy of the kit's deck. Each gate pin whose
 # cumulative ratio on a layer comes over its required ratio less
 # ANTENNA_MARGIN percent gets a diode beside it.
+#
+# check_antennas also leaves out a macro input's own metal, which its LEF
+# gives as ANTENNAPARTIALMETALAREA and the kit's deck counts from the
+# macro's GDS. In the release 1.3 partition, A_ADDR[7] of a record memory
+# read 181.69 here and 244.75 in the strict deck, and its LEF adds 10.95 um2
+# of Metal2 over a gate of 0.20085 um2, or 54.5. A macro pin's ratio is
+# therefore taken with the pin's partial metal area, of every layer, over its
+# gate area added, from the LEF files in ANTENNA_MACRO_LEFS.
+
+# partial metal over gate area of each macro input: a dict MASTER/PIN ratio
+proc macro_pin_metal_ratios { lefs } {
+  set ratios [dict create]
+  foreach lef $lefs {
+    set channel [open $lef]
+    set macro ""
+    set pin ""
+    set metal 0.0
+    set gate 0.0
+    while { [gets $channel line] >= 0 } {
+      set words [regexp -all -inline {\S+} $line]
+      switch -- [lindex $words 0] {
+        MACRO { set macro [lindex $words 1] }
+        PIN {
+          set pin [lindex $words 1]
+          set metal 0.0
+          set gate 0.0
+        }
+        ANTENNAPARTIALMETALAREA { set metal [expr { $metal + [lindex $words 1] }] }
+        ANTENNAGATEAREA { set gate [expr { max($gate, [lindex $words 1]) }] }
+        END {
+          if { [lindex $words 1] eq $pin && $pin ne "" } {
+            if { $gate > 0 && $metal > 0 } {
+              dict set ratios $macro/$pin [expr { $metal / $gate }]
+            }
+            set pin ""
+          }
+        }
+      }
+    }
+    close $channel
+  }
+  return $ratios
+}
 
 # gate pins over the margin, from check_antennas' full report: a list of
 # {instance pin net layer ratio required}
@@ -17,6 +60,8 @@ proc cumulative_antenna_pins { report } {
 
 proc parse_cumulative_antenna_report { report } {
   set keep [expr { 1.0 - $::env(ANTENNA_MARGIN) / 100.0 }]
+  set own [macro_pin_metal_ratios $::env(ANTENNA_MACRO_LEFS)]
+  set extra 0.0
   set channel [open $report]
   set found [dict create]
   set net ""
@@ -28,8 +73,10 @@ proc parse_cumulative_antenna_report { report } {
     incr lines
     if { [regexp {^Net: (\S+)} $line -> net] } {
       set pin ""
-    } elseif { [regexp {^\s+Pin:\s+(\S+)} $line -> pin] } {
+    } elseif { [regexp {^\s+Pin:\s+(\S+)(?:\s+\((\S+)\))?} $line -> pin master] } {
       set layer ""
+      set key $master/[string range $pin [expr { [string last / $pin] + 1 }] end]
+      set extra [expr { [dict exists $own $key] ? [dict get $own $key] : 0.0 }]
     } elseif { [regexp {^\s+Layer: (\S+)} $line -> layer] } {
       set ratio ""
     } elseif { [regexp {^\s+Cumulative area ratio:\s+([-0-9.]+)\s*$} $line -> ratio] } {
@@ -37,11 +84,12 @@ proc parse_cumulative_antenna_report { report } {
       if { $ratio eq "" || $pin eq "" } {
         error "cumulative antenna report $report, line $lines: a required ratio without its pin or ratio"
       }
-      if { $required > 0 && $ratio > $required * $keep } {
+      set total [expr { $ratio + $extra }]
+      if { $required > 0 && $total > $required * $keep } {
         set split [string last / $pin]
         set entry [list [string range $pin 0 [expr { $split - 1 }]] [string range $pin [expr { $split + 1 }] end] \
-          $net $layer $ratio $required]
-        if { ![dict exists $found $pin] || [lindex [dict get $found $pin] 4] < $ratio } {
+          $net $layer [format %.2f $total] $required]
+        if { ![dict exists $found $pin] || [lindex [dict get $found $pin] 4] < $total } {
           dict set found $pin $entry
         }
       }
@@ -116,7 +164,12 @@ proc repair_cumulative_antennas { block report prefix drc_report } {
     if { $rounds == $::env(ANTENNA_ROUNDS) } {
       error "cumulative antennas: [llength $pins] gate pins are over the margin after $rounds rounds"
     }
-    with_record_macros_open {
+    # The top opens its record macros to the router's grid (record_routing.tcl).
+    if { [llength [info procs with_record_macros_open]] } {
+      with_record_macros_open {
+        global_route -start_incremental
+      }
+    } else {
       global_route -start_incremental
     }
     set kept {}
