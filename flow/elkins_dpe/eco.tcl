@@ -4,14 +4,15 @@
 # that the repair leaves alone are locked while the new and resized ones are
 # legalised, and then the whole top is routed again.
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
-load_stage 5_2_route 1
+load_stage 5_2_route 1 {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+  }
+}
 
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
-}
 
 # Margins, the same at both levels. The sign-off's slow corner reads the
 # extracted capacitance times 1.12, so slew and capacitance are repaired 15%

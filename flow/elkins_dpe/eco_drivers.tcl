@@ -11,12 +11,6 @@
 set eco_stage 5_7_eco_drivers
 set eco_prefix fourth_
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
-load_stage 5_6_eco_nets 1
-
-set block [ord::get_db_block]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use $::env(DONT_USE_CELLS)
-
 # parasitics as sign-off reads them
 # The extraction rules are nominal, and sign-off scales every capacitance by
 # 1.12 at the slow corner and 0.88 at the fast one.
@@ -45,11 +39,17 @@ proc scale_spef { source target factor } {
   close $output
 }
 
-foreach corner $::env(CORNERS) factor {1.12 0.88} {
-  set spef $::env(RESULTS_DIR)/5_6_eco_nets_$corner.spef
-  scale_spef $::env(RESULTS_DIR)/5_6_eco_nets.spef $spef $factor
-  read_spef -corner $corner $spef
+load_stage 5_6_eco_nets 1 {
+  foreach corner $::env(CORNERS) factor {1.12 0.88} {
+    set spef $::env(RESULTS_DIR)/5_6_eco_nets_$corner.spef
+    scale_spef $::env(RESULTS_DIR)/5_6_eco_nets.spef $spef $factor
+    read_spef -corner $corner $spef
+  }
 }
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
 
 set before [dict create]
 foreach inst [$block getInsts] {

@@ -12,12 +12,6 @@ set eco_stage [expr { [info exists ::env(ECO_NETS_STAGE)] ? $::env(ECO_NETS_STAG
 set eco_prefix [expr { [info exists ::env(ECO_NETS_PREFIX)] ? $::env(ECO_NETS_PREFIX) : "" }]
 set hold_margin [expr { [info exists ::env(ECO_NETS_LAST)] ? $::env(ECO_FINAL_HOLD_MARGIN) : 0.05 }]
 source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
-load_stage $eco_from 1
-
-set block [ord::get_db_block]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use $::env(DONT_USE_CELLS)
-
 # parasitics as sign-off reads them
 # The extraction rules are nominal, and sign-off scales every capacitance by
 # 1.12 at the slow corner and 0.88 at the fast one.
@@ -46,11 +40,17 @@ proc scale_spef { source target factor } {
   close $output
 }
 
-foreach corner $::env(CORNERS) factor {1.12 0.88} {
-  set spef $::env(RESULTS_DIR)/${eco_from}_$corner.spef
-  scale_spef $::env(RESULTS_DIR)/$eco_from.spef $spef $factor
-  read_spef -corner $corner $spef
+load_stage $eco_from 1 {
+  foreach corner $::env(CORNERS) factor {1.12 0.88} {
+    set spef $::env(RESULTS_DIR)/${eco_from}_$corner.spef
+    scale_spef $::env(RESULTS_DIR)/$eco_from.spef $spef $factor
+    read_spef -corner $corner $spef
+  }
 }
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
 
 set before [dict create]
 foreach inst [$block getInsts] {

@@ -1,4 +1,8 @@
-proc load_stage { input { clock_tree_built 0 } } {
+# parasitics: a script run in the caller's scope after the database and
+# before the SDC, such as the routed stage's read_spef. Port delays that count
+# from the mean clock arrival then count from the register that sign-off picks
+# on the same routes.
+proc load_stage { input { clock_tree_built 0 } { parasitics "" } } {
   define_corners {*}$::env(CORNERS)
   foreach corner $::env(CORNERS) {
     foreach library $::env([string toupper $corner]_LIB_FILES) {
@@ -6,6 +10,9 @@ proc load_stage { input { clock_tree_built 0 } } {
     }
   }
   read_db $::env(RESULTS_DIR)/$input.odb
+  if { $parasitics ne "" } {
+    uplevel 1 $parasitics
+  }
 
   # Port delays count from the mean clock arrival once the tree is built.
   set ::clock_tree_built $clock_tree_built
