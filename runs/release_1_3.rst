@@ -2,10 +2,13 @@ Release 1.3 build
 =================
 
 Release 1.3 mends three faults of the RTL of release 1.2 (commit ``7623efe``) against the
-*Elkins-DPE interface*, adds a testbench test for each, and lays out both levels again. The flow, the
-floorplan, the constraints and the locked limits are those of release 1.2, apart from one correction
-of the partition's ECO stage, which the first partition run called for (section *Partition port
-budgets in the ECO stage*).
+*Elkins-DPE interface*, adds a testbench test for each, and lays out both levels again. The
+floorplan, the constraints and the locked limits are those of release 1.2. The first layout (section
+*First layout*, commit ``c7fd729``) passed the sign-off of both levels but failed three own checks.
+The flow was then corrected in three places (section *Flow changes for the second layout*), and the
+second layout (section *Second layout*, one ``make signoff`` and one ``make release`` of commit
+``170f0f7``, later ``3787223``, from a fresh clone with an empty build folder) passed every check. It
+is the build of record.
 
 Faults and tests
 ----------------
@@ -89,8 +92,8 @@ then the flow's SDC picked ``coef_word[1][17]`` and read -0.020 ns, as sign-off 
 Commit ``c7fd729`` makes the ECO stage read its SDC after the routes' SPEF. The top's stages are
 unchanged. Their last net-repair pass repairs hold to 0.1 ns, and release 1.2's top passed with them.
 
-Build
------
+First layout
+------------
 
 A fresh clone of ``c7fd729``, with ``build`` linked to an empty folder, ran ``make signoff`` from 16:37
 on 2026-12-26, with 8 threads for the partition and 6 for the top, as pinned. The partition's GDS
@@ -138,8 +141,8 @@ none, and ran the sign-off of both levels and the own checks again.
      - 19
      - 26
 
-Results
--------
+Results of the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both levels passed their whole sign-off in the second run, the partition with 29 checks and the top
 with 30, both recorded in ``runs/signoff.csv``. Of the 17 own checks, 14 passed. The partition's
@@ -231,8 +234,190 @@ Strict antennas of the partition
 The top's setup and hold margins fell against release 1.2's, and its VSS drop rose, while both stay
 within sign-off. Neither change was traced in this build.
 
+Flow changes for the second layout
+----------------------------------
+
+Chain ends (``a8254f4``)
+   ``flow/scripts/scan_chain_ends.tcl`` follows the outputs of the memories (and, at the top, the
+   partitions' ``rec_data`` and ``cfg_rdata``) forward through every cell and flop, scan data and
+   scan enable aside, and both levels' stitching steps take a chain end only from the flops with a
+   reset that it leaves. On the placed databases of the first layout it left 180 of 1,884 scan flops
+   in the partition and 162 of 2,293 at the top, and ``u_capture.rec_data[0]`` was among those left
+   out. At the top the ring node's data register carries both request data and record read data, so
+   every configuration register counts as reached, and the former ends in ``u_adc_pipeline`` with
+   them.
+
+Cumulative antennas in the partition (``80472d1``)
+   The two gates of the first layout were traced on its final database.
+   ``u_resampler.high_product[3][17]``'s ``SCD`` on net ``u_capture.rec_data[1]`` read a cumulative
+   ratio of 199.62 in ``check_antennas`` and 202.07 in the strict deck. The gate at (1,094.6, 154.5)
+   um lies inside the record memory ``u_capture.g_bank[0].u_sram.u_macro``. It is the gate of
+   ``A_ADDR[7]``, which ``check_antennas`` read at 181.69, since it leaves out the pin's own 10.95
+   um\ :sup:`2` of Metal2 (its LEF's ``ANTENNAPARTIALMETALAREA``) over a gate of 0.20085
+   um\ :sup:`2`. With that metal the ratio is 243.51, against 244.75 in the strict deck. The top's
+   cumulative step moved to ``flow/scripts/cumulative_antennas.tcl``, adds each macro input's own
+   metal over its gate area, and runs at the end of the partition's ECO stage.
+
+Top ECO stages (``170f0f7``)
+   The top's ECO stages read their extracted routes before their SDC, as the partition's ECO stage
+   has done since ``c7fd729``.
+
+Second layout
+-------------
+
+Build
+~~~~~
+
+A fresh clone of ``170f0f7``, with ``build`` linked to an empty folder, ran ``make signoff`` from
+21:36 on 2026-12-26 to 01:07 on 2026-12-27, with 8 threads for the partition and 6 for the top, as
+pinned. Its exit status was 0. The partition's GDS was written at 21:55 and the top's at 00:04.
+Nothing was pulled into the checkout during the run, and no other make ran on its build folder.
+While the top was built, the partition's four-state reset check and strict antenna check were also
+run by hand into build folders of their own, and both passed; the own checks of ``make signoff``
+ran them again. Commit ``3787223`` (the empty pending list, the recorded figures and the layout
+pictures) was then pulled, and ``make release`` ran in the same checkout (section *Release bars*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - dpe_channel (s)
+     - elkins_dpe (s)
+   * - synthesis
+     - 27
+     - 28
+   * - floorplan to placement
+     - 91
+     - 112
+   * - clock tree
+     - 90
+     - 113
+   * - global route
+     - 33
+     - 45
+   * - detailed route
+     - 427
+     - 1,489
+   * - ECO stages
+     - 464
+     - 5,764
+   * - final
+     - 18
+     - 26
+
+Chain ends
+   The partition's chains end on ``sample_valid``, ``dly_int_q[3]``, ``u_regs.eq_taps[25]`` and
+   ``u_capture.u_sequence.word_count[1]``, with detours of 0 to 53 um. The top's chains 0 to 3 end on
+   ``u_power_unit``'s ``input_valid``, ``bus1_valid``, ``bus2_valid`` and ``product_valid``, at the
+   east end of the strip, with 2,320.6, 4,947.3, 4,986.2 and 5,083.5 um of detour to their scan
+   outputs at the west end of the north edge; chain 4 ends on
+   ``u_ring_bridge.u_ring_sync.sync_stage2[2]``. The chain lengths are those of the first layout.
+
+Antenna diodes
+   The partition's cumulative step placed 8 diodes in one round, among them beside ``A_ADDR[7]``
+   (215.37 with its own metal) and three other memory inputs. At the top the last net-repair pass's
+   step placed diodes in two rounds (7 pins, then 2), and the driver stage found none.
+
+Results
+~~~~~~~
+
+Both levels passed their whole sign-off, recorded in ``runs/signoff.csv``, and all 17 own checks
+passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpe_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS elkins_dpe: 30 passed; not applicable: frozen, rebuilt, faults, record
+   dpe_channel: RESET FOUR-STATE PASS
+   elkins_dpe: RESET FOUR-STATE PASS
+   dpe_channel: 0 markers on 0 gate shapes, rule 200, 459 s on 2 threads
+   elkins_dpe: 0 markers on 0 gate shapes, rule 200, 1145 s on 2 threads
+   func   slow  clk    insertion 4.194 skew 0.273 branches 0.206 ports 0.084 pin slew 0.075 tree slew 0.252 (limit 0.400)
+   func   slow  clk    insertion 2.804 skew 0.561 branches 0.180 ports 0.133 pin slew 0.181 tree slew 0.305 (limit 0.400)
+   IDLE POWER BLOCK PASS: top's own logic 12.6% and whole block 7.0% (limit 15%), standard cells only
+   IDLE POWER PASS: dpe_channel idle 1.709 mW is 5.2% of workload 33.048 mW (limit 15%), typ_1p20V_25C, standard cells only
+   FLAT TIMING PASS func slow: setup 0.040 ns (u_capture_control.write_pipe[6]$_DFF_PN0_/Q -> u_power_record0.u_sram.u_macro/A_MEN, ...
+   FLAT TIMING PASS func fast: ... hold 0.065 ns (u_channel1/u_regs.eq_taps[22]$_DFFE_PN0P_/Q -> u_channel1/u_capture.idle_count[14]$_DFFE_PN0P_/SCD, ...
+   own: 17 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first layout (``c7fd729``)
+     - second layout (``170f0f7``)
+   * - partition setup and hold
+     - +0.914, +0.051 ns
+     - +0.905, +0.015 ns
+   * - top setup and hold
+     - +0.019, +0.051 ns
+     - +0.040, +0.099 ns
+   * - flat setup and hold
+     - +0.019, +0.051 ns (func)
+     - +0.040, +0.065 ns (func)
+   * - die
+     - 5,061.12 x 1,047.06 um, 5,299,296 um2
+     - the same
+   * - partition cells
+     - 18,804 logic, 23,361 placed, 341,984 um2
+     - 18,804 logic, 23,382 placed, 342,085 um2
+   * - top cells
+     - 17,441 logic, 23,896 placed, 379,534 um2
+     - 17,441 logic, 23,868 placed, 379,190 um2
+   * - top clock, slow: insertion, skew, tree slew
+     - 4.277, 0.461, 0.295 ns
+     - 4.194, 0.273, 0.252 ns
+   * - partition clock, slow: insertion, skew, tree slew
+     - 2.806, 0.593, 0.303 ns
+     - 2.804, 0.561, 0.305 ns
+   * - top IR drop, power
+     - 0.35% VDD, 0.52% VSS, 199.3 mW
+     - 0.355% VDD, 0.340% VSS, 199.1 mW
+   * - partition IR drop, power
+     - 0.081% VDD, 0.093% VSS, 36.8 mW
+     - 0.080% VDD, 0.093% VSS, 36.8 mW
+   * - both levels at 1.25 times the power
+     - 0.54% VDD, 0.77% VSS
+     - 0.54% VDD, 0.54% VSS
+   * - idle: whole block, top's own logic, partition
+     - 6.9%, 12.4%, 5.2%
+     - 7.0%, 12.6%, 5.2%
+   * - strict antenna markers, top and partition
+     - 18 at both levels, all in the partition cell
+     - none, none
+   * - own checks
+     - 14 of 17
+     - 17 of 17
+
+The partition's worst hold is now the input ``in_valid`` to ``sample_valid`` at the fast corner,
++0.015 ns, while the ECO stage's own timer left every hold path at +0.056 ns or more. The port
+budget counts from a reference register: sign-off, with one corner loaded, took
+``u_equalizer.product[0][29]``, and the ECO stage, with both corners loaded, took
+``u_equalizer.product[1][28]``, the register nearest the mean at both corners together. How much of
+the difference that choice makes was not measured. The flat
+timing, in which a top register drives ``in_valid``, reads +0.065 ns. The top's setup, hold and VSS
+drop came back near release 1.2's figures; the top's ECO stages now judge port budgets on the
+extracted routes, but no run separates that change from the others, so the cause is not shown.
+
+Release bars
+~~~~~~~~~~~~
+
+``make release`` ran the release bars of both levels on the databases of that ``make signoff``
+(``signoff run signoff/LEVEL.toml --release -j 8 --out build/signoff/release_LEVEL``) from 01:19 to
+01:44 on 2026-12-27, with exit status 0 and nothing pending:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpe_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS elkins_dpe: 31 passed; not applicable: frozen, rebuilt, faults
+   release: 2 passed, 0 failed
+
+The top's release DRC ran without the kit's extra rules, in 1,024 s, as a release of over 10,000
+cells runs it; the whole run of ``make signoff`` checked them with no marker. The release's record
+check compared the 22 recorded figures of the top and passed.
+
 Not run
 -------
 
-``make release`` was not run on this build. No floorplan under 64 rows was routed. CI does not build
-the layout; it runs the checks listed in the README.
+No floorplan under 64 rows was routed. CI does not build the layout; it runs the checks listed in
+the README.

@@ -498,3 +498,23 @@ detailed router's markers, area the placed standard cells.
      - 0
      - 379,534
      - release_1_3.rst
+   * - make signoff, release 1.3 second layout (170f0f7)
+     - dpe_channel
+     - GDS, whole sign-off PASS, recorded; reset and strict antenna own checks pass
+     - +0.905
+     - 0.000
+     - +0.015
+     - 0
+     - 0
+     - 342,085
+     - release_1_3.rst
+   * - make signoff, release 1.3 second layout (170f0f7)
+     - elkins_dpe
+     - GDS, whole sign-off PASS, recorded; own checks 17 of 17
+     - +0.040
+     - 0.000
+     - +0.099
+     - 0
+     - 0
+     - 379,190
+     - release_1_3.rst
