@@ -12,32 +12,29 @@ four times beside the top's own logic in `elkins_dpe`, with 18 SRAMs in all.
 
 ![elkins_dpe, routed](doc/images/elkins_dpe_1_3.png)
 
-The routed top of the release 1.3 build of record (`c7fd729`), 5,061.1 x 1,047.1 um: the four
+The routed top of the release 1.3 build of record (`170f0f7`), 5,061.1 x 1,047.1 um: the four
 partitions along the south edge and the top's strip of 64 rows along the north edge, with the two
-power-record macros over the channels east of `u_channel0` and `u_channel2`. The routed partition is in
-[doc/images/dpe_channel.png](doc/images/dpe_channel.png).
+power-record macros over the channels east of `u_channel0` and `u_channel2`. The routed partition of
+the same build is in [doc/images/dpe_channel.png](doc/images/dpe_channel.png).
 
-**Status: release 1.3 is not signed off.** Both levels pass `signoff` (SIGNOFF PASS), but three of
-the project's own checks fail, so the design is not signed off until they pass. Release 1.3 mends
-three faults of the RTL of release 1.2 against the interface: request frames of the wrong length, a
-`dly_load` and a ring write of `DELAY` in the same cycle, and the bridge's transaction tag under
-`rst_n`. Each has a testbench test that fails on the RTL of release 1.2 (`7623efe`) and passes now.
-Both levels were laid out again with release 1.2's floorplan and flow, apart from the partition's ECO
-stage. The build of record ([runs/release_1_3.rst](runs/release_1_3.rst)) is a fresh clone with an
-empty build folder, in which `make signoff` of commit `c7fd729` built every stage of both levels, and
-a second `make signoff`, after commit `6ad50e8` had written the sign-off supply taps from that
-floorplan, redid no stage and ran the sign-off and the own checks. Both levels passed their whole
-sign-off (the partition with 29 checks and the top with 30, both recorded). Of the 17 own checks, 14
-passed. The partition's four-state reset check and the strict antenna check at both levels, which
-finds the same two gates of the partition, failed and stand in `signoff/pending`. `make release` was
-not run. Release 1.2 (commit `188ad8c`) passed `make signoff` and `make release` from a clean checkout
-([runs/release_1_2.rst](runs/release_1_2.rst)) and can be built again from that commit. Every figure
-below names its build.
+**Status: release 1.3 is signed off.** Both levels pass `signoff` (SIGNOFF PASS) and its release
+bars, and all 17 of the project's own checks pass. Release 1.3 mends three faults of the RTL of
+release 1.2 against the interface: request frames of the wrong length, a `dly_load` and a ring write
+of `DELAY` in the same cycle, and the bridge's transaction tag under `rst_n`. Each has a testbench
+test that fails on the RTL of release 1.2 (`7623efe`) and passes now. Both levels were laid out again
+with release 1.2's floorplan. The build of record ([runs/release_1_3.rst](runs/release_1_3.rst),
+section *Second layout*) is a fresh clone of commit `170f0f7` with an empty build folder, in which one
+`make signoff` built every stage of both levels and ran the sign-off and the own checks, with exit
+status 0, and `make release` then ran on the same databases after commit `3787223` (pending list,
+recorded figures and pictures only) was pulled. A first layout (`c7fd729`) passed the sign-off of both
+levels but failed three own checks; the stitching step, the partition's antenna repair and the top's
+ECO stages were corrected for the second. Release 1.2 (commit `188ad8c`) can be built again from its
+commit ([runs/release_1_2.rst](runs/release_1_2.rst)). Every figure below names its build.
 
 ## Targets and results
 
-Figures of release 1.3 come from its build of record (`c7fd729`, run record *Release 1.3 build*),
-those of release 1.2 from its build of record (`188ad8c`).
+Figures of release 1.3 come from its build of record (`170f0f7`, run record *Release 1.3 build*,
+section *Second layout*), those of release 1.2 from its build of record (`188ad8c`).
 
 | target | limit | release 1.3 | release 1.2 | check |
 |---|---|---|---|---|
@@ -47,25 +44,25 @@ those of release 1.2 from its build of record (`188ad8c`).
 | ring response after the request's last byte | at most 16 ring cycles | 10 | 10 | testbench `test=ring` and `test=reset_ring` (release 1.2 read with the bench of `11613fa`) |
 | die area | 5,691,000 um2 (sign-off goal) | 5,299,296 um2 | 5,303,317 um2 | `signoff` placement |
 | top strip | at most 64 rows (241.92 um), die at most 5,310,000 um2 | 64 rows | 64 rows | floorplan |
-| partition setup, slow corner, func | 8.333 ns, 250 ps uncertainty, 5% OCV | +0.914 ns | +0.921 ns | `signoff` slack, `dpe_channel` |
-| partition hold, fast corner | 50 ps uncertainty | +0.051 ns | +0.059 ns | `signoff` slack, `dpe_channel` |
-| top setup, slow corner | as the partition | +0.019 ns | +0.181 ns | `signoff` slack, `elkins_dpe` |
-| top hold, fast corner | as the partition | +0.051 ns | +0.095 ns | `signoff` slack, `elkins_dpe` |
-| flat timing across the hierarchy | setup and hold met | +0.019 ns setup, +0.051 ns hold (func) | +0.180 ns setup, +0.067 ns hold | own check, `scripts/flat_timing.tcl` |
+| partition setup, slow corner, func | 8.333 ns, 250 ps uncertainty, 5% OCV | +0.905 ns | +0.921 ns | `signoff` slack, `dpe_channel` |
+| partition hold, fast corner | 50 ps uncertainty | +0.015 ns | +0.059 ns | `signoff` slack, `dpe_channel` |
+| top setup, slow corner | as the partition | +0.040 ns | +0.181 ns | `signoff` slack, `elkins_dpe` |
+| top hold, fast corner | as the partition | +0.099 ns | +0.095 ns | `signoff` slack, `elkins_dpe` |
+| flat timing across the hierarchy | setup and hold met | +0.040 ns setup, +0.065 ns hold (func) | +0.180 ns setup, +0.067 ns hold | own check, `scripts/flat_timing.tcl` |
 | top macro-pin slew and capacitance | 0.595 ns, 64 fF | within | within | `signoff` electrical |
-| top clock tree, slow corner | skew 0.6 ns, insertion 4.5 ns, tree slew 0.4 ns | 0.461, 4.277, 0.295 ns | 0.314, 4.146, 0.195 ns | own clock report |
-| partition clock tree, slow corner | as the top | 0.593, 2.806, 0.303 ns | 0.408, 2.671, 0.305 ns | own clock report |
-| partition static IR drop, power-virus window | 0.8% | 0.081% VDD, 0.093% VSS at 36.8 mW | 0.094% at 36.5 mW | `signoff` ir |
-| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.35% VDD, 0.52% VSS at 199.3 mW | 0.348% VDD, 0.34% VSS at 197.8 mW | `signoff` ir |
-| drop of both levels at 1.25 times the power-virus power | 2% per rail | 0.54% VDD, 0.77% VSS | 0.55% VDD, 0.54% VSS | sum of both levels' drops times 1.25 |
-| idle standard-cell power | at most 15% of full load | 6.9%, 12.4%, 5.2% | 6.9%, 13.0%, 4.9% | own checks (whole block, top's own logic, partition) |
+| top clock tree, slow corner | skew 0.6 ns, insertion 4.5 ns, tree slew 0.4 ns | 0.273, 4.194, 0.252 ns | 0.314, 4.146, 0.195 ns | own clock report |
+| partition clock tree, slow corner | as the top | 0.561, 2.804, 0.305 ns | 0.408, 2.671, 0.305 ns | own clock report |
+| partition static IR drop, power-virus window | 0.8% | 0.080% VDD, 0.093% VSS at 36.8 mW | 0.094% at 36.5 mW | `signoff` ir |
+| top static IR drop, twelve TopMetal2 taps | 0.8% | 0.355% VDD, 0.340% VSS at 199.1 mW | 0.348% VDD, 0.34% VSS at 197.8 mW | `signoff` ir |
+| drop of both levels at 1.25 times the power-virus power | 2% per rail | 0.54% VDD, 0.54% VSS | 0.55% VDD, 0.54% VSS | sum of both levels' drops times 1.25 |
+| idle standard-cell power | at most 15% of full load | 7.0%, 12.6%, 5.2% | 6.9%, 13.0%, 4.9% | own checks (whole block, top's own logic, partition) |
 | scan shift | chains flush | pass at both levels | pass | own checks |
-| four-state reset | no control output unknown after reset | top pass, partition fail (`scan_out[3]`) | pass | own checks |
-| partition cells | about 19,000 | 18,804 logic, 23,361 placed | 18,890 logic, 23,414 placed | `signoff` size |
-| top cells | about 14,000 | 17,441 logic, 23,896 placed | 17,236, 23,539 | `signoff` size |
+| four-state reset | no control output unknown after reset | pass at both levels | pass | own checks |
+| partition cells | about 19,000 | 18,804 logic, 23,382 placed | 18,890 logic, 23,414 placed | `signoff` size |
+| top cells | about 14,000 | 17,441 logic, 23,868 placed | 17,236, 23,539 | `signoff` size |
 | DRC, main and extra rules | no marker | none at both levels | none | `signoff` drc |
 | LVS | clean | clean at both levels | clean | `signoff` lvs |
-| antenna ratios, diode counted from its joining layer | ratio 200 | 18 markers on 4 gate shapes of two partition gates, worst 244.75, at both levels; none in the top's own layout | none at both levels | own check |
+| antenna ratios, diode counted from its joining layer | ratio 200 | none at both levels | none at both levels | own check |
 | mutants | 85% general, 70% control | 29 of 30 and 17 of 20 (top), 29 of 30 and 18 of 20 (partition) | 29 of 30, 17 of 20 (top) | `signoff` mutants |
 | coverage | 90% lines and branches | 99.8% and 99.8% (top), 100% (partition) | the same | `signoff` coverage |
 
@@ -86,8 +83,13 @@ scales of the earlier maps, are in [runs/release_1_2.rst](runs/release_1_2.rst).
   crossing waiver of the bridge's result and tag gives that reason (`7b7eeee`).
 - The testbench has a test for each of the three (`11613fa`), in `test=ring`, `test=deskew_edges` and
   `test=reset_main`.
-- The partition's ECO stage reads its SDC after the extracted routes, as sign-off does, so that its
-  port budgets count from the register that sign-off picks (`c7fd729`).
+- The ECO stages of both levels read their SDC after the extracted routes, as sign-off does, so that
+  their port budgets count from a register picked on the routed clock tree (`c7fd729` for the
+  partition, `170f0f7` for the top).
+- The stitching step ends each scan chain on a flop with a reset that memory data cannot reach
+  (`flow/scripts/scan_chain_ends.tcl`, `a8254f4`), so every `scan_out` is known after reset.
+- The partition's ECO stage ends with the cumulative antenna step, which at both levels now adds each
+  macro input's own metal from its LEF (`flow/scripts/cumulative_antennas.tcl`, `80472d1`).
 - The interface, the specification and the integration notes correct the rules on power records
   after an aborted capture, RESET after an access under way, the bridge's reset flag and `EQ_TAPS`, and
   give the rules on `CMD` reads, reloads in progress, word 0 of a capture, `RECORD` reads near a pass
@@ -126,33 +128,32 @@ scales of the earlier maps, are in [runs/release_1_2.rst](runs/release_1_2.rst).
 ## Closed and open
 
 Closed in 1.3: the three faults against the interface, each with a testbench test that fails on the
-RTL of `7623efe` and passes now; one new layout of both levels, built from `c7fd729`; `signoff` of both levels (SIGNOFF PASS,
-recorded) with an update latency of 21 cycles and a ring response of at most 10 ring cycles; the
-partition's hold at its scan inputs, which the ECO stage now judges as sign-off does.
+RTL of `7623efe` and passes now; a new layout of both levels, built from `170f0f7`; `signoff` of both
+levels (SIGNOFF PASS, recorded) and its release bars, with an update latency of 21 cycles and a ring
+response of at most 10 ring cycles; all 17 own checks, among them the partition's four-state reset
+check and the strict antenna check of both levels, which the first layout failed. `signoff/pending`
+is empty.
 
 Open:
-- The four-state reset check of the partition fails (pending row `reset.dpe_channel`): the stitching
-  step ended chain 3 on `u_capture.rec_data[0]`, a flop with a reset that loads the capture macro's
-  read data, so `scan_out[3]` of the partition is unknown on 33 clock edges after reset. The step
-  takes any flop with a reset as a chain end. The top's own check passes, since a partition's
-  `scan_out` feeds the next partition or a top flop. Mending it needs a new layout of both levels.
-- The strict antenna check fails at both levels (pending rows `antenna.dpe_channel` and
-  `antenna.elkins_dpe`): 18 markers on 4 gate shapes of two partition gates, ratios 244.75 and 202.07 against 200. The partition's flow has only
-  OpenROAD's repair, which holds the partial ratio, and release 1.2's partition layout had no marker.
-- The top's setup (+0.019 ns) and hold (+0.051 ns) margins are below release 1.2's (+0.181 and +0.095
-  ns), which release 1.2 held to at least release 1.1's, and the top's VSS drop rose from 0.34% to
-  0.52%. Both pass sign-off; neither was traced.
 - No floorplan of fewer than 64 rows was routed.
-- `make release` was not run on the release 1.3 build.
 
 Known weaknesses, not checked or not met:
-- The top's ECO stages read their SDC before the extracted routes, so their port budgets count from
-  a register picked on unrouted wires, as the partition's did up to `c7fd729` (0.09 ns apart at the
-  fast corner there). Their hold repair keeps 0.1 ns, and the top's sign-off passed, but the offset at
-  the top was not measured.
+- The top's setup margin (+0.040 ns, on `u_capture_control.write_pipe[6]` to `u_power_record0`'s
+  `A_MEN`) is below release 1.2's (+0.181 ns); the first 1.3 layout had +0.019 ns. Not traced.
+- The ECO stages load both corners, so their port budgets count from the register nearest the mean
+  arrival at both corners together, while sign-off, one corner at a time, picks the one nearest each
+  corner's mean. In the partition the two are `u_equalizer.product[1][28]` and
+  `u_equalizer.product[0][29]`: the ECO stage left every hold path at +0.056 ns or more, and sign-off
+  reads +0.015 ns at `in_valid` (+0.065 ns in the flat timing). The effect of the choice was not
+  measured.
+- The top's scan chains 0 to 3 end on `u_power_unit` flops at the east end of the strip, 2.3 to 5.1
+  mm from their scan outputs at the west end, since the ring's data register carries record read data
+  to every configuration register and the step counts any flop that memory data can reach, whatever
+  the logic masks. Shift timing passes, but the four scan outputs are driven over long wires.
 - OpenROAD's antenna checker counts a macro pin's gate area but not its partial metal, and its repair
-  holds the ratio margin only for the partial ratio, so the top relies on a ratio margin, on diodes
-  beside partition and record-macro inputs, and on its own cumulative step in the last net-repair pass.
+  holds the ratio margin only for the partial ratio, so both levels rely on a ratio margin and on
+  their own cumulative step, which adds a macro input's own metal from its LEF (every layer's, so it
+  can only overcount), and the top on diodes beside partition and record-macro inputs.
 - Each net-repair pass of the top adds one more diode to a guarded record-macro input, since the diode
   that the pass before placed was legalized farther than 20 um from the pin: `u_power_record1`'s
   `A_ADDR[7]` carried seven in release 1.2. The driver stage adds none, and the cause in
