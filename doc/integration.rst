@@ -10,14 +10,11 @@ timing are given in the *Elkins-DPE interface*, and its structure, floorplan and
 it.
 
 This note describes release 1.3. Unless a figure names another run, it comes from the release 1.3
-build of record (run record *Release 1.3 build*). A fresh clone of commit ``c7fd729`` with an empty
-build folder ran ``make signoff``, which built both levels to GDS and wrote their hand-off views. It
-was stopped during the project's own checks, because the top's sign-off configuration still named the
-supply taps of release 1.2. After commit ``6ad50e8`` had written the new taps into it, a second ``make
-signoff`` in the same checkout redid no stage and judged both levels and ran the own checks on the
-same databases. Both levels passed their whole sign-off, and 14 of the 17 own checks passed. The
-four-state reset simulation of the partition's netlist and the strict antenna check of both levels
-failed (section *Not checked*). ``make release`` was not run.
+build of record (commit ``170f0f7``, run record *Release 1.3 build*). A fresh clone of that commit
+with an empty build folder ran ``make signoff``, which built both levels to GDS, wrote their hand-off
+views, and ran the sign-off of both levels and the project's own checks. Both levels passed their
+whole sign-off, and all 17 own checks passed. ``make release`` then passed the release sign-off of
+both levels on the same databases.
 
 Against release 1.2 (commit ``188ad8c``), release 1.3 mends three faults of the RTL against the
 *Elkins-DPE interface*. The ring node starts a frame only after an idle ring cycle and performs a
@@ -25,13 +22,15 @@ request only when the ring cycle after its sixth byte is idle. A request frame t
 on is dropped without a response and sets ``RING_STATUS.overrun`` (section *Register ring*). A ring
 write of ``DELAY`` that reaches a partition in the same cycle as the estimator's ``dly_load`` is
 dropped, and the ``dly_load`` value is kept. The status of an access under ``rst_n`` no longer depends
-on the bridge's transaction tag. The ring's response latency did not change. Both levels were laid
-out again with the flow and floorplan of release 1.2, apart from the partition's ECO stage, which now
-reads its constraints after the extracted routes. The partition's outline is sized from its
-synthesized area and came out 0.96 um narrower, so the macro is 3.84 um narrower, and the north pins,
-the power-record macros and the supply taps moved up to 2.88 um west (sections *Outline and pins*
-and *Supply taps*). The ports, their timing budgets, the clocks, the resets and the west and east pin
-columns are unchanged.
+on the bridge's transaction tag. The ring's response latency did not change. Both levels were laid out
+again with the floorplan of release 1.2. The flow differs in three ways. The ECO stages of both levels
+read their constraints after the extracted routes. The scan stitching ends every chain on a flop with a
+reset that no memory data can reach (section *Scan*). The partition's ECO stage gains the top's
+cumulative antenna repair, and at both levels that repair counts the own metal of each macro input. The
+partition's outline is sized from its synthesized area and came out 0.96 um narrower, so the macro is
+3.84 um narrower, and the north pins, the power-record macros and the supply taps moved up to 2.88 um
+west (sections *Outline and pins* and *Supply taps*). The ports, their timing budgets, the clocks, the
+resets and the west and east pin columns are unchanged.
 
 Outline and pins
 ----------------
@@ -109,11 +108,11 @@ tap point. The rest of the grid is obstruction: the TopMetal2 straps outside the
 shapes, and the lower layers under the cover of the whole macro. A chip connection elsewhere on the
 grid is outside what was analysed.
 
-The static drop of the build of record at the twelve taps is 0.35% on VDD and 0.52% on VSS at the
-top, over the power-virus window of the workload (199.3 mW), and the partition's own drop from its
-TopMetal1 pins is 0.081% on VDD and 0.093% on VSS. Each level stays within its 0.8%. Static drop is
-linear in current, so the sum of both levels at 1.25 times that power is 0.54% on VDD and 0.77% on
-VSS, against 2% a rail. The chip's drop up to the taps comes on top. These drops are estimates,
+The static drop of the build of record at the twelve taps is 0.355% on VDD and 0.340% on VSS at the
+top, over the power-virus window of the workload (199.1 mW), and the partition's own drop from its
+TopMetal1 pins is 0.080% on VDD and 0.093% on VSS (36.8 mW). Each level stays within its 0.8%. Static
+drop is linear in current, so the sum of both levels at 1.25 times that power is 0.54% on VDD and 0.54%
+on VSS, against 2% a rail. The chip's drop up to the taps comes on top. These drops are estimates,
 because the SRAMs enter the analysis through their abstracts (supply pins, no internal grid) and their
 power through the typical Liberty alone.
 
@@ -143,17 +142,17 @@ the 5% derate, counted from the clock port.
      - typ
      - fast
    * - ``clk``, mean of the port registers
-     - 4.236
-     - 2.722
-     - 1.890
+     - 4.181
+     - 2.685
+     - 1.863
    * - ``clk``, every register and partition clock pin, earliest to latest
-     - 1.655 to 4.602
-     - 1.081 to 2.963
-     - 0.765 to 2.054
+     - 1.654 to 4.322
+     - 1.082 to 2.782
+     - 0.767 to 1.935
    * - ``ring_clk``, mean of the port registers
-     - 0.897
-     - 0.576
-     - 0.397
+     - 0.848
+     - 0.545
+     - 0.375
 
 The chip drives ``adc_*`` with at most 3.75 ns of delay, takes ``stream_*`` with at most 4.2 ns, and
 drives and takes ``ring_*`` with at most 13 ns, each counted that way. Each port is timed with an
@@ -180,17 +179,17 @@ shortest and longest clock path, within 0.3 ns.
      - typ
      - fast
    * - ``u_channel0/clk`` to ``u_channel3/clk``
-     - 1.655 to 1.850
-     - 1.081 to 1.229
-     - 0.765 to 0.883
+     - 1.654 to 1.783
+     - 1.082 to 1.175
+     - 0.767 to 0.838
    * - partition insertion delay, from its views
-     - 2.438
-     - 1.554
-     - 1.061
+     - 2.420
+     - 1.541
+     - 1.051
    * - lead of the top's register mean on each pin
-     - 2.426 to 2.622
-     - 1.533 to 1.681
-     - 1.038 to 1.157
+     - 2.411 to 2.540
+     - 1.535 to 1.628
+     - 1.051 to 1.121
 
 The arrivals come from the clock report on the final top database with its extracted wires and the
 ``func`` constraints, with the 5% derate. The hold and setup of every path across a partition edge were
@@ -228,6 +227,14 @@ functional operation ``scan_en`` and ``scan_mode`` must be tied low. The scan sh
 final netlists of the build of record measured chains of 2,428 flops on each of chains 0 to 3 and 117
 flops on chain 4. Only shift is timed, so scan capture should be clocked no faster than
 the shift rate.
+
+Every chain ends on a flop with a reset that no memory data can reach, so every ``scan_out`` is known
+after reset. The four-state reset simulation of the final netlists of both levels found no control
+output unknown. Chains 0 to 3 end on the power unit's ``input_valid``, ``bus1_valid``, ``bus2_valid``
+and ``product_valid`` flops, which stand 2.0 to 2.5 mm east of their scan outputs at the west end of
+the north edge, so that the last link of each chain adds 2.3 to 5.1 mm of wire. Chain 4 ends on
+``u_ring_bridge.u_ring_sync.sync_stage2[2]``. Inside each partition the chains end on
+``sample_valid``, ``dly_int_q[3]``, ``u_regs.eq_taps[25]`` and ``u_capture.u_sequence.word_count[1]``.
 
 Register ring
 -------------
@@ -383,7 +390,7 @@ every corner, and both need the built clock tree of the level's netlist.
      - sign-off, and flat timing with ``LEVEL.v`` and ``LEVEL.spef`` in the project
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc`` in the hand-off folder
      - the same constraints as ``write_sdc`` writes them on the final database, as plain numbers with
-       the reference pin named (``u_coef_bank.coef_word[1][20]$_DFF_P_/CLK`` for the partition's
+       the reference pin named (``u_equalizer.product[1][5]$_DFFE_PP_/CLK`` for the partition's
        ``clk`` ports in ``func``)
      - flat timing with ``LEVEL.v`` and ``LEVEL.spef`` outside the project
 
@@ -406,33 +413,26 @@ Not checked
   rules out on designs of over 10,000 cells; the whole runs of the build of record checked them at
   both levels with no marker.
 - Idle power is the standard cells' only: the SRAMs' idle power is not modelled in the figures
-  (partition 5.2%, top's own logic 12.4% and whole block 6.9%, run record *Release 1.3 build*).
+  (partition 5.2%, top's own logic 12.6% and whole block 7.0%, run record *Release 1.3 build*).
 - The Liberty views were not compared against a chip-level or flat timing run of the views
   themselves. Sign-off times the top through the partition views, written on the partition's extracted
   wires at each corner's capacitance scaling, and the
   flat run of both netlists covers the paths across the partition edge.
 - The LEF antenna figures were read back and counted (run record *Hand-off LEF antenna figures and
   supply pins*) but not used in a chip-level antenna check. The top's flow reads the partition's
-  per-layer figures from the same writer, and its repairs hold every net 10 percent under the rule.
-  The top places an antenna diode beside every partition input, and again after each timing repair
-  that parts a pin from its diode. A stricter copy of the kit's antenna deck, which counts a diode
-  only from the layer that joins it, found 18 markers on two gates inside the partition in the GDS of
-  release 1.3, at ratios of 244.75 and 202.07 against the rule of 200. In the top's GDS it finds the
-  same markers in the partition cell and none in the top's own layout (run record *Release 1.3
-  build*, section *Results*). It found no marker in release 1.2, and in the top's GDS of release 1.1
-  it had found 18 markers between the rule of 200 and the bound of 220. Some partition inputs drive a
-  hold buffer with a small gate inside the partition, so they depend on the top's diode, which the
-  router may join to the pin only on a higher metal; a chip-level route to the block's own pins does
-  not reach them. The kit's
-  deck itself passes both levels.
+  per-layer figures from the same writer. The repairs of both levels hold every net 10 percent under
+  the rule, and their cumulative ratios count the own metal of each macro input from its LEF. The top
+  places an antenna diode beside every partition input, and again after each timing repair that
+  parts a pin from its diode. A stricter copy of the kit's antenna deck, which counts a diode only
+  from the layer that joins it, found no marker in the GDS of either level (run record *Release 1.3
+  build*, section *Results*). Some partition inputs drive a hold buffer with a small gate inside the
+  partition, so they depend on the top's diode, which the router may join to the pin only on a
+  higher metal; a chip-level route to the block's own pins does not reach them. The kit's deck
+  itself passes both levels.
 - IR drop is static only, with the workload's activity. Power leaves out glitches, since the activity
   comes from a simulation without delays.
 - Equivalence was checked with ``scan_en`` and ``scan_mode`` low only, and the scan outputs were not
   compared. Scan capture is not timed.
-- The four-state reset simulation of the partition's own netlist found ``scan_out[3]`` unknown after
-  reset, because chain 3 of the partition ends on a flop that loads the capture macro's read data. In
-  the macro, each partition's ``scan_out`` enters the next partition or a top flop, and the top's
-  simulation passed.
 
 Known limits
 ------------

@@ -560,22 +560,25 @@ sign-off clock check (150 ps at the typical corner).
 Top clock tree
 ^^^^^^^^^^^^^^
 
-The positions in this section are those of the release 1.3 build of record (commit ``c7fd729``, run
+The positions in this section are those of the release 1.3 build of record (commit ``170f0f7``, run
 record *Release 1.3 build*). ``clk`` enters at x = 2,531 um on the north edge of the 5,061.1 by
-1,047.1 um die. The root is a ``sg13g2_buf_16`` beside the port, which drives two branches. The
+1,047.1 um die. The port drives two branches, each from a ``sg13g2_buf_16`` root beside it. The
 partition branch reaches the four partition clock pins, and the register branch reaches every top
 register, clock gate and record macro. The partition clock pins lie on the north edges of the
 partitions, 42 um from their west ends, at x = 52, 1,320, 2,587 and 3,855 um and y = 793 um. The
 strip above the partitions runs from y = 794 um to the core edge at y = 1,036 um.
 
-The partition branch is a tree of equal branches. It runs from the root to a buffer above the middle
-of the four pins (x = 1,953 um), then to one above the middle of each pair, and then to a buffer beside
-each pin, with repeaters no more than 300 um apart. Every pin is 2,805 um of wire and twelve
-``sg13g2_buf_16`` stages from the root. The register branch runs down from the root to the middle of
-the strip and then through a trunk of equal branches, halving at each level, to 16 taps 315.1 um
-apart along the whole core width. The trunk lies at the mean height of its sinks, or in the band
-under the record macros where that is lower, and a branch with no sink is left out. Every tap is 2,590 um of wire and thirteen stages from the root, with the same 300
-um spacing. Longer hops raise the slew toward the limit, and shorter ones only add stages.
+The partition branch is a tree of equal branches. It runs from the root to a buffer above the middle of
+the four pins (x = 1,953 um), then to one above the middle of each pair, and then to a buffer beside
+each pin, with repeaters no more than 300 um apart. Every pin is 2,713 um of wire and twelve
+``sg13g2_buf_16`` stages from the root along the planned hops, and the placed buffers put the pins
+2,671 to 2,768 um from it. The register branch runs down from the root to the middle of the strip and
+then through a trunk of equal branches, halving at each level, to 16 taps 315.1 um apart along the
+whole core width. The trunk lies at the mean height of its sinks, or in the band under the record
+macros where that is lower, and a branch with no sink is left out. Every tap is 2,575 um of wire and
+thirteen stages from the root along the planned hops, with the same 300 um spacing, and the placed tap
+buffers are 2,511 to 2,863 um from it. Longer hops raise the slew toward the limit, and shorter ones
+only add stages.
 
 Below each tap, the tree builder builds one tree for the tap's registers and record macros and one
 for the output of every clock gate. The clock gates of a tap hang on a gate tap of their own, a
@@ -629,21 +632,22 @@ Metal4 takes about 0.14 ns at the slow corner.
    * - partition
      - the four partition clock pins
      - 1.8 ns
-     - 12 stages of 0.14 ns with 2,805 um of wire, as estimated after placement
+     - 12 stages of 0.14 ns with 2,713 um of wire
    * - register trunk
      - the 16 taps
      - 1.7 ns
-     - 13 stages with 2,590 um of wire
+     - 13 stages with 2,575 um of wire
    * - register
      - every top register
      - 4.0 ns
      - partition branch plus the partition's 2.23 ns
 
 The deepest register branch (root to tap, estimator gate, inferred gate and their trees) reaches
-about 3.8 ns, close to the 4.0 ns target, so every other branch is delayed to it and no buffer is
-needed at the root. If the partition pins were to lead by more than the partition's insertion delay,
-``sg13g2_buf_4`` stages would be added at the root of the register branch, and if they led by less,
-at the root of the partition branch, each only while it brings the lead closer.
+about 3.8 ns, close to the 4.0 ns target, so every other branch is delayed to it. While the
+partition pins lead the top's edge registers by less than the partition's insertion delay,
+``sg13g2_buf_4`` stages are added at the root of the register branch, and while they lead by more,
+at the root of the partition branch, each only while it brings the lead closer. The build of record
+has two such stages at the root of the register branch.
 
 The skew budget of one clock at one level is 0.6 ns, counted between the earliest and the latest
 register. The sign-off clock check holds every register on a port path within 300 ps of the mean
@@ -652,7 +656,8 @@ which is 0.6 ns wide. The same figure holds each partition clock pin's lead with
 partition's insertion delay, which keeps the partition's port registers within the top's window. The
 insertion delay, as the mean arrival of the registers with the late derate, is limited to 4.5 ns at
 the top, which is the 4.0 ns target with 5% derate (4.2 ns) and the 0.3 ns tolerance. In the
-partition it is limited to 3.0 ns, its built 2.7 ns with the same tolerance. The 5% derate on every
+partition it is limited to 3.0 ns, release 1.2's built 2.67 ns with the same tolerance; the release
+1.3 build of record (commit ``170f0f7``) has 2.80 ns. The 5% derate on every
 stage of launch and capture costs a path up to 10% of the part of the tree that the two clocks do
 not share, so each limit also bounds that cost to under 0.45 ns.
 
@@ -756,8 +761,8 @@ Every flop is a scan flop. The partition has four chains of about equal length. 
 (0 to 3) enters at ``scan_in[k]``, passes chain k of ``u_channel0`` to ``u_channel3`` from west to east, then
 the top-level ``clk`` flops of chain k, and leaves at ``scan_out[k]``. Chain 4 holds the ``ring_clk`` flops,
 so no chain mixes clocks. In ``shift`` both clocks run at 25 MHz, ``scan_mode`` holds all resets released
-and ``scan_en`` opens all clock gates. In the release 1.3 build of record each partition chain holds
-471 flops, each of the top's chains 0 to 3 holds 2,428 and chain 4 holds 117.
+and ``scan_en`` opens all clock gates. In the release 1.3 build of record (commit ``170f0f7``) each
+partition chain holds 471 flops, each of the top's chains 0 to 3 holds 2,428 and chain 4 holds 117.
 
 Chains are stitched by location after global placement. In the partition, the flops outside the SRAM
 channels are divided by x into four stripes, and each chain runs through its stripe in columns about
@@ -941,7 +946,7 @@ at the north edge.
 The outline follows from the partition and the strip. The partitions abut the south core edge, and the
 strip takes a whole number of rows above them. A margin of 10 um around the core, rounded up to the
 site and row grid, holds the pins and the supply taps. The figures below are read from the floorplan
-stage and the final database of the release 1.3 build of record (commit ``c7fd729``, run record
+stage and the final database of the release 1.3 build of record (commit ``170f0f7``, run record
 *Release 1.3 build*).
 
 .. list-table::
@@ -980,7 +985,7 @@ stage and the final database of the release 1.3 build of record (commit ``c7fd72
      - 844.38 less 793.80, and less the 20 um halo at the macro pins for cells
    * - strip utilization
      - 44.2%
-     - (379,534 + 159,440) / (5,040.96 x 241.92), placed cells and record macros
+     - (379,190 + 159,440) / (5,040.96 x 241.92), placed cells and record macros
    * - stream pins
      - 215.0 um of the east edge
      - 129 pins at 1.68 um (four Metal3 tracks), y = 807.24 to 1,022.28 um
@@ -991,7 +996,7 @@ stage and the final database of the release 1.3 build of record (commit ``c7fd72
 The top-level logic was planned at 14,000 cells of about 18 um\ :sup:`2`, or 252,000 um\ :sup:`2`
 after scan replacement. The flow's synthesis of the RTL of release 1.0 gave 17,509 logic cells, 25%
 more, which took 282,506 um\ :sup:`2` after scan replacement (16.1 um\ :sup:`2` a cell), and that of
-the RTL of release 1.3 gives 17,441, 25% more, which take 285,641 um\ :sup:`2` in the release 1.3
+the RTL of release 1.3 gives 17,441, 25% more, which take 285,665 um\ :sup:`2` in the release 1.3
 build of record. The rise lies in the arithmetic units, and the split below is release 1.0's. The
 five 16 by 16 multipliers (two in the power unit, three in the estimator) take about 1,780 cells
 each, and with the sequential interpolator and the two 64-bit energy accumulators they hold 12,115
@@ -1005,7 +1010,7 @@ estimate.
    * - quantity
      - planned
      - RTL of release 1.0, as given at commit ``3b6769a``
-     - release 1.3 build of record (``c7fd729``)
+     - release 1.3 build of record (``170f0f7``)
      - source
    * - logic cells
      - 14,000
@@ -1015,17 +1020,17 @@ estimate.
    * - cell area after scan replacement
      - 252,000 um\ :sup:`2`
      - 282,506 um\ :sup:`2`
-     - 285,641 um\ :sup:`2`
+     - 285,665 um\ :sup:`2`
      - final database, the synthesized cells as sized there
    * - placed cells
      -
      - 23,670, 374,567 um\ :sup:`2`, with 3,890 buffers, 1,682 ties and 589 antenna diodes
-     - 23,896, 379,534 um\ :sup:`2`, with 3,923 buffers and delay cells, 1,665 ties and 778
+     - 23,868, 379,190 um\ :sup:`2`, with 3,905 buffers and delay cells, 1,665 ties and 763
        antenna diodes
      - final database
 
 The strip height is set by routing under the power-record macros, not by the cell area. The cells
-and the record macros would need (285,641 + 159,440) / 0.52 = 855,900 um\ :sup:`2`, only 170 um over
+and the record macros would need (285,665 + 159,440) / 0.52 = 856,000 um\ :sup:`2`, only 170 um over
 the row at 52%. With the record macros side by side over ``u_channel3``, a strip of 64 rows overflowed
 under them by about 22,000 in global routing (run record *Top placement*), and releases 1.0 and 1.1
 took 84 rows. Release 1.2 stands each macro over a channel and lets nets cross it on Metal5, and the
@@ -1105,7 +1110,7 @@ figures in parentheses are counted at the placement of the release 1.3 build of 
    * - built, pair 1 (3,640.32 to 4,056.96 um)
      - 27
      - 104
-     - 114 (189 at the built placement)
+     - 114 (185 at the built placement)
      - none
 
 Pair 0's macro stands over the channel between ``u_channel0`` and ``u_channel1``, and pair 1's over the
@@ -1230,7 +1235,7 @@ the ring is quiet. Every root gate is then closed. The figures are measured by t
 scripts on the final netlists with extracted parasitics at typ_1p20V_25C, and the macros are left out.
 
 The root gates are placed as below in the final layouts of the release 1.3 build of record (commit
-``c7fd729``, run record *Release 1.3 build*). The depth counts the clock buffers between
+``170f0f7``, run record *Release 1.3 build*). The depth counts the clock buffers between
 the clock pin of the level and the gate. Registers behind a gate include those behind the inferred
 gates that hang below it.
 
@@ -1260,11 +1265,11 @@ gates that hang below it.
      - 115
    * - ``u_skew_estimator.u_clock_gate``
      - ``elkins_dpe``
-     - 2,823.8, 865.6
+     - 2,873.3, 873.2
      - 15
      - 824
      - none
-     - 320
+     - 316
 
 The clock pin of the partition is at 41.7, 781.5 um and that of the top at 2,530.5, 1,046.1 um. The
 partition's flow leaves its two gates where placement puts them, near the middle of the core. The
@@ -1321,7 +1326,7 @@ names another run. The partition's figures repeat those of the first release 1.1
    * - top outline and tap coordinates
      - 5,061.12 x 1,047.06 um die, taps at x = 843.36, 2,530.56 and 4,217.76 um, the north ones at
        y = 1,005.70 (VDD) and 1,023.70 um (VSS)
-     - release 1.3 build of record (``c7fd729``)
+     - release 1.3 build of record (``170f0f7``)
    * - scan chain lengths
      - partition 470, 471, 471 and 471, top 2,424, 2,428, 2,428, 2,428 and 117
      - scan shift simulation on the final netlists of the release 1.1 build

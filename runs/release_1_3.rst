@@ -308,9 +308,10 @@ pictures) was then pulled, and ``make release`` ran in the same checkout (sectio
 Chain ends
    The partition's chains end on ``sample_valid``, ``dly_int_q[3]``, ``u_regs.eq_taps[25]`` and
    ``u_capture.u_sequence.word_count[1]``, with detours of 0 to 53 um. The top's chains 0 to 3 end on
-   ``u_power_unit``'s ``input_valid``, ``bus1_valid``, ``bus2_valid`` and ``product_valid``, at the
-   east end of the strip, with 2,320.6, 4,947.3, 4,986.2 and 5,083.5 um of detour to their scan
-   outputs at the west end of the north edge; chain 4 ends on
+   ``u_power_unit``'s ``input_valid``, ``bus1_valid``, ``bus2_valid`` and ``product_valid``, near
+   the middle of the strip (x = 2,030.4 to 2,532.0 um in the final database), with 2,320.6, 4,947.3,
+   4,986.2 and 5,083.5 um of detour (the wire added over the former last flop's direct link) to their
+   scan outputs at x = 11.9 to 17.7 um on the north edge; chain 4 ends on
    ``u_ring_bridge.u_ring_sync.sync_stage2[2]``. The chain lengths are those of the first layout.
 
 Antenna diodes

@@ -146,8 +146,9 @@ Known weaknesses, not checked or not met:
   `u_equalizer.product[0][29]`: the ECO stage left every hold path at +0.056 ns or more, and sign-off
   reads +0.015 ns at `in_valid` (+0.065 ns in the flat timing). The effect of the choice was not
   measured.
-- The top's scan chains 0 to 3 end on `u_power_unit` flops at the east end of the strip, 2.3 to 5.1
-  mm from their scan outputs at the west end, since the ring's data register carries record read data
+- The top's scan chains 0 to 3 end on `u_power_unit` flops near the middle of the strip (x = 2,030
+  to 2,532 um), 2.0 to 2.5 mm from their scan outputs at the west end, which adds 2.3 to 5.1 mm of
+  wire to each chain, since the ring's data register carries record read data
   to every configuration register and the step counts any flop that memory data can reach, whatever
   the logic masks. Shift timing passes, but the four scan outputs are driven over long wires.
 - OpenROAD's antenna checker counts a macro pin's gate area but not its partial metal, and its repair
