@@ -4037,6 +4037,29 @@ module elkins_dpe_tb;
     set_ctrl(0);
     wait_drain();
 
+    // rst_n clears the incomplete flags that an aborted capture set, at the top and in every channel
+    set_ctrl(CTRL_ACQ_RUN);
+    wait_cycles(100);
+    command(CMD_CAP_ONCE);
+    reg_read(TARGET_TOP, REG_STATUS, value);
+    check((value & STATUS_CAPTURE_ACTIVE) != 0, $sformatf("STATUS reads 0x%04x after cap_once", value));
+    set_ctrl(0);
+    wait_drain();
+    wait_cycles(20);
+    reg_read(TARGET_TOP, REG_STATUS, value);
+    check((value & (STATUS_CAPTURE_ACTIVE | STATUS_INCOMPLETE)) == STATUS_INCOMPLETE,
+          $sformatf("STATUS reads 0x%04x after a stop during a capture", value));
+    for (int c = 0; c < 4; c++) begin
+      reg_read(TARGET_CHANNEL0 + c, REG_CH_STATUS, value);
+      check((value & (CH_STATUS_INCOMPLETE | CH_STATUS_CAPTURE_ACTIVE)) == CH_STATUS_INCOMPLETE,
+            $sformatf("channel %0d status 0x%04x after the abort", c, value));
+    end
+    main_reset_pulse(RESET_MIN_NS + 0.01);
+    wait_main_ready();
+    reg_expect(TARGET_TOP, REG_STATUS, 0);
+    for (int c = 0; c < 4; c++)
+      reg_expect(TARGET_CHANNEL0 + c, REG_CH_STATUS, 0);
+
     // scan_mode holds every reset released, so an rst_n pulse under it clears nothing, even when scan_mode
     // falls in the cycle after rst_n rises
     reg_write(TARGET_TOP, REG_EST_CFG, 16'h0009);
