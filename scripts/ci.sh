@@ -54,6 +54,14 @@ step cumulative_antennas.case tests/cases/cumulative_antennas.sh
 # the workload's idle counts on an RTL copy whose passes leave a read cycle idle per record
 step record_gap.case tests/cases/record_gap.sh
 
+# reset values after an aborted capture, on an RTL copy whose incomplete flag has no reset
+step incomplete_reset.case tests/cases/incomplete_reset.sh
+
+# the partition's equalizer at every EQ_TAPS from 2 to 6, and on an RTL copy that adds a product past
+# the last tap
+step equalizer_taps python3 scripts/equalizer_taps.py
+step equalizer_group.case tests/cases/equalizer_group.sh
+
 step dpe_channel.place wait "$flow"
 cat "$out/flow.log" >>"$out/dpe_channel.place.log"
 signoff_step dpe_channel.early signoff/dpe_channel.toml --early build/dpe_channel/place.odb --out "$out/dpe_channel.early"
