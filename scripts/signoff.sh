@@ -59,6 +59,7 @@ own() {
     step scan.elkins_dpe python3 scripts/scan_shift_sim.py elkins_dpe --threads 2
     step sequence_copy python3 scripts/sequence_copy.py
     step reset.rtl python3 scripts/reset_four_state.py
+    step equalizer_taps python3 scripts/equalizer_taps.py
     step reset.dpe_channel python3 scripts/reset_four_state.py dpe_channel --netlist build/dpe_channel/final.v \
         --build build/own/reset_netlist
     step reset.elkins_dpe python3 scripts/reset_four_state.py elkins_dpe --netlist build/elkins_dpe/final.v \
