@@ -100,3 +100,41 @@ release 1.1 under new numbers:
 Three mutants fell in the mended logic and were caught: top 104 (``frame_long`` of the ring node stuck
 at 1), and partition 14 and 23 (``delay_tie`` of the partition registers inverted, in the DELAY write
 and at the flop).
+
+Faults outside the draw
+-----------------------
+
+Two one-line faults that the draw does not hold have a test of their own. Each test passes on the
+RTL as it stands and fails on a copy of the RTL with the fault, which a case in ``tests/cases``
+applies from a patch (both cases run in ``make ci``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - test
+     - result on the faulty copy
+   * - ``capture_sequence.sv`` line 43 removed, so ``capture_incomplete`` keeps its value through
+       ``rst_n``
+     - ``test=reset_main`` aborts a capture, checks that ``STATUS`` and every ``CH_STATUS`` show
+       the capture incomplete, pulses ``rst_n`` and requires both registers to read 0
+     - ``STATUS`` reads 0x0008 and ``CH_STATUS`` of every channel 0x0004 after the reset,
+       ``BENCH FAIL`` (``incomplete_reset.sh``)
+   * - ``channel_equalizer.sv`` line 93 tests ``2 * j - 1 < EQ_TAPS``, so at odd ``EQ_TAPS`` the last
+       group adds a product past the last tap
+     - ``scripts/equalizer_taps.py`` runs ``tb/dpe_channel_taps_tb.sv`` on ``dpe_channel`` at each
+       ``EQ_TAPS`` from 2 to 6 and compares ``out_data`` with the model
+     - ``out_data`` differs from the model from the first outputs at ``EQ_TAPS`` 3 and 5 with both
+       seeds, and the runs at 2, 4 and 6 pass (``equalizer_group.sh``)
+
+At ``EQ_TAPS`` = 2, as built, the second fault leaves the function unchanged, since the one group
+sums both products under either test. The top testbench sees only the built value, so the
+equalizer check builds the partition alone with the parameter set. Verilator is two-state, and the
+check gives every unknown value a random value of the seed (``--x-assign unique``,
+``--x-initial unique``), so the product read past the end of the array shows as a wrong output. A
+random value equal to the model's would pass unseen.
+
+``signoff run signoff/elkins_dpe.toml --only lock,design,bench,mutants,coverage -j 6`` and the same
+on ``dpe_channel``, with the testbench of ``afc146a``, passed at both levels with the counts of
+release 1.3: 29 of 30 and 17 of 20 at the top, 29 of 30 and 18 of 20 in the partition, and the same
+coverage.

@@ -134,6 +134,14 @@ response of at most 10 ring cycles; all 17 own checks, among them the partition'
 check and the strict antenna check of both levels, which the first layout failed. `signoff/pending`
 is empty.
 
+`test=reset_main` also requires `rst_n` to clear the incomplete flags of an aborted capture, and
+`scripts/equalizer_taps.py` compares the partition with the model at every `EQ_TAPS` from 2 to 6, in
+`make ci` and among the own checks ([runs/mutants.rst](runs/mutants.rst), section *Faults outside
+the draw*). Both are newer than the build of record, whose sign-off ran the testbench without the
+first and whose own checks did not hold the second. With the new testbench, `signoff run --only
+lock,design,bench,mutants,coverage` passed at both levels on the RTL of the build of record, which
+neither changed. Its gate-level runs (`signoff` gatesim) have not been run on the new testbench.
+
 Open:
 - No floorplan of fewer than 64 rows was routed.
 
@@ -164,6 +172,10 @@ Known weaknesses, not checked or not met:
 - `repair_antennas` returns true after a round that found no violation, so every antenna loop of the
   top runs all three rounds of detailed routing. It costs time only.
 - The four-state reset check cannot see a flop without reset that loads a known value on every edge.
+- `EQ_TAPS` values other than the built 2 are checked only at the partition's ports, on the RTL
+  (`scripts/equalizer_taps.py`), and no netlist is built at another value. The check runs on
+  Verilator, which is two-state, so an unknown value shows only as a random value of the seed, and
+  one that happened to equal the model's would pass.
 - Four top mutants and three partition mutants survive, each read as not visible at the ports
   ([runs/mutants.rst](runs/mutants.rst)).
 - The hand-off SDCs keep the sign-off's reference pins inside the block.
@@ -198,7 +210,7 @@ sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 
 | command | does |
 |---|---|
-| `make ci` | the checks of every landing (`scripts/ci.sh`): sources, testbench, mutants, coverage, the partition through placement, the floorplan and scan check, and the early constraint check of both levels |
+| `make ci` | the checks of every landing (`scripts/ci.sh`): sources, testbench, mutants, coverage, the partition's equalizer at every `EQ_TAPS` from 2 to 6, the partition through placement, the floorplan and scan check, and the early constraint check of both levels |
 | `make final-dpe_channel` | the partition from RTL to GDS, ECO included, in `build/dpe_channel/` |
 | `make final-elkins_dpe` | the top from RTL to GDS, ECO included, in `build/elkins_dpe/` |
 | `make handoff-LEVEL` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC for each mode in `build/LEVEL/handoff/` |
@@ -215,7 +227,7 @@ changes, so a fresh checkout of the same files keeps the stages that are already
 | path | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `model/`, `tb/` | reference model and top-level testbench |
+| `model/`, `tb/` | reference model, top-level testbench, and the partition testbench of the equalizer check |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis script, stage scripts and settings of each level, hand-off rules |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
