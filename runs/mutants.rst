@@ -137,4 +137,5 @@ random value equal to the model's would pass unseen.
 ``signoff run signoff/elkins_dpe.toml --only lock,design,bench,mutants,coverage -j 6`` and the same
 on ``dpe_channel``, with the testbench of ``afc146a``, passed at both levels with the counts of
 release 1.3: 29 of 30 and 17 of 20 at the top, 29 of 30 and 18 of 20 in the partition, and the same
-coverage.
+coverage. The whole sign-off in the ``make signoff`` of ``9ca141e`` gave the same counts at both
+levels (run record *Release 1.3 build*, section *Sign-off with the testbench of afc146a*).

@@ -417,6 +417,34 @@ The top's release DRC ran without the kit's extra rules, in 1,024 s, as a releas
 cells runs it; the whole run of ``make signoff`` checked them with no marker. The release's record
 check compared the 22 recorded figures of the top and passed.
 
+Sign-off with the testbench of ``afc146a``
+------------------------------------------
+
+``test=reset_main`` gained a check that ``rst_n`` clears the incomplete flags of an aborted capture
+(``afc146a``), and the own checks gained ``scripts/equalizer_taps.py`` (``5809d91``, ``9ca141e``). The
+RTL, constraints and flow are those of ``170f0f7``. A fresh clone of ``9ca141e``, with ``build``
+linked to an empty folder, ran ``make signoff`` from 12:25 to 15:44 on 2026-12-27 with exit status 0.
+The partition's GDS was written at 12:49 and the top's at 14:56, with the top's detailed route in
+1,921 s and its five ECO stages in 5,248 s. The two commands of ``make release`` were run by hand in
+the same checkout, each into its own folder, the partition's while the top's last ECO stages ran
+(ended 14:41) and the top's after its sign-off (15:37 to 15:50).
+
+.. code-block:: text
+
+   SIGNOFF PASS dpe_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS elkins_dpe: 30 passed; not applicable: frozen, rebuilt, faults, record
+   own: 18 passed, 0 failed
+   SIGNOFF PASS dpe_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS elkins_dpe: 31 passed; not applicable: frozen, rebuilt, faults
+
+gatesim passed its 24 runs at each level with the new testbench, on the synthesized and the final
+netlists. ``--record`` wrote ``runs/signoff.csv`` again with the same values, and the figures of the
+section *Second layout* came out the same: partition +0.905 and +0.015 ns, top +0.040 and +0.099 ns,
+flat +0.040 and +0.065 ns, 23,382 and 23,868 placed cells, clock insertion 2.804 and 4.194 ns, top
+IR drop 0.355% at 199.1 mW, idle 7.0%, 12.6% and 5.2%, no strict antenna marker at either level,
+and mutants 29 of 30 and 18 of 20 (partition), 29 of 30 and 17 of 20 (top). The equalizer check
+passed its ten runs (``EQUALIZER TAPS PASS: 10 runs, 0 failed``).
+
 Not run
 -------
 

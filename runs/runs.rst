@@ -518,3 +518,23 @@ detailed router's markers, area the placed standard cells.
      - 0
      - 379,190
      - release_1_3.rst
+   * - make signoff, testbench of afc146a (9ca141e)
+     - dpe_channel
+     - GDS, whole sign-off PASS, recorded with the same values; release bars PASS
+     - +0.905
+     - 0.000
+     - +0.015
+     - 0
+     - 0
+     - 342,085
+     - release_1_3.rst
+   * - make signoff, testbench of afc146a (9ca141e)
+     - elkins_dpe
+     - GDS, whole sign-off PASS, recorded with the same values; own checks 18 of 18; release bars PASS
+     - +0.040
+     - 0.000
+     - +0.099
+     - 0
+     - 0
+     - 379,190
+     - release_1_3.rst

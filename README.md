@@ -18,7 +18,7 @@ power-record macros over the channels east of `u_channel0` and `u_channel2`. The
 the same build is in [doc/images/dpe_channel.png](doc/images/dpe_channel.png).
 
 **Status: release 1.3 is signed off.** Both levels pass `signoff` (SIGNOFF PASS) and its release
-bars, and all 17 of the project's own checks pass. Release 1.3 mends three faults of the RTL of
+bars, and all 18 of the project's own checks pass. Release 1.3 mends three faults of the RTL of
 release 1.2 against the interface: request frames of the wrong length, a `dly_load` and a ring write
 of `DELAY` in the same cycle, and the bridge's transaction tag under `rst_n`. Each has a testbench
 test that fails on the RTL of release 1.2 (`7623efe`) and passes now. Both levels were laid out again
@@ -28,13 +28,18 @@ section *Second layout*) is a fresh clone of commit `170f0f7` with an empty buil
 status 0, and `make release` then ran on the same databases after commit `3787223` (pending list,
 recorded figures and pictures only) was pulled. A first layout (`c7fd729`) passed the sign-off of both
 levels but failed three own checks; the stitching step, the partition's antenna repair and the top's
-ECO stages were corrected for the second. Release 1.2 (commit `188ad8c`) can be built again from its
-commit ([runs/release_1_2.rst](runs/release_1_2.rst)). Every figure below names its build.
+ECO stages were corrected for the second. A later `make signoff` of commit `9ca141e`, whose
+testbench and own checks are those of today and whose RTL, constraints and flow are those of
+`170f0f7`, gave the same figures, SIGNOFF PASS at both levels with their release bars, and 18 of 18
+own checks (same run record, section *Sign-off with the testbench of afc146a*). Release 1.2 (commit
+`188ad8c`) can be built again from its commit ([runs/release_1_2.rst](runs/release_1_2.rst)). Every
+figure below names its build.
 
 ## Targets and results
 
 Figures of release 1.3 come from its build of record (`170f0f7`, run record *Release 1.3 build*,
-section *Second layout*), those of release 1.2 from its build of record (`188ad8c`).
+section *Second layout*), and the `make signoff` of `9ca141e` gave each of them again. Those of
+release 1.2 come from its build of record (`188ad8c`).
 
 | target | limit | release 1.3 | release 1.2 | check |
 |---|---|---|---|---|
@@ -130,17 +135,16 @@ scales of the earlier maps, are in [runs/release_1_2.rst](runs/release_1_2.rst).
 Closed in 1.3: the three faults against the interface, each with a testbench test that fails on the
 RTL of `7623efe` and passes now; a new layout of both levels, built from `170f0f7`; `signoff` of both
 levels (SIGNOFF PASS, recorded) and its release bars, with an update latency of 21 cycles and a ring
-response of at most 10 ring cycles; all 17 own checks, among them the partition's four-state reset
-check and the strict antenna check of both levels, which the first layout failed. `signoff/pending`
-is empty.
+response of at most 10 ring cycles; all own checks (17 in the build of record, 18 in the build of
+`9ca141e`), among them the partition's four-state reset check and the strict antenna check of both
+levels, which the first layout failed. `signoff/pending` is empty.
 
 `test=reset_main` also requires `rst_n` to clear the incomplete flags of an aborted capture, and
 `scripts/equalizer_taps.py` compares the partition with the model at every `EQ_TAPS` from 2 to 6, in
 `make ci` and among the own checks ([runs/mutants.rst](runs/mutants.rst), section *Faults outside
 the draw*). Both are newer than the build of record, whose sign-off ran the testbench without the
-first and whose own checks did not hold the second. With the new testbench, `signoff run --only
-lock,design,bench,mutants,coverage` passed at both levels on the RTL of the build of record, which
-neither changed. Its gate-level runs (`signoff` gatesim) have not been run on the new testbench.
+first and whose own checks did not hold the second. Neither changed the RTL. The `make signoff` of
+`9ca141e` ran both, with gatesim of the new testbench on the netlists of both levels, and passed.
 
 Open:
 - No floorplan of fewer than 64 rows was routed.
