@@ -2,8 +2,9 @@ Project checks outside sign-off
 ===============================
 
 Three targets of the specification are not measured by the sign-off command: scan shift through
-every chain, known control outputs after reset in a four-state simulation, and idle power. Each has its own script in ``scripts/``, and so has the flat timing of the top with its
-partitions (see the run record *Flat timing across the hierarchy*). Each prints one verdict line that
+every chain, known control outputs after reset in a four-state simulation, and idle power. Each has its own script in ``scripts/``, and so have the flat timing of the top with its
+partitions (see the run record *Flat timing across the hierarchy*) and the partition's output at
+every allowed ``EQ_TAPS``. Each prints one verdict line that
 starts with ``PASS`` or ``FAIL`` after the check's name, and exits non-zero on a failure, also when a
 tool, file or figure is missing. Build outputs go to ``build/own/``. No script uses more than four threads.
 
@@ -26,6 +27,9 @@ tool, file or figure is missing. Build outputs go to ``build/own/``. No script u
    * - four-state reset, RTL of top and partition
      - ``python3 scripts/reset_four_state.py``
      - 1 s
+   * - partition output at every ``EQ_TAPS`` from 2 to 6
+     - ``python3 scripts/equalizer_taps.py``
+     - 19 s
    * - four-state reset, partition netlist
      - ``python3 scripts/reset_four_state.py dpe_channel --netlist build/dpe_channel/final.v
        --build build/own/reset_netlist``
@@ -41,6 +45,25 @@ tool, file or figure is missing. Build outputs go to ``build/own/``. No script u
    * - idle power, top's own logic and whole block
      - ``python3 scripts/idle_power_block.py --threads 1``
      - 26 min on one thread, 20 of them building the simulator
+
+Equalizer at every EQ_TAPS
+--------------------------
+
+The top testbench sees only the built ``EQ_TAPS``, so ``scripts/equalizer_taps.py`` builds
+``tb/dpe_channel_taps_tb.sv`` around ``dpe_channel`` alone once for each ``EQ_TAPS`` from 2 to 6,
+in Verilator with the PDK SRAM models, two builds at a time on two threads each, and runs each build
+with seeds 1 and 2. The testbench writes a delay, the coefficients of a phase and the equalizer taps
+while the acquisition is stopped, reads the taps back and expects DECODE at the offset past the last
+one, and then sends 400 samples with random gaps. Every ``out_data`` must equal ``channel_step`` of
+the reference model 14 cycles after its sample, and ``out_data`` must be 0 while ``out_valid`` is
+low. Of the eight acquisitions, one uses unit taps, one the last equalizer tap alone, and the rest
+small or full-range random taps, so that some outputs reach the saturation limit.
+
+Verilator is two-state. The build gives every value that the RTL leaves unknown a random value of
+the run's seed (``--x-assign unique``, ``--x-initial unique`` with ``+verilator+rand+reset+2``), so an
+output that depends on one differs from the model, unless the random value happens to equal the
+model's. ``tests/cases/equalizer_group.sh`` shows the check failing at ``EQ_TAPS`` 3 and 5 on an
+adder tree that reads a product past the last tap.
 
 Scan shift simulation
 ---------------------

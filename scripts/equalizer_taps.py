@@ -12,6 +12,7 @@ ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tb/dpe_channel_taps_tb.sv"
 TAP_COUNTS = [2, 3, 4, 5, 6]
 SEEDS = [1, 2]
+BUILDS_AT_ONCE = 2
 TIME_LIMIT_S = 120
 
 
@@ -66,7 +67,7 @@ def main():
 
     # the cell models are written once, before the builds read them
     cells = write_cell_models(ROOT / "build/own/cells")
-    with ThreadPoolExecutor(max_workers=len(args.taps)) as pool:
+    with ThreadPoolExecutor(max_workers=BUILDS_AT_ONCE) as pool:
         jobs = [pool.submit(check, taps, args.rtl.resolve(), args.build / f"taps{taps}", cells) for taps in args.taps]
         results = [item for job in jobs for item in job.result()]
     for _, line in results:
@@ -79,7 +80,7 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except CheckError as error:
+    except (CheckError, OSError) as error:
         print(error)
         print("EQUALIZER TAPS FAIL")
         sys.exit(1)
